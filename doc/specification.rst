@@ -1,0 +1,546 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst : Sardonyx-RRE block specification
+.. ----------------------------------------------------------------------------
+
+==========================
+Sardonyx-RRE specification
+==========================
+
+1 Design
+========
+
+Sardonyx-RRE is a closed-loop GNSS re-rendering engine, hardened as one flat block ``rre`` on IHP SG13G2. An upstream
+code generator streams the clean baseband of each satellite channel. The block delays, Doppler-shifts, scales and sums
+those channels so that the sum matches where the unit under test reports it is. The rig processor supplies nominal
+trajectories as cubic delay polynomials, and the unit's motion feedback corrects them once per epoch (1 ms in the rig).
+
+The core clock ``clk`` runs at 137 MHz, and every cycle processes one channel-sample. Channels are visited in a fixed
+round-robin order. With ``CHANNELS`` = N the block sums all channels into one output sample every N cycles, and these N
+cycles are called a frame. A frame is also the sample period of both the input and the output streams. The frame
+count k numbers frames from 0 after a core reset and advances only when a frame is rendered (section 8.4).
+
+N is a parameter of the top, planned at 12 and fixed at the first synthesis (section 12). Unless stated otherwise,
+figures below are given for N = 12, where a frame lasts 87.6 ns and the sample rate is 11.417 MHz.
+
+2 Interfaces
+============
+
+Every input is registered by the first flop behind its pin, and every output is driven straight from a flop. No
+combinational path runs from an input to an output. The ports are listed in the table below.
+
+=================  =====  =====================  ==========  =================================================
+Port               Dir    Width                  Clock       Function
+=================  =====  =====================  ==========  =================================================
+``clk``            in     1                                  core clock, 137 MHz
+``rst_n``          in     1                      async       core reset, active low
+``smp_valid``      in     1                      ``clk``     input sample valid
+``smp_data``       in     16                     ``clk``     I in [15:8], Q in [7:0], signed 8-bit each
+``smp_chan``       in     4                      ``clk``     channel index of the sample
+``smp_ready``      out    1                      ``clk``     input sample ready
+``fb_valid``       in     1                      ``clk``     feedback word valid
+``fb_data``        in     64                     ``clk``     feedback word (section 6.6)
+``fb_ready``       out    1                      ``clk``     feedback word ready
+``out_valid``      out    1                      ``clk``     output sample valid, one cycle per frame
+``out_data``       out    32                     ``clk``     I in [31:16], Q in [15:0], signed 16-bit each
+``axi_clk``        in     1                                  AXI clock, 68.5 MHz, asynchronous to ``clk``
+``axi_rst_n``      in     1                      async       AXI reset, active low
+``s_axi_aw*``      in/out addr 12, valid, ready  ``axi_clk`` AXI4-Lite write address, byte address
+``s_axi_w*``       in/out data 32, strb 4, v, r  ``axi_clk`` AXI4-Lite write data
+``s_axi_b*``       in/out resp 2, valid, ready   ``axi_clk`` AXI4-Lite write response
+``s_axi_ar*``      in/out addr 12, valid, ready  ``axi_clk`` AXI4-Lite read address
+``s_axi_r*``       in/out data 32, resp 2, v, r  ``axi_clk`` AXI4-Lite read data
+``scan_en``        in     1                      both        scan shift enable
+``scan_mode``      in     1                      both        scan test mode, bypasses reset synchronizers
+``scan_in``        in     ``SCAN_CHAINS`` (10)   both        scan chain inputs
+``scan_out``       out    ``SCAN_CHAINS`` (10)   both        scan chain outputs, tied low in the RTL
+=================  =====  =====================  ==========  =================================================
+
+The full AXI4-Lite names are ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata``, ``s_axi_wstrb``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr``,
+``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid`` and ``s_axi_rready``. There is no
+PROT signal. The output has no back-pressure. The handshakes follow the usual valid and ready rules, and doc/interface
+(the interface description) gives every port and register in full.
+
+3 Clocks and modes
+==================
+
+The block has two clocks, each from its own pin. Their periods by mode are given in the table below.
+
+=============  ====================  ===============  =====================
+Clock          ``func``              ``shift``        Relation
+=============  ====================  ===============  =====================
+``clk``        7.299 ns (137 MHz)    40 ns (25 MHz)
+``axi_clk``    14.598 ns (68.5 MHz)  40 ns (25 MHz)   asynchronous to ``clk``
+=============  ====================  ===============  =====================
+
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns in every mode, with 5% OCV derates early and late. Setup is
+met at slow_1p08V_125C, and hold at fast_1p32V_m40C and at slow. Two modes are timed: ``func`` (``scan_en`` = 0,
+``scan_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``scan_mode`` = 1). Capture runs at functional timing.
+
+Exactly one AXI transaction at a time crosses between the domains, by a four-phase request and acknowledge handshake
+(section 5). Only the request and acknowledge levels and the two reset states pass through two-flop synchronizers, and
+nothing else crosses. The AXI side holds address, write data, strobes and direction in registers without reset for the
+whole handshake, and the core holds the read data and response until it sees the request fall. Each crossing path is
+bounded by ``set_max_delay`` of one core period with ``set_false_path -hold``.
+
+4 Resets
+========
+
+4.1 Reset structure
+-------------------
+
+Each domain has its own reset pin, asserted asynchronously and released through a two-flop reset synchronizer of its
+own domain. In ``scan_mode`` the synchronizers are bypassed so that the pins control the resets directly. Each domain
+also receives the other domain's reset state through a two-flop synchronizer, which resets to "other side in reset".
+
+Every flop that drives a pin of the parameter memory (enable, write enable, address, data and mask registers and the
+arbiter state) takes the core reset synchronously, on assertion as well as on release. An asynchronous assertion
+could change the address of a write in progress inside the memory's setup window and corrupt another word, so these
+flops keep their values until the synchronized reset reaches them two cycles later.
+
+4.2 Core reset alone
+--------------------
+
+A core reset clears the history write counts, the frame sequencer and frame count, the stepper, the epoch engine, every
+control and status register and every flag. While it is asserted ``smp_ready``, ``fb_ready`` and ``out_valid`` are low,
+so no port accepts a transfer. The AXI side accepts no new AW or AR while it sees the core in reset, and completes a
+transaction that it has already accepted with SLVERR (read data 0) and drops its request at the same time. The
+parameter memory contents are kept, except a word whose write the reset cut, which holds either its old or its new
+value.
+
+4.3 AXI reset alone
+-------------------
+
+An AXI reset leaves rendering running. It clears the AXI port, the AXI half of the handshake and the pending response.
+While the core sees the AXI side in reset it treats the request as low, so a request that has already reached the core
+completes there without a response, and its acknowledge then falls. The acknowledge synchronizer of the AXI side
+resets to "acknowledge high", and after its own reset the AXI side accepts no AW or AR until that synchronizer shows
+the acknowledge low, so no stale acknowledge can answer the first access.
+
+4.4 Both resets
+---------------
+
+Both resets together clear both domains. The parameter memory keeps its contents, as in 4.2.
+
+4.5 Minimum reset lengths
+-------------------------
+
+Both clocks must run while a reset is asserted. A reset is removed only after it has been asserted for its minimum
+length, which is derived below for the worst phase of the other clock (Tc = 7.299 ns, Ta = 14.598 ns).
+
+==============================================  ======================================  ==========
+Step the core reset must cover                  Worst time                              ns
+==============================================  ======================================  ==========
+synchronous assertion at the memory pins        2 Tc                                    14.6
+AXI side sees the core in reset                 3 Ta (two stages and phase)             43.8
+AXI side drops its request                      1 Ta                                    14.6
+core sees the request low before release        3 Tc                                    21.9
+sum                                                                                     94.9
+==============================================  ======================================  ==========
+
+==============================================  ======================================  ==========
+Step the AXI reset must cover                   Worst time                              ns
+==============================================  ======================================  ==========
+core sees the AXI side in reset                 3 Tc                                    21.9
+core's longest wait for the memory port         8 Tc                                    58.4
+core drops the acknowledge                      1 Tc                                    7.3
+sum                                                                                     87.6
+==============================================  ======================================  ==========
+
+Each reset must therefore be held low for at least 8 cycles of ``axi_clk`` (116.8 ns) in ``func`` mode, which covers
+both sums with margin, and the same 8 cycles of the slower clock in any other clocking.
+
+5 Control registers and parameter memory
+========================================
+
+5.1 Address map
+---------------
+
+The AXI4-Lite port decodes a 12-bit byte address. Bits [1:0] are ignored. The map is given in the table below.
+
+=================  ==================================================================
+Byte address       Contents
+=================  ==================================================================
+0x000 to 0x03C     control and status registers (5.2)
+0x040 to 0x3FC     unmapped: writes are ignored and reads return 0, response OKAY
+0x400 to 0x7FC     parameter memory, word index = (address - 0x400) / 4
+0x800 to 0xFFC     unmapped: writes are ignored and reads return 0, response OKAY
+=================  ==================================================================
+
+Every access completes with OKAY, except one that the core reset cuts (section 4.2), which completes with SLVERR.
+Register writes honour the byte strobes. Parameter memory writes honour the byte strobes through the memory's bit mask.
+
+5.2 Registers
+-------------
+
+The registers are listed in the table below. W1C bits clear when written with 1. A flag event and a W1C write of the
+same bit in the same cycle leave the bit set, so no event is lost. Reserved bits read 0.
+
+=======  ==============  ======  ==============================================================================
+Offset   Name            Access  Fields
+=======  ==============  ======  ==============================================================================
+0x000    ``CTRL``        RW      [0] ``enable`` rendering. [1] ``swap``: write 1 to request a buffer swap at the
+                                 next epoch start. Reads as the pending request. Writing 0 has no effect.
+0x004    ``STATUS``      RO/W1C  [0] ``running`` (RO): frame 0 has started and rendering is enabled.
+                                 [1] ``active_buffer`` (RO). [2] ``swap_pending`` (RO). [3] ``engine_busy`` (RO).
+                                 [8] ``stale`` (W1C): an epoch started without a swap request.
+                                 [9] ``seq_error`` (W1C): a feedback sequence number was not the previous plus one.
+                                 [10] ``fb_dropped`` (W1C): a feedback word arrived while rendering was disabled.
+                                 [11] ``bad_channel`` (W1C): a sample carried ``smp_chan`` of N or above.
+                                 [19:16] ``last_seq`` (RO): sequence number of the last accepted feedback word.
+0x008    ``CHAN_ENABLE``     RW  [N-1:0] channel enable mask. Reset 0.
+0x00C    ``LOOP_LATENCY``    RW  [7:0] L in frames. A write is clamped to the legal range E to 504/N - 2.
+                                 Reset E.
+0x010    ``MISS_THRESH``     RW  [15:0] miss threshold, unsigned, 12 fraction bits (samples).
+0x014    ``CARRIER_K``       RW  [30:0] K, carrier cycles per sample, unsigned, 23 fraction bits. Bit 31 reads 0.
+0x018    ``REF_FRAME0``      RW  [31:0] reference frame of parameter buffer 0.
+0x01C    ``REF_FRAME1``      RW  [31:0] reference frame of parameter buffer 1.
+0x020    ``FRAME_COUNT``     RO  [31:0] number of frames started since the core reset.
+0x024    ``MISS_FLAGS``      W1C [N-1:0] per channel, set when an epoch load missed by more than the threshold.
+0x028    ``RANGE_FLAGS``     W1C [N-1:0] per channel, set when the delay left the range or the shift was clamped.
+0x02C    ``UNDERRUN_FLAGS``  W1C [N-1:0] per channel, set when a tap fell outside the written window.
+0x030    ``LOADED``          RO  [N-1:0] per channel, set by the channel's first epoch load since reset.
+0x034    ``CONFIG``          RO  [7:0] 1 (version). [15:8] N. [23:16] E. [31:24] R.
+=======  ==============  ======  ==============================================================================
+
+Every register resets to 0 except ``LOOP_LATENCY``.
+
+5.3 Parameter memory
+--------------------
+
+The parameter memory is one single-port 256 x 32 SRAM holding two buffers of 128 words. Word index bit 7 selects the
+buffer, bits [6:3] the channel and bits [2:0] the word within the channel. The eight words of a channel are listed in
+the table below. Values are two's complement integers, and the value in physical units is the integer times the
+weight.
+
+====  ==================================  ==========================  ===================================
+Word  Contents                            Weight                      Meaning
+====  ==================================  ==========================  ===================================
+0     c0, signed 32                       2^-24 samples               delay at the reference frame
+1     c1, signed 32                       2^-44 samples per frame     delay rate
+2     c2, signed 32                       2^-60 samples per frame^2   second-order term
+3     c3, signed 32                       2^-76 samples per frame^3   third-order term
+4     [15:0] ux, [31:16] uy, signed 16    see 6.6                     line-of-sight vector, x and y
+5     [15:0] uz, signed 16                see 6.6                     line-of-sight vector, z
+      [31:16] gain, unsigned 16           2^-16                       channel gain
+6, 7  free                                                            stored, not read by the engine
+====  ==================================  ==========================  ===================================
+
+The nominal delay of channel c is d(f) = c0 + c1 (f - ref) + c2 (f - ref)^2 + c3 (f - ref)^3 at frame f, where ref is
+the reference frame of the buffer that holds it.
+
+The epoch engine has priority on the memory port. An AXI access waits for a cycle in which the engine does not use the
+port, and the engine never holds the port for more than 8 cycles in a row. The engine reads each word of a channel
+once, during that channel's computation. An AXI write to the active buffer during an epoch is therefore seen by a
+channel whose words have not yet been read and missed by one whose words have, and which of the two applies to the
+channel being read at that moment depends on the cycle. Software writes the inactive buffer and requests a swap.
+
+5.4 Handshake between the domains
+---------------------------------
+
+The AXI side accepts one write (AW and W, in either order or together) or one read (AR) at a time. When a complete
+write and a read address are waiting in the same cycle, the write goes first. The AXI side then holds the address,
+data, strobes and direction and raises the request. The core synchronizes the request, performs the access, holds the
+read data and raises the acknowledge. The AXI side synchronizes the acknowledge, drives B or R, and drops the request
+once the response has been taken. The core drops the acknowledge when it sees the request low, and the AXI side accepts
+the next AW or AR only when its synchronizer shows the acknowledge low. A write becomes visible in the core domain when
+the core performs it, before the B response.
+
+6 Arithmetic
+============
+
+6.1 Conventions
+---------------
+
+All arithmetic is two's-complement fixed point. A value written x[w, L] is a w-bit signed integer X whose value is
+X 2^-L, and u[w, L] is the unsigned form. Intermediate results are exact unless a rounding is named.
+
+rhe(X, s) rounds X 2^-s to the nearest integer with ties to even, for s > 0. For example rhe(5, 1) = 2,
+rhe(7, 1) = 4, rhe(-5, 1) = -2 and rhe(-3, 1) = -2. sat_w(X) clamps X to -2^(w-1) .. 2^(w-1) - 1. wrap_w(X) keeps the
+low w bits of X as a two's-complement value. Every rounding in this section is a declared truncation, and no other
+truncation exists in the datapath.
+
+6.2 Stepper state and step
+--------------------------
+
+Each channel holds four delay terms and four phase terms in flops, with the formats below. d_j are in samples per
+frame^j, p_j in carrier cycles per frame^j.
+
+======  ============  ===================  ======  ============  ===================
+Term    Format        Range                Term    Format        Range
+======  ============  ===================  ======  ============  ===================
+d0      x[44, 36]     +-128                p0      u[32, 32]     0 .. 1, modulo 1
+d1      x[40, 52]     +-2^-13              p1      x[48, 52]     +-2^-5
+d2      x[40, 68]     +-2^-29              p2      x[48, 68]     +-2^-21
+d3      x[32, 76]     +-2^-45              p3      x[40, 76]     +-2^-37
+======  ============  ===================  ======  ============  ===================
+
+In its slot of every rendered frame, the channel uses d0 and p0 as they stand, and then steps as follows. Each sum
+wraps to its register width.
+
+====================================  ====================================
+d0 <= wrap44(D0 + rhe(D1, 16))        p0 <= wrap32(P0 + rhe(P1, 20))
+d1 <= wrap40(D1 + rhe(D2, 16))        p1 <= wrap48(P1 + rhe(P2, 16))
+d2 <= wrap40(D2 + rhe(D3, 8))         p2 <= wrap48(P2 + rhe(P3, 8))
+d3 <= D3                              p3 <= P3
+====================================  ====================================
+
+The widths follow from a 1 ms epoch. Over n <= 2^14 frames between loads, the rounding of d0's step adds at most
+n 2^-37 = 2^-23 samples, d1's at most n^2 2^-54 = 2^-26 and d2's at most n^3 2^-69 / 6 < 2^-29, so the accumulated
+truncation error stays below 2^-22 samples, far under one LSB of mu (2^-12). The phase terms accumulate at most
+n 2^-33 + n^2 2^-54 + n^3 2^-69 / 6 < 2^-18 cycles, under one LSB of the 10-bit phase (2^-10). The ranges lie far beyond
+any trajectory that the rig renders (d1's limit is a range rate of 36,000 m/s), with K up to 256.
+
+6.3 Delay to taps
+-----------------
+
+In its slot of frame k, channel c's rounded delay is DQ = rhe(D0, 24), with 12 fraction bits. The tap offset is
+m = ceil(DQ / 4096) and the fraction mu = 4096 m - DQ, in 0 .. 4095 (u[12, 12]). The channel reads taps
+n = k - m - 1, k - m, k - m + 1 and k - m + 2 and interpolates at mu above tap k - m, which is the input at k - DQ/4096.
+
+The delay is in range when 0 <= DQ <= 59 x 4096. A channel out of range in a frame contributes zero to that frame's sum
+and sets its ``RANGE_FLAGS`` bit.
+
+6.4 Interpolator
+----------------
+
+The four taps x_-1, x_0, x_1, x_2 (signed 8-bit, I and Q alike) give six times the cubic Lagrange coefficients, exactly:
+
+=========================================  ==========
+Coefficient                                Format
+=========================================  ==========
+C3 = -x_-1 + 3 x_0 - 3 x_1 + x_2           x[12, 0]
+C2 = 3 x_-1 - 6 x_0 + 3 x_1                x[12, 0]
+C1 = -2 x_-1 - 3 x_0 + 6 x_1 - x_2         x[12, 0]
+C0 = 6 x_0                                 x[12, 0]
+=========================================  ==========
+
+Horner's rule then gives six times the interpolated sample, with two declared roundings:
+
+=========================================  ==========  =====
+Step                                       Format      Stage
+=========================================  ==========  =====
+H3 = rhe(C3 mu + C2 2^12, 8)               x[18, 4]    S4
+H2 = rhe(H3 mu + C1 2^16, 12)              x[18, 4]    S5
+Y  = rhe(H2 mu + C0 2^16, 16)              x[12, 0]    S6
+=========================================  ==========  =====
+
+Y is six times the interpolated sample in input LSBs. The factor 6 is absorbed by the output scaling in 6.5. At
+mu = 0, Y = 6 x_0 exactly. Y never exceeds +-1,000 for 8-bit taps.
+
+6.5 Carrier rotator and summation
+---------------------------------
+
+The phase index is PH = rhe(P0, 22) mod 1024 (u[10, 10], the carrier phase in 1/1024 cycle). The sine table holds
+T(i) = round(2047 sin(2 pi i / 1024)) for i = 0 .. 256, rounded to nearest. For PH = 256 q + r (q the quadrant), the
+sine S is T(r), T(256 - r), -T(r) and -T(256 - r) for q = 0, 1, 2 and 3, and the cosine C is the sine at PH + 256
+modulo 1024. S and C are x[12, 11]. With G the channel's gain u[16, 16]:
+
+=================================================  ============  =====
+Step                                               Format        Stage
+=================================================  ============  =====
+GC = rhe(G C, 16), GS = rhe(G S, 16)               x[12, 0]      S6
+RI = YI GC - YQ GS                                 x[25, 0]      S7
+RQ = YI GS + YQ GC                                 x[25, 0]      S7
+AI = AI + RI, AQ = AQ + RQ over the frame          x[30, 0]      S8
+out I = sat16(rhe(AI, 8)), out Q likewise          x[16, 0]      S8
+=================================================  ============  =====
+
+This is the product (I + jQ)(cos + j sin), a rotation by +2 pi p0. A channel contributes RI and RQ only while its
+``CHAN_ENABLE`` bit is set and its delay is in range. Otherwise it contributes zero. The accumulators start each frame
+at zero. A full-scale tap (127) at full gain and zero phase gives 6,093 at the output for one channel.
+
+6.6 Epoch engine
+----------------
+
+The feedback word holds six signed 10-bit fields and a 4-bit sequence number, from the least significant bit:
+dp_x [9:0], dp_y [19:10], dp_z [29:20], dv_x [39:30], dv_y [49:40], dv_z [59:50] and seq [63:60]. The rig processor
+scales the line-of-sight vector u so that each product u_i dp_i counts 2^-21 samples and each product u_i dv_i counts
+2^-42 samples per frame (so the velocity unit is 2^-21 position units per frame).
+
+For channel c of an epoch that starts at frame F, with load frame f_c = F + s_c, s_c = L + c R, and buffer b active
+for the epoch:
+
+=================================================================  ============  =========================
+Step                                                               Format        Meaning
+=================================================================  ============  =========================
+P = -(ux dp_x + uy dp_y + uz dp_z)                                 exact         delay deviation, 2^-21
+V = -(ux dv_x + uy dv_y + uz dv_z)                                 exact         rate deviation, 2^-42
+t = clamp(f_c - ref_b, -32768, 32767), difference modulo 2^32      integer       shift in frames
+Y2 = sat32(c2 + rhe(c3 t, 16))                                     x[32, 60]     Horner, a0
+Y1 = sat32(c1 + rhe(Y2 t, 16))                                     x[32, 44]     Horner, a0
+A0 = c0 2^12 + rhe(Y1 t, 8) + P 2^15 + rhe(V s_c, 6)               exact, L 36   corrected delay
+A2 = sat32(c2 + rhe(c3 3t, 16))                                    x[32, 60]     shifted second term
+Z = A2 + c2                                                        exact, L 60
+A1 = c1 2^8 + rhe(Z t, 8) + V 2^10                                 exact, L 52   corrected rate
+A3 = c3                                                            x[32, 76]
+d0 = sat44(A0)                                                     x[44, 36]
+d1 = sat40(rhe(A1 2^24 + A2 2^16 + A3, 24))                        x[40, 52]     forward differences
+d2 = sat40(rhe(A2 2^17 + 6 A3, 8))                                 x[40, 68]
+d3 = sat32(6 A3)                                                   x[32, 76]
+p0 = wrap32(rhe(-K d0, 27))                                        u[32, 32]     phase terms
+p1 = sat48(rhe(-K d1, 23))                                         x[48, 52]
+p2 = sat48(rhe(-K d2, 23))                                         x[48, 68]
+p3 = sat40(rhe(-K d3, 23))                                         x[40, 76]
+=================================================================  ============  =========================
+
+Here K is the integer value of ``CARRIER_K`` (u[31, 23]), the products with K use the saturated d_j, and ref_b is
+``REF_FRAME0`` or ``REF_FRAME1``. The nominal cubic is first shifted to the load frame, and the deviation is then added
+there as P + V s_c in delay and V in rate, so the velocity deviation grows only over the s_c frames since the feedback.
+When the clamp on t acts, the channel's ``RANGE_FLAGS`` bit is set. Since A1 2^24 + A2 2^16 + A3 is exact at L 76, d1
+holds a1 + a2 + a3 rounded once, and d2 holds 2 a2 + 6 a3 rounded once.
+
+The gain G (word 5) is loaded with the terms, and each channel keeps its own gain register in the rotator's bank.
+
+7 Sample pipeline
+=================
+
+The pipeline is given stage by stage in the table below. Register names carry the stage number (``_s1`` to ``_s8``) so
+that the stage-balance script can group paths. A parallel branch, such as the sine table, belongs to the stage of the
+registers that it ends on.
+
+=====  ======================  ===================================================================  ==========
+Stage  Unit                    Work                                                                 Arithmetic
+=====  ======================  ===================================================================  ==========
+S0     frame sequencer         channel index, frame count and slot valid registers                  no
+S1     stepper, reader         N-way state select, step and write-back, DQ, m, mu, tap index, bank  yes
+                               rotation and window check into the history SRAM address
+S2     history banks           SRAM read into capture flops beside the pins                         no
+S3     reader, interpolator    tap rotation and masking, C0 to C3                                   yes
+S4     interpolator            H3                                                                   yes
+S5     interpolator            H2, phase index and sine table in parallel                           yes
+S6     interpolator, rotator   Y, GC and GS in parallel                                             yes
+S7     rotator                 RI and RQ, left in carry-save form                                   yes
+S8     summation               final add into the accumulator, and at the frame's last channel      yes
+                               rounding and saturation into the output register
+=====  ======================  ===================================================================  ==========
+
+The latency is 8 cycles, counted from the cycle in which a frame's last channel is in S1 to the cycle in which
+``out_valid`` is high with that frame's sum. The earlier channels of a frame wait in the accumulator. The latency is
+fixed at RTL freeze and must stay at 16 cycles or fewer.
+
+``out_valid`` is high for exactly one cycle per rendered frame, and ``out_data`` holds its value until the next
+``out_valid``. Frames leave in order, each exactly once.
+
+8 History
+=========
+
+8.1 Banks and map
+-----------------
+
+Four two-port 256 x 16 SRAMs hold the input history, 64 samples per channel. Port A writes and port B reads. Sample n of
+channel c lies in bank n mod 4 at address 16 c + ((n div 4) mod 16), as the 16-bit word {I, Q}. Four consecutive taps
+therefore always lie in four banks and are read in one cycle while port A writes.
+
+8.2 Writer
+----------
+
+The writer takes samples through a skid buffer, so that ``smp_ready`` is driven from a flop. A sample whose
+``smp_chan`` is N or above is accepted and dropped, and sets ``bad_channel``. Every other sample is written, for enabled
+and disabled channels alike, and counts in the channel's write count w_c, which is the number of samples of channel c
+written since the core reset. The sample written next has index n = w_c.
+
+Let r_c be the frame in which channel c is read next: r_c = k while channel c's slot of frame k has not passed, and
+k + 1 after it. The writer writes channel c's next sample only while w_c < r_c + 4, and the head sample waits in the
+skid buffer otherwise, which holds the whole port. At delay 59 the oldest tap that channel c reads in frame k is
+k - 60, which is the word that sample k + 4 replaces, and that sample waits until channel c has been read in frame k.
+In steady state a write therefore never meets a read of the same word.
+
+8.3 Window check
+----------------
+
+In its slot, each tap n of channel c reads as zero when n < 0, without a flag. A tap with n >= w_c or n < w_c - 64,
+where w_c counts the writes before that cycle, reads as zero and sets the channel's ``UNDERRUN_FLAGS`` bit. Under 8.2
+and 8.4 an enabled channel in range never underruns, so the flag shows a disabled channel that is not streamed or a
+stream that stopped.
+
+8.4 Frame start and hold
+------------------------
+
+Frame k starts, that is, its channel 0 enters S1, only when rendering is enabled and every enabled channel holds the
+taps that frame k needs at delay 0, which is w_c >= k + 3. Frame 0 therefore starts once every enabled channel holds
+three samples. Before each later frame the same test is made, and while it fails the frame sequencer holds the frame
+count, issues no slot and emits no ``out_valid``. Rendering resumes, with no frame lost, once every enabled channel has
+its samples again. Samples of a disabled channel are still written and counted, so the enable mask can change while
+samples flow without shifting any channel. The upstream must stream every channel that may be enabled, from the start.
+
+A change of ``CHAN_ENABLE`` takes effect in the sum from the next frame that starts. Clearing ``enable`` takes effect at
+a frame boundary. The current frame is completed, and the pipeline clock keeps running until that frame has left S8
+and ``out_valid`` has returned low. Setting ``enable`` again continues from the next frame count.
+
+9 Epoch schedule
+================
+
+A feedback word accepted while the frame in S1 is F - 1 starts an epoch at frame F. At the start of frame F a pending
+swap request changes the active buffer and clears the request. A swap written in the same cycle as that start stays
+pending for the next epoch. An epoch that starts without one sets ``stale`` and
+reuses the active buffer from its own reference frame. The engine takes channels 0 to N - 1 in order, R frames each.
+Channel c's new terms and gain are loaded in its slot of frame f_c = F + L + c R, in place of its stepped state, and the
+frame f_c already uses them. The engine starts channel c at the start of frame f_c - E, so one holding register serves
+every channel.
+
+================================  =============  =============  =============
+Figure                            N = 8          N = 12         N = 16
+================================  =============  =============  =============
+R, frames per channel             4              3              2
+E, engine latency in frames       4              3              2
+L, legal range                    4 to 61        3 to 40        2 to 29
+feedback to first output, cycles  at most 512    at most 512    at most 512
+================================  =============  =============  =============
+
+R and E follow from the engine's 32-cycle budget per channel, R = E = ceil(32 / N). The first affected output sample is
+that of frame F + L, which leaves at most (L + 2) N + 8 cycles after the feedback word is accepted, so L = 504/N - 2
+keeps it within 512 cycles. Frame holds (8.4) add their length to that figure.
+
+``fb_ready`` is low during a core reset, and while an epoch is in progress, from the word's acceptance to the load of
+channel N - 1. A word that arrives while rendering is disabled is accepted and dropped, and sets ``fb_dropped``. The
+engine compares each word's sequence number with the previous one plus 1 (modulo 16), sets ``seq_error`` on a
+mismatch, and uses the word in either case. The first word after a reset is not compared.
+
+At the load, the stepper compares its own d0, as stepped to frame f_c, with the new d0, and sets the channel's
+``MISS_FLAGS`` bit when |old d0 - new d0| > ``MISS_THRESH`` x 2^24. The compare is made only for a channel whose
+``LOADED`` bit is already set, and the load then sets that bit.
+
+10 Clock gating and scan
+========================
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, with the test enable driven by ``scan_en``.
+The gates are given in the table below.
+
+====================================  ==============  ==========================================
+Registers                             Clock           Enabled
+====================================  ==============  ==========================================
+stepper bank of channel c (N gates)   ``clk``         in channel c's slot
+epoch engine                          ``clk``         from a word's acceptance to the last load
+sample pipeline S2 to S8              ``clk``         while rendering or draining (8.4)
+AXI holding registers                 ``axi_clk``     when the AXI side captures a transaction
+====================================  ==============  ==========================================
+
+Scan is full mux-D scan. Every flop becomes a scan flop after the floorplan, and the chains are stitched by location
+after a first global placement. Each chain stays within one clock domain and is at most 800 flops long, and the chains
+of one domain are balanced within 10%. No chain ends on a synchronizer's first stage. The SRAMs are outside the chains
+and their BIST ports are tied off. The SRAMs' A_DLY and B_DLY pins are tied to 1.
+
+11 Floorplan and power
+======================
+
+The floorplan follows the data flow. The four history banks form a 2 x 2 block in the south-west corner of the core.
+The lower row is mirrored so that its pins face north, the upper row faces south, and the channel between the rows
+holds the writer, the capture flops and the tap rotation. ``smp_*`` enter the channel's west mouth from the west edge,
+and the east mouth feeds the interpolator. The interpolator, rotator and summation run east along the south half to
+``out_*`` on the east edge. The parameter memory sits in the north-west corner, flush with the north edge, with its pins
+facing south over the epoch engine. No pin lies over it. ``fb_*`` take the north edge just east of it, and the AXI pins
+follow further east. ``clk`` and ``rst_n`` sit at the centre of the north edge, and the scan ports on the south edge east
+of the SRAM block.
+
+The supplies are VDD and VSS, with the SRAMs' VDDARRAY on VDD. Metal1 carries the followpin rails, vertical TopMetal1
+straps are the block's power pins, and horizontal Metal5 straps cross the SRAMs to join their Metal4 supply pins.
+TopMetal2 is left to the chip grid. Signals route on Metal2 to Metal5. The static IR drop is held to 2% of the supply
+on each rail.
+
+12 Sizes
+========
+
+The outline is a rectangle at 1.4:1 at 56% utilization, fixed at RTL freeze from the area measured on the first full
+pass. N is fixed at the first synthesis so that the synthesized logic cell count, buffers and ties aside, comes nearest
+31,000.
