@@ -390,7 +390,7 @@ there as P + V s_c in delay and V in rate, so the velocity deviation grows only 
 When the clamp on t acts, the channel's ``RANGE_FLAGS`` bit is set. Since A1 2^24 + A2 2^16 + A3 is exact at L 76, d1
 holds a1 + a2 + a3 rounded once, and d2 holds 2 a2 + 6 a3 rounded once.
 
-The gain G (word 5) is loaded with the terms, and each channel keeps its own gain register in the rotator's bank.
+The gain G (word 5) is loaded with the terms, and each channel keeps its own gain register in its stepper bank.
 
 7 Sample pipeline
 =================
