@@ -473,7 +473,9 @@ and ``out_valid`` has returned low. Setting ``enable`` again continues from the 
 
 A feedback word accepted while the frame in S1 is F - 1 starts an epoch at frame F. At the start of frame F a pending
 swap request changes the active buffer and clears the request. A swap written in the same cycle as that start stays
-pending for the next epoch. An epoch that starts without one sets ``stale`` and
+pending for the next epoch. The engine takes ``LOOP_LATENCY``, ``CARRIER_K`` and the active buffer's
+reference frame at the start of frame F and keeps them for the whole epoch, so a write to them during an epoch acts
+from the next one. ``MISS_THRESH`` is read at each load. An epoch that starts without one sets ``stale`` and
 reuses the active buffer from its own reference frame. The engine takes channels 0 to N - 1 in order, R frames each.
 Channel c's new terms and gain are loaded in its slot of frame f_c = F + L + c R, in place of its stepped state, and the
 frame f_c already uses them. The engine starts channel c at the start of frame f_c - E, so one holding register serves
