@@ -1,0 +1,155 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst : ports, registers and ordering rules of rre
+.. ----------------------------------------------------------------------------
+
+======================
+Sardonyx-RRE interface
+======================
+
+1 Ports
+=======
+
+The block ``rre`` has the ports below. Every input is sampled by a flop at the rising edge of its clock, and every
+output is driven from a flop. The reset value is the value while the port's domain is in reset.
+
+==================  =====  ======  ==========  ===========  ======================================================
+Port                Dir    Width   Clock       Reset value  Meaning
+==================  =====  ======  ==========  ===========  ======================================================
+``clk``             in     1                                core clock
+``rst_n``           in     1       async                    core reset, low active, at least 8 ``axi_clk`` cycles
+``smp_valid``       in     1       ``clk``                  sample offered
+``smp_data``        in     16      ``clk``                  [15:8] I, [7:0] Q, signed 8-bit each
+``smp_chan``        in     4       ``clk``                  channel of the sample
+``smp_ready``       out    1       ``clk``     0            sample taken when ``smp_valid`` and ``smp_ready``
+``fb_valid``        in     1       ``clk``                  feedback word offered
+``fb_data``         in     64      ``clk``                  feedback word (2.2)
+``fb_ready``        out    1       ``clk``     0            word taken when ``fb_valid`` and ``fb_ready``
+``out_valid``       out    1       ``clk``     0            one cycle per rendered frame
+``out_data``        out    32      ``clk``     0            [31:16] I, [15:0] Q, signed 16-bit, held between frames
+``axi_clk``         in     1                                AXI clock
+``axi_rst_n``       in     1       async                    AXI reset, low active, at least 8 ``axi_clk`` cycles
+``s_axi_awaddr``    in     12      ``axi_clk``              write byte address
+``s_axi_awvalid``   in     1       ``axi_clk``
+``s_axi_awready``   out    1       ``axi_clk`` 0
+``s_axi_wdata``     in     32      ``axi_clk``
+``s_axi_wstrb``     in     4       ``axi_clk``              byte strobes
+``s_axi_wvalid``    in     1       ``axi_clk``
+``s_axi_wready``    out    1       ``axi_clk`` 0
+``s_axi_bresp``     out    2       ``axi_clk`` 0            0 OKAY, 2 SLVERR
+``s_axi_bvalid``    out    1       ``axi_clk`` 0
+``s_axi_bready``    in     1       ``axi_clk``
+``s_axi_araddr``    in     12      ``axi_clk``              read byte address
+``s_axi_arvalid``   in     1       ``axi_clk``
+``s_axi_arready``   out    1       ``axi_clk`` 0
+``s_axi_rdata``     out    32      ``axi_clk`` 0
+``s_axi_rresp``     out    2       ``axi_clk`` 0            0 OKAY, 2 SLVERR
+``s_axi_rvalid``    out    1       ``axi_clk`` 0
+``s_axi_rready``    in     1       ``axi_clk``
+``scan_en``         in     1       both                     0 in ``func``
+``scan_mode``       in     1       both                     0 in ``func``
+``scan_in``         in     10      both                     chain inputs, unused in ``func``
+``scan_out``        out    10      both        0            chain outputs, 0 in the RTL
+==================  =====  ======  ==========  ===========  ======================================================
+
+1.1 Sample input
+----------------
+
+A sample is taken in a cycle where ``smp_valid`` and ``smp_ready`` are both high. The upstream must hold
+``smp_data`` and ``smp_chan`` stable while ``smp_valid`` is high and ``smp_ready`` low. ``smp_ready`` can fall at any
+time, because the writer stalls the whole port while the next sample's channel is a full lead ahead (specification
+8.2). Samples of one channel are stored in the order taken. The samples of different channels may be interleaved in any
+order, and the block renders correctly as long as every enabled channel keeps up (specification 8.4). A sample with
+``smp_chan`` of N or above is taken, dropped and sets ``bad_channel``.
+
+1.2 Feedback
+------------
+
+A feedback word is taken in a cycle where ``fb_valid`` and ``fb_ready`` are both high. ``fb_ready`` is low while an
+epoch is in progress and during a core reset, so the link block holds its word until the engine is free.
+
+1.3 Output
+----------
+
+``out_valid`` is high for one cycle for each rendered frame, and ``out_data`` changes only in that cycle. Frames leave
+in order, each exactly once, and the first ``out_valid`` after a core reset carries frame 0. In steady state with the
+input keeping up, ``out_valid`` repeats every N cycles. The output has no back-pressure.
+
+1.4 AXI4-Lite
+-------------
+
+The port follows AXI4-Lite with one outstanding transaction. AW and W are taken together or in either order, and
+``s_axi_awready`` and ``s_axi_wready`` stay low from the moment both are held until the B response has been taken.
+``s_axi_arready`` is low from a read's acceptance until its R response has been taken, and while a write is in
+progress. The response of every access comes after the core has performed it, three to six core cycles and up to
+eight ``axi_clk`` cycles later, plus any wait for the memory port.
+
+2 Registers and memory
+======================
+
+2.1 Register map
+----------------
+
+The registers, fields, reset values and access types are those of the specification, section 5.2, and the parameter
+memory layout is that of section 5.3. Reads of reserved bits and of unmapped addresses return 0.
+
+2.2 Feedback word
+-----------------
+
+The fields of ``fb_data`` are given in the table below, from the least significant bit. Each field is signed.
+
+=========  =======  ===========================================================
+Bits       Field    Weight after projection (specification 6.6)
+=========  =======  ===========================================================
+[9:0]      dp_x     u_x dp_x counts 2^-21 samples
+[19:10]    dp_y     as dp_x
+[29:20]    dp_z     as dp_x
+[39:30]    dv_x     u_x dv_x counts 2^-42 samples per frame
+[49:40]    dv_y     as dv_x
+[59:50]    dv_z     as dv_x
+[63:60]    seq      sequence number, unsigned, compared modulo 16
+=========  =======  ===========================================================
+
+3 Requests that meet
+====================
+
+Where two requests can meet on one address or resource, the outcome is given in the table below, or the order is
+stated to be free.
+
+============================================  ==================================================================
+Requests                                      Outcome
+============================================  ==================================================================
+Engine and AXI on the parameter memory port   The engine goes first. The AXI access waits for a free cycle, at
+                                              most 8 cycles.
+AXI write to the active buffer during an      A channel whose words the engine has not yet read sees the new
+epoch                                         value, a channel already read sees the old one, and for the channel
+                                              being read the order is free. Software writes the inactive buffer
+                                              and requests a swap.
+Swap request and epoch start in one cycle     The request stays pending for the next epoch. A request made before
+                                              that cycle is taken by the epoch, which then uses the other buffer.
+Write to ``LOOP_LATENCY``, ``CARRIER_K`` or   Acts from the next epoch start. The running epoch keeps the values
+a reference frame during an epoch             that it took at its start.
+Feedback word while an epoch is in progress   ``fb_ready`` is low, so the word waits at the port.
+Feedback word while rendering is disabled     The word is taken, dropped, and sets ``fb_dropped``.
+History write and read of one word            The writer holds the sample until the channel's read is done
+                                              (specification 8.2), so an enabled channel never meets it. A tap
+                                              whose word is written in the same cycle reads as zero and sets the
+                                              channel's underrun flag.
+Flag event and W1C write of the flag in one   The flag stays set.
+cycle
+Write and read waiting in one ``axi_clk``     The write goes first.
+cycle
+``enable`` cleared within a frame             The frame completes and leaves, ``out_valid`` pulses for it, and no
+                                              new frame starts.
+``CHAN_ENABLE`` written within a frame        The new mask applies from the next frame that starts.
+Core reset during a sample transfer           The skid buffer is cleared and a sample not yet written is lost.
+                                              ``smp_ready`` is low until the reset ends.
+Core reset during a feedback epoch            The epoch is abandoned, the engine and stepper are cleared, and
+                                              ``fb_ready`` is low until the reset ends.
+Core reset during an AXI transaction          An accepted transaction completes with SLVERR and read data 0. A
+                                              parameter memory write that the reset cut leaves that word with its
+                                              old or its new value, and every other word unchanged.
+AXI reset during an AXI transaction           The transaction is lost without a response. If it had reached the
+                                              core, the core completes it. The first access after the reset is
+                                              answered by its own acknowledge.
+AXI reset during rendering                    Rendering continues unchanged.
+============================================  ==================================================================
