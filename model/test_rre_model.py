@@ -1,0 +1,630 @@
+# ----------------------------------------------------------------------------
+# test_rre_model.py : self-tests of the rre reference model
+# ----------------------------------------------------------------------------
+
+import math
+import os
+import random
+import sys
+from fractions import Fraction
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rre_model as rm
+from rre_model import RreModel
+
+FULL_GAIN = 0xFFFF
+UNIT_GC   = 2047
+MASK_ALL  = 0xFFFF
+
+
+# ----------------------------------------------------------------------------
+# Bench helpers
+# ----------------------------------------------------------------------------
+
+def sine_signal(amplitude, period, phase=0.0):
+    def sample(n):
+        angle = 2 * math.pi * n / period + phase
+        return (round(amplitude * math.sin(angle)),
+                round(amplitude * math.cos(angle)))
+    return sample
+
+
+def program(model, buffer, channel, **terms):
+    for i, word in enumerate(rm.channel_words(**terms)):
+        model.write(rm.param_address(buffer, channel, i), word)
+
+
+class Upstream:
+    """Streams every listed channel in lockstep, one sample index at a time."""
+
+    def __init__(self, model, signals):
+        self.model = model
+        self.signals = signals
+        self.next_index = 0
+
+    def push_to(self, count):
+        while self.next_index < count:
+            for channel, signal in self.signals.items():
+                self.model.push_sample(channel, *signal(self.next_index))
+            self.next_index += 1
+
+
+def render(model, upstream, frames):
+    """Render frames, keeping the stream four samples ahead of the frame."""
+    outputs = []
+    for _ in range(frames):
+        upstream.push_to(model.frame_count + 4)
+        out = model.render_frame()
+        assert out is not None
+        outputs.append(out)
+    return outputs
+
+
+def start_epoch(model, upstream, word, swap=True):
+    """Accept word in the next frame and render up to the last load."""
+    if swap:
+        model.write(rm.CTRL, 3)
+    assert model.feedback(word)
+    last = model.load_frame(model.channels - 1)
+    render(model, upstream, last + 1 - model.frame_count)
+    assert not model.engine_busy
+
+
+def lagrange_weights(mu):
+    nodes = (-1, 0, 1, 2)
+    weights = []
+    for j in nodes:
+        weight = Fraction(1)
+        for i in nodes:
+            if i != j:
+                weight *= Fraction(mu - i) / (j - i)
+        weights.append(weight)
+    return weights
+
+
+def lagrange_derivative_sum():
+    """Largest sum of |l_j'(mu)| over mu in [0, 1]."""
+    nodes = (-1, 0, 1, 2)
+    best = 0.0
+    for step in range(1001):
+        mu = step / 1000
+        total = 0.0
+        for j in nodes:
+            derivative = 0.0
+            for skip in nodes:
+                if skip == j:
+                    continue
+                product = 1.0 / (j - skip)
+                for i in nodes:
+                    if i not in (j, skip):
+                        product *= (mu - i) / (j - i)
+                derivative += product
+            total += abs(derivative)
+        best = max(best, total)
+    return best * 1.001
+
+
+def interpolation_bound(amplitude, omega, exact_taps=False):
+    """Error bound, in input LSBs, of one channel's output against the truth.
+
+    With exact_taps the truth is the Lagrange value of the quantized taps,
+    otherwise it is the analytic sine.
+    """
+    horner = (0.5 + 2 ** -4) / 6
+    delay = (2 ** -13 + 2 ** -22) * 128 * lagrange_derivative_sum()
+    output = 0.5 * 256 / (6 * UNIT_GC)
+    bound = horner + delay + output
+    if not exact_taps:
+        remainder = amplitude * omega ** 4 / 24 * 9 / 16
+        quantization = 0.5 * 1.25
+        bound += remainder + quantization
+    return bound
+
+
+# ----------------------------------------------------------------------------
+# Arithmetic units
+# ----------------------------------------------------------------------------
+
+def test_rhe_examples():
+    assert rm.rhe(5, 1) == 2
+    assert rm.rhe(7, 1) == 4
+    assert rm.rhe(-5, 1) == -2
+    assert rm.rhe(-3, 1) == -2
+    assert rm.rhe(6, 2) == 2
+    assert rm.rhe(10, 2) == 2
+    assert rm.rhe(11, 2) == 3
+    assert rm.rhe(-10, 2) == -2
+    assert rm.rhe(-11, 2) == -3
+
+
+def test_sine_table():
+    table = rm.SINE_TABLE
+    assert len(table) == 257
+    assert table[0] == 0 and table[256] == 2047 and table[128] == 1447
+    for i in range(257):
+        value = 2047 * math.sin(2 * math.pi * i / 1024)
+        assert abs(abs(value - math.floor(value)) - 0.5) > 1e-6
+        assert abs(table[i] - value) <= 0.5
+    assert rm.sine_cosine(0) == (0, 2047)
+    assert rm.sine_cosine(256) == (2047, 0)
+    assert rm.sine_cosine(512) == (0, -2047)
+    assert rm.sine_cosine(768) == (-2047, 0)
+    assert rm.sine_cosine(100) == (table[100], table[156])
+    assert rm.sine_cosine(900) == (-table[124], table[132])
+
+
+def test_farrow_matches_lagrange():
+    rng = random.Random(1)
+    bound = Fraction(1, 2) + Fraction(1, 16)
+    for _ in range(2000):
+        taps = [rng.randint(-128, 127) for _ in range(4)]
+        mu = rng.randint(0, 4095)
+        exact = 6 * sum(w * x for w, x in zip(lagrange_weights(Fraction(mu, 4096)), taps))
+        assert abs(rm.farrow(taps, mu) - exact) <= bound
+        assert rm.farrow(taps, 0) == 6 * taps[1]
+    assert rm.farrow((0, 100, 0, 0), 2048) == round(6 * 100 * Fraction(9, 16))
+
+
+def test_full_scale_output():
+    r_i, r_q, ph, gc, gs = rm.rotate(6 * 127, 0, 0, FULL_GAIN)
+    assert (ph, gc, gs) == (0, 2047, 0)
+    assert rm.output_sample(r_i) == 6093
+    assert rm.output_sample(40 * r_i) == 32767
+    assert rm.output_sample(-40 * r_i) == -32768
+
+
+def test_delay_to_taps():
+    assert rm.delay_to_taps(int(5.25 * 2 ** 36)) == (5.25 * 4096, 6, 3072)
+    assert rm.delay_to_taps(int(5.75 * 2 ** 36)) == (5.75 * 4096, 6, 1024)
+    assert rm.delay_to_taps(6 * 2 ** 36) == (6 * 4096, 6, 0)
+    assert rm.delay_to_taps(-(2 ** 24)) == (-1, 0, 1)
+
+
+# ----------------------------------------------------------------------------
+# Pure delay of a sine
+# ----------------------------------------------------------------------------
+
+def delayed_sine_run(c0, c1, frames, channels=12):
+    amplitude, period, phase = 100, 32, 0.3
+    model = RreModel(channels)
+    program(model, 1, 0, c0=c0, c1=c1, gain=FULL_GAIN)
+    model.write(rm.CHAN_ENABLE, 1)
+    model.write(rm.CTRL, 1)
+    upstream = Upstream(model, {c: sine_signal(amplitude, period, phase)
+                                for c in range(channels)})
+    model.write(rm.REF_FRAME1, 1 + model.loop_latency)
+    start_epoch(model, upstream, rm.pack_feedback())
+    reference = model.read(rm.REF_FRAME1)
+    render(model, upstream, 80)
+
+    records = []
+    omega = 2 * math.pi / period
+    for _ in range(frames):
+        k = model.frame_count
+        upstream.push_to(k + 4)
+        out_i, _ = model.render_frame()
+        slot = model.last_slots[0]
+        delay = Fraction(c0, 2 ** 24) + Fraction(c1, 2 ** 44) * (k - reference)
+        truth = amplitude * math.sin(omega * float(k - delay) + phase)
+        taps = [sine_signal(amplitude, period, phase)(n)[0]
+                for n in range(k - slot.m - 1, k - slot.m + 3)]
+        assert list(slot.taps_i) == taps
+        mu_true = slot.m - delay
+        exact = float(sum(w * x for w, x in zip(lagrange_weights(mu_true), taps)))
+        value = out_i * 256 / (6 * UNIT_GC)
+        records.append((k, slot.m, value - truth, value - exact))
+    return records, interpolation_bound(amplitude, omega), \
+        interpolation_bound(amplitude, omega, exact_taps=True)
+
+
+def test_pure_delay_constant():
+    for delay in (5.0, 5.25, 5.5, 5.75, 6.0, 5 + 1 / 4096, 6 - 1 / 4096, 0.0, 59.0):
+        records, bound, tight = delayed_sine_run(int(delay * 2 ** 24), 0, 64)
+        assert all(m == math.ceil(delay) for _, m, _, _ in records)
+        assert max(abs(e) for _, _, e, _ in records) <= bound, delay
+        assert max(abs(e) for _, _, _, e in records) <= tight, delay
+
+
+def test_pure_delay_sweep_across_crossing():
+    rate = 2 ** 31 - 1
+    for start, c1, crossing in ((5.97, rate, 6), (5.03, -rate, 5)):
+        records, bound, tight = delayed_sine_run(int(start * 2 ** 24), c1, 500)
+        taps = [m for _, m, _, _ in records]
+        assert taps[0] != taps[-1]
+        assert crossing in taps
+        assert max(abs(e) for _, _, e, _ in records) <= bound
+        assert max(abs(e) for _, _, _, e in records) <= tight
+        for before, after in zip(records, records[1:]):
+            if before[1] != after[1]:
+                assert abs(after[2] - before[2]) <= 2 * bound
+                assert abs(after[3] - before[3]) <= 2 * tight
+
+
+# ----------------------------------------------------------------------------
+# Engine and stepper trajectories
+# ----------------------------------------------------------------------------
+
+def nominal_delay(c, reference, frame):
+    t = frame - reference
+    return (Fraction(c[0], 2 ** 24) + Fraction(c[1], 2 ** 44) * t
+            + Fraction(c[2], 2 ** 60) * t ** 2 + Fraction(c[3], 2 ** 76) * t ** 3)
+
+
+def circular_distance(a, b):
+    difference = (a - b) % 1
+    return min(difference, 1 - difference)
+
+
+def test_constant_delay_through_engine():
+    model = RreModel(8)
+    c0 = int(17.3 * 2 ** 24)
+    program(model, 1, 3, c0=c0, gain=FULL_GAIN)
+    model.write(rm.CTRL, 1)
+    upstream = Upstream(model, {})
+    model.write(rm.REF_FRAME1, 12345)
+    start_epoch(model, upstream, rm.pack_feedback())
+    for _ in range(300):
+        assert model.states[3].d == [c0 << 12, 0, 0, 0]
+        render(model, upstream, 1)
+        assert model.last_slots[3].dq == rm.rhe(c0, 12)
+
+
+def test_cubic_delay_through_engine():
+    model = RreModel(12)
+    coefficients = (int(20.3 * 2 ** 24), int(1e-4 * 2 ** 44),
+                    int(-4e-10 * 2 ** 60), int(3e-15 * 2 ** 76))
+    carrier = 100 * 2 ** 23 + 12345
+    for channel in range(12):
+        program(model, 1, channel, c0=coefficients[0], c1=coefficients[1],
+                c2=coefficients[2], c3=coefficients[3], gain=FULL_GAIN)
+    model.write(rm.CARRIER_K, carrier)
+    model.write(rm.CTRL, 1)
+    reference = 1 + model.loop_latency - 2000
+    model.write(rm.REF_FRAME1, reference & rm.MASK32)
+    upstream = Upstream(model, {})
+    start_epoch(model, upstream, rm.pack_feedback())
+    k_value = Fraction(carrier, 2 ** 23)
+    for _ in range(3000):
+        frame = model.frame_count
+        delay = nominal_delay(coefficients, reference, frame)
+        for channel in (0, 11):
+            state = model.states[channel]
+            assert abs(Fraction(state.d[0], 2 ** 36) - delay) < 2 ** -21
+            phase = Fraction(state.p[0], 2 ** 32)
+            assert circular_distance(phase, -k_value * delay) < 2 ** -16
+        render(model, upstream, 1)
+    assert model.read(rm.RANGE_FLAGS) == 0
+
+
+def test_velocity_deviation_grows_over_shift_only():
+    model = RreModel(12)
+    coefficients = (int(10 * 2 ** 24), int(0.5e-4 * 2 ** 44), int(1e-10 * 2 ** 60), 0)
+    for channel in range(12):
+        program(model, 1, channel, c0=coefficients[0], c1=coefficients[1],
+                c2=coefficients[2], u=(2 ** 14, -(2 ** 13), 0), gain=FULL_GAIN)
+    model.write(rm.CTRL, 1)
+    model.write(rm.LOOP_LATENCY, 20)
+    reference = -20000
+    model.write(rm.REF_FRAME1, reference & rm.MASK32)
+    upstream = Upstream(model, {})
+
+    epochs = []
+
+    def check_epoch(dv):
+        start = model.frame_count + 1
+        word = rm.pack_feedback(dv=dv, seq=len(epochs))
+        epochs.append(word)
+        start_epoch(model, upstream, word, swap=(start == 1))
+        assert model.read(rm.RANGE_FLAGS) == 0
+        v_dev = Fraction(-(2 ** 14 * dv[0] - 2 ** 13 * dv[1]), 2 ** 42)
+        frame = model.frame_count
+        nominal = nominal_delay(coefficients, reference, frame)
+        nominal_rate = nominal_delay(coefficients, reference, frame + 1) - nominal
+        for channel in range(12):
+            shift = 20 + 3 * channel
+            load = start + shift
+            state = model.states[channel]
+            expected = nominal + v_dev * (shift + frame - load)
+            assert abs(Fraction(state.d[0], 2 ** 36) - expected) < 2 ** -24
+            assert abs(Fraction(state.d[1], 2 ** 52) - nominal_rate - v_dev) < 2 ** -30
+
+    check_epoch((200, -100, 0))
+    render(model, upstream, 400)
+    check_epoch((0, 0, 0))
+    render(model, upstream, 1000)
+    check_epoch((-300, 50, 0))
+    assert model.read(rm.STATUS) & rm.STATUS_STALE
+
+
+def test_epochs_reuse_buffer_and_unequal_length_continuous():
+    model = RreModel(12)
+    coefficients = (int(30.7 * 2 ** 24), int(-1.1e-4 * 2 ** 44),
+                    int(4e-10 * 2 ** 60), int(-3e-15 * 2 ** 76))
+    reference = -3000
+    shifted_reference = 5000
+    shifted = [
+        nominal_delay(coefficients, reference, shifted_reference) * 2 ** 24,
+        (Fraction(coefficients[1], 2 ** 44)
+         + 2 * Fraction(coefficients[2], 2 ** 60) * (shifted_reference - reference)
+         + 3 * Fraction(coefficients[3], 2 ** 76) * (shifted_reference - reference) ** 2) * 2 ** 44,
+        (Fraction(coefficients[2], 2 ** 60)
+         + 3 * Fraction(coefficients[3], 2 ** 76) * (shifted_reference - reference)) * 2 ** 60,
+        coefficients[3],
+    ]
+    shifted = tuple(round(value) for value in shifted)
+    for channel in range(12):
+        program(model, 1, channel, c0=coefficients[0], c1=coefficients[1],
+                c2=coefficients[2], c3=coefficients[3], gain=FULL_GAIN)
+        program(model, 0, channel, c0=shifted[0], c1=shifted[1],
+                c2=shifted[2], c3=shifted[3], gain=FULL_GAIN)
+    carrier = 77 * 2 ** 23
+    model.write(rm.CARRIER_K, carrier)
+    model.write(rm.REF_FRAME1, reference & rm.MASK32)
+    model.write(rm.REF_FRAME0, shifted_reference)
+    model.write(rm.MISS_THRESH, 1)
+    model.write(rm.CTRL, 1)
+    upstream = Upstream(model, {})
+    k_value = Fraction(carrier, 2 ** 23)
+
+    schedule = {0: True, 150: False, 263: True, 301: False, 700: False}
+    seq = 0
+    previous = None
+    for _ in range(1200):
+        frame = model.frame_count
+        if frame in schedule:
+            if schedule[frame]:
+                model.write(rm.CTRL, 3)
+            assert model.feedback(rm.pack_feedback(seq=seq))
+            seq += 1
+        if model.read(rm.LOADED) == 0xFFF:
+            delay = nominal_delay(coefficients, reference, frame)
+            state = model.states[5]
+            assert abs(Fraction(state.d[0], 2 ** 36) - delay) < 2 ** -21
+            phase = Fraction(state.p[0], 2 ** 32)
+            assert circular_distance(phase, -k_value * delay) < 2 ** -16
+            current = Fraction(state.d[0], 2 ** 36)
+            if previous is not None:
+                assert abs(current - previous) < Fraction(12, 10 ** 5)
+            previous = current
+        render(model, upstream, 1)
+    assert model.read(rm.MISS_FLAGS) == 0
+    assert model.read(rm.RANGE_FLAGS) == 0
+    status = model.read(rm.STATUS)
+    assert status & rm.STATUS_STALE
+    assert not status & rm.STATUS_SEQ_ERROR
+    assert (status >> 1) & 1 == 0
+
+
+# ----------------------------------------------------------------------------
+# Range, hold and miss rules
+# ----------------------------------------------------------------------------
+
+def integer_delay_output(signals, delays, frame):
+    total_i = 0
+    total_q = 0
+    for channel, delay in delays.items():
+        n = frame - delay
+        sample = signals[channel](n) if n >= 0 else (0, 0)
+        total_i += 6 * sample[0] * UNIT_GC
+        total_q += 6 * sample[1] * UNIT_GC
+    return rm.output_sample(total_i), rm.output_sample(total_q)
+
+
+def test_delay_range_edges():
+    cases = ((0, True), (59 * 4096, True), (-1, False), (59 * 4096 + 1, False),
+             (30 * 4096, True))
+    for dq, in_range in cases:
+        model = RreModel(16)
+        signal = sine_signal(90, 37)
+        program(model, 1, 0, c0=dq * 4096, gain=FULL_GAIN)
+        program(model, 1, 1, c0=40 * 2 ** 24, gain=FULL_GAIN)
+        model.write(rm.CHAN_ENABLE, 3)
+        model.write(rm.CTRL, 1)
+        upstream = Upstream(model, {c: signal for c in range(16)})
+        start_epoch(model, upstream, rm.pack_feedback())
+        model.write(rm.RANGE_FLAGS, 0xFFFF)
+        model.write(rm.UNDERRUN_FLAGS, 0xFFFF)
+        render(model, upstream, 80)
+        for _ in range(40):
+            k = model.frame_count
+            upstream.push_to(k + 4)
+            out = model.render_frame()
+            if in_range:
+                delays = {0: dq // 4096, 1: 40}
+            else:
+                delays = {1: 40}
+            assert out == integer_delay_output({0: signal, 1: signal}, delays, k)
+        assert model.read(rm.RANGE_FLAGS) == (0 if in_range else 1)
+        assert model.read(rm.UNDERRUN_FLAGS) == 0
+
+
+def test_shift_clamp_sets_range_flag():
+    model = RreModel(8)
+    for channel in (2, 3):
+        program(model, 1, channel, c0=2 ** 24, c1=2 ** 20, gain=FULL_GAIN)
+    model.write(rm.CTRL, 1)
+    load_2 = 1 + 4 + 2 * 4
+    model.write(rm.REF_FRAME1, load_2 + 32769)
+    start_epoch(model, Upstream(model, {}), rm.pack_feedback())
+    assert model.read(rm.RANGE_FLAGS) == 0b111
+    frames = model.frame_count - load_2
+    assert model.states[2].d[0] == 2 ** 36 + (frames - 32768) * 2 ** 12
+    assert model.states[3].d[0] == 2 ** 36 + (frames - 4 - 32765) * 2 ** 12
+
+
+def test_hold_and_mask_change_keep_channels_aligned():
+    model = RreModel(8)
+    signals = {0: sine_signal(60, 29), 1: sine_signal(50, 41, 1.0)}
+    delays = {0: 3, 1: 5}
+    for channel, delay in delays.items():
+        program(model, 1, channel, c0=delay * 2 ** 24, gain=FULL_GAIN)
+    model.write(rm.CHAN_ENABLE, 1)
+    upstream = Upstream(model, signals)
+
+    # prefill and enable
+    upstream.push_to(2)
+    model.write(rm.CTRL, 1)
+    assert model.render_frame() is None
+    upstream.push_to(3)
+    assert model.can_start()
+    start_epoch(model, upstream, rm.pack_feedback())
+
+    for _ in range(60):
+        k = model.frame_count
+        assert render(model, upstream, 1)[0] == integer_delay_output(signals, {0: 3}, k)
+
+    # mask change while streaming
+    model.write(rm.CHAN_ENABLE, 3)
+    for _ in range(30):
+        k = model.frame_count
+        assert render(model, upstream, 1)[0] == integer_delay_output(signals, delays, k)
+
+    # stream gap
+    k = model.frame_count
+    assert model.render_frame() == integer_delay_output(signals, delays, k)
+    assert model.render_frame() is None
+    assert model.read(rm.FRAME_COUNT) == k + 1
+    model.push_sample(0, *signals[0](upstream.next_index))
+    assert model.render_frame() is None
+    model.push_sample(1, *signals[1](upstream.next_index))
+    upstream.next_index += 1
+    assert model.render_frame() == integer_delay_output(signals, delays, k + 1)
+
+    # disable and enable
+    model.write(rm.CTRL, 0)
+    upstream.push_to(model.frame_count + 4)
+    assert model.render_frame() is None
+    assert model.read(rm.STATUS) & 1 == 0
+    model.write(rm.CTRL, 1)
+    for _ in range(20):
+        k = model.frame_count
+        assert render(model, upstream, 1)[0] == integer_delay_output(signals, delays, k)
+
+    # channel 1 alone
+    model.write(rm.CHAN_ENABLE, 2)
+    for _ in range(20):
+        k = model.frame_count
+        assert render(model, upstream, 1)[0] == integer_delay_output(signals, {1: 5}, k)
+
+    assert model.read(rm.UNDERRUN_FLAGS) == 0xFC
+    assert model.read(rm.RANGE_FLAGS) == 0
+
+
+def test_first_epoch_sets_no_miss_and_forced_miss_does():
+    model = RreModel(16)
+    forced = {3: 2 ** 14, 7: 2 ** 14, 9: -(2 ** 14), 12: 2 ** 13}
+    for channel in range(16):
+        program(model, 1, channel, c0=10 * 2 ** 24, u=(forced.get(channel, 0), 0, 0),
+                gain=FULL_GAIN)
+    model.write(rm.MISS_THRESH, 4096)
+    model.write(rm.CTRL, 1)
+    upstream = Upstream(model, {})
+
+    # first epoch
+    start_epoch(model, upstream, rm.pack_feedback(dp=(-128, 0, 0), seq=4))
+    assert model.read(rm.LOADED) == 0xFFFF
+    assert model.read(rm.MISS_FLAGS) == 0
+    assert model.states[3].d[0] == (10 * 2 ** 24 << 12) + (2 ** 14 * 128 << 15)
+
+    # back to nominal, so the 1-sample deviation is compared
+    render(model, upstream, 50)
+    start_epoch(model, upstream, rm.pack_feedback(seq=5), swap=False)
+    assert model.read(rm.MISS_FLAGS) == 0
+    model.write(rm.MISS_THRESH, 4095)
+    start_epoch(model, upstream, rm.pack_feedback(dp=(-128, 0, 0), seq=6), swap=False)
+    assert model.read(rm.MISS_FLAGS) == (1 << 3) | (1 << 7) | (1 << 9)
+    model.write(rm.MISS_FLAGS, 1 << 7)
+    assert model.read(rm.MISS_FLAGS) == (1 << 3) | (1 << 9)
+
+
+# ----------------------------------------------------------------------------
+# Registers and feedback port
+# ----------------------------------------------------------------------------
+
+def test_registers():
+    for channels, e, top in ((8, 4, 61), (12, 3, 40), (16, 2, 29), (10, 4, 48)):
+        model = RreModel(channels)
+        assert model.read(rm.CONFIG) == 1 | channels << 8 | e << 16 | e << 24
+        assert model.read(rm.LOOP_LATENCY) == e
+        model.write(rm.LOOP_LATENCY, 0)
+        assert model.read(rm.LOOP_LATENCY) == e
+        model.write(rm.LOOP_LATENCY, 0x1FF)
+        assert model.read(rm.LOOP_LATENCY) == top
+        model.write(rm.LOOP_LATENCY, e + 1)
+        assert model.read(rm.LOOP_LATENCY) == e + 1
+        model.write(rm.LOOP_LATENCY, 0, strobe=0xE)
+        assert model.read(rm.LOOP_LATENCY) == e + 1
+        model.write(rm.CHAN_ENABLE, MASK_ALL)
+        assert model.read(rm.CHAN_ENABLE) == (1 << channels) - 1
+
+    model = RreModel(12)
+    model.write(rm.CARRIER_K, rm.MASK32)
+    assert model.read(rm.CARRIER_K) == 0x7FFFFFFF
+    model.write(rm.MISS_THRESH, 0x12345678, strobe=0x2)
+    assert model.read(rm.MISS_THRESH) == 0x5600
+    model.write(rm.REF_FRAME0, 0xAABBCCDD, strobe=0x9)
+    assert model.read(rm.REF_FRAME0) == 0xAA0000DD
+    model.write(0x038, 5)
+    assert model.read(0x038) == 0
+    model.write(0x100, 5)
+    assert model.read(0x100) == 0 and model.read(0x900) == 0
+    model.write(0x403, 0x11223344)
+    model.write(0x7FC, 0xCAFEF00D)
+    model.write(0x7FC, 0x00000000, strobe=0x4)
+    assert model.read(0x400) == 0x11223344 and model.read(0x7FD) == 0xCA00F00D
+
+    # swap request
+    model.write(rm.CTRL, 2)
+    assert model.read(rm.CTRL) == 2 and model.read(rm.STATUS) == 4
+    model.write(rm.CTRL, 1)
+    assert model.read(rm.CTRL) == 3
+
+    # bad channel
+    model.push_sample(12, 1, 1)
+    assert model.read(rm.STATUS) & rm.STATUS_BAD_CHANNEL
+    model.write(rm.STATUS, rm.STATUS_BAD_CHANNEL, strobe=0x1)
+    assert model.read(rm.STATUS) & rm.STATUS_BAD_CHANNEL
+    model.write(rm.STATUS, rm.STATUS_BAD_CHANNEL)
+    assert not model.read(rm.STATUS) & rm.STATUS_BAD_CHANNEL
+    assert model.write_count == [0] * 12
+
+    # reset keeps the memory
+    model.reset()
+    assert model.read(rm.CTRL) == 0 and model.read(0x400) == 0x11223344
+
+
+
+def test_feedback_port():
+    model = RreModel(12)
+    upstream = Upstream(model, {})
+    assert model.feedback(rm.pack_feedback(seq=9))
+    assert model.read(rm.STATUS) & rm.STATUS_FB_DROPPED
+    assert not model.engine_busy
+    model.write(rm.STATUS, 0xF00)
+    model.write(rm.CTRL, 1)
+
+    # first word and busy port
+    assert model.feedback(rm.pack_feedback(seq=9))
+    assert model.read(rm.STATUS) == 0x9_0008
+    assert not model.feedback(rm.pack_feedback(seq=10))
+    last = model.load_frame(11)
+    assert last == 1 + 3 + 33
+    render(model, upstream, last)
+    assert model.engine_busy
+    render(model, upstream, 1)
+    assert not model.engine_busy
+    status = model.read(rm.STATUS)
+    assert status & rm.STATUS_STALE and not status & rm.STATUS_SEQ_ERROR
+
+    # sequence check
+    assert model.feedback(rm.pack_feedback(seq=10))
+    assert not model.read(rm.STATUS) & rm.STATUS_SEQ_ERROR
+    render(model, upstream, 40)
+    assert model.feedback(rm.pack_feedback(seq=12))
+    assert model.read(rm.STATUS) & rm.STATUS_SEQ_ERROR
+    assert model.read(rm.STATUS) >> 16 & 0xF == 12
+    render(model, upstream, 40)
+    model.write(rm.CTRL, 0)
+    assert model.feedback(rm.pack_feedback(seq=3))
+    assert model.read(rm.STATUS) >> 16 & 0xF == 12
