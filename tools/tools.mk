@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# tools.mk : the tools behind each step of the build
+# ----------------------------------------------------------------------------
+
+THREADS          ?= 8
+KIT_REF          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTHESIS        := gatesyn
+SYNTHESIS_SCRIPT := tools/synth.tcl
+SYNTHESIS_ID      = $(shell $(SYNTHESIS) --version 2>&1 | head -n 1)
+SYNTHESIS_LIBS   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
+                    $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# $(call synthesize,folder,top,channels,sdc,files)
+synthesize = THREADS=$(THREADS) $(SYNTHESIS) --run-record $(1)/run.json $(SYNTHESIS_SCRIPT) \
+             $(1) $(2) $(3) $(4) $(5) > $(1)/synth.log 2>&1
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+LAYOUT           := laypnr
+LAYOUT_ID         = $(shell $(LAYOUT) -version 2>&1 | tail -n 1)
+
+# $(call lay_out,script,log)
+lay_out = $(LAYOUT) -exit -no_splash -threads $(THREADS) --run-record $(basename $(2)).run.json \
+          -log $(2) $(1) > /dev/null
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+SIMULATOR        := poppy
+SIMULATOR_ID      = $(shell $(SIMULATOR) --version 2>&1 | head -n 1)
+SIMULATION_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                    $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+# $(call simulate,top,seed,plusargs,files,log)
+simulate = $(SIMULATOR) sim --top $(1) --seed $(2) $(4) $(3) > $(5) 2>&1
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+EQUIVALENCE      := eqcheck
+EQUIVALENCE_ID    = $(shell $(EQUIVALENCE) --version 2>&1 | head -n 1)
+EQUIVALENCE_WALL := 1800
+EQUIVALENCE_JOB  := tools/equivalence.yaml
+
+# $(call reference,file,sources,removed outputs)
+reference = $(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SYNTHESIS_LIBS)) $(addprefix --remove-port ,$(3)) \
+            --findings $(1).findings -o $(1) $(2) > $(1).log 2>&1
+
+# $(call equivalence_job,file)
+equivalence_job = sed 's|@KIT_REF@|$(KIT_REF)|g; s|@TOP@|$(TOP)|g; s|@WALL@|$(EQUIVALENCE_WALL)|; s|@THREADS@|$(THREADS)|' \
+                  $(EQUIVALENCE_JOB) > $(1)
+
+# $(call prove,job,log) from the job's own folder
+prove = $(EQUIVALENCE) --config $(1) > $(2) 2>&1
