@@ -1,0 +1,203 @@
+# ----------------------------------------------------------------------------
+# Makefile : build, layout and sign-off of rre
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL            := /bin/bash
+.SHELLFLAGS      := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP              := rre
+BUILD            := build/$(TOP)
+STAMPS           := $(BUILD)/stamps
+LOGS             := $(BUILD)/logs
+SIGNOFF_CONFIG   := signoff/$(TOP).toml
+
+RTL_FILES        := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES        := $(wildcard constraints/*.sdc)
+FUNC_SDC         := constraints/$(TOP)_func.sdc
+SYNTH_DIR        := $(BUILD)/synth
+SYNTH_NETLIST    := $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: all model tests synth ci-place eqcheck early signoff ci clean FORCE
+
+all: synth
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds one sum over the contents of a step's inputs and the words that steer it. It is rewritten only
+# when that sum changes, so a step runs again for new contents and never for new dates.
+# $(call stamp,file,inputs,words)
+stamp = mkdir -p $(dir $(1)) && { echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new && \
+        if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+
+# ============================================================================
+# Protocol models
+# ============================================================================
+
+MODELS           := $(wildcard model/*.m)
+MODEL_DIR        := build/model
+
+model: $(patsubst model/%.m,$(MODEL_DIR)/%.pass,$(MODELS))
+
+$(MODEL_DIR)/%.pass: model/%.m
+	mkdir -p $(MODEL_DIR)
+	rumur --output $(MODEL_DIR)/$*.c $<
+	cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
+	timeout 300 $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 || { tail -n 40 $(MODEL_DIR)/$*.log; exit 1; }
+	tail -n 5 $(MODEL_DIR)/$*.log
+	touch $@
+
+# ============================================================================
+# Testbench
+# ============================================================================
+
+BENCH_DIR        := build/bench
+BENCH_TOP        := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"] or {}; print(b.get("top", ""))')
+BENCH_FILES      := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"] or {}; print(" ".join(b.get("files", [])))')
+BENCH_RUNS       := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"] or {}; print(len(b.get("plusargs", [])))')
+CLOCK_PERIOD     := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# Each run of the bench under the simulator, as the design description lists them. A run passes when its last line
+# says so.
+tests:
+	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
+	@mkdir -p $(BENCH_DIR)
+	@for run in $$(seq 0 $$(( $(BENCH_RUNS) - 1 ))); do \
+	    args=$$(python3 -c "import json; print(json.load(open('design.json'))['bench']['plusargs'][$$run])"); \
+	    log=$(BENCH_DIR)/run$$run.log; \
+	    $(call simulate,$(BENCH_TOP),1,$$args +period_ns=$(CLOCK_PERIOD),$(SIMULATION_MODELS) $(RTL_FILES) $(BENCH_FILES),$$log); \
+	    last=$$(tail -n 1 $$log); \
+	    if [ "$$last" = "BENCH PASS" ]; then echo "pass  $$args"; else echo "FAIL  $$args: $$last"; failed=1; fi; \
+	done; \
+	exit $${failed:-0}
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth.sum: $(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) tools/tools.mk FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(SYNTHESIS_ID))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),$(TOP),-,$(FUNC_SDC),$(RTL_FILES)) || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# Each stage script reads the database of the stage that its load_design line names and saves its own, so the
+# order of the stages follows from the scripts themselves.
+STAGES           := $(basename $(notdir $(shell grep -l '^save_stage' flow/*.tcl)))
+FLOW_COMMON      := $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES))),$(wildcard flow/*.tcl))
+stage_input       = $(shell sed -n 's/^load_design \([a-z_0-9]*\).*/\1/p' flow/$(1).tcl | head -n 1)
+stage_database    = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(BUILD)/$(1).odb)
+
+export RRE_BUILD   = $(abspath $(BUILD))
+export RRE_NETLIST = $(abspath $(SYNTH_NETLIST))
+export RRE_SDC     = $(abspath $(FUNC_SDC))
+export RRE_THREADS = $(THREADS)
+
+define stage_rules
+$(STAMPS)/$(1).sum: $(call stage_database,$(call stage_input,$(1))) flow/$(1).tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$$(LAYOUT_ID))
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).sum
+	mkdir -p $(LOGS)
+	$$(call lay_out,flow/$(1).tcl,$(LOGS)/$(1).log) || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
+
+.PHONY: $(1)
+$(1): $(BUILD)/$(1).odb
+endef
+
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+# ============================================================================
+# Placed design
+# ============================================================================
+
+# The placed design that CI checks, with the scan chains stitched.
+CI_STAGE         := scan_swap
+CI_DEF           := $(BUILD)/$(CI_STAGE).def
+CI_NETLIST       := $(BUILD)/$(CI_STAGE).v
+
+ci-place: $(BUILD)/$(CI_STAGE).odb
+
+$(CI_NETLIST): $(BUILD)/$(CI_STAGE).odb
+	mkdir -p $(LOGS)
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) > $(BUILD)/write_netlist.tcl
+	$(call lay_out,$(BUILD)/write_netlist.tcl,$(LOGS)/write_netlist.log)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with
+# its inputs one level below.
+EQUIVALENCE_DIR  := $(realpath build)/$(TOP)/equivalence
+
+eqcheck: $(EQUIVALENCE_DIR)/pass
+
+$(STAMPS)/equivalence.sum: $(CI_NETLIST) $(RTL_FILES) tools/tools.mk $(EQUIVALENCE_JOB) tools/strip_ports.py FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(EQUIVALENCE_ID))
+
+# Scan is compared in functional mode, so the chain outputs leave both designs.
+$(EQUIVALENCE_DIR)/pass: $(STAMPS)/equivalence.sum $(SYNTH_NETLIST)
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	$(call reference,$(EQUIVALENCE_DIR)/in/reference.v,$(RTL_FILES),scan_out)
+	python3 tools/strip_ports.py $(CI_NETLIST) $(EQUIVALENCE_DIR)/in/netlist.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	$(call equivalence_job,$(EQUIVALENCE_DIR)/job.yaml)
+	cd $(EQUIVALENCE_DIR) && $(call prove,job.yaml,equivalence.log) || { tail -n 30 equivalence.log; exit 1; }
+	tail -n 3 $(EQUIVALENCE_DIR)/equivalence.log
+	touch $@
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+early: $(BUILD)/$(CI_STAGE).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_DEF)
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+SIGNOFF_CI_CHECKS := lock,design,bench
+CI_STEPS          := ci-validate ci-bench ci-place eqcheck early
+
+.PHONY: ci-validate ci-bench
+
+ci-validate:
+	signoff validate $(SIGNOFF_CONFIG)
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
+
+# Every step runs, so that one failure does not hide the state of the others.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD) $(MODEL_DIR) $(BENCH_DIR)
+
+FORCE:

@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# rre_scan_ports.sdc : scan chain ports in shift
+# ----------------------------------------------------------------------------
+
+# Chains by clock
+set scan_chains     10
+set axi_clk_chains  {9}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain in $axi_clk_chains} {
+        set outside $axi_clk_outside
+    } else {
+        set outside $clk_outside
+    }
+    set_input_delay  {*}$outside -max $scan_budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$outside -min 0.0          [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max $scan_budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0.0          [get_ports "scan_out\[$chain\]"]
+}

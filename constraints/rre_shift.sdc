@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------------
+# rre_shift.sdc : scan shift mode constraints of rre
+# ----------------------------------------------------------------------------
+
+set constraints_dir [file dirname [file normalize [info script]]]
+
+# Mode
+set clk_period      40.0
+set axi_clk_period  40.0
+set smp_budget      10.0
+set out_budget      10.0
+set fb_budget       10.0
+set axi_budget      10.0
+set scan_budget     10.0
+
+source $constraints_dir/rre_clocks.sdc
+
+# The chains shift, and the reset pins reach the flops past the bypassed synchronizers.
+set_case_analysis 1 [get_ports scan_en]
+# The chains shift, and the reset pins reach the flops past the bypassed synchronizers.
+set_case_analysis 1 [get_ports scan_mode]
+
+source $constraints_dir/rre_boundary.sdc
+source $constraints_dir/rre_core_ports.sdc
+source $constraints_dir/rre_axi_ports.sdc
+source $constraints_dir/rre_crossings.sdc
+source $constraints_dir/rre_scan_ports.sdc
