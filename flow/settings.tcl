@@ -1,0 +1,180 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : layout settings by stage of the flow
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Paths
+# ============================================================================
+
+proc setting_from_env {name default} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        set ::env($name) $default
+    }
+    return $::env($name)
+}
+
+set project_dir   [file normalize [file join [file dirname [info script]] ..]]
+set build_dir     [file normalize [setting_from_env RRE_BUILD   $project_dir/build/rre]]
+set netlist_file  [file normalize [setting_from_env RRE_NETLIST $build_dir/synth/rre.v]]
+set sdc_file      [file normalize [setting_from_env RRE_SDC     $project_dir/constraints/rre_func.sdc]]
+set report_dir    $build_dir/reports
+set thread_count  [setting_from_env RRE_THREADS 8]
+set design_top    rre
+file mkdir $build_dir $report_dir
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+set kit_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef      $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef      $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set history_cell  RM_IHPSG13_2P_256x16_c2_bm_bist
+set param_cell    RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_lefs    [list $kit_dir/sg13g2_sram/lef/$history_cell.lef $kit_dir/sg13g2_sram/lef/$param_cell.lef]
+set slow_libs     [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $kit_dir/sg13g2_sram/lib/${history_cell}_slow_1p08V_125C.lib \
+                        $kit_dir/sg13g2_sram/lib/${param_cell}_slow_1p08V_125C.lib]
+set fast_libs     [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $kit_dir/sg13g2_sram/lib/${history_cell}_fast_1p32V_m55C.lib \
+                        $kit_dir/sg13g2_sram/lib/${param_cell}_fast_1p32V_m55C.lib]
+set rc_script     $platform_dir/setRC.tcl
+set site_name     CoreSite
+set site_width    0.48
+set row_height    3.78
+
+# Clock gates come only from the RTL wrapper, so repairs never make new ones.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+                    sg13g2_decap_* sg13g2_fill_*}
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+set setup_corner  slow
+set hold_corner   fast
+set clock_period  7.299
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline at 1.4:1 from the area estimate, until the first full pass measures it.
+set core_sites    [setting_from_env RRE_CORE_SITES 3344]
+set core_rows     [setting_from_env RRE_CORE_ROWS  303]
+set core_margin_x 10.08
+set core_margin_y 11.34
+set target_aspect 1.4
+set target_util   56.0
+
+# Macro keep-outs
+set macro_halo    5.0
+set bank_gap      20.16
+
+# The channel between the bank rows holds the writer, the capture flops and the
+# tap rotation, about 100,000 um2 at the block's density over two bank widths.
+set channel_rows  30
+
+# Pins
+set pin_layer_ns  Metal2
+set pin_layer_ew  Metal3
+set pin_clearance 10.0
+set centre_pins   {clk rst_n}
+
+# Routing
+set signal_layers Metal2-Metal5
+set clock_layers  Metal2-Metal5
+set layer_adjust  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width    0.44
+set strap_layer   TopMetal1
+set strap_width   2.2
+set strap_pitch   75.6
+set strap_offset  13.6
+set sram_layer    Metal5
+set sram_width    2.0
+set sram_pitch    20.0
+set sram_offset   6.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chains   [setting_from_env RRE_SCAN_CHAINS 10]
+set chain_limit   800
+set chain_balance 0.10
+set scan_domains  {clk axi_clk}
+set scan_twins    {sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+                   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+                   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+                   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density 0.60
+set place_seed    [setting_from_env RRE_PLACE_SEED 1]
+
+# ============================================================================
+# Cloning
+# ============================================================================
+
+# Registers are found by the names that the RTL gives them: the fractional delay,
+# the carrier phase and the channel index, in any stage.
+set clone_patterns {{mu_s[0-9]} {p0_s[0-9]} {ph_s[0-9]} {phase_s[0-9]} {chan_s[0-9]}}
+set clone_direct   8
+set clone_buffered 24
+set clone_buffer   sg13g2_buf_4
+set clone_min_fanout 9
+
+# A group behind a buffer level needs this much slack at all its pins, which
+# covers the buffer's own delay at the slow corner.
+set clone_buffer_slack 0.30
+
+# ============================================================================
+# Design loading
+# ============================================================================
+
+# Every stage reads the kit and the previous stage's database in the same way.
+proc load_design {stage_in} {
+    global tech_lef cell_lef macro_lefs slow_libs fast_libs setup_corner hold_corner
+    global build_dir sdc_file rc_script dont_use_cells thread_count
+    global netlist_file design_top
+
+    set_thread_count $thread_count
+    define_corners $setup_corner $hold_corner
+    foreach lib $slow_libs {
+        read_liberty -corner $setup_corner $lib
+    }
+    foreach lib $fast_libs {
+        read_liberty -corner $hold_corner $lib
+    }
+
+    if {$stage_in eq "synth"} {
+        read_lef $tech_lef
+        read_lef $cell_lef
+        foreach lef $macro_lefs {
+            read_lef $lef
+        }
+        read_verilog $netlist_file
+        link_design $design_top
+    } else {
+        read_db $build_dir/$stage_in.odb
+    }
+
+    read_sdc $sdc_file
+    source $rc_script
+    set_dont_use $dont_use_cells
+}
+
+proc save_stage {stage} {
+    global build_dir
+    write_db  $build_dir/$stage.odb
+    write_def $build_dir/$stage.def
+}
