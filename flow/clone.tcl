@@ -102,8 +102,11 @@ if {[llength $candidates] == 0} {
 
 set report [open $report_dir/clone.rpt w]
 puts $report [format "%-48s %6s %6s %7s %9s" register sinks clones buffers d_fanout]
-set clone_count  0
-set buffer_count 0
+# Each driver keeps one pin for the scan chain, which is stitched later.
+set direct_loads   [expr {$clone_direct - 1}]
+set buffered_loads [expr {$clone_buffered - 1}]
+set clone_count    0
+set buffer_count   0
 set buffer_master [$db findMaster $clone_buffer]
 
 foreach register $candidates {
@@ -129,10 +132,7 @@ foreach register $candidates {
         }
         set frontier $next
     }
-    if {[llength $leaves] <= $clone_direct && [llength $tree_buffers] == 0} {
-        continue
-    }
-    if {[llength $leaves] < $clone_min_fanout} {
+    if {[llength $leaves] <= $direct_loads && [llength $tree_buffers] == 0} {
         continue
     }
     set slack_of [dict create]
@@ -154,7 +154,12 @@ foreach register $candidates {
         }
     }
     set sinks_total [llength $items]
-    if {$sinks_total <= $clone_direct} {
+    if {$sinks_total <= $direct_loads} {
+        foreach output [output_iterms $register] {
+            [$output getNet] setDoNotTouch 1
+        }
+        puts $report [format "%-48s %6d %6d %7d %9d" [string map {\\ {}} $register_name] $sinks_total 0 0 \
+            [llength [sink_iterms [[$register findITerm D] getNet]]]]
         continue
     }
     foreach item $items {
@@ -165,15 +170,15 @@ foreach register $candidates {
     # A part of up to 24 loads takes one buffer level where every load has the
     # slack for it, and is cut into parts of 8 driven directly where not.
     set groups {}
-    foreach part [split_by_place $items $clone_buffered] {
+    foreach part [split_by_place $items $buffered_loads] {
         set worst 1e30
         foreach item $part {
             set worst [expr {min($worst, [lindex $item 2 2])}]
         }
-        if {$worst >= $clone_buffer_slack && [llength $part] > $clone_direct} {
+        if {$worst >= $clone_buffer_slack && [llength $part] > $direct_loads} {
             lappend groups [list buffered $part]
         } else {
-            foreach small [split_by_place $part $clone_direct] {
+            foreach small [split_by_place $part $direct_loads] {
                 lappend groups [list direct $small]
             }
         }
@@ -201,9 +206,10 @@ foreach register $candidates {
         }
     }
 
-    set clones  0
-    set buffers 0
-    set index   0
+    set clones     0
+    set buffers    0
+    set index      0
+    set group_nets {}
     foreach group $groups {
         lassign $group kind part
         lassign [centroid $part] x y
@@ -233,6 +239,7 @@ foreach register $candidates {
                 $driver_term connect $driver_net
             }
             set pin_sinks [dict get $sinks_by_pin $pin]
+            lappend group_nets $driver_net
             if {$kind eq "direct"} {
                 foreach sink $pin_sinks {
                     [lindex $sink 2] connect $driver_net
@@ -246,6 +253,7 @@ foreach register $candidates {
                 set buffer_net [odb::dbNet_create $block $buffer_name]
                 [$buffer findITerm A] connect $driver_net
                 [$buffer findITerm X] connect $buffer_net
+                lappend group_nets $buffer_net
                 lassign [centroid $leaf_part] bx by
                 $buffer setLocation $bx $by
                 $buffer setPlacementStatus PLACED
@@ -255,6 +263,11 @@ foreach register $candidates {
             }
         }
         incr index
+    }
+
+    # The group's nets are kept from later repairs, whose buffers would add a level.
+    foreach net $group_nets {
+        $net setDoNotTouch 1
     }
 
     set d_net [[$register findITerm D] getNet]

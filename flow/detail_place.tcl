@@ -45,6 +45,9 @@ foreach inst [$block getInsts] {
 }
 set stage_report [open $report_dir/stage_balance.rpt w]
 puts $stage_report "stage_balance period $clock_period corner $setup_corner endpoints [llength $stage_pins]"
+foreach pin $stage_pins {
+    puts $stage_report "endpoint [get_full_name $pin]"
+}
 close $stage_report
 if {[llength $stage_pins] > 0} {
     report_checks -path_delay max -scenes $setup_corner -to $stage_pins -endpoint_path_count 1 \

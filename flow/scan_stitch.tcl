@@ -212,6 +212,15 @@ proc q_net {flop} {
     return $net
 }
 
+# The nets of clone groups are kept from repairs, and their drivers left a pin
+# free for the chain.
+proc connect_kept {iterm net} {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $kept
+}
+
 proc port_net {name} {
     global block
     set bterm [$block findBTerm $name]
@@ -260,7 +269,7 @@ foreach chain $chain_list {
         if {[$scd getNet] ne "NULL"} {
             $scd disconnect
         }
-        $scd connect $previous
+        connect_kept $scd $previous
         set previous [q_net $flop]
     }
 
@@ -288,7 +297,10 @@ foreach chain $chain_list {
             }
         }
     }
+    set kept [$previous isDoNotTouch]
+    $previous setDoNotTouch 0
     $scan_out_term connect $previous
+    $previous setDoNotTouch $kept
 
     puts $report [format "%-6d %-8s %6d %-14s %-14s %s" $index $domain [llength $members] \
         "scan_in\[$index\]" "scan_out\[$index\]" [string map {\\ {}} [[lindex $members end] getName]]]

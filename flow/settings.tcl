@@ -131,7 +131,6 @@ set clone_patterns {{mu_s[0-9]} {p0_s[0-9]} {ph_s[0-9]} {phase_s[0-9]} {chan_s[0
 set clone_direct   8
 set clone_buffered 24
 set clone_buffer   sg13g2_buf_4
-set clone_min_fanout 9
 
 # A group behind a buffer level needs this much slack at all its pins, which
 # covers the buffer's own delay at the slow corner.
