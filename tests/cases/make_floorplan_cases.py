@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# make_floorplan_cases.py : small placed designs for check_floorplan.py
+# ----------------------------------------------------------------------------
+"""Write a small DEF with the block's outline, macros, pins and ten one-to-two
+flop scan chains, and one faulty copy of it for each check that it exercises.
+
+The files are written beside this script. Run it again after changing it.
+"""
+
+import os
+
+HERE      = os.path.dirname(os.path.abspath(__file__))
+DIE       = (1625280, 1168020)
+CORE      = (10080, 11340, 1615200, 1156680)
+HISTORY   = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+PARAM     = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+FLOP      = "sg13g2_sdfrbpq_1"
+BANKS     = [("g_history[0].u_bank.u_sram", 10080, 11340, "FS"),
+             ("g_history[1].u_bank.u_sram", 450240, 11340, "FS"),
+             ("g_history[2].u_bank.u_sram", 10080, 273380, "N"),
+             ("g_history[3].u_bank.u_sram", 450240, 273380, "N")]
+PARAMS    = [("u_param.u_sram", 10080, 1037900, "N")]
+HISTORY_BIST = ([f"{p}_BIST_{s}" for p in "AB" for s in ("CLK", "EN", "MEN", "WEN", "REN")]
+                + [f"{p}_BIST_ADDR[{i}]" for p in "AB" for i in range(8)]
+                + [f"{p}_BIST_{s}[{i}]" for p in "AB" for s in ("DIN", "BM") for i in range(16)])
+PARAM_BIST = ([f"A_BIST_{s}" for s in ("CLK", "EN", "MEN", "WEN", "REN")]
+              + [f"A_BIST_ADDR[{i}]" for i in range(8)]
+              + [f"A_BIST_{s}[{i}]" for s in ("DIN", "BM") for i in range(32)])
+
+# Pins: name, direction, layer, x, y
+PINS = [("clk", "INPUT", "Metal2", 810480, 1167660),
+        ("rst_n", "INPUT", "Metal2", 815280, 1167660),
+        ("smp_valid", "INPUT", "Metal3", 360, 200000),
+        ("smp_ready", "OUTPUT", "Metal3", 360, 220000),
+        ("out_valid", "OUTPUT", "Metal3", 1624920, 300000),
+        ("fb_valid", "INPUT", "Metal2", 440160, 1167660),
+        ("fb_ready", "OUTPUT", "Metal2", 460320, 1167660),
+        ("axi_clk", "INPUT", "Metal2", 830400, 1167660),
+        ("s_axi_awvalid", "INPUT", "Metal2", 840480, 1167660),
+        ("scan_en", "INPUT", "Metal2", 895200, 360)]
+PINS += [(f"scan_in[{i}]", "INPUT", "Metal2", 905280 + 20160 * i, 360) for i in range(10)]
+PINS += [(f"scan_out[{i}]", "OUTPUT", "Metal2", 915360 + 20160 * i, 360) for i in range(10)]
+
+
+def flops():
+    """Two flops for each core chain and one for the AXI chain; chain 8 holds a synchronizer."""
+    cells = {}
+    for chain in range(9):
+        for step in range(2):
+            cells[f"core_{chain}_{step}"] = (1000080 + 40320 * step, 500000 + 18900 * chain, "clk")
+    cells["axi_0_0"] = (1200000, 700000, "axi_clk")
+    return cells
+
+
+def build(fault=None):
+    cells = flops()
+    chains = [[f"core_{c}_0", f"core_{c}_1"] for c in range(9)] + [["axi_0_0"]]
+    pins = list(PINS)
+    banks = list(BANKS)
+    extra = []
+    special_top = "TopMetal1"
+
+    if fault == "rotated_bank":
+        banks[0] = banks[0][:3] + ("N",)
+    if fault == "pin_side":
+        pins = [("smp_valid", "INPUT", "Metal2", 600000, 1167660) if p[0] == "smp_valid" else p for p in pins]
+    if fault == "chain_end":
+        chains[8] = [f"core_8_1", f"core_8_0"]
+    if fault == "halo":
+        extra.append(("stray_cell", "sg13g2_buf_1", 200000, 150000))
+    if fault == "top_metal2":
+        special_top = "TopMetal2"
+
+    lines = ["# Written by make_floorplan_cases.py; do not edit.",
+             "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN rre ;",
+             "UNITS DISTANCE MICRONS 1000 ;",
+             f"DIEAREA ( 0 0 ) ( {DIE[0]} {DIE[1]} ) ;",
+             f"ROW ROW_0 CoreSite {CORE[0]} {CORE[1]} N DO 3344 BY 1 STEP 480 0 ;",
+             f"ROW ROW_1 CoreSite {CORE[0]} {CORE[3] - 3780} FS DO 3344 BY 1 STEP 480 0 ;"]
+
+    components = []
+    for name, x, y, orient in banks:
+        components.append(f"    - {escape(name)} {HISTORY} + FIXED ( {x} {y} ) {orient} ;")
+    for name, x, y, orient in PARAMS:
+        components.append(f"    - {escape(name)} {PARAM} + FIXED ( {x} {y} ) {orient} ;")
+    for name, (x, y, _) in cells.items():
+        components.append(f"    - {name} {FLOP} + PLACED ( {x} {y} ) N ;")
+    components.append("    - tie_low sg13g2_tielo + PLACED ( 1100160 400000 ) N ;")
+    components.append("    - tie_high sg13g2_tiehi + PLACED ( 1100160 403780 ) N ;")
+    for name, master, x, y in extra:
+        components.append(f"    - {name} {master} + PLACED ( {x} {y} ) N ;")
+    lines += [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
+
+    pin_lines = []
+    for name, direction, layer, x, y in pins:
+        pin_lines.append(f"    - {escape(name)} + NET {escape(name)} + DIRECTION {direction} + USE SIGNAL")
+        pin_lines.append(f"      + PORT + LAYER {layer} ( -100 -360 ) ( 100 360 ) + FIXED ( {x} {y} ) N ;")
+    pin_lines.append("    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER")
+    pin_lines.append("      + PORT + LAYER TopMetal1 ( -1100 -572670 ) ( 1100 572670 ) + FIXED ( 23680 584010 ) N ;")
+    pin_lines.append("    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND")
+    pin_lines.append("      + PORT + LAYER TopMetal1 ( -1100 -572670 ) ( 1100 572670 ) + FIXED ( 61480 584010 ) N ;")
+    lines += [f"PINS {len(pins) + 2} ;"] + pin_lines + ["END PINS"]
+
+    nets = {}
+    nets["clk"] = ["( PIN clk )"] + [f"( {n} CLK )" for n, c in cells.items() if c[2] == "clk"]
+    nets["axi_clk"] = ["( PIN axi_clk )"] + [f"( {n} CLK )" for n, c in cells.items() if c[2] == "axi_clk"]
+    nets["scan_en"] = ["( PIN scan_en )"] + [f"( {n} SCE )" for n in cells]
+    for index, members in enumerate(chains):
+        nets[f"scan_in[{index}]"] = [f"( PIN scan_in[{index}] )", f"( {members[0]} SCD )"]
+        for first, second in zip(members, members[1:]):
+            nets[f"{first}_q"] = [f"( {first} Q )", f"( {second} SCD )"]
+        nets[f"{members[-1]}_q"] = [f"( {members[-1]} Q )", f"( PIN scan_out[{index}] )"]
+
+    # The first stage of chain 8 samples the AXI flop, and its second stage follows it.
+    nets["axi_0_0_q"].append("( core_8_0 D )")
+    nets.setdefault("core_8_0_q", ["( core_8_0 Q )"]).append("( core_8_1 D )")
+
+    low = ["( tie_low L_LO )"]
+    high = ["( tie_high L_HI )"]
+    for name, *_ in banks:
+        low += [f"( {escape(name)} {pin} )" for pin in HISTORY_BIST]
+        high += [f"( {escape(name)} A_DLY )", f"( {escape(name)} B_DLY )"]
+    for name, *_ in PARAMS:
+        low += [f"( {escape(name)} {pin} )" for pin in PARAM_BIST]
+        high += [f"( {escape(name)} A_DLY )"]
+    nets["tie_low_net"] = low
+    nets["tie_high_net"] = high
+    for name in ("smp_valid", "smp_ready", "out_valid", "fb_valid", "fb_ready", "rst_n", "s_axi_awvalid"):
+        nets[name] = [f"( PIN {name} )"]
+
+    lines.append(f"NETS {len(nets)} ;")
+    for name, connections in nets.items():
+        lines.append(f"    - {escape(name)}")
+        for start in range(0, len(connections), 6):
+            lines.append("      " + " ".join(connections[start:start + 6]))
+        lines.append("      + USE SIGNAL ;")
+    lines.append("END NETS")
+
+    special = []
+    for net, offset in (("VDD", 23680), ("VSS", 61480)):
+        wires = [f"      + ROUTED {special_top} 2200 + SHAPE STRIPE ( {offset} {CORE[1]} ) ( {offset} {CORE[3]} )"]
+        for name, x, y, orient in banks + PARAMS:
+            width = 419950 if name.startswith("g_history") else 416640
+            strap_y = y + (40000 if net == "VDD" else 60000)
+            wires.append(f"      NEW Metal5 2000 + SHAPE STRIPE ( {x + 6000} {strap_y} ) ( {x + width - 6000} {strap_y} )")
+        special.append(f"    - {net} ( * {net} ) + USE {'POWER' if net == 'VDD' else 'GROUND'}")
+        special += wires
+        special[-1] += " ;"
+    lines += ["SPECIALNETS 2 ;"] + special + ["END SPECIALNETS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+def escape(name):
+    return name.replace("[", "\\[").replace("]", "\\]") if "." in name else name
+
+
+def main():
+    cases = {"floorplan_good.def": None,
+             "floorplan_rotated_bank.def": "rotated_bank",
+             "floorplan_pin_side.def": "pin_side",
+             "floorplan_chain_end.def": "chain_end",
+             "floorplan_halo.def": "halo",
+             "floorplan_top_metal2.def": "top_metal2"}
+    for name, fault in cases.items():
+        with open(os.path.join(HERE, name), "w") as handle:
+            handle.write(build(fault))
+
+
+if __name__ == "__main__":
+    main()
