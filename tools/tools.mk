@@ -26,6 +26,7 @@ synthesize = THREADS=$(THREADS) $(SYNTHESIS) --run-record $(1)/run.json $(SYNTHE
 
 LAYOUT           := laypnr
 LAYOUT_ID         = $(shell $(LAYOUT) -version 2>&1 | tail -n 1)
+PLACE_CHECKS     := tools/place_checks.tcl
 
 # $(call lay_out,script,log)
 lay_out = $(LAYOUT) -exit -no_splash -threads $(THREADS) --run-record $(basename $(2)).run.json \
