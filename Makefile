@@ -21,7 +21,7 @@ FUNC_SDC         := constraints/$(TOP)_func.sdc
 SYNTH_DIR        := $(BUILD)/synth
 SYNTH_NETLIST    := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all model tests synth ci-place eqcheck early signoff ci clean FORCE
+.PHONY: all model tests synth ci-place check-floorplan eqcheck early signoff ci clean FORCE
 
 all: synth
 
@@ -126,11 +126,18 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 # ============================================================================
 
 # The placed design that CI checks, with the scan chains stitched.
-CI_STAGE         := scan_swap
+CI_STAGE         := detail_place
 CI_DEF           := $(BUILD)/$(CI_STAGE).def
 CI_NETLIST       := $(BUILD)/$(CI_STAGE).v
 
+# Placement ends on the checks that the layout tool makes of its own database: legal cells and macros, a connected
+# grid, and every register clocked and every endpoint timed.
 ci-place: $(BUILD)/$(CI_STAGE).odb
+	RRE_CHECK_STAGE=$(CI_STAGE) $(call lay_out,$(PLACE_CHECKS),$(LOGS)/place_checks.log) || \
+	    { tail -n 30 $(LOGS)/place_checks.log; exit 1; }
+
+check-floorplan: $(BUILD)/$(CI_STAGE).odb
+	python3 scripts/check_floorplan.py $(CI_DEF)
 
 $(CI_NETLIST): $(BUILD)/$(CI_STAGE).odb
 	mkdir -p $(LOGS)
@@ -177,7 +184,7 @@ signoff:
 # ============================================================================
 
 SIGNOFF_CI_CHECKS := lock,design,bench
-CI_STEPS          := ci-validate ci-bench ci-place eqcheck early
+CI_STEPS          := ci-validate ci-bench ci-place eqcheck early check-floorplan
 
 .PHONY: ci-validate ci-bench
 
