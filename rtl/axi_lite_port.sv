@@ -1,0 +1,114 @@
+// ----------------------------------------------------------------------------
+// axi_lite_port.sv : AXI4-Lite slave channels, one transaction
+// ----------------------------------------------------------------------------
+
+module axi_lite_port (
+  input  logic        axi_clk,
+  input  logic        rst_n,
+
+  // AXI4-Lite slave
+  input  logic [11:0] s_axi_awaddr,
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  output logic [1:0]  s_axi_bresp,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  input  logic [11:0] s_axi_araddr,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+
+  // Bridge
+  input  logic        accept_allowed,
+  output logic        capture,
+  output logic        capture_write,
+  output logic [11:2] capture_addr,
+  output logic [31:0] capture_wdata,
+  output logic [3:0]  capture_wstrb,
+  input  logic        respond,
+  input  logic        respond_error,
+  input  logic [31:0] respond_data,
+  output logic        response_taken
+);
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  logic write_ready;
+  logic read_ready;
+  logic serving_write;
+  logic write_waiting;
+  logic accept_write;
+  logic accept_read;
+  logic unused_byte_offset;
+
+  // Byte offsets are ignored
+  assign unused_byte_offset = ^{s_axi_awaddr[1:0], s_axi_araddr[1:0]};
+
+  // Acceptance, a complete write goes before a waiting read
+  // The ready flags rise one cycle after the valids are seen and stay high for exactly one cycle, so each
+  // handshake completes once while the valids are held.
+  assign write_waiting = s_axi_awvalid && s_axi_wvalid;
+  assign accept_write  = accept_allowed && !write_ready && !read_ready && write_waiting;
+  assign accept_read   = accept_allowed && !write_ready && !read_ready && !write_waiting && s_axi_arvalid;
+
+  always_ff @(posedge axi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ready   <= 1'b0;
+      read_ready    <= 1'b0;
+      serving_write <= 1'b0;
+    end else begin
+      write_ready <= accept_write;
+      read_ready  <= accept_read;
+      if (capture) begin
+        serving_write <= write_ready;
+      end
+    end
+  end
+
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready  = write_ready;
+  assign s_axi_arready = read_ready;
+
+  // Capture into the bridge's holding registers
+  assign capture       = write_ready || read_ready;
+  assign capture_write = write_ready;
+  assign capture_addr  = write_ready ? s_axi_awaddr[11:2] : s_axi_araddr[11:2];
+  assign capture_wdata = s_axi_wdata;
+  assign capture_wstrb = s_axi_wstrb;
+
+  // Responses
+  always_ff @(posedge axi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axi_bvalid <= 1'b0;
+      s_axi_bresp  <= RESP_OKAY;
+      s_axi_rvalid <= 1'b0;
+      s_axi_rresp  <= RESP_OKAY;
+      s_axi_rdata  <= 32'd0;
+    end else begin
+      if (respond && serving_write) begin
+        s_axi_bvalid <= 1'b1;
+        s_axi_bresp  <= respond_error ? RESP_SLVERR : RESP_OKAY;
+      end else if (s_axi_bready) begin
+        s_axi_bvalid <= 1'b0;
+      end
+      if (respond && !serving_write) begin
+        s_axi_rvalid <= 1'b1;
+        s_axi_rresp  <= respond_error ? RESP_SLVERR : RESP_OKAY;
+        s_axi_rdata  <= respond_error ? 32'd0 : respond_data;
+      end else if (s_axi_rready) begin
+        s_axi_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  assign response_taken = (s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready);
+
+endmodule
