@@ -387,7 +387,8 @@ p3 = sat40(rhe(-K d3, 23))                                         x[40, 76]
 Here K is the integer value of ``CARRIER_K`` (u[31, 23]), the products with K use the saturated d_j, and ref_b is
 ``REF_FRAME0`` or ``REF_FRAME1``. The nominal cubic is first shifted to the load frame, and the deviation is then added
 there as P + V s_c in delay and V in rate, so the velocity deviation grows only over the s_c frames since the feedback.
-When the clamp on t acts, the channel's ``RANGE_FLAGS`` bit is set. Since A1 2^24 + A2 2^16 + A3 is exact at L 76, d1
+When the clamp on t acts, the channel's ``RANGE_FLAGS`` bit is set while the engine computes that channel, at
+most E frames before its load. Since A1 2^24 + A2 2^16 + A3 is exact at L 76, d1
 holds a1 + a2 + a3 rounded once, and d2 holds 2 a2 + 6 a3 rounded once.
 
 The gain G (word 5) is loaded with the terms, and each channel keeps its own gain register in its stepper bank.
@@ -497,7 +498,8 @@ keeps it within 512 cycles. Frame holds (8.4) add their length to that figure.
 ``fb_ready`` is low during a core reset, and while an epoch is in progress, from the word's acceptance to the load of
 channel N - 1. A word that arrives while rendering is disabled is accepted and dropped, and sets ``fb_dropped``. The
 engine compares each word's sequence number with the previous one plus 1 (modulo 16), sets ``seq_error`` on a
-mismatch, and uses the word in either case. The first word after a reset is not compared.
+mismatch, and uses the word in either case. The first word after a reset is not compared. A dropped word is neither
+compared nor recorded in ``last_seq``.
 
 At the load, the stepper compares its own d0, as stepped to frame f_c, with the new d0, and sets the channel's
 ``MISS_FLAGS`` bit when |old d0 - new d0| > ``MISS_THRESH`` x 2^24. The compare is made only for a channel whose
