@@ -38,9 +38,6 @@ module axi_lite_port (
   output logic        response_taken
 );
 
-  localparam logic [1:0] RESP_OKAY   = 2'b00;
-  localparam logic [1:0] RESP_SLVERR = 2'b10;
-
   logic write_ready;
   logic read_ready;
   logic serving_write;
@@ -85,29 +82,36 @@ module axi_lite_port (
   assign capture_wstrb = s_axi_wstrb;
 
   // Responses
+  // Only OKAY (0) and SLVERR (2) are answered, so the low response bit is tied low.
+  logic write_error;
+  logic read_error;
+
   always_ff @(posedge axi_clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_bvalid <= 1'b0;
-      s_axi_bresp  <= RESP_OKAY;
+      write_error  <= 1'b0;
       s_axi_rvalid <= 1'b0;
-      s_axi_rresp  <= RESP_OKAY;
+      read_error   <= 1'b0;
       s_axi_rdata  <= 32'd0;
     end else begin
       if (respond && serving_write) begin
         s_axi_bvalid <= 1'b1;
-        s_axi_bresp  <= respond_error ? RESP_SLVERR : RESP_OKAY;
+        write_error  <= respond_error;
       end else if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
       end
       if (respond && !serving_write) begin
         s_axi_rvalid <= 1'b1;
-        s_axi_rresp  <= respond_error ? RESP_SLVERR : RESP_OKAY;
+        read_error   <= respond_error;
         s_axi_rdata  <= respond_error ? 32'd0 : respond_data;
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
       end
     end
   end
+
+  assign s_axi_bresp = {write_error, 1'b0};
+  assign s_axi_rresp = {read_error, 1'b0};
 
   assign response_taken = (s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready);
 
