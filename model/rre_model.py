@@ -15,8 +15,9 @@ placed on a frame boundary:
   render_frame() renders next (frame_count), so its epoch starts at
   frame_count + 1;
 * AXI accesses made between frames take effect before the next frame starts;
-* the engine reads a channel's parameter words, CARRIER_K and the reference
-  frame when frame f_c - E starts.
+* the engine takes LOOP_LATENCY, CARRIER_K and the reference frame when
+  frame F starts, and reads a channel's parameter words when frame f_c - E
+  starts.
 """
 
 import math
@@ -288,12 +289,14 @@ def engine_terms(words, feedback_word, load_frame, reference_frame, shift,
 
 @dataclass
 class Epoch:
-    """One epoch: start frame F, latched L, word, buffer and held results."""
+    """One epoch: start frame F, word, values taken at F and held results."""
 
     start: int
-    latency: int
     word: int
+    latency: int = None
     buffer: int = 0
+    reference_frame: int = 0
+    carrier_k: int = 0
     results: dict = field(default_factory=dict)
 
 
@@ -417,9 +420,13 @@ class RreModel:
         return self.enable and self._frame > 0
 
     def load_frame(self, channel, epoch=None):
-        """Load frame f_c of channel in the current (or given) epoch."""
+        """Load frame f_c of channel in the current (or given) epoch.
+
+        Before frame F has started, LOOP_LATENCY as it stands is assumed.
+        """
         epoch = epoch or self.epoch
-        return epoch.start + epoch.latency + channel * self.frames_per_channel
+        latency = self.loop_latency if epoch.latency is None else epoch.latency
+        return epoch.start + latency + channel * self.frames_per_channel
 
     def _status(self):
         return (int(self.running)
@@ -559,7 +566,7 @@ class RreModel:
             self.status_flags |= STATUS_SEQ_ERROR
         self.last_seq = seq
         self.seq_valid = True
-        self.epoch = Epoch(self._frame + 1, self.loop_latency, word & ((1 << 64) - 1))
+        self.epoch = Epoch(self._frame + 1, word & ((1 << 64) - 1))
         return True
 
     # ------------------------------------------------------------------------
@@ -593,6 +600,9 @@ class RreModel:
             else:
                 self.status_flags |= STATUS_STALE
             epoch.buffer = self.active_buffer
+            epoch.latency = self.loop_latency
+            epoch.reference_frame = self.ref_frame[epoch.buffer]
+            epoch.carrier_k = self.carrier_k
 
         # engine starts
         if epoch is not None:
@@ -629,8 +639,7 @@ class RreModel:
         words = self.memory[base:base + 8]
         shift = epoch.latency + channel * self.frames_per_channel
         return engine_terms(words, epoch.word, load & MASK32,
-                            self.ref_frame[epoch.buffer], shift,
-                            self.carrier_k)
+                            epoch.reference_frame, shift, epoch.carrier_k)
 
     def _load(self, channel, terms):
         bit = 1 << channel
@@ -655,17 +664,17 @@ class RreModel:
         return self.history[channel][n % 64]
 
     def _slot(self, channel, k, state, enabled):
+        # A channel out of range still reads and checks its taps, and only
+        # its contribution to the sum is dropped.
         dq, m, mu = delay_to_taps(state.d[0])
         in_range = delay_in_range(dq)
         if not in_range:
             self.range_flags |= 1 << channel
-            return SlotTrace(channel, dq, m, mu, False, (), (), 0, 0,
-                             phase_index(state.p[0]), 0, 0, 0, 0, False)
         taps = [self._read_tap(channel, n) for n in range(k - m - 1, k - m + 3)]
         taps_i = tuple(tap[0] for tap in taps)
         taps_q = tuple(tap[1] for tap in taps)
         y_i = farrow(taps_i, mu)
         y_q = farrow(taps_q, mu)
         r_i, r_q, ph, gc, gs = rotate(y_i, y_q, state.p[0], state.gain)
-        return SlotTrace(channel, dq, m, mu, True, taps_i, taps_q, y_i, y_q,
-                         ph, gc, gs, r_i, r_q, enabled)
+        return SlotTrace(channel, dq, m, mu, in_range, taps_i, taps_q, y_i, y_q,
+                         ph, gc, gs, r_i, r_q, enabled and in_range)

@@ -218,21 +218,21 @@ def delayed_sine_run(c0, c1, frames, channels=12):
         interpolation_bound(amplitude, omega, exact_taps=True)
 
 
-def test_pure_delay_constant():
+def test_pure_delay_sine():
+    # constant delays on both sides of the integer crossings
     for delay in (5.0, 5.25, 5.5, 5.75, 6.0, 5 + 1 / 4096, 6 - 1 / 4096, 0.0, 59.0):
         records, bound, tight = delayed_sine_run(int(delay * 2 ** 24), 0, 64)
         assert all(m == math.ceil(delay) for _, m, _, _ in records)
         assert max(abs(e) for _, _, e, _ in records) <= bound, delay
         assert max(abs(e) for _, _, _, e in records) <= tight, delay
 
-
-def test_pure_delay_sweep_across_crossing():
+    # sweeps through 6 upwards and 5 downwards
     rate = 2 ** 31 - 1
     for start, c1, crossing in ((5.97, rate, 6), (5.03, -rate, 5)):
         records, bound, tight = delayed_sine_run(int(start * 2 ** 24), c1, 500)
-        taps = [m for _, m, _, _ in records]
-        assert taps[0] != taps[-1]
-        assert crossing in taps
+        offsets = [m for _, m, _, _ in records]
+        assert offsets[0] != offsets[-1]
+        assert crossing in offsets
         assert max(abs(e) for _, _, e, _ in records) <= bound
         assert max(abs(e) for _, _, _, e in records) <= tight
         for before, after in zip(records, records[1:]):
@@ -297,7 +297,7 @@ def test_cubic_delay_through_engine():
     assert model.read(rm.RANGE_FLAGS) == 0
 
 
-def test_velocity_deviation_grows_over_shift_only():
+def test_velocity_growth():
     model = RreModel(12)
     coefficients = (int(10 * 2 ** 24), int(0.5e-4 * 2 ** 44), int(1e-10 * 2 ** 60), 0)
     for channel in range(12):
@@ -337,7 +337,7 @@ def test_velocity_deviation_grows_over_shift_only():
     assert model.read(rm.STATUS) & rm.STATUS_STALE
 
 
-def test_epochs_reuse_buffer_and_unequal_length_continuous():
+def test_buffer_reuse():
     model = RreModel(12)
     coefficients = (int(30.7 * 2 ** 24), int(-1.1e-4 * 2 ** 44),
                     int(4e-10 * 2 ** 60), int(-3e-15 * 2 ** 76))
@@ -412,9 +412,11 @@ def integer_delay_output(signals, delays, frame):
 
 
 def test_delay_range_edges():
-    cases = ((0, True), (59 * 4096, True), (-1, False), (59 * 4096 + 1, False),
-             (30 * 4096, True))
-    for dq, in_range in cases:
+    # rounded delay, in range, underrun with the stream four samples ahead
+    cases = ((0, True, False), (59 * 4096, True, False), (30 * 4096, True, False),
+             (-1, False, False), (59 * 4096 + 1, False, True),
+             (-8191, False, False), (-8192, False, True))
+    for dq, in_range, underrun in cases:
         model = RreModel(16)
         signal = sine_signal(90, 37)
         program(model, 1, 0, c0=dq * 4096, gain=FULL_GAIN)
@@ -436,7 +438,7 @@ def test_delay_range_edges():
                 delays = {1: 40}
             assert out == integer_delay_output({0: signal, 1: signal}, delays, k)
         assert model.read(rm.RANGE_FLAGS) == (0 if in_range else 1)
-        assert model.read(rm.UNDERRUN_FLAGS) == 0
+        assert model.read(rm.UNDERRUN_FLAGS) == (1 if underrun else 0)
 
 
 def test_shift_clamp_sets_range_flag():
@@ -453,43 +455,76 @@ def test_shift_clamp_sets_range_flag():
     assert model.states[3].d[0] == 2 ** 36 + (frames - 4 - 32765) * 2 ** 12
 
 
-def test_hold_and_mask_change_keep_channels_aligned():
-    model = RreModel(8)
+def two_channel_setup(channels=8):
+    model = RreModel(channels)
     signals = {0: sine_signal(60, 29), 1: sine_signal(50, 41, 1.0)}
     delays = {0: 3, 1: 5}
     for channel, delay in delays.items():
         program(model, 1, channel, c0=delay * 2 ** 24, gain=FULL_GAIN)
-    model.write(rm.CHAN_ENABLE, 1)
-    upstream = Upstream(model, signals)
+    return model, signals, delays, Upstream(model, signals)
 
-    # prefill and enable
-    upstream.push_to(2)
-    model.write(rm.CTRL, 1)
-    assert model.render_frame() is None
-    upstream.push_to(3)
-    assert model.can_start()
-    start_epoch(model, upstream, rm.pack_feedback())
 
-    for _ in range(60):
-        k = model.frame_count
-        assert render(model, upstream, 1)[0] == integer_delay_output(signals, {0: 3}, k)
-
-    # mask change while streaming
-    model.write(rm.CHAN_ENABLE, 3)
-    for _ in range(30):
+def check_frames(model, upstream, signals, delays, frames):
+    for _ in range(frames):
         k = model.frame_count
         assert render(model, upstream, 1)[0] == integer_delay_output(signals, delays, k)
 
-    # stream gap
+
+def test_mask_change():
+    model, signals, delays, upstream = two_channel_setup()
+    model.write(rm.CHAN_ENABLE, 1)
+    model.write(rm.CTRL, 3)
+    assert model.feedback(rm.pack_feedback())
+
+    # zero gain until the load frame, which already uses the new terms
+    load = model.load_frame(0)
+    check_frames(model, upstream, signals, {}, load)
+    check_frames(model, upstream, signals, {0: 3}, 60)
+
+    # channel 1 joins, then channel 0 leaves, while both stream
+    model.write(rm.CHAN_ENABLE, 3)
+    check_frames(model, upstream, signals, delays, 30)
+    model.write(rm.CHAN_ENABLE, 2)
+    check_frames(model, upstream, signals, {1: 5}, 30)
+    model.write(rm.CHAN_ENABLE, 3)
+    check_frames(model, upstream, signals, delays, 30)
+
+    # channels 2 to 7 are neither enabled nor streamed
+    assert model.read(rm.UNDERRUN_FLAGS) == 0xFC
+    assert model.read(rm.RANGE_FLAGS) == 0
+    assert model.write_count[0] == model.write_count[1] == model.frame_count + 3
+
+
+def test_hold_recovery():
+    model, signals, delays, upstream = two_channel_setup()
+    model.write(rm.CHAN_ENABLE, 3)
+
+    # start test
+    upstream.push_to(2)
+    model.write(rm.CTRL, 1)
+    assert model.render_frame() is None
+    assert model.read(rm.FRAME_COUNT) == 0 and model.read(rm.STATUS) & 1 == 0
+    upstream.push_to(3)
+    assert model.can_start()
+    start_epoch(model, upstream, rm.pack_feedback())
+    check_frames(model, upstream, signals, delays, 20)
+
+    # long stall of the whole stream
     k = model.frame_count
     assert model.render_frame() == integer_delay_output(signals, delays, k)
-    assert model.render_frame() is None
+    for _ in range(50):
+        assert model.render_frame() is None
     assert model.read(rm.FRAME_COUNT) == k + 1
+    state = model.states[0].copy()
+
+    # one channel of the frame arrives, then the other
     model.push_sample(0, *signals[0](upstream.next_index))
     assert model.render_frame() is None
+    assert model.states[0] == state
     model.push_sample(1, *signals[1](upstream.next_index))
     upstream.next_index += 1
     assert model.render_frame() == integer_delay_output(signals, delays, k + 1)
+    check_frames(model, upstream, signals, delays, 20)
 
     # disable and enable
     model.write(rm.CTRL, 0)
@@ -497,21 +532,53 @@ def test_hold_and_mask_change_keep_channels_aligned():
     assert model.render_frame() is None
     assert model.read(rm.STATUS) & 1 == 0
     model.write(rm.CTRL, 1)
-    for _ in range(20):
-        k = model.frame_count
-        assert render(model, upstream, 1)[0] == integer_delay_output(signals, delays, k)
-
-    # channel 1 alone
-    model.write(rm.CHAN_ENABLE, 2)
-    for _ in range(20):
-        k = model.frame_count
-        assert render(model, upstream, 1)[0] == integer_delay_output(signals, {1: 5}, k)
-
-    assert model.read(rm.UNDERRUN_FLAGS) == 0xFC
-    assert model.read(rm.RANGE_FLAGS) == 0
+    check_frames(model, upstream, signals, delays, 20)
+    assert model.read(rm.UNDERRUN_FLAGS) & 3 == 0
 
 
-def test_first_epoch_sets_no_miss_and_forced_miss_does():
+def test_epoch_takes_registers_at_start():
+    model = RreModel(12)
+    for channel in range(12):
+        program(model, 1, channel, c0=2 ** 24, c1=2 ** 28, gain=FULL_GAIN)
+        program(model, 0, channel, c0=3 * 2 ** 24, gain=FULL_GAIN)
+    model.write(rm.CTRL, 1)
+    upstream = Upstream(model, {})
+    render(model, upstream, 5)
+
+    # writes between acceptance and F are taken
+    assert model.feedback(rm.pack_feedback(seq=1))
+    render(model, upstream, 1)
+    model.write(rm.CTRL, 3)
+    model.write(rm.LOOP_LATENCY, 10)
+    model.write(rm.CARRIER_K, 2 ** 23)
+    model.write(rm.REF_FRAME1, 6 + 10)
+    render(model, upstream, 1)
+
+    # writes during the epoch act from the next one
+    model.write(rm.LOOP_LATENCY, 20)
+    model.write(rm.CARRIER_K, 0)
+    model.write(rm.REF_FRAME1, 0)
+    model.write(rm.CTRL, 3)
+    assert model.load_frame(0) == 6 + 10
+    render(model, upstream, 9)
+    assert model.loaded == 0
+    render(model, upstream, 1)
+    assert model.loaded == 1
+    assert model.states[0].d[0] == 2 ** 36 + 2 ** 20
+    assert model.states[0].p[0] == -(2 ** 32 + 2 ** 16) & rm.MASK32
+    render(model, upstream, 33)
+    assert not model.engine_busy and model.read(rm.STATUS) >> 1 & 1 == 1
+
+    # next epoch takes the swap and the new values
+    assert model.feedback(rm.pack_feedback(seq=2))
+    render(model, upstream, 2)
+    assert model.read(rm.STATUS) >> 1 & 1 == 0
+    assert model.load_frame(0) == model.frame_count + 19
+    render(model, upstream, 20)
+    assert model.states[0].d[0] == 3 * 2 ** 36 and model.states[0].p[0] == 0
+
+
+def test_miss_flag():
     model = RreModel(16)
     forced = {3: 2 ** 14, 7: 2 ** 14, 9: -(2 ** 14), 12: 2 ** 13}
     for channel in range(16):
@@ -536,6 +603,67 @@ def test_first_epoch_sets_no_miss_and_forced_miss_does():
     assert model.read(rm.MISS_FLAGS) == (1 << 3) | (1 << 7) | (1 << 9)
     model.write(rm.MISS_FLAGS, 1 << 7)
     assert model.read(rm.MISS_FLAGS) == (1 << 3) | (1 << 9)
+
+
+def test_underrun():
+    model = RreModel(8)
+    signal = sine_signal(70, 23)
+    for channel in range(8):
+        program(model, 1, channel, c0=(channel % 2) * 2 * 2 ** 24, gain=FULL_GAIN)
+    model.write(rm.CHAN_ENABLE, 1)
+    model.write(rm.CTRL, 1)
+    upstream = Upstream(model, {0: signal, 1: signal, 2: signal})
+    start_epoch(model, upstream, rm.pack_feedback())
+    model.write(rm.UNDERRUN_FLAGS, 0xFF)
+    for _ in range(10):
+        render(model, upstream, 1)
+        assert model.read(rm.UNDERRUN_FLAGS) == 0xF8
+
+    # streams of disabled channels 1 (delay 2) and 2 (delay 0) stop
+    upstream.signals = {0: signal}
+    written = model.write_count[1]
+    assert written == model.write_count[2] == model.frame_count + 3
+    for _ in range(10):
+        k = model.frame_count
+        render(model, upstream, 1)
+        flags = model.read(rm.UNDERRUN_FLAGS)
+        assert flags & 1 == 0
+        assert bool(flags & 0b010) == (k >= written)
+        assert bool(flags & 0b100) == (k + 2 >= written)
+
+
+def test_engine_terms_against_exact_shift():
+    rng = random.Random(7)
+    for _ in range(3000):
+        c = (rng.randint(-2 ** 30, 2 ** 30), rng.randint(-2 ** 30, 2 ** 30),
+             rng.randint(-2 ** 29, 2 ** 29), rng.randint(-2 ** 28, 2 ** 28))
+        u = tuple(rng.randint(-2 ** 15, 2 ** 15 - 1) for _ in range(3))
+        dp = tuple(rng.randint(-512, 511) for _ in range(3))
+        dv = tuple(rng.randint(-512, 511) for _ in range(3))
+        t = rng.randint(-2000, 2000)
+        shift = rng.randint(2, 61)
+        carrier = rng.randint(0, 2 ** 31 - 1)
+        words = rm.channel_words(*c, u=u, gain=rng.randint(0, 0xFFFF))
+        load = rng.randint(0, 2 ** 32 - 1)
+        terms = rm.engine_terms(words, rm.pack_feedback(dp, dv), load, (load - t) & rm.MASK32,
+                                shift, carrier)
+        assert not terms.clamped and terms.gain == words[5] >> 16
+
+        c0, c1 = Fraction(c[0], 2 ** 24), Fraction(c[1], 2 ** 44)
+        c2, c3 = Fraction(c[2], 2 ** 60), Fraction(c[3], 2 ** 76)
+        p_dev = Fraction(-sum(a * b for a, b in zip(u, dp)), 2 ** 21)
+        v_dev = Fraction(-sum(a * b for a, b in zip(u, dv)), 2 ** 42)
+        a0 = c0 + c1 * t + c2 * t ** 2 + c3 * t ** 3 + p_dev + v_dev * shift
+        a1 = c1 + 2 * c2 * t + 3 * c3 * t ** 2 + v_dev
+        a2 = c2 + 3 * c3 * t
+        exact = (a0, a1 + a2 + c3, 2 * a2 + 6 * c3, 6 * c3)
+        scales = (36, 52, 68, 76)
+        bounds = (1 + abs(t) / 512 + t * t / 2 ** 25, 1 + abs(t) / 512 + 2 ** -9, 257, 0)
+        for value, truth, scale, bound in zip(terms.d, exact, scales, bounds):
+            assert abs(value - truth * 2 ** scale) <= bound
+        assert terms.p[0] == (rm.rhe(-carrier * terms.d[0], 27) & rm.MASK32)
+        for j, (shift_bits, width) in enumerate(((23, 48), (23, 48), (23, 40))):
+            assert terms.p[j + 1] == rm.sat(width, rm.rhe(-carrier * terms.d[j + 1], shift_bits))
 
 
 # ----------------------------------------------------------------------------
