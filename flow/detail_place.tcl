@@ -34,19 +34,46 @@ report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -format
     > $report_dir/detail_place_paths.rpt
 
 # Stage balance: the worst path into every register of a pipeline stage, which
-# the checking script groups by the stage number in the register's name.
+# the checking script groups by the stage number in the register's name. A
+# register whose D is tied, behind buffers or inverters, has no path and is
+# listed as constant.
 set stage_pattern {_s([0-9])(_reg)?((\[[0-9]+\])*)(\$[^.]*)?(_clone_[0-9]+)?$}
 set stage_pins {}
+set stage_kind {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[$inst findITerm D] ne "NULL" && [regexp $stage_pattern [lindex [split $name .] end]]} {
-        lappend stage_pins [get_pins "[$inst getName]/D"]
+    set d_pin [$inst findITerm D]
+    if {$d_pin eq "NULL" || ![regexp $stage_pattern [lindex [split $name .] end]]} {
+        continue
     }
+    set kind timed
+    set net  [$d_pin getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            set kind constant
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    lappend stage_pins [get_pins "[$inst getName]/D"]
+    lappend stage_kind $kind
 }
 set stage_report [open $report_dir/stage_balance.rpt w]
 puts $stage_report "stage_balance period $clock_period corner $setup_corner endpoints [llength $stage_pins]"
-foreach pin $stage_pins {
-    puts $stage_report "endpoint [get_full_name $pin]"
+foreach pin $stage_pins kind $stage_kind {
+    puts $stage_report "endpoint [get_full_name $pin] $kind"
 }
 close $stage_report
 if {[llength $stage_pins] > 0} {

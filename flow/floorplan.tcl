@@ -215,7 +215,7 @@ puts $report [format "%-20s %10.2f x %.2f um" die $die_width $die_height]
 puts $report [format "%-20s %10.2f x %.2f um (aspect %.3f)" core $core_width $core_height [expr {$core_width / $core_height}]]
 puts $report [format "%-20s %10.0f um2" cell_area $cell_area]
 puts $report [format "%-20s %10.0f um2" macro_area $macro_area]
-puts $report [format "%-20s %10.2f %%" utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "%-20s %10.2f %% (target %.1f %%)" utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $target_util]
 puts $report [format "%-20s %10.2f .. %.2f um" channel $channel_bottom $channel_top]
 foreach macro [concat $banks $params] {
     set box [$macro getBBox]

@@ -190,6 +190,11 @@ foreach domain $scan_domains {
     if {$count > $chains * $chain_limit} {
         error "scan_stitch: $count flops of $domain do not fit $chains chains of $chain_limit"
     }
+    set shortest [expr {$count / $chains}]
+    set longest  [expr {($count + $chains - 1) / $chains}]
+    if {$longest - $shortest > $chain_balance * $longest} {
+        error "scan_stitch: chains of $domain from $shortest to $longest flops are not balanced"
+    }
     for {set i 0} {$i < $chains} {incr i} {
         set first [expr {($i * $count) / $chains}]
         set last  [expr {(($i + 1) * $count) / $chains - 1}]

@@ -8,7 +8,8 @@ core clock period at the slow corner.
 
 Paths are grouped by the stage number in the name of their endpoint register
 (``_s1`` to ``_s8``). Every line of the report must parse, every arithmetic stage
-must have a path, and every endpoint that the header counts must have one.
+must have a path, and every endpoint that the header lists must have one, but for
+registers whose D input is tied, which the header marks as constant.
 """
 
 import argparse
@@ -21,7 +22,7 @@ SHARE            = 0.60
 ARITHMETIC       = (1, 3, 4, 5, 6, 7, 8)
 
 HEADER           = re.compile(r"^stage_balance period (\S+) corner (\S+) endpoints (\d+)$")
-ENDPOINT_NAME    = re.compile(r"^endpoint (\S+)$")
+ENDPOINT_NAME    = re.compile(r"^endpoint (\S+) (timed|constant)$")
 STARTPOINT       = re.compile(r"^Startpoint: (\S+)(?: \((.*)\))?$")
 ENDPOINT         = re.compile(r"^Endpoint: (\S+)(?: \((.*)\))?$")
 DETAIL           = re.compile(r"^\s+\((.*)\)$")
@@ -65,7 +66,7 @@ def parse(lines):
             continue
         match = ENDPOINT_NAME.match(line)
         if match and path is None:
-            names.append(match.group(1).rsplit("/", 1)[0])
+            names.append((match.group(1).rsplit("/", 1)[0], match.group(2)))
             continue
         match = STARTPOINT.match(line)
         if match:
@@ -141,9 +142,16 @@ def main():
         failures.append(f"the report is timed at {period} ns, not {PERIOD_NS} ns")
     if corner != CORNER or any(path["corner"] != CORNER for path in paths):
         failures.append(f"the report is not timed at the {CORNER} corner alone")
-    missing = sorted(set(endpoints) - {path["end"] for path in paths})
+    timed = {name for name, kind in endpoints if kind == "timed"}
+    constant = {name for name, kind in endpoints if kind == "constant"}
+    reached = {path["end"] for path in paths}
+    missing = sorted(timed - reached)
     if missing:
         failures.append(f"{len(missing)} endpoints have no path, such as {missing[0]}")
+    if reached - timed - constant:
+        failures.append(f"paths end on {len(reached - timed - constant)} registers that the header does not list")
+    if constant:
+        print(f"{len(constant)} endpoints with a tied D have no path and are left out, such as {sorted(constant)[0]}")
 
     worst = {}
     for path in paths:
