@@ -451,7 +451,8 @@ In steady state a write therefore never meets a read of the same word.
 ----------------
 
 In its slot, each tap n of channel c reads as zero when n < 0, without a flag. A tap with n >= w_c or n < w_c - 64,
-where w_c counts the writes before that cycle, reads as zero and sets the channel's ``UNDERRUN_FLAGS`` bit. Under 8.2
+where w_c counts the writes before that cycle, reads as zero and sets the channel's ``UNDERRUN_FLAGS`` bit. A channel whose delay is out of range in
+that slot reads no taps and sets no underrun flag. Under 8.2
 and 8.4 an enabled channel in range never underruns, so the flag shows a disabled channel that is not streamed or a
 stream that stopped.
 
@@ -463,7 +464,8 @@ taps that frame k needs at delay 0, which is w_c >= k + 3. Frame 0 therefore sta
 three samples. Before each later frame the same test is made, and while it fails the frame sequencer holds the frame
 count, issues no slot and emits no ``out_valid``. Rendering resumes, with no frame lost, once every enabled channel has
 its samples again. Samples of a disabled channel are still written and counted, so the enable mask can change while
-samples flow without shifting any channel. The upstream must stream every channel that may be enabled, from the start.
+samples flow without shifting any channel. The upstream must stream every channel that may be enabled, from the start. The lead limit and window check
+are exact while a channel's stream lags the frame count by less than 2^31 frames (about 188 s at N = 12).
 
 A change of ``CHAN_ENABLE`` takes effect in the sum from the next frame that starts. Clearing ``enable`` takes effect at
 a frame boundary. The current frame is completed, and the pipeline clock keeps running until that frame has left S8
