@@ -39,20 +39,20 @@ proc output_iterms {inst} {
 }
 
 # Halves a list of {x y payload} items across its wider spread until every part
-# holds at most limit items.
-proc split_by_place {items limit} {
-    if {[llength $items] <= $limit} {
-        return [list $items]
-    }
+# holds at most limit items within a box of the given half perimeter.
+proc split_by_place {items limit reach} {
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
     set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] == 1 || ([llength $items] <= $limit && $x_spread + $y_spread <= $reach)} {
+        return [list $items]
+    }
     set axis   [expr {$x_spread >= $y_spread ? 0 : 1}]
     set sorted [lsort -integer -index $axis $items]
     set half   [expr {[llength $sorted] / 2}]
-    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [split_by_place [lrange $sorted $half end] $limit]]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $reach] \
+                   [split_by_place [lrange $sorted $half end] $limit $reach]]
 }
 
 proc centroid {items} {
@@ -105,6 +105,7 @@ puts $report [format "%-48s %6s %6s %7s %9s" register sinks clones buffers d_fan
 # Each driver keeps one pin for the scan chain, which is stitched later.
 set direct_loads   [expr {$clone_direct - 1}]
 set buffered_loads [expr {$clone_buffered - 1}]
+set reach          [expr {round($clone_reach * $dbu)}]
 set clone_count    0
 set buffer_count   0
 set buffer_master [$db findMaster $clone_buffer]
@@ -154,7 +155,7 @@ foreach register $candidates {
         }
     }
     set sinks_total [llength $items]
-    if {$sinks_total <= $direct_loads} {
+    if {[llength [split_by_place $items $direct_loads $reach]] == 1} {
         foreach output [output_iterms $register] {
             [$output getNet] setDoNotTouch 1
         }
@@ -170,7 +171,7 @@ foreach register $candidates {
     # A part of up to 24 loads takes one buffer level where every load has the
     # slack for it, and is cut into parts of 8 driven directly where not.
     set groups {}
-    foreach part [split_by_place $items $buffered_loads] {
+    foreach part [split_by_place $items $buffered_loads $reach] {
         set worst 1e30
         foreach item $part {
             set worst [expr {min($worst, [lindex $item 2 2])}]
@@ -178,7 +179,7 @@ foreach register $candidates {
         if {$worst >= $clone_buffer_slack && [llength $part] > $direct_loads} {
             lappend groups [list buffered $part]
         } else {
-            foreach small [split_by_place $part $direct_loads] {
+            foreach small [split_by_place $part $direct_loads $reach] {
                 lappend groups [list direct $small]
             }
         }
@@ -246,7 +247,7 @@ foreach register $candidates {
                 }
                 continue
             }
-            foreach leaf_part [split_by_place $pin_sinks $clone_direct] {
+            foreach leaf_part [split_by_place $pin_sinks $clone_direct $reach] {
                 incr buffers
                 set buffer_name "[$driver getName]_fanout_$buffers"
                 set buffer [odb::dbInst_create $block $buffer_master $buffer_name]

@@ -30,7 +30,7 @@ report_worst_slack -max -digits 3 >  $report_dir/detail_place.rpt
 report_tns         -max -digits 3 >> $report_dir/detail_place.rpt
 report_worst_slack -min -digits 3 >> $report_dir/detail_place.rpt
 report_design_area                >> $report_dir/detail_place.rpt
-report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -format full -digits 3 \
+report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -sort_by_slack -format full -digits 3 \
     > $report_dir/detail_place_paths.rpt
 
 # Stage balance: the worst path into every register of a pipeline stage, which

@@ -132,6 +132,9 @@ set clone_direct   8
 set clone_buffered 24
 set clone_buffer   sg13g2_buf_4
 
+# Loads of one clone or buffer lie within a box of this half perimeter (um).
+set clone_reach    150.0
+
 # A group behind a buffer level needs this much slack at all its pins, which
 # covers the buffer's own delay at the slow corner.
 set clone_buffer_slack 0.30

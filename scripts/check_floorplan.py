@@ -24,7 +24,7 @@ from collections import defaultdict
 ASPECT           = 1.4
 ASPECT_TOLERANCE = 0.01
 UTILIZATION      = 56.0
-UTIL_TOLERANCE   = 4.0
+UTIL_TOLERANCE   = 2.0
 SCAN_CHAINS      = 10
 CHAIN_LIMIT      = 800
 CHAIN_BALANCE    = 0.10
