@@ -27,7 +27,18 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {"top": "rre_tb",
+            "files": ["tb/rre_tb.sv"],
+            "inc": [],
+            "data": ["tb/vectors"],
+            "seconds": 4,
+            "plusargs": ["+test=workload",
+                         "+test=loop_max",
+                         "+test=loop_min",
+                         "+test=delay_sweep",
+                         "+test=axi_regs",
+                         "+test=errors",
+                         "+test=resets"]},
   "spec": "doc/specification.rst",
   "model": "model/rre_model.py",
   "macros": ["RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
