@@ -7,6 +7,7 @@ module csr_block #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_n_sync,
 
   // Handshake with the AXI side
   input  logic                request,
@@ -126,7 +127,6 @@ module csr_block #(
     if (!rst_n) begin
       state       <= STATE_IDLE;
       acknowledge <= 1'b0;
-      pm_req      <= 1'b0;
       abandoned   <= 1'b0;
     end else begin
       case (state)
@@ -134,8 +134,7 @@ module csr_block #(
           abandoned <= 1'b0;
           if (request_seen) begin
             if (memory_select) begin
-              pm_req <= 1'b1;
-              state  <= STATE_MEMORY;
+              state <= STATE_MEMORY;
             end else begin
               acknowledge <= 1'b1;
               state       <= STATE_HOLD;
@@ -149,7 +148,6 @@ module csr_block #(
             abandoned <= 1'b1;
           end
           if (pm_done) begin
-            pm_req <= 1'b0;
             if (abandoned || !request_seen) begin
               state <= STATE_IDLE;
             end else begin
@@ -170,6 +168,19 @@ module csr_block #(
           state <= STATE_IDLE;
         end
       endcase
+    end
+  end
+
+  // Memory request
+  // It takes the reset synchronously, as the memory pin registers do, so it cannot fall inside their setup window
+  // and grant a write with a half-switched address.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      pm_req <= 1'b0;
+    end else if (start && memory_select) begin
+      pm_req <= 1'b1;
+    end else if (pm_done) begin
+      pm_req <= 1'b0;
     end
   end
 

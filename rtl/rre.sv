@@ -459,6 +459,7 @@ module rre #(
   ) u_csr (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .rst_n_sync      (memory_rst_n),
     .request         (request),
     .axi_active      (axi_active),
     .hold_write      (hold_write),
