@@ -554,18 +554,19 @@ class RreModel:
         """Offer a feedback word during frame frame_count.
 
         Returns False when the engine is busy (fb_ready low) and True when
-        the word is accepted, used or dropped.
+        the word is accepted, used or dropped. A dropped word is still
+        checked against the sequence and recorded in last_seq.
         """
         if self.engine_busy:
             return False
-        if not self.enable:
-            self.status_flags |= STATUS_FB_DROPPED
-            return True
         seq = (word >> 60) & 0xF
         if self.seq_valid and seq != (self.last_seq + 1) % 16:
             self.status_flags |= STATUS_SEQ_ERROR
         self.last_seq = seq
         self.seq_valid = True
+        if not self.enable:
+            self.status_flags |= STATUS_FB_DROPPED
+            return True
         self.epoch = Epoch(self._frame + 1, word & ((1 << 64) - 1))
         return True
 

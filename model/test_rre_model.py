@@ -3,12 +3,8 @@
 # ----------------------------------------------------------------------------
 
 import math
-import os
 import random
-import sys
 from fractions import Fraction
-
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import rre_model as rm
 from rre_model import RreModel
@@ -727,15 +723,15 @@ def test_feedback_port():
     model = RreModel(12)
     upstream = Upstream(model, {})
     assert model.feedback(rm.pack_feedback(seq=9))
-    assert model.read(rm.STATUS) & rm.STATUS_FB_DROPPED
+    assert model.read(rm.STATUS) == rm.STATUS_FB_DROPPED | 0x9_0000
     assert not model.engine_busy
     model.write(rm.STATUS, 0xF00)
     model.write(rm.CTRL, 1)
 
-    # first word and busy port
-    assert model.feedback(rm.pack_feedback(seq=9))
-    assert model.read(rm.STATUS) == 0x9_0008
-    assert not model.feedback(rm.pack_feedback(seq=10))
+    # used word and busy port
+    assert model.feedback(rm.pack_feedback(seq=10))
+    assert model.read(rm.STATUS) == 0xA_0008
+    assert not model.feedback(rm.pack_feedback(seq=11))
     last = model.load_frame(11)
     assert last == 1 + 3 + 33
     render(model, upstream, last)
@@ -746,13 +742,26 @@ def test_feedback_port():
     assert status & rm.STATUS_STALE and not status & rm.STATUS_SEQ_ERROR
 
     # sequence check
-    assert model.feedback(rm.pack_feedback(seq=10))
+    assert model.feedback(rm.pack_feedback(seq=11))
     assert not model.read(rm.STATUS) & rm.STATUS_SEQ_ERROR
     render(model, upstream, 40)
-    assert model.feedback(rm.pack_feedback(seq=12))
+    assert model.feedback(rm.pack_feedback(seq=13))
     assert model.read(rm.STATUS) & rm.STATUS_SEQ_ERROR
-    assert model.read(rm.STATUS) >> 16 & 0xF == 12
+    assert model.read(rm.STATUS) >> 16 & 0xF == 13
+    model.write(rm.STATUS, rm.STATUS_SEQ_ERROR)
+
+    # dropped words while disabled, busy port first
+    model.write(rm.CTRL, 0)
+    assert not model.feedback(rm.pack_feedback(seq=14))
+    model.write(rm.CTRL, 1)
     render(model, upstream, 40)
     model.write(rm.CTRL, 0)
-    assert model.feedback(rm.pack_feedback(seq=3))
-    assert model.read(rm.STATUS) >> 16 & 0xF == 12
+    assert model.feedback(rm.pack_feedback(seq=14))
+    assert model.feedback(rm.pack_feedback(seq=15))
+    status = model.read(rm.STATUS)
+    assert status & rm.STATUS_FB_DROPPED and not status & rm.STATUS_SEQ_ERROR
+    assert status >> 16 & 0xF == 15 and not model.engine_busy
+    model.write(rm.CTRL, 1)
+    assert model.feedback(rm.pack_feedback(seq=0))
+    assert not model.read(rm.STATUS) & rm.STATUS_SEQ_ERROR
+    assert model.engine_busy
