@@ -948,6 +948,16 @@ def run_errors():
     s.switch_write(CHAN_ENABLE, ALL >> 1)
     s.wait(s.frame + 20)
 
+    # Enable cleared and set again while frames run. Rendering stops at a
+    # frame boundary the vectors do not fix, but the frame sequence after it
+    # is the same whatever the boundary.
+    s.write(CTRL, 0, live=True)
+    s.command(OP_CYCLES, 150)
+    s.command(OP_READ, STATUS, s.model().read(STATUS), 0x0000_0F0F, OKAY)
+    s.write(CTRL, 1, live=True)
+    s.advance_hw(150 + AXI_CYCLES)
+    s.wait(math.ceil(s.hw_frame) + 4)
+
     # Rendering stopped at a hold, feedback dropped, rendering resumed
     s.write(CTRL, 0)
     s.feedback_now(s.word())
