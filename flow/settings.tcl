@@ -127,7 +127,7 @@ set place_seed    [setting_from_env RRE_PLACE_SEED 1]
 
 # Registers are found by the names that the RTL gives them: the fractional delay,
 # the carrier phase and the channel index, in any stage.
-set clone_patterns {{mu_s[0-9]} {p0_s[0-9]} {ph_s[0-9]} {phase_s[0-9]} {chan_s[0-9]}}
+set clone_patterns {{mu_s[0-9]} {p0_s[0-9]} {chan_s[0-9]}}
 set clone_direct   8
 set clone_buffered 24
 set clone_buffer   sg13g2_buf_4
