@@ -57,8 +57,9 @@ Port                Dir    Width   Clock       Reset value  Meaning
 A sample is taken in a cycle where ``smp_valid`` and ``smp_ready`` are both high. The upstream must hold
 ``smp_data`` and ``smp_chan`` stable while ``smp_valid`` is high and ``smp_ready`` low. ``smp_ready`` can fall at any
 time, because the writer stalls the whole port while the next sample's channel is a full lead ahead (specification
-8.2). Samples of one channel are stored in the order taken. The samples of different channels may be interleaved in any
-order, and the block renders correctly as long as every enabled channel keeps up (specification 8.4). A sample with
+8.2). Samples of one channel are stored in the order taken. The samples of different channels may be interleaved, but
+sample n - 2 of every enabled channel must be offered before sample n (n >= 4) of any channel, or the port stalls
+until a core reset (specification 8.4). A round-robin upstream meets this. A sample with
 ``smp_chan`` of N or above is taken, dropped and sets ``bad_channel``.
 
 1.2 Feedback

@@ -189,7 +189,7 @@ Offset   Name            Access  Fields
                                  [11] ``bad_channel`` (W1C): a sample carried ``smp_chan`` of N or above.
                                  [19:16] ``last_seq`` (RO): sequence number of the last accepted feedback word.
 0x008    ``CHAN_ENABLE``     RW  [N-1:0] channel enable mask. Reset 0.
-0x00C    ``LOOP_LATENCY``    RW  [7:0] L in frames. A write is clamped to the legal range E to 504/N - 2.
+0x00C    ``LOOP_LATENCY``    RW  [7:0] L in frames. A write is clamped to the legal range E to floor(504/N) - 2.
                                  Reset E.
 0x010    ``MISS_THRESH``     RW  [15:0] miss threshold, unsigned, 12 fraction bits (samples).
 0x014    ``CARRIER_K``       RW  [30:0] K, carrier cycles per sample, unsigned, 23 fraction bits. Bit 31 reads 0.
@@ -225,6 +225,9 @@ Word  Contents                            Weight                      Meaning
       [31:16] gain, unsigned 16           2^-16                       channel gain
 6, 7  free                                                            stored, not read by the engine
 ====  ==================================  ==========================  ===================================
+
+The forward differences saturate without a flag when |c2 + 3 c3 t| >= 2^30 (d2) or |c3| > 357,913,941 (d3). Both
+limits lie far beyond the rig's trajectories.
 
 The nominal delay of channel c is d(f) = c0 + c1 (f - ref) + c2 (f - ref)^2 + c3 (f - ref)^3 at frame f, where ref is
 the reference frame of the buffer that holds it.
@@ -285,9 +288,10 @@ d2 <= wrap40(D2 + rhe(D3, 8))         p2 <= wrap48(P2 + rhe(P3, 8))
 d3 <= D3                              p3 <= P3
 ====================================  ====================================
 
-The widths follow from a 1 ms epoch. Over n <= 2^14 frames between loads, the rounding of d0's step adds at most
+The widths follow from a 1 ms epoch. Over n <= 2^14 frames between loads (1 ms at N >= 10), the rounding of d0's step adds at most
 n 2^-37 = 2^-23 samples, d1's at most n^2 2^-54 = 2^-26 and d2's at most n^3 2^-69 / 6 < 2^-29, so the accumulated
-truncation error stays below 2^-22 samples, far under one LSB of mu (2^-12). The phase terms accumulate at most
+truncation error stays below 2^-22 samples, far under one LSB of mu (2^-12). At N = 8 a 1 ms epoch is 17,125
+frames, and the same sums stay below 2^-21 samples. The phase terms accumulate at most
 n 2^-33 + n^2 2^-54 + n^3 2^-69 / 6 < 2^-18 cycles, under one LSB of the 10-bit phase (2^-10). The ranges lie far beyond
 any trajectory that the rig renders (d1's limit is a range rate of 36,000 m/s), with K up to 256.
 
@@ -334,7 +338,7 @@ mu = 0, Y = 6 x_0 exactly. Y never exceeds +-1,000 for 8-bit taps.
 The phase index is PH = rhe(P0, 22) mod 1024 (u[10, 10], the carrier phase in 1/1024 cycle). The sine table holds
 T(i) = round(2047 sin(2 pi i / 1024)) for i = 0 .. 256, rounded to nearest. For PH = 256 q + r (q the quadrant), the
 sine S is T(r), T(256 - r), -T(r) and -T(256 - r) for q = 0, 1, 2 and 3, and the cosine C is the sine at PH + 256
-modulo 1024. S and C are x[12, 11]. With G the channel's gain u[16, 16]:
+modulo 1024. No entry of T lies on a rounding tie. S and C are x[12, 11]. With G the channel's gain u[16, 16]:
 
 =================================================  ============  =====
 Step                                               Format        Stage
@@ -464,7 +468,9 @@ taps that frame k needs at delay 0, which is w_c >= k + 3. Frame 0 therefore sta
 three samples. Before each later frame the same test is made, and while it fails the frame sequencer holds the frame
 count, issues no slot and emits no ``out_valid``. Rendering resumes, with no frame lost, once every enabled channel has
 its samples again. Samples of a disabled channel are still written and counted, so the enable mask can change while
-samples flow without shifting any channel. The upstream must stream every channel that may be enabled, from the start. The lead limit and window check
+samples flow without shifting any channel. Because the head sample holds the whole port, the upstream must offer
+sample n - 2 of every enabled channel before sample n (n >= 4) of any channel. Otherwise the head sample waits for a
+frame that waits for a sample behind it, and the port stalls until a core reset. A round-robin upstream meets this. The upstream must stream every channel that may be enabled, from the start. The lead limit and window check
 are exact while a channel's stream lags the frame count by less than 2^31 frames (about 188 s at N = 12).
 
 A change of ``CHAN_ENABLE`` takes effect in the sum from the next frame that starts. Clearing ``enable`` takes effect at
@@ -474,7 +480,8 @@ and ``out_valid`` has returned low. Setting ``enable`` again continues from the 
 9 Epoch schedule
 ================
 
-A feedback word accepted while the frame in S1 is F - 1 starts an epoch at frame F. At the start of frame F a pending
+A feedback word starts an epoch at frame F, the first frame that starts after the cycle in which the word is
+accepted. A word accepted while frame F - 1 is in S1, or during a hold before frame F, therefore starts it at F. At the start of frame F a pending
 swap request changes the active buffer and clears the request. A swap written in the same cycle as that start stays
 pending for the next epoch. The engine takes ``LOOP_LATENCY``, ``CARRIER_K`` and the active buffer's
 reference frame at the start of frame F and keeps them for the whole epoch, so a write to them during an epoch acts
@@ -494,11 +501,11 @@ feedback to first output, cycles  at most 512    at most 512    at most 512
 ================================  =============  =============  =============
 
 R and E follow from the engine's 32-cycle budget per channel, R = E = ceil(32 / N). The first affected output sample is
-that of frame F + L, which leaves at most (L + 2) N + 8 cycles after the feedback word is accepted, so L = 504/N - 2
+that of frame F + L, which leaves at most (L + 2) N + 8 cycles after the feedback word is accepted, so L = floor(504/N) - 2
 keeps it within 512 cycles. Frame holds (8.4) add their length to that figure.
 
 ``fb_ready`` is low during a core reset, and while an epoch is in progress, from the word's acceptance to the load of
-channel N - 1. A word that arrives while rendering is disabled is accepted and dropped, and sets ``fb_dropped``. The
+channel N - 1. It rises in the cycle after that load. It stays low during an epoch even while rendering is disabled. A word that arrives while rendering is disabled is accepted and dropped, and sets ``fb_dropped``. The
 engine compares each word's sequence number with the previous one plus 1 (modulo 16), sets ``seq_error`` on a
 mismatch, and uses the word in either case. The first word after a reset is not compared. A dropped word is neither
 compared nor recorded in ``last_seq``.
