@@ -7,6 +7,7 @@ module epoch_engine #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_n_sync,
   input  logic                scan_en,
 
   // Feedback port
@@ -388,8 +389,6 @@ module epoch_engine #(
       work_shift    <= 9'd0;
       shift         <= 16'sd0;
       shift_clamped <= 1'b0;
-      mem_req       <= 1'b0;
-      mem_addr      <= 8'd0;
     end else begin
       if (channel_start) begin
         step          <= 5'd1;
@@ -402,7 +401,17 @@ module epoch_engine #(
       end else if (step != 5'd0) begin
         step <= step + 5'd1;
       end
+    end
+  end
 
+  // The memory request drives the parameter memory's pin registers, so it takes the reset synchronously on the free
+  // clock. An asynchronous clear could change the request inside their setup window and let a waiting AXI write
+  // latch a half-switched grant.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      mem_req  <= 1'b0;
+      mem_addr <= 8'd0;
+    end else begin
       // Reads of c3, u_xy, c2, c0, u_z with gain, c1 in steps 1 to 6
       case (step)
         5'd1:    mem_addr[2:0] <= WORD_LOS_XY;

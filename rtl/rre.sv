@@ -377,6 +377,7 @@ module rre #(
   ) u_engine (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .rst_n_sync     (memory_rst_n),
     .scan_en        (scan_en),
     .fb_valid       (fb_valid),
     .fb_data        (fb_data),
