@@ -193,6 +193,14 @@ class Scenario:
         self.stream_mask = mask
         self.command(OP_MASK, mask)
 
+    def force_rows(self, first, count, value):
+        """Give rows first .. first + count - 1 of the segment one sample value."""
+        if first < self.pushed_rows:
+            raise ScenarioError("rows already queued")
+        self.row(self.seg_rows + first + count)
+        for r in range(first, first + count):
+            self.rows[self.seg_rows + r] = [value] * N
+
     def feed(self):
         # The writer takes at most frame + 4 samples per channel, so queueing
         # eight rows ahead of the frame count is the same as queueing all.
@@ -754,10 +762,49 @@ def run_delay_sweep():
     s.write(CTRL, 3, live=True)
     clamped = s.feedback(s.word(), s.soon(), slot=10)
     s.run_to(clamped + (N - 1) * R + 10)
+    flags_and_clear(status=True)
+
+    # Epoch 4: extreme coefficients and carrier ratio saturate the engine's
+    # terms, with most delays still in range
+    top = (1 << 31) - 1
+    for c in range(N):
+        sign = 1 if c % 2 == 0 else -1
+        params = dict(c0=delay_word(14 + 3 * c) * sign if c < 10 else sign * top,
+                      c1=top if sign > 0 else -top - 1, c2=top if sign > 0 else -top - 1,
+                      c3=top if c % 4 < 2 else -top - 1, u=(32767, -32768, 32767), gain=0xFFFF)
+        if sign < 0 and c < 10:
+            params["c0"] = delay_word(30 + 2 * c)
+        s.write_words(1, c, channel_words(**params)[:6], live=True)
+    s.write(CARRIER_K, 0x7FFF_FFFF, live=True)
+    epoch = s.soon(8)
+    s.write(REF_FRAME1, (epoch + latency - 20000) & NONE, live=True)
+    s.write(CTRL, 3, live=True)
+    epoch = max(epoch, s.soon())
+    extreme = s.feedback(s.word(dp=(511, -512, 511), dv=(511, -512, 511)), epoch, slot=0)
+    s.run_to(extreme + (N - 1) * R + 20)
+
+    # Epoch 5: full gain at zero phase on full-scale constant samples drives
+    # the output sum into saturation, positive and then negative
+    for c in range(N):
+        s.write_words(0, c, channel_words(c0=delay_word(10), u=(0, 0, 0), gain=0xFFFF)[:6], live=True)
+    s.write(CARRIER_K, 0, live=True)
+    epoch = s.soon(10)
+    s.write(REF_FRAME0, epoch + latency, live=True)
+    s.write(CTRL, 3, live=True)
+    epoch = max(epoch, s.soon())
+    loads = epoch + latency
+    s.force_rows(loads + 8, 24, (127, 127))
+    s.force_rows(loads + 32, 24, (-128, -128))
+    s.feedback(s.word(), epoch, slot=6)
+    s.run_to(loads + 60)
+    saturated = [v for _, v, _ in s.expect[-40:]]
+    if 0x7FFF7FFF not in saturated or 0x80008000 not in saturated:
+        raise ScenarioError("output never saturates in both directions")
     s.settle()
     s.read(RANGE_FLAGS)
     s.read(UNDERRUN_FLAGS)
     s.read(STATUS)
+    s.read(MISS_FLAGS)
     s.end()
     return s
 
