@@ -114,7 +114,6 @@ class Scenario:
         self.seq           = 0
         self.busy_until    = -1
         self.settle_key    = None
-        self.open_underrun = 0
         self.notes         = 0
         self.command(OP_HEADER)
         self.segment(checked=True, apply=True)
@@ -222,21 +221,12 @@ class Scenario:
         if any(v is None for v in values):
             raise ScenarioError("models disagree on a frame hold")
         self.feed()
-        self.track_open_underrun()
         packed = [pack_output(v) for v in values]
         if len(packed) == 1:
             self.expect.append((0, packed[0], packed[0]))
         else:
             self.expect.append((self.fork_id, packed[0], packed[1]))
         return True
-
-    def track_open_underrun(self):
-        # At m = 60 or m = -1 the window check of a tap depends on whether
-        # the channel's sample k + 3 was written before its slot, which the
-        # writer may do but need not, so that flag is left unchecked.
-        for trace in self.models[0].last_slots:
-            if trace.m in (60, -1):
-                self.open_underrun |= 1 << trace.channel
 
     def run_to(self, frame):
         while self.frame <= frame:
@@ -285,8 +275,6 @@ class Scenario:
             self.settle()
         for m in self.models:
             m.write(addr, data, strobe)
-        if addr & 0xFFC == UNDERRUN_FLAGS and strobe & 0x3:
-            self.open_underrun &= ~data
         self.command(OP_WRITE, addr, data, strobe, resp, option=order, field=delay)
         self.advance_hw(AXI_CYCLES + 2 * delay)
 
@@ -299,8 +287,6 @@ class Scenario:
         mask = NONE
         for v in values[1:]:
             mask &= ~(v ^ values[0])
-        if addr & 0xFFC == UNDERRUN_FLAGS:
-            mask &= ~self.open_underrun
         return values[0], mask & NONE
 
     def read(self, addr, mask=NONE, delay=0, resp=OKAY):
@@ -446,7 +432,6 @@ class Scenario:
         self.unknown = False
         self.memory = None
         self.settle_key = None
-        self.open_underrun = 0
         self.pushed_rows = 0
         self.waited = -1
         self.hw_frame = 0
