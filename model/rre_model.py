@@ -13,11 +13,16 @@ placed on a frame boundary:
   frame;
 * a feedback word given to feedback() is accepted during the frame that
   render_frame() renders next (frame_count), so its epoch starts at
-  frame_count + 1;
+  frame_count + 1, or with during_hold=True during a hold before that
+  frame, so its epoch starts at frame_count;
 * AXI accesses made between frames take effect before the next frame starts;
 * the engine takes LOOP_LATENCY, CARRIER_K and the reference frame when
-  frame F starts, and reads a channel's parameter words when frame f_c - E
-  starts.
+  frame F starts, and reads a channel's parameter words and sets its clamp
+  flag when frame f_c - E starts.
+
+A stream that breaks the upstream order rule stalls the port until a core
+reset. render_frame() then raises UpstreamOrderError instead of holding
+for ever.
 """
 
 import math
@@ -321,6 +326,10 @@ class SlotTrace:
     summed: bool
 
 
+class UpstreamOrderError(RuntimeError):
+    """The head sample waits for a frame that waits for a sample behind it."""
+
+
 # ----------------------------------------------------------------------------
 # Register offsets
 # ----------------------------------------------------------------------------
@@ -550,24 +559,33 @@ class RreModel:
     # Feedback
     # ------------------------------------------------------------------------
 
-    def feedback(self, word):
-        """Offer a feedback word during frame frame_count.
+    def feedback(self, word, during_hold=False):
+        """Offer a feedback word between frames.
 
-        Returns False when the engine is busy (fb_ready low) and True when
-        the word is accepted, used or dropped. A dropped word is still
-        checked against the sequence and recorded in last_seq.
+        By default the word is accepted during frame frame_count, the frame
+        that render_frame() renders next, and its epoch starts at
+        frame_count + 1. With during_hold=True the word is accepted during a
+        hold before frame frame_count starts, and its epoch starts at
+        frame_count. The model takes the caller's word for where the
+        acceptance fell and does not check that the frame is held.
+
+        Returns False while the engine is busy (fb_ready low), whether or
+        not rendering is enabled, and True when the word is accepted. A word
+        accepted while rendering is disabled is dropped. It sets fb_dropped
+        and is neither compared with the sequence nor recorded in last_seq.
         """
         if self.engine_busy:
             return False
+        if not self.enable:
+            self.status_flags |= STATUS_FB_DROPPED
+            return True
         seq = (word >> 60) & 0xF
         if self.seq_valid and seq != (self.last_seq + 1) % 16:
             self.status_flags |= STATUS_SEQ_ERROR
         self.last_seq = seq
         self.seq_valid = True
-        if not self.enable:
-            self.status_flags |= STATUS_FB_DROPPED
-            return True
-        self.epoch = Epoch(self._frame + 1, word & ((1 << 64) - 1))
+        start = self._frame if during_hold else self._frame + 1
+        self.epoch = Epoch(start, word & ((1 << 64) - 1))
         return True
 
     # ------------------------------------------------------------------------
@@ -585,9 +603,29 @@ class RreModel:
                 return False
         return True
 
+    @property
+    def stalled(self):
+        """True when the held frame waits for a sample behind the head sample.
+
+        The head sample is at its channel's lead limit, so nothing behind it
+        is written, and an enabled channel still lacks a tap of the frame.
+        Only a core reset, or clearing that channel's CHAN_ENABLE bit, lets
+        the frame start.
+        """
+        return self.enable and not self.can_start() and bool(self.queue)
+
     def render_frame(self):
-        """Render the next frame and return (I, Q), or None if it is held."""
+        """Render the next frame and return (I, Q), or None if it is held.
+
+        Raises UpstreamOrderError when the hold can no longer end (stalled).
+        """
         if not self.can_start():
+            if self.stalled:
+                channel = self.queue[0][0]
+                raise UpstreamOrderError(
+                    f"frame {self._frame} is held for a sample behind the head "
+                    f"sample {self.write_count[channel]} of channel {channel}, "
+                    "which waits for that frame")
             return None
         k = self._frame
         mask = self.chan_enable
@@ -610,7 +648,10 @@ class RreModel:
             for c in range(self.channels):
                 load = self.load_frame(c, epoch)
                 if load - self.engine_latency == k:
-                    epoch.results[c] = self._engine_channel(epoch, c, load)
+                    terms = self._engine_channel(epoch, c, load)
+                    epoch.results[c] = terms
+                    if terms.clamped:
+                        self.range_flags |= 1 << c
 
         # channel slots
         acc_i = 0
@@ -652,8 +693,6 @@ class RreModel:
         state.p = list(terms.p)
         state.gain = terms.gain
         self.loaded |= bit
-        if terms.clamped:
-            self.range_flags |= bit
 
     def _read_tap(self, channel, n):
         if n < 0:
@@ -665,13 +704,14 @@ class RreModel:
         return self.history[channel][n % 64]
 
     def _slot(self, channel, k, state, enabled):
-        # A channel out of range still reads and checks its taps, and only
-        # its contribution to the sum is dropped.
+        # A channel out of range reads no taps, so its trace holds zeros.
         dq, m, mu = delay_to_taps(state.d[0])
         in_range = delay_in_range(dq)
-        if not in_range:
+        if in_range:
+            taps = [self._read_tap(channel, n) for n in range(k - m - 1, k - m + 3)]
+        else:
             self.range_flags |= 1 << channel
-        taps = [self._read_tap(channel, n) for n in range(k - m - 1, k - m + 3)]
+            taps = [(0, 0)] * 4
         taps_i = tuple(tap[0] for tap in taps)
         taps_q = tuple(tap[1] for tap in taps)
         y_i = farrow(taps_i, mu)

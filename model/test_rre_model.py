@@ -408,18 +408,19 @@ def integer_delay_output(signals, delays, frame):
 
 
 def test_delay_range_edges():
-    # rounded delay, in range, underrun with the stream four samples ahead
-    cases = ((0, True, False), (59 * 4096, True, False), (30 * 4096, True, False),
-             (-1, False, False), (59 * 4096 + 1, False, True),
-             (-8191, False, False), (-8192, False, True))
-    for dq, in_range, underrun in cases:
+    # Rounded delays 59 + 1/4096 and -2 would read taps outside the window.
+    # Channel 2 is out of range and channel 3 in range, neither streamed.
+    cases = ((0, True), (59 * 4096, True), (30 * 4096, True), (-1, False),
+             (59 * 4096 + 1, False), (-8191, False), (-8192, False))
+    for dq, in_range in cases:
         model = RreModel(16)
         signal = sine_signal(90, 37)
         program(model, 1, 0, c0=dq * 4096, gain=FULL_GAIN)
         program(model, 1, 1, c0=40 * 2 ** 24, gain=FULL_GAIN)
+        program(model, 1, 2, c0=70 * 2 ** 24, gain=FULL_GAIN)
         model.write(rm.CHAN_ENABLE, 3)
         model.write(rm.CTRL, 1)
-        upstream = Upstream(model, {c: signal for c in range(16)})
+        upstream = Upstream(model, {c: signal for c in range(16) if c not in (2, 3)})
         start_epoch(model, upstream, rm.pack_feedback())
         model.write(rm.RANGE_FLAGS, 0xFFFF)
         model.write(rm.UNDERRUN_FLAGS, 0xFFFF)
@@ -433,8 +434,11 @@ def test_delay_range_edges():
             else:
                 delays = {1: 40}
             assert out == integer_delay_output({0: signal, 1: signal}, delays, k)
-        assert model.read(rm.RANGE_FLAGS) == (0 if in_range else 1)
-        assert model.read(rm.UNDERRUN_FLAGS) == (1 if underrun else 0)
+            assert model.last_slots[0].summed == in_range
+            if not in_range:
+                assert model.last_slots[0].taps_i == (0, 0, 0, 0)
+        assert model.read(rm.RANGE_FLAGS) == (0b100 if in_range else 0b101)
+        assert model.read(rm.UNDERRUN_FLAGS) == 0b1000
 
 
 def test_shift_clamp_sets_range_flag():
@@ -449,6 +453,32 @@ def test_shift_clamp_sets_range_flag():
     frames = model.frame_count - load_2
     assert model.states[2].d[0] == 2 ** 36 + (frames - 32768) * 2 ** 12
     assert model.states[3].d[0] == 2 ** 36 + (frames - 4 - 32765) * 2 ** 12
+
+
+def test_clamp_flag_set_at_engine_start():
+    model = RreModel(8)
+    for channel in range(8):
+        program(model, 1, channel, c0=2 ** 24, gain=FULL_GAIN)
+    model.write(rm.CTRL, 3)
+    model.write(rm.REF_FRAME1, 1 + 4 + 3 * 4 + 32769)
+    upstream = Upstream(model, {})
+    assert model.feedback(rm.pack_feedback())
+
+    # channels 0 to 3 clamp, each from frame f_c - E
+    starts = [1 + 4 + c * 4 - 4 for c in range(8)]
+    while model.frame_count <= starts[3]:
+        render(model, upstream, 1)
+        rendered = model.frame_count - 1
+        expected = sum(1 << c for c in range(4) if rendered >= starts[c])
+        assert model.read(rm.RANGE_FLAGS) == expected, rendered
+
+    # cleared between engine start and load, and not set again by the load
+    model.write(rm.RANGE_FLAGS, 0b1000)
+    render(model, upstream, 4)
+    assert model.read(rm.LOADED) == 0b1111
+    assert model.read(rm.RANGE_FLAGS) == 0b0111
+    render(model, upstream, 40)
+    assert model.read(rm.RANGE_FLAGS) == 0b0111
 
 
 def two_channel_setup(channels=8):
@@ -601,6 +631,21 @@ def test_miss_flag():
     assert model.read(rm.MISS_FLAGS) == (1 << 3) | (1 << 9)
 
 
+def test_window_edges():
+    # The lead limit keeps every tap of a channel in range above w_c - 64,
+    # so the lower edge is checked on the tap reader alone.
+    model = RreModel(8)
+    model.history[0] = [(i, -i) for i in range(64)]
+    cases = ((100, 35, True), (100, 36, False), (100, 99, False), (100, 100, True),
+             (2, -1, False), (2, 0, False), (2, 1, False), (2, 2, True))
+    for count, n, flagged in cases:
+        model.write_count[0] = count
+        model.underrun_flags = 0
+        tap = model._read_tap(0, n)
+        assert tap == ((0, 0) if flagged or n < 0 else (n % 64, -(n % 64)))
+        assert model.read(rm.UNDERRUN_FLAGS) == int(flagged)
+
+
 def test_underrun():
     model = RreModel(8)
     signal = sine_signal(70, 23)
@@ -667,7 +712,12 @@ def test_engine_terms_against_exact_shift():
 # ----------------------------------------------------------------------------
 
 def test_registers():
-    for channels, e, top in ((8, 4, 61), (12, 3, 40), (16, 2, 29), (10, 4, 48)):
+    # E and the top of L, the largest L whose first output leaves within
+    # 512 cycles, (L + 2) N + 8 <= 512
+    limits = {8: (4, 61), 9: (4, 54), 10: (4, 48), 11: (3, 43), 12: (3, 40),
+              13: (3, 36), 14: (3, 34), 15: (3, 31), 16: (2, 29)}
+    for channels, (e, top) in limits.items():
+        assert (top + 2) * channels + 8 <= 512 < (top + 3) * channels + 8
         model = RreModel(channels)
         assert model.read(rm.CONFIG) == 1 | channels << 8 | e << 16 | e << 24
         assert model.read(rm.LOOP_LATENCY) == e
@@ -675,6 +725,12 @@ def test_registers():
         assert model.read(rm.LOOP_LATENCY) == e
         model.write(rm.LOOP_LATENCY, 0x1FF)
         assert model.read(rm.LOOP_LATENCY) == top
+        model.write(rm.LOOP_LATENCY, top + 1)
+        assert model.read(rm.LOOP_LATENCY) == top
+        model.write(rm.LOOP_LATENCY, top - 1)
+        assert model.read(rm.LOOP_LATENCY) == top - 1
+        model.write(rm.LOOP_LATENCY, e - 1)
+        assert model.read(rm.LOOP_LATENCY) == e
         model.write(rm.LOOP_LATENCY, e + 1)
         assert model.read(rm.LOOP_LATENCY) == e + 1
         model.write(rm.LOOP_LATENCY, 0, strobe=0xE)
@@ -722,8 +778,10 @@ def test_registers():
 def test_feedback_port():
     model = RreModel(12)
     upstream = Upstream(model, {})
+
+    # dropped before the first used word, which is then not compared
     assert model.feedback(rm.pack_feedback(seq=9))
-    assert model.read(rm.STATUS) == rm.STATUS_FB_DROPPED | 0x9_0000
+    assert model.read(rm.STATUS) == rm.STATUS_FB_DROPPED
     assert not model.engine_busy
     model.write(rm.STATUS, 0xF00)
     model.write(rm.CTRL, 1)
@@ -750,18 +808,134 @@ def test_feedback_port():
     assert model.read(rm.STATUS) >> 16 & 0xF == 13
     model.write(rm.STATUS, rm.STATUS_SEQ_ERROR)
 
-    # dropped words while disabled, busy port first
+    # busy wins over drop while rendering is disabled
     model.write(rm.CTRL, 0)
     assert not model.feedback(rm.pack_feedback(seq=14))
+    assert not model.feedback(rm.pack_feedback(seq=14), during_hold=True)
+    status = model.read(rm.STATUS)
+    assert status & 8 and not status & rm.STATUS_FB_DROPPED and status >> 16 == 13
     model.write(rm.CTRL, 1)
     render(model, upstream, 40)
+
+    # dropped words are neither compared nor recorded
     model.write(rm.CTRL, 0)
-    assert model.feedback(rm.pack_feedback(seq=14))
-    assert model.feedback(rm.pack_feedback(seq=15))
+    assert model.feedback(rm.pack_feedback(seq=5))
+    assert model.feedback(rm.pack_feedback(seq=6))
     status = model.read(rm.STATUS)
     assert status & rm.STATUS_FB_DROPPED and not status & rm.STATUS_SEQ_ERROR
-    assert status >> 16 & 0xF == 15 and not model.engine_busy
+    assert status >> 16 & 0xF == 13 and not model.engine_busy
     model.write(rm.CTRL, 1)
-    assert model.feedback(rm.pack_feedback(seq=0))
+    assert model.feedback(rm.pack_feedback(seq=14))
     assert not model.read(rm.STATUS) & rm.STATUS_SEQ_ERROR
     assert model.engine_busy
+    render(model, upstream, 40)
+    model.write(rm.CTRL, 0)
+    assert model.feedback(rm.pack_feedback(seq=2))
+    model.write(rm.CTRL, 1)
+    assert model.feedback(rm.pack_feedback(seq=3))
+    assert model.read(rm.STATUS) & rm.STATUS_SEQ_ERROR
+    assert model.read(rm.STATUS) >> 16 & 0xF == 3
+
+
+def test_feedback_free_after_last_load():
+    # fb_ready rises after the slot of channel N - 1 in frame f_(N-1), so the
+    # earliest next word falls in the hold before frame f_(N-1) + 1
+    model = RreModel(16)
+    signals = {c: sine_signal(40, 19) for c in range(16)}
+    upstream = Upstream(model, signals)
+    model.write(rm.CHAN_ENABLE, 1)
+    model.write(rm.CTRL, 1)
+    assert model.feedback(rm.pack_feedback(seq=1))
+    last = model.load_frame(15)
+    assert last == 1 + 2 + 15 * 2
+    render(model, upstream, last)
+    assert model.frame_count == last
+    assert not model.feedback(rm.pack_feedback(seq=2), during_hold=True)
+    assert model.read(rm.STATUS) & 8
+    assert model.render_frame() is not None
+    assert not model.read(rm.STATUS) & 8
+    assert model.render_frame() is None
+    assert model.feedback(rm.pack_feedback(seq=2), during_hold=True)
+    assert model.load_frame(0) == last + 1 + 2
+    assert model.read(rm.STATUS) & 8
+
+
+def test_epoch_start_in_hold():
+    outcomes = {}
+    for during_hold in (False, True):
+        model = RreModel(12)
+        for channel in range(12):
+            program(model, 1, channel, c0=4 * 2 ** 24, gain=FULL_GAIN)
+        model.write(rm.CHAN_ENABLE, 1)
+        model.write(rm.CTRL, 1)
+        signal = sine_signal(80, 31)
+        upstream = Upstream(model, {c: signal for c in range(12)})
+        render(model, upstream, 19)
+        assert model.render_frame() is not None
+
+        # frame 20 is held while the word is accepted
+        assert model.render_frame() is None
+        model.write(rm.CTRL, 3)
+        assert model.feedback(rm.pack_feedback(), during_hold=during_hold)
+        model.write(rm.LOOP_LATENCY, 7)
+        upstream.push_to(24)
+        render(model, upstream, 1)
+        model.write(rm.LOOP_LATENCY, 9)
+        swapped_at_20 = model.read(rm.STATUS) >> 1 & 1
+        load = model.load_frame(0)
+        render(model, upstream, load - model.frame_count)
+        assert model.loaded == 0
+        render(model, upstream, 1)
+        assert model.loaded == 1
+        outcomes[during_hold] = (swapped_at_20, load)
+
+        # the loaded delay of 4 samples is heard from the load frame on
+        k = model.frame_count
+        assert render(model, upstream, 1)[0] == integer_delay_output({0: signal}, {0: 4}, k)
+    assert outcomes == {False: (0, 21 + 9), True: (1, 20 + 7)}
+
+
+def test_upstream_order_rule():
+    # sample n - 2 of every enabled channel before sample n of any channel
+    model = RreModel(8)
+    model.write(rm.CHAN_ENABLE, 0b11)
+    model.write(rm.CTRL, 1)
+    for n in range(4):
+        model.push_sample(0, n, 0)
+    for n in range(3):
+        model.push_sample(1, n, 0)
+    assert model.can_start() and not model.stalled
+
+    # sample 4 of channel 0 ahead of sample 3 of channel 1 is legal
+    model.push_sample(0, 4, 0)
+    model.push_sample(1, 3, 0)
+    assert model.render_frame() is not None
+    assert model.can_start()
+    assert model.write_count == [5, 4, 0, 0, 0, 0, 0, 0]
+
+    # sample 6 of channel 0 ahead of sample 4 of channel 1 stalls the port
+    model.push_sample(0, 5, 0)
+    model.push_sample(0, 6, 0)
+    model.push_sample(1, 4, 0)
+    assert model.render_frame() is not None
+    assert not model.can_start()
+    assert model.write_count[:2] == [6, 4]
+    assert model.stalled and not model.can_start()
+    try:
+        model.render_frame()
+    except rm.UpstreamOrderError:
+        pass
+    else:
+        raise AssertionError("stall not reported")
+    assert model.frame_count == 2 and list(model.queue) == [(0, 6, 0), (1, 4, 0)]
+
+    # the stall ends when the short channel is disabled
+    model.write(rm.CHAN_ENABLE, 0b01)
+    assert not model.stalled
+    assert model.render_frame() is not None
+    assert model.can_start()
+    assert model.write_count[:2] == [7, 5]
+
+    # a stopped stream of every channel is an ordinary hold
+    model.write(rm.CHAN_ENABLE, 0b11)
+    assert model.render_frame() is None and not model.stalled
