@@ -131,9 +131,9 @@ CI_DEF           := $(BUILD)/$(CI_STAGE).def
 CI_NETLIST       := $(BUILD)/$(CI_STAGE).v
 
 # Placement ends on the checks that the layout tool makes of its own database: legal cells and macros, a connected
-# grid, and every register clocked and every endpoint timed.
+# grid and every register clocked. The early sign-off then holds every endpoint and constraint.
 ci-place: $(BUILD)/$(CI_STAGE).odb
-	RRE_CHECK_STAGE=$(CI_STAGE) $(call lay_out,$(PLACE_CHECKS),$(LOGS)/place_checks.log) || \
+	RRE_CHECK_STAGE=$(CI_STAGE) $(call lay_out_checked,$(PLACE_CHECKS),$(LOGS)/place_checks.log) || \
 	    { tail -n 30 $(LOGS)/place_checks.log; exit 1; }
 
 check-floorplan: $(BUILD)/$(CI_STAGE).odb

@@ -11,21 +11,17 @@ set smp_budget      2.9
 set out_budget      2.9
 set fb_budget       3.6
 set axi_budget      8.0
+set scan_budget     2.9
 
 source $constraints_dir/rre_clocks.sdc
 
-# Scan is idle and both reset synchronizers are in use in functional operation.
+# The scan flops take their functional data in this mode.
 set_case_analysis 0 [get_ports scan_en]
-# Scan is idle and both reset synchronizers are in use in functional operation.
+# Both reset synchronizers are in the reset paths in this mode.
 set_case_analysis 0 [get_ports scan_mode]
-# The chain inputs are read only while scan_en is high, so they are held at 0 here.
-set_case_analysis 0 [get_ports scan_in*]
 
 source $constraints_dir/rre_boundary.sdc
 source $constraints_dir/rre_core_ports.sdc
 source $constraints_dir/rre_axi_ports.sdc
 source $constraints_dir/rre_crossings.sdc
-
-# Scan outputs
-# The chain outputs are observed only in shift, so their paths from the chain ends carry nothing in this mode.
-set_false_path -to [get_ports scan_out*]
+source $constraints_dir/rre_scan_ports.sdc

@@ -1,8 +1,10 @@
 # ----------------------------------------------------------------------------
-# rre_scan_ports.sdc : scan chain ports in shift
+# rre_scan_ports.sdc : scan chain ports by clock
 # ----------------------------------------------------------------------------
 
 # Chains by clock
+# The chain ports serve only in shift. In the functional mode they keep the budget of the neighbouring block's
+# ports, so that every pin stays timed in both modes.
 set scan_chains     10
 set axi_clk_chains  {9}
 

@@ -15,9 +15,9 @@ set scan_budget     10.0
 
 source $constraints_dir/rre_clocks.sdc
 
-# The chains shift, and the reset pins reach the flops past the bypassed synchronizers.
+# The scan flops take the chain data in this mode.
 set_case_analysis 1 [get_ports scan_en]
-# The chains shift, and the reset pins reach the flops past the bypassed synchronizers.
+# The reset pins reach the flops past the bypassed synchronizers in this mode.
 set_case_analysis 1 [get_ports scan_mode]
 
 source $constraints_dir/rre_boundary.sdc

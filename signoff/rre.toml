@@ -5,6 +5,11 @@
 include = "signoff/rre.limits.toml"
 design  = "design.json"
 
+# The layout reads the kit's own technology and cell LEF, whose via rules its DEF names, so sign-off reads the same.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [files]
 synth = "build/rre/synth/rre.v"
 def   = "build/rre/final.def"
@@ -23,6 +28,17 @@ name = "shift"
 sdc  = ["constraints/rre_shift.sdc"]
 
 # ============================================================================
+# Ports
+# ============================================================================
+
+# The chain ports serve only in shift. In the functional mode they keep the budget of the neighbouring block's ports.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+# ============================================================================
 # Macros
 # ============================================================================
 
@@ -31,6 +47,58 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+to     = ["u_memory_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "the parameter memory's pin registers take the core reset synchronously, through a two-flop synchronizer without reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "each reset pin asserts asynchronously and is released through a two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so each pin drives the resets of its domain directly while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.request", "u_csr.acknowledge"]
+reason = "the request and acknowledge levels of the four-phase handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.second_stage", "u_axi_reset.second_stage"]
+reason = "the reset state of each domain, into a two-flop synchronizer of the other that resets to other side in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.hold_write", "u_bridge.hold_addr", "u_bridge.hold_wdata", "u_bridge.hold_wstrb", "u_csr.read_data"]
+reason = "held still for the whole handshake and read only behind the synchronized request or acknowledge"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the port answers only OKAY or SLVERR, whose low response bit is 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every access is a whole word, so the byte address bits [1:0] are ignored"
 
 # ============================================================================
 # Scan
