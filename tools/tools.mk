@@ -29,8 +29,11 @@ LAYOUT_ID         = $(shell $(LAYOUT) -version 2>&1 | tail -n 1)
 PLACE_CHECKS     := tools/place_checks.tcl
 
 # $(call lay_out,script,log)
-lay_out = $(LAYOUT) -exit -no_splash -threads $(THREADS) --run-record $(basename $(2)).run.json \
-          -log $(2) $(1) > /dev/null
+lay_out = $(LAYOUT) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
+
+# $(call lay_out_checked,script,log): the run record makes the exit code follow the checks that the script names.
+lay_out_checked = $(LAYOUT) -exit -no_splash -threads $(THREADS) --run-record $(basename $(2)).run.json \
+                  -log $(2) $(1) > /dev/null
 
 # ============================================================================
 # Simulation
