@@ -49,7 +49,8 @@ SIMULATION_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
 # $(call simulate,top,seed,plusargs,files,log)
-simulate = $(SIMULATOR) sim --top $(1) --seed $(2) $(4) $(3) > $(5) 2>&1
+# The kit models carry specify blocks whose checks mean nothing in a simulation without delays.
+simulate = $(SIMULATOR) sim -nospecify --top $(1) --seed $(2) $(4) $(3) > $(5) 2>&1
 
 # ============================================================================
 # Equivalence
