@@ -176,8 +176,15 @@ $(EQUIVALENCE_DIR)/pass: $(STAMPS)/equivalence.sum $(SYNTH_NETLIST)
 early: $(BUILD)/$(CI_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DEF)
 
-signoff:
+# The whole run judges the finished layout, and the project's own scripts judge the placed reports: stage balance
+# and clone-group fanout, and the floorplan and scan plan.
+FINAL_STAGE      := final
+
+signoff: $(BUILD)/$(FINAL_STAGE).odb $(BUILD)/$(CI_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG)
+	python3 scripts/stage_balance.py $(BUILD)/reports/stage_balance.rpt
+	python3 scripts/clone_report.py $(BUILD)/reports/clone_groups.rpt
+	python3 scripts/check_floorplan.py $(CI_DEF)
 
 # ============================================================================
 # Continuous integration
