@@ -19,8 +19,8 @@ round-robin order. With ``CHANNELS`` = N the block sums all channels into one ou
 cycles are called a frame. A frame is also the sample period of both the input and the output streams. The frame
 count k numbers frames from 0 after a core reset and advances only when a frame is rendered (section 8.4).
 
-N is a parameter of the top, planned at 12 and fixed at the first synthesis (section 12). Unless stated otherwise,
-figures below are given for N = 12, where a frame lasts 87.6 ns and the sample rate is 11.417 MHz.
+N is a parameter of the top, planned at 12 and fixed at 8 by the first synthesis (section 12). Unless stated
+otherwise, figures below are given for N = 8, where a frame lasts 58.4 ns and the sample rate is 17.125 MHz.
 
 2 Interfaces
 ============
@@ -471,7 +471,7 @@ its samples again. Samples of a disabled channel are still written and counted, 
 samples flow without shifting any channel. Because the head sample holds the whole port, the upstream must offer
 sample n - 2 of every enabled channel before sample n (n >= 4) of any channel. Otherwise the head sample waits for a
 frame that waits for a sample behind it, and the port stalls until a core reset. A round-robin upstream meets this. The upstream must stream every channel that may be enabled, from the start. The lead limit and window check
-are exact while a channel's stream lags the frame count by less than 2^31 frames (about 188 s at N = 12).
+are exact while a channel's stream lags the frame count by less than 2^31 frames (about 125 s at N = 8).
 
 A change of ``CHAN_ENABLE`` takes effect in the sum from the next frame that starts. Clearing ``enable`` takes effect at
 a frame boundary. The current frame is completed, and the pipeline clock keeps running until that frame has left S8
@@ -507,7 +507,7 @@ keeps it within 512 cycles. Frame holds (8.4) add their length to that figure.
 ``fb_ready`` is low during a core reset, and while an epoch is in progress, from the word's acceptance to the load of
 channel N - 1. It rises in the cycle after that load. It stays low during an epoch even while rendering is disabled. A word that arrives while rendering is disabled is accepted and dropped, and sets ``fb_dropped``. The
 engine compares each word's sequence number with the previous one plus 1 (modulo 16), sets ``seq_error`` on a
-mismatch, and uses the word in either case. The first word after a reset is not compared. A dropped word is neither
+mismatch, and uses the word in either case. The first word used after a reset is not compared. A dropped word is neither
 compared nor recorded in ``last_seq``.
 
 At the load, the stepper compares its own d0, as stepped to frame f_c, with the new d0, and sets the channel's
@@ -556,4 +556,16 @@ on each rail.
 
 The outline is a rectangle at 1.4:1 at 56% utilization, fixed at RTL freeze from the area measured on the first full
 pass. N is fixed at the first synthesis so that the synthesized logic cell count, buffers and ties aside, comes nearest
-31,000.
+31,000. The first synthesis of the full RTL at the slow corner gave the counts below.
+
+=====  ============  ==========  ===========  ==============
+N      All cells     Registers   Logic cells  Cell area, um2
+=====  ============  ==========  ===========  ==============
+8      35,342        5,572       34,589       557,596
+12     39,154        7,124       38,274       656,607
+16     43,040        8,676       42,287       756,919
+=====  ============  ==========  ===========  ==============
+
+Logic cells leave out buffers and ties. N = 8 comes nearest 31,000, 11.6% above it, and is the chosen value. The
+epoch engine (about 10,000 cells) and the interpolator and rotator (about 12,000) do not scale with N, so no legal N
+reaches 31,000. The cell areas leave out the five SRAMs (279,571 um2).

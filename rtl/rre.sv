@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module rre #(
-  parameter int CHANNELS    = 12,
+  parameter int CHANNELS    = 8,
   parameter int SCAN_CHAINS = 10
 ) (
   // Core clock and reset
