@@ -19,14 +19,16 @@ from rre_model import (CARRIER_K, CHAN_ENABLE, CONFIG, CTRL, FRAME_COUNT,  # noq
                        param_address)
 
 # ----------------------------------------------------------------------------
-# Figures of the block as the specification gives them for N = 12
+# Figures of the block as the specification gives them for N = 8
 # ----------------------------------------------------------------------------
 
-N            = 12
-E            = 3
-R            = 3
+N            = 8
+E            = 4
+R            = 4
 L_MAX        = 504 // N - 2
-CONFIG_VALUE = 0x0303_0C01
+CONFIG_VALUE = 0x0404_0801
+# Frames by which the bench's feedback placement trails the output
+FB_LEAD      = -(-(N + 8 - 1 + 4) // N)
 ALL          = (1 << N) - 1
 NONE         = 0xFFFF_FFFF
 OKAY         = 0
@@ -182,7 +184,7 @@ class Scenario:
     def resume(self):
         self.set_limit(max(self.stream_rows, self.pushed_rows))
 
-    def soon(self, margin=5):
+    def soon(self, margin=FB_LEAD + 4):
         """An epoch start frame the bench can still reach."""
         return math.ceil(self.hw_frame) + margin
 
@@ -296,7 +298,7 @@ class Scenario:
         self.advance_hw(AXI_CYCLES + 2 * delay)
         return value
 
-    def read_live(self, addr, mask=NONE, window=6):
+    def read_live(self, addr, mask=NONE, window=72 // N):
         """Read while frames run; bits that change inside the window are masked."""
         if self.frame > self.waited + 1:
             self.wait(self.frame - 1)
@@ -326,7 +328,7 @@ class Scenario:
         self.command(OP_WREAD, addr, data, value, addr)
         self.advance_hw(2 * AXI_CYCLES)
 
-    def switch_write(self, addr, data, window=8):
+    def switch_write(self, addr, data, window=96 // N):
         """Live write whose effect lands in a frame the vectors leave open."""
         if len(self.models) != 1:
             raise ScenarioError("one fork at a time")
@@ -365,9 +367,11 @@ class Scenario:
     def feedback(self, word, start, slot=6):
         """Feedback accepted in frame start - 1, slot 'slot', epoch at start."""
         accept = start - 1
+        if not 0 <= slot < N:
+            raise ScenarioError(f"slot {slot} outside the frame")
         if self.frame > accept:
             raise ScenarioError(f"model already past frame {accept}")
-        if self.hw_frame > accept - 3:
+        if self.hw_frame > accept - FB_LEAD - 1:
             raise ScenarioError(f"bench too late for feedback in frame {accept} (about frame {self.hw_frame:.1f})")
         self.run_to(accept - 1)
         latency = self.model().loop_latency
@@ -659,7 +663,7 @@ def run_loop(name, latency, seed, epochs):
     load_buffer(s, 0, buffers[0])
     load_buffer(s, 1, buffers[1])
     configure(s, latency, carrier_word(s.rand), thresh=0x0040, ref0=0, ref1=200)
-    slots = [0, N - 1, 5, 1, N - 2, 3, 7, 9, 2, 4, 6, 8, 10]
+    slots = [0, N - 1, 5, 1, N - 2, 3, 7, 2, 4, 6, 0, 5, 3]
     frames = 3000
     start(s, frames)
     active = 0
@@ -692,14 +696,12 @@ def run_delay_sweep():
     latency = E
     # Start delay in samples and rate in DQ steps (2^-12 samples) per frame
     plans = [
-        [(3 / 4096, -0.4), (59 - 12 / 4096, 0.4), (1 - 10 / 4096, 0.3), (1 + 10 / 4096, -0.3),
-         (17 - 8 / 4096, 0.25), (30 + 8 / 4096, -0.25), (58 - 6 / 4096, 0.2), (-20 / 4096, 0.45),
+        [(3 / 4096, -0.4), (59 - 12 / 4096, 0.4), (1 - 10 / 4096, 0.3), (-20 / 4096, 0.45),
          (59 + 20 / 4096, -0.45), (0.0, 0.0), (59.0, 0.0), (23.5, 0.49)],
-        [(59 - 3 / 4096, 0.3), (2 / 4096, -0.3), (41 - 9 / 4096, 0.35), (5 + 9 / 4096, -0.35),
-         (59 + 1 / 4096, 0.0), (-1 / 4096, 0.0), (12 - 4 / 4096, 0.2), (45 + 4 / 4096, -0.2),
-         (0.5, 0.49), (58.999, 0.1), (2.0, 0.0), (33.25, -0.49)],
+        [(59 - 3 / 4096, 0.3), (2 / 4096, -0.3), (1 + 10 / 4096, -0.3), (59 + 1 / 4096, 0.0),
+         (-1 / 4096, 0.0), (0.5, 0.49), (58.999, 0.1), (33.25, -0.49)],
     ]
-    refs = [11, 150]
+    refs = [14, 150]
     for b, plan in enumerate(plans):
         channels = []
         for c, (delay, rate) in enumerate(plan):
@@ -732,7 +734,7 @@ def run_delay_sweep():
 
     # Epoch 1 swaps to buffer 1
     s.write(CTRL, 3, live=True)
-    s.feedback(s.word(), refs[1] - latency, slot=8)
+    s.feedback(s.word(), refs[1] - latency, slot=7)
     s.run_to(refs[1] + 100)
     flags_and_clear()
 
@@ -745,7 +747,7 @@ def run_delay_sweep():
     s.write(REF_FRAME0, (s.frame - 40000) & NONE)
     s.resume()
     s.write(CTRL, 3, live=True)
-    clamped = s.feedback(s.word(), s.soon(), slot=10)
+    clamped = s.feedback(s.word(), s.soon(), slot=5)
     s.run_to(clamped + (N - 1) * R + 10)
     flags_and_clear(status=True)
 
@@ -754,10 +756,10 @@ def run_delay_sweep():
     top = (1 << 31) - 1
     for c in range(N):
         sign = 1 if c % 2 == 0 else -1
-        params = dict(c0=delay_word(14 + 3 * c) * sign if c < 10 else sign * top,
+        params = dict(c0=delay_word(14 + 3 * c) * sign if c < 6 else sign * top,
                       c1=top if sign > 0 else -top - 1, c2=top if sign > 0 else -top - 1,
                       c3=top if c % 4 < 2 else -top - 1, u=(32767, -32768, 32767), gain=0xFFFF)
-        if sign < 0 and c < 10:
+        if sign < 0 and c < 6:
             params["c0"] = delay_word(30 + 2 * c)
         s.write_words(1, c, channel_words(**params)[:6], live=True)
     s.write(CARRIER_K, 0x7FFF_FFFF, live=True)
@@ -814,7 +816,7 @@ def run_axi_regs():
         for strobe in (0x1, 0x2, 0x4, 0x8, 0x6, 0x9):
             s.write(addr, s.rand.getrandbits(32), strobe)
             s.read(addr)
-    for value in (0, 1, 2, 3, 4, 17, 39, 40, 41, 0x7F, 0xFF, 0x1FF, 0x10014):
+    for value in (0, 1, 3, 4, 5, 17, 60, 61, 62, 0x7F, 0xFF, 0x1FF, 0x10014):
         s.write(LOOP_LATENCY, value)
         s.read(LOOP_LATENCY)
     s.write(LOOP_LATENCY, 25, strobe=0xE)
@@ -845,7 +847,7 @@ def run_axi_regs():
     s.write_then_read(REF_FRAME1, 0x0BAD_F00D)
     s.write_then_read(0x400 + 4 * 200, 0x1357_9BDF)
 
-    # Rendering; channel 11 is neither streamed nor enabled, and channel 5
+    # Rendering; channel 7 is neither streamed nor enabled, and channel 5
     # sits beyond the delay range
     buffers = [[random_channel(s.rand) for _ in range(N)] for _ in range(2)]
     buffers[0][5]["c0"] = delay_word(59.5)
@@ -879,7 +881,7 @@ def run_axi_regs():
     s.wait(math.ceil(s.hw_frame))
     s.read_live(CTRL)
     s.read_live(STATUS)
-    second = s.feedback(s.word(dp=(40, -30, 20)), s.soon(), slot=9)
+    second = s.feedback(s.word(dp=(40, -30, 20)), s.soon(), slot=6)
     s.run_to(second + (N - 1) * R + 4)
     s.settle()
     for addr in [CTRL, STATUS, LOADED, MISS_FLAGS, RANGE_FLAGS, UNDERRUN_FLAGS]:
@@ -901,7 +903,7 @@ def run_axi_regs():
     s.read(STATUS)
     s.write(STATUS, 0xFFFF_FFFF)
     s.read(STATUS)
-    s.write(MISS_FLAGS, 0x0F0F)
+    s.write(MISS_FLAGS, 0x0F)
     s.read(MISS_FLAGS)
     s.write(MISS_FLAGS, ALL)
     s.read(MISS_FLAGS)
@@ -927,14 +929,14 @@ def run_errors():
     s = Scenario("errors", 505)
     check_constants(s)
     buffers = [[random_channel(s.rand, 4.0, 54.0) for _ in range(N)] for _ in range(2)]
-    # Channels 9 and 10 get no line of sight, so their delay never jumps
+    # Channels 5 and 6 get no line of sight, so their delay never jumps
     for b in range(2):
-        for c in (9, 10):
+        for c in (5, 6):
             buffers[b][c].update(u=(0, 0, 0), c2=0, c3=0)
     load_buffer(s, 0, buffers[0])
     load_buffer(s, 1, buffers[1])
     latency = 8
-    # Eleven channels enabled and streamed, channel 11 neither
+    # Seven channels enabled and streamed, channel 7 neither
     configure(s, latency, carrier_word(s.rand), thresh=0x0004, enable_mask=ALL >> 1)
     s.set_mask(ALL >> 1)
     frames = 3000
@@ -942,7 +944,7 @@ def run_errors():
 
     # Bad channel indices in mid-stream
     s.wait(6)
-    s.bad_samples(12, 2)
+    s.bad_samples(8, 2)
     s.bad_samples(15, 1)
 
     # First epoch after reset: no miss flag whatever the deviation
@@ -1077,7 +1079,7 @@ def run_resets():
     s.both_reset(length=8, addr=REF_FRAME1)
     s.read(FRAME_COUNT)
     s.read(param_address(0, 0, 0))
-    s.read(param_address(1, 11, 5))
+    s.read(param_address(1, 7, 5))
     bring_up()
     s.wait(60)
     s.settle()

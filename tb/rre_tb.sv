@@ -10,10 +10,11 @@ module rre_tb;
   // Fixed figures
   // ==========================================================================
 
-  localparam int CHANNELS     = 12;
+  localparam int CHANNELS     = 8;
   localparam int SCAN_CHAINS  = 10;
   localparam int PIPE_LATENCY = 8;
   localparam int FIRST_SLOT   = CHANNELS + PIPE_LATENCY - 1;
+  localparam int FB_LEAD      = (FIRST_SLOT + 4 + CHANNELS - 1) / CHANNELS;
 
   localparam int CMD_DEPTH     = 8192;
   localparam int ROW_DEPTH     = 4096;
@@ -835,17 +836,17 @@ module rre_tb;
     end
   endtask
 
-  // Handshake in slot 'slot' of frame 'frame'. Once frame - 2 has left, the
-  // frame's first S1 cycle is known from the steady frame rhythm.
+  // Handshake in slot 'slot' of frame 'frame'. Once frame - FB_LEAD has
+  // left, the frame's first S1 cycle is known from the steady frame rhythm.
   task automatic feedback_at(input logic [63:0] word, input int frame, input int slot,
                              input int affected, input int busy_end);
     longint target;
     longint label;
     bit     taken;
-    if (frame < 2)
-      fatal("feedback frame below 2 cannot be placed");
-    wait_output(frame - 2, 64 * CHANNELS + 4000);
-    target = out_label[frame-2] - FIRST_SLOT + 2 * CHANNELS + slot;
+    if (frame < FB_LEAD)
+      fatal($sformatf("feedback frame below %0d cannot be placed", FB_LEAD));
+    wait_output(frame - FB_LEAD, 64 * CHANNELS + 4000);
+    target = out_label[frame-FB_LEAD] - FIRST_SLOT + FB_LEAD * CHANNELS + slot;
     if (cyc >= target - 2)
       fatal($sformatf("scenario late: feedback slot at cycle %0d of frame %0d already passed", target, frame));
     do
