@@ -38,7 +38,8 @@
                          "+test=delay_sweep",
                          "+test=axi_regs",
                          "+test=errors",
-                         "+test=resets"]},
+                         "+test=resets",
+                         "+test=enable_stop"]},
   "spec": "doc/specification.rst",
   "model": "model/rre_model.py",
   "macros": ["RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],

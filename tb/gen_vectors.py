@@ -63,6 +63,9 @@ OP_RANDOM  = 0x16
 OP_TPFIG   = 0x17
 OP_LATFIG  = 0x18
 OP_NOTE    = 0x19
+OP_STOP    = 0x1A
+OP_CLEAR   = 0x1B
+OP_CSWEEP  = 0x1C
 
 FORK_SWITCH = 1
 
@@ -481,6 +484,39 @@ class Scenario:
     def sweep(self, kind, addr_a, addr_b, span=0):
         self.command(OP_SWEEP, addr_a, addr_b, span, option=kind)
         self.advance_hw(20 * (3 * AXI_CYCLES + 20))
+
+    def core_sweep(self, kind, cut_addr, spare_addr, base, span=0):
+        """Core resets swept over a transfer; the bench rewrites the cut word's neighbours."""
+        if self.model().enable or self.pushed_rows:
+            raise ScenarioError("core reset sweep only before rendering")
+        self.command(OP_CSWEEP, cut_addr, spare_addr, base, span, option=kind)
+        index = (cut_addr - 0x400) >> 2
+        for b in range(8):
+            self.model().memory[index ^ (1 << b)] = base ^ (0x0101_0101 * (b + 1))
+        self.advance_hw(20 * 400)
+
+    def stop_sweep(self, attempts, lead=6):
+        """Enable cleared at consecutive core cycles; the frame sequence is unchanged."""
+        self.wait(math.ceil(self.hw_frame))
+        self.command(OP_STOP, attempts, lead)
+        self.advance_hw(attempts * 400)
+
+    def clear_sweep(self, addr, attempts, lead=6):
+        """W1C of all bits at consecutive core cycles while frames run."""
+        self.wait(math.ceil(self.hw_frame))
+        probe = copy.deepcopy(self.model())
+        probe.write(addr, NONE)
+        values = []
+        for _ in range(3):
+            if probe.render_frame() is None:
+                raise ScenarioError("frame held in a clear sweep")
+            values.append(probe.read(addr))
+        if len(set(values[1:])) != 1:
+            raise ScenarioError("flags still changing in a clear sweep")
+        self.command(OP_CLEAR, addr, attempts, values[-1], ALL, option=lead)
+        self.model().write(addr, NONE)
+        self.advance_hw(attempts * 300)
+        return values[-1]
 
     def random_traffic(self, cycles, core):
         if core:
@@ -1012,6 +1048,13 @@ def run_errors():
 
 def run_resets():
     s = Scenario("resets", 606)
+
+    # Core reset of minimum length started in each cycle of a write and of a
+    # read to a free word of an unused channel
+    cut_word   = param_address(1, 10, 7)
+    spare_word = param_address(1, 12, 6)
+    s.core_sweep(0, cut_word, spare_word, 0x3C5A_0000)
+    s.core_sweep(1, cut_word, spare_word, 0x6A93_0000)
     check_constants(s)
     buffers = [[random_channel(s.rand) for _ in range(N)] for _ in range(2)]
     load_buffer(s, 0, buffers[0])
@@ -1089,6 +1132,45 @@ def run_resets():
     return s
 
 
+def run_enable_stop():
+    s = Scenario("enable_stop", 707)
+    check_constants(s)
+    buffers = [[random_channel(s.rand, 4.0, 54.0) for _ in range(N)] for _ in range(2)]
+    # Channel 6 sits beyond the delay range, and channel 7 is neither
+    # streamed nor enabled, so both set a flag in every frame
+    for b in range(2):
+        buffers[b][6].update(c0=delay_word(59.5), c1=0, c2=0, c3=0, u=(0, 0, 0))
+    load_buffer(s, 0, buffers[0])
+    load_buffer(s, 1, buffers[1])
+    configure(s, 7, carrier_word(s.rand), thresh=0x0100, enable_mask=ALL >> 1)
+    s.set_mask(ALL >> 1)
+    start(s, 3000)
+    s.wait(4)
+    first = s.feedback(s.random_word(), s.soon(), slot=3)
+    s.run_to(first + (N - 1) * R + 4)
+
+    # Enable cleared in each slot of a frame and set again
+    s.stop_sweep(N + 3)
+    s.wait(math.ceil(s.hw_frame) + 4)
+
+    # W1C of flags whose events recur in every frame, at each slot
+    if s.clear_sweep(UNDERRUN_FLAGS, N) != 1 << 7:
+        raise ScenarioError("underrun expected for channel 7 alone")
+    if s.clear_sweep(RANGE_FLAGS, N) != 1 << 6:
+        raise ScenarioError("range flag expected for channel 6 alone")
+
+    # An epoch after the sweeps, then the stop sweep once more during it
+    second = s.feedback(s.random_word(), s.soon(), slot=5)
+    s.wait(second + 2)
+    s.stop_sweep(N + 1)
+    s.run_to(max(second + (N - 1) * R + 6, math.ceil(s.hw_frame) + 4))
+    s.settle()
+    for addr in [STATUS, LOADED, MISS_FLAGS, RANGE_FLAGS, UNDERRUN_FLAGS, FRAME_COUNT]:
+        s.read(addr)
+    s.end()
+    return s
+
+
 RUNS = {
     "workload":    run_workload,
     "loop_max":    lambda: run_loop("loop_max", L_MAX, 202, 8),
@@ -1097,6 +1179,7 @@ RUNS = {
     "axi_regs":    run_axi_regs,
     "errors":      run_errors,
     "resets":      run_resets,
+    "enable_stop": run_enable_stop,
 }
 
 

@@ -63,6 +63,9 @@ module rre_tb;
   localparam logic [7:0] OP_TPFIG   = 8'h17;
   localparam logic [7:0] OP_LATFIG  = 8'h18;
   localparam logic [7:0] OP_NOTE    = 8'h19;
+  localparam logic [7:0] OP_STOP    = 8'h1A;
+  localparam logic [7:0] OP_CLEAR   = 8'h1B;
+  localparam logic [7:0] OP_CSWEEP  = 8'h1C;
 
   localparam int FORK_SWITCH = 1;
 
@@ -208,13 +211,46 @@ module rre_tb;
     end
   end
 
+  // A low phase of the AXI clock is lengthened by axi_stretch when that is
+  // set, which places the next rising edge at a chosen core phase.
+  real axi_stretch = 0.0;
+
   initial begin : axi_clock
     #3.137;
     forever begin
       #(axi_period_ns / 2.0);
       axi_clk = ~axi_clk;
+      if (!axi_clk && axi_stretch > 0.0) begin
+        #(axi_stretch);
+        axi_stretch = 0.0;
+      end
     end
   end
+
+  // Core rising edges, by label
+  realtime core_rise_time   = 0.0;
+  longint  core_rise_label  = 0;
+  real     core_period_seen = 0.0;
+
+  always @(posedge clk) begin : core_edges
+    if (core_rise_time > 0.0)
+      core_period_seen = $realtime - core_rise_time;
+    core_rise_time  = $realtime;
+    core_rise_label = cyc;
+  end
+
+  // Called anywhere, returns at an AXI rising edge. The edge after it falls
+  // midway between core rising edges 'label' and 'label' + 1.
+  task automatic align_axi(input longint label);
+    realtime natural;
+    realtime target;
+    @(posedge axi_clk);
+    natural = $realtime + axi_period_ns;
+    target  = core_rise_time + (real'(label - core_rise_label) + 0.5) * core_period_seen;
+    if (target < natural)
+      fatal($sformatf("AXI edge for core cycle %0d already passed", label));
+    axi_stretch = target - natural;
+  endtask
 
   initial begin : watchdog
     #1;
@@ -423,6 +459,10 @@ module rre_tb;
 
   always @(negedge rst_n) core_reset_count++;
 
+  realtime core_release_time = -1.0e9;
+
+  always @(posedge rst_n) core_release_time = $realtime;
+
   // ==========================================================================
   // Sample stream
   // ==========================================================================
@@ -586,6 +626,13 @@ module rre_tb;
 
       if (core_reset_axi_cycles > 3 && (aw_handshake || ar_handshake))
         fail("AXI side accepted AW or AR while the core was in reset");
+
+      // The core leaves reset two core edges after the pin rises, and the AXI
+      // side sees that through two flops of its own.
+      if ((aw_handshake || ar_handshake) &&
+          $realtime - SAMPLE_SKEW + axi_period_ns / 2.0 + axi_stretch < core_release_time + 2.0 * axi_period_ns)
+        fail($sformatf("AXI side accepted AW or AR %0.3f ns after the core reset pin rose",
+                       $realtime - SAMPLE_SKEW + axi_period_ns / 2.0 + axi_stretch - core_release_time));
 
       if (aw_handshake) aw_accepted++;
       if (w_handshake)  w_accepted++;
@@ -1081,6 +1128,216 @@ module rre_tb;
       $display("BENCH NOTE AXI reset sweep of a read: offsets 0 to %0d over a %0d-cycle transfer", span, duration);
   endtask
 
+  // A core reset of minimum length starts in each AXI cycle of one transfer
+  // to cut_addr in turn. The transfer completes with OKAY, or with SLVERR and
+  // read data 0 when the reset cut it, and a cut write leaves the old or the
+  // new value. The eight words one address bit away are written beforehand
+  // and must keep their values. An access is presented in the first AXI
+  // cycle after the reset, or the cut transfer itself when it was still
+  // waiting for acceptance.
+  task automatic core_reset_sweep(input int kind, input logic [11:0] cut_addr, input logic [11:0] spare_addr,
+                                  input logic [31:0] base, input int span);
+    logic [11:0] neighbour [8];
+    logic [31:0] kept      [8];
+    logic [31:0] value_a;
+    logic [31:0] cut_value;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [1:0]  cut_resp;
+    bit          aborted;
+    bit          done;
+    bit          waited_through;
+    longint      start;
+    int          duration;
+    int          refused;
+    int          completed;
+    int          carried;
+    int          landed;
+
+    for (int b = 0; b < 8; b++) begin
+      neighbour[b] = 12'h400 | 12'({cut_addr[9:2] ^ 8'(1 << b), 2'b00});
+      kept[b]      = base ^ (32'h0101_0101 * (b + 1));
+      write_checked(neighbour[b], kept[b], 4'hF, 0, 0, 1'b0, OKAY);
+    end
+    value_a = base;
+    write_checked(cut_addr, value_a, 4'hF, 0, 0, 1'b0, OKAY);
+
+    start = axi_cyc;
+    if (kind == 0)
+      write_checked(cut_addr, value_a, 4'hF, 0, 0, 1'b0, OKAY);
+    else
+      read_checked(cut_addr, value_a, '1, 0, 1'b0, OKAY, "core reset sweep reference read");
+    duration = int'(axi_cyc - start);
+    if (span == 0)
+      span = duration + 4;
+    refused   = 0;
+    completed = 0;
+    carried   = 0;
+    landed    = 0;
+
+    for (int offset = 0; offset <= span; offset++) begin
+      cut_value      = base ^ 32'h8000_0000 ^ (offset << 12) ^ kind;
+      done           = 1'b0;
+      waited_through = 1'b0;
+      fork
+        begin : transfer
+          if (kind == 0)
+            axi_write(cut_addr, cut_value, 4'hF, 0, 0, 1'b0, resp, aborted);
+          else
+            axi_read(cut_addr, 0, 1'b0, data, resp, aborted);
+          done = 1'b1;
+        end
+        begin : pulse
+          axi_step();
+          repeat (offset) axi_step();
+          random_phase(axi_period_ns);
+          rst_n = 1'b0;
+          #(8.0 * axi_period_ns);
+          rst_n = 1'b1;
+          if (done) begin
+            if (offset % 2 == 0)
+              read_checked(neighbour[offset % 8], kept[offset % 8], '1, 0, 1'b1, OKAY,
+                           $sformatf("core reset sweep offset %0d, read after the reset", offset));
+            else
+              write_checked(spare_addr, cut_value ^ 32'hFFFF, 4'hF, 0, 0, 1'b1, OKAY);
+          end else begin
+            waited_through = 1'b1;
+          end
+        end
+      join
+
+      if (aborted) begin
+        fail($sformatf("core reset sweep offset %0d: transfer aborted", offset));
+      end else if (waited_through) begin
+        carried++;
+        if (resp !== OKAY)
+          fail($sformatf("core reset sweep offset %0d: transfer held through the reset answered %b", offset, resp));
+      end else if (resp === SLVERR) begin
+        refused++;
+      end else if (resp === OKAY) begin
+        completed++;
+      end else begin
+        fail($sformatf("core reset sweep offset %0d: response %b", offset, resp));
+      end
+      if (kind == 1 && resp === OKAY && data !== value_a)
+        fail($sformatf("core reset sweep offset %0d: read answered OKAY with %h, expected %h", offset, data, value_a));
+      if (kind == 1 && resp === SLVERR && data !== 32'h0)
+        fail($sformatf("core reset sweep offset %0d: read answered SLVERR with data %h, expected 0", offset, data));
+
+      cut_resp = resp;
+      axi_read(cut_addr, 0, 1'b0, data, resp, aborted);
+      if (kind == 0) begin
+        if (aborted || resp !== OKAY)
+          fail($sformatf("core reset sweep offset %0d: read back answered %b", offset, resp));
+        else if (cut_resp === OKAY && data !== cut_value)
+          fail($sformatf("core reset sweep offset %0d: write answered OKAY but the word holds %h, expected %h",
+                         offset, data, cut_value));
+        else if (data !== cut_value && data !== value_a)
+          fail($sformatf("core reset sweep offset %0d: cut write left %h, expected old %h or new %h",
+                         offset, data, value_a, cut_value));
+        if (data === cut_value)
+          landed++;
+        value_a = data;
+      end else if (aborted || resp !== OKAY || data !== value_a) begin
+        fail($sformatf("core reset sweep offset %0d: read cut word gave %h (%b), expected %h", offset, data, resp, value_a));
+      end
+      for (int b = 0; b < 8; b++)
+        read_checked(neighbour[b], kept[b], '1, 0, 1'b0, OKAY,
+                     $sformatf("core reset sweep offset %0d, word one address bit (%0d) from the cut word", offset, b));
+    end
+    $display("BENCH NOTE core reset sweep of a %s: offsets 0 to %0d over a %0d-cycle transfer, %0d SLVERR, %0d OKAY, %0d held through, %0d cut writes landed",
+             kind == 0 ? "write" : "read", span, duration, refused, completed, carried, landed);
+    if (refused == 0 || completed + carried == 0)
+      fail("core reset sweep never met both a cut and a whole transfer");
+  endtask
+
+  // ==========================================================================
+  // Enable and flag sweeps
+  // ==========================================================================
+
+  // Waits until out_valid has stayed low for 'quiet' cycles.
+  task automatic wait_quiet(input int quiet, input int timeout);
+    int unsigned seen;
+    int          still;
+    int          waited;
+    seen   = out_count;
+    still  = 0;
+    waited = 0;
+    while (still < quiet) begin
+      core_step();
+      waited++;
+      if (out_count != seen) begin
+        seen  = out_count;
+        still = 0;
+      end else begin
+        still++;
+      end
+      if (waited > timeout)
+        fatal($sformatf("outputs still leaving %0d cycles after enable was cleared", timeout));
+    end
+  endtask
+
+  // The core performs an AXI write a fixed number of core cycles after the
+  // AXI edge that accepts it, so moving that edge by one core cycle per
+  // attempt clears enable in each slot of a frame in turn. The frames that
+  // leave after the clear may then grow by one only once per frame of
+  // attempts, every frame started must leave exactly once, and rendering
+  // continues bit-exact once enable is set again.
+  task automatic enable_stop_sweep(input int attempts, input int lead);
+    int          after [64];
+    int unsigned reference;
+    longint      label;
+    int          steps;
+    for (int i = 0; i < attempts; i++) begin
+      wait_output(int'(out_count) + 1, 64 * CHANNELS + 4000);
+      reference = out_count - 1;
+      label     = out_label[reference];
+      align_axi(label + lead + i);
+      write_checked(12'h000, 32'h0, 4'hF, 0, 0, 1'b0, OKAY);
+      wait_quiet(4 * CHANNELS, 64 * CHANNELS);
+      after[i] = int'(out_count) - 1 - int'(reference);
+      read_checked(12'h020, out_count, '1, 0, 1'b0, OKAY,
+                   $sformatf("enable sweep attempt %0d, FRAME_COUNT against the frames that left", i));
+      read_checked(12'h004, 32'h0, 32'h1, 0, 1'b0, OKAY, $sformatf("enable sweep attempt %0d, STATUS.running", i));
+      if (out_count != reference + 1 + after[i])
+        fail($sformatf("enable sweep attempt %0d: output left while rendering was disabled", i));
+      write_checked(12'h000, 32'h1, 4'hF, 0, 0, 1'b0, OKAY);
+    end
+    steps = 0;
+    for (int i = 1; i < attempts; i++) begin
+      if (after[i] != after[i-1] && after[i] != after[i-1] + 1)
+        fail($sformatf("enable sweep: %0d frames left after a clear at offset %0d, %0d after one a cycle earlier",
+                       after[i], i, after[i-1]));
+      if (after[i] != after[i-1]) begin
+        steps++;
+        $display("BENCH NOTE enable sweep: a clear at offset %0d lets one more frame leave (%0d)", i, after[i]);
+      end
+      if (i >= CHANNELS && after[i] != after[i-CHANNELS] + 1)
+        fail($sformatf("enable sweep: clears %0d cycles apart let %0d and %0d frames leave",
+                       CHANNELS, after[i-CHANNELS], after[i]));
+    end
+    if (steps == 0)
+      fail("enable sweep never crossed a frame boundary");
+    $display("BENCH NOTE enable sweep: %0d clears at consecutive core cycles, %0d to %0d frames left after each",
+             attempts, after[0], after[attempts-1]);
+  endtask
+
+  // Clears a W1C register with all ones at each core cycle of a frame in
+  // turn while frames run, then reads it a frame or more later. Bits whose
+  // event recurs every frame must read set, and the others clear.
+  task automatic flag_clear_sweep(input logic [11:0] addr, input int attempts, input int lead,
+                                  input logic [31:0] want, input logic [31:0] mask);
+    longint label;
+    for (int i = 0; i < attempts; i++) begin
+      wait_output(int'(out_count) + 1, 64 * CHANNELS + 4000);
+      label = out_label[out_count - 1];
+      align_axi(label + lead + i);
+      write_checked(addr, 32'hFFFF_FFFF, 4'hF, 0, 0, 1'b0, OKAY);
+      wait_output(int'(out_count) + 1, 64 * CHANNELS + 4000);
+      read_checked(addr, want, mask, 0, 1'b0, OKAY, $sformatf("flag clear sweep of %h, attempt %0d", addr, i));
+    end
+  endtask
+
   // ==========================================================================
   // Random traffic
   // ==========================================================================
@@ -1352,6 +1609,18 @@ module rre_tb;
             fail("no feedback latency measured");
           else
             $display("FIGURE feedback_latency_cycles %0d", worst_latency);
+        end
+
+        OP_STOP: begin
+          enable_stop_sweep(int'(a), int'(b));
+        end
+
+        OP_CLEAR: begin
+          flag_clear_sweep(a[11:0], int'(b), int'(option), c, d);
+        end
+
+        OP_CSWEEP: begin
+          core_reset_sweep(int'(option), a[11:0], b[11:0], c, int'(d));
         end
 
         OP_NOTE: begin
