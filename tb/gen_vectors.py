@@ -15,8 +15,8 @@ sys.path.insert(0, str(ROOT / "model"))
 from rre_model import (CARRIER_K, CHAN_ENABLE, CONFIG, CTRL, FRAME_COUNT,  # noqa: E402
                        LOADED, LOOP_LATENCY, MISS_FLAGS, MISS_THRESH,
                        RANGE_FLAGS, REF_FRAME0, REF_FRAME1, STATUS,
-                       UNDERRUN_FLAGS, RreModel, channel_words, pack_feedback,
-                       param_address)
+                       UNDERRUN_FLAGS, RreModel, channel_words, farrow,
+                       pack_feedback, param_address, rhe)
 
 # ----------------------------------------------------------------------------
 # Figures of the block as the specification gives them for N = 8
@@ -204,6 +204,14 @@ class Scenario:
         self.row(self.seg_rows + first + count)
         for r in range(first, first + count):
             self.rows[self.seg_rows + r] = [value] * N
+
+    def set_samples(self, first, channel, samples):
+        """Give one channel's samples (I, Q) from row 'first' of the segment on."""
+        if first < self.pushed_rows:
+            raise ScenarioError("rows already queued")
+        self.row(self.seg_rows + first + len(samples))
+        for r, value in enumerate(samples):
+            self.rows[self.seg_rows + first + r][channel] = value
 
     def feed(self):
         # The writer takes at most frame + 4 samples per channel, so queueing
@@ -592,6 +600,58 @@ def carrier_word(rand):
     return int(rand.uniform(120.0, 160.0) * (1 << 23))
 
 
+# ----------------------------------------------------------------------------
+# Rounding ties of the interpolator
+# ----------------------------------------------------------------------------
+
+# Each rhe() in the interpolator finds its tie from the trailing zeros of the
+# two products' operands, t in the first and half - t in mu.
+TIE_HALVES = {"h3": 7, "h2": 11, "y": 15}
+
+
+def trailing_zeros(value):
+    return (value & -value).bit_length() - 1 if value else None
+
+
+def farrow_missing_tie(taps, mu, stage, most):
+    """Interpolator that rounds a tie of 'stage' half up when t <= most."""
+    xm, x0, x1, x2 = taps
+    c3 = -xm + 3 * x0 - 3 * x1 + x2
+    c2 = 3 * xm - 6 * x0 + 3 * x1
+    c1 = -2 * xm - 3 * x0 + 6 * x1 - x2
+    c0 = 6 * x0
+
+    def rounded(name, first, total, shift):
+        t = trailing_zeros(first)
+        if name == stage and t is not None and t <= most and t + trailing_zeros(mu) == TIE_HALVES[name]:
+            return (total + (1 << (shift - 1))) >> shift
+        return rhe(total, shift)
+
+    h3 = rounded("h3", c3, c3 * mu + (c2 << 12), 8)
+    h2 = rounded("h2", h3, h3 * mu + (c1 << 16), 12)
+    return rounded("y", h2, h2 * mu + (c0 << 16), 16)
+
+
+def tie_patterns(rand, stage, count):
+    """mu and tap patterns whose Y changes when the tie of 'stage' with the
+    fewest trailing zeros in the first operand is missed."""
+    half = TIE_HALVES[stage]
+    for t in range(half + 1):
+        k = half - t
+        if k > 11:
+            continue
+        for odd in range(1, 4096 >> k, 2):
+            mu = odd << k
+            found = []
+            for _ in range(40000):
+                taps = tuple(rand.randint(-128, 127) for _ in range(4))
+                if farrow_missing_tie(taps, mu, stage, t) != farrow(taps, mu):
+                    found.append(taps)
+                    if len(found) == count:
+                        return mu, t, found
+    raise ScenarioError(f"no rounding tie found for {stage}")
+
+
 def check_constants(s):
     """Reads whose values the specification fixes, also checked here."""
     if s.read(CONFIG) != CONFIG_VALUE:
@@ -787,14 +847,25 @@ def run_delay_sweep():
     s.run_to(clamped + (N - 1) * R + 10)
     flags_and_clear(status=True)
 
+    # Epoch 3 again without a swap, its reference now far ahead, so t clamps
+    # at its low end
+    s.write(REF_FRAME0, (s.frame + 40000) & NONE)
+    s.resume()
+    ahead = s.feedback(s.word(), s.soon(), slot=2)
+    s.run_to(ahead + (N - 1) * R + 10)
+    flags_and_clear(status=True)
+
     # Epoch 4: extreme coefficients and carrier ratio saturate the engine's
-    # terms, with most delays still in range
+    # terms, with most delays still in range. Channel 6's line of sight is
+    # reversed, so its delay saturates at the top.
     top = (1 << 31) - 1
     for c in range(N):
         sign = 1 if c % 2 == 0 else -1
         params = dict(c0=delay_word(14 + 3 * c) * sign if c < 6 else sign * top,
                       c1=top if sign > 0 else -top - 1, c2=top if sign > 0 else -top - 1,
                       c3=top if c % 4 < 2 else -top - 1, u=(32767, -32768, 32767), gain=0xFFFF)
+        if c == 6:
+            params["u"] = (-32768, 32767, -32768)
         if sign < 0 and c < 6:
             params["c0"] = delay_word(30 + 2 * c)
         s.write_words(1, c, channel_words(**params)[:6], live=True)
@@ -823,6 +894,39 @@ def run_delay_sweep():
     saturated = [v for _, v, _ in s.expect[-40:]]
     if 0x7FFF7FFF not in saturated or 0x80008000 not in saturated:
         raise ScenarioError("output never saturates in both directions")
+
+    # Epoch 6: constant delays at fractions chosen so that each rounding of
+    # the interpolator meets a tie that only the trailing zeros of its
+    # operands can find, on each lane of each channel
+    stages = ["h3", "h2", "y"] * 3
+    plans = [tie_patterns(s.rand, stages[c], 8) for c in range(N)]
+    for c, (mu, _, _) in enumerate(plans):
+        s.write_words(1, c, channel_words(c0=(4096 * 10 - mu) << 12, u=(0, 0, 0), gain=0x4000)[:6], live=True)
+    epoch = s.soon(10)
+    s.write(REF_FRAME1, epoch + latency, live=True)
+    s.write(CTRL, 3, live=True)
+    epoch = max(epoch, s.soon())
+    loads = epoch + latency
+    first = loads + (N - 1) * R + 16
+    for c, (_, _, taps) in enumerate(plans):
+        samples = []
+        for b in range(4):
+            samples += list(zip(taps[2 * b], taps[2 * b + 1]))
+        s.set_samples(first, c, samples)
+    s.feedback(s.word(), epoch, slot=3)
+    hits = set()
+    s.run_to(first)
+    for _ in range(30):
+        if not s.render():
+            raise ScenarioError("frame held in the tie epoch")
+        for trace in s.model().last_slots:
+            stage = stages[trace.channel]
+            _, t, _ = plans[trace.channel]
+            for lane, taps, y in (("I", trace.taps_i, trace.y_i), ("Q", trace.taps_q, trace.y_q)):
+                if farrow_missing_tie(taps, trace.mu, stage, t) != y:
+                    hits.add((trace.channel, lane))
+    if len(hits) != 2 * N:
+        raise ScenarioError(f"rounding ties met on {sorted(hits)} only")
     s.settle()
     s.read(RANGE_FLAGS)
     s.read(UNDERRUN_FLAGS)
@@ -1125,6 +1229,12 @@ def run_resets():
     s.read(param_address(1, 7, 5))
     bring_up()
     s.wait(60)
+
+    # Both resets in scan mode, which bypasses the reset synchronizers
+    s.both_reset(length=8, addr=CONFIG, variant=0x6)
+    s.read(param_address(0, 4, 5))
+    bring_up()
+    s.wait(30)
     s.settle()
     s.read(STATUS)
     s.read(LOADED)

@@ -651,7 +651,8 @@ module rre_tb;
   // ==========================================================================
 
   // Order 0 presents AW and W together, 1 sends AW two cycles ahead of W and
-  // 2 sends W ahead of AW. An immediate access is presented at once, not at
+  // 2 sends W ahead of AW. BREADY and RREADY rise ready_delay cycles after
+  // the valid. An immediate access is presented at once, not at
   // the next rising edge, so that it can meet the first cycle after a reset.
   task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                            input int order, input int ready_delay, input bit immediate,
@@ -665,8 +666,10 @@ module rre_tb;
     bit          aw_hs;
     bit          w_hs;
     int          waited;
+    int          valid_cycles;
     resets  = axi_reset_count;
     aborted = 1'b0;
+    valid_cycles = 0;
     resp    = 2'bxx;
     aw_done = 1'b0;
     w_done  = 1'b0;
@@ -725,7 +728,9 @@ module rre_tb;
           fail($sformatf("write response to %h before AW and W were both accepted", addr));
         return;
       end
-      if (waited >= ready_delay && aw_done && w_done)
+      if (s_axi_bvalid === 1'b1)
+        valid_cycles++;
+      if (aw_done && w_done && valid_cycles > ready_delay)
         s_axi_bready = 1'b1;
       if (waited > AXI_TIMEOUT) begin
         fail($sformatf("AXI write to %h not answered in %0d AXI cycles", addr, AXI_TIMEOUT));
@@ -746,8 +751,10 @@ module rre_tb;
     bit          ar_ready_now;
     bit          ar_hs;
     int          waited;
+    int          valid_cycles;
     resets  = axi_reset_count;
     aborted = 1'b0;
+    valid_cycles = 0;
     data    = 'x;
     resp    = 2'bxx;
     ar_done = 1'b0;
@@ -786,7 +793,9 @@ module rre_tb;
         s_axi_rready = 1'b0;
         return;
       end
-      if (waited >= ready_delay && ar_done)
+      if (s_axi_rvalid === 1'b1)
+        valid_cycles++;
+      if (ar_done && valid_cycles > ready_delay)
         s_axi_rready = 1'b1;
       if (waited > AXI_TIMEOUT) begin
         fail($sformatf("AXI read of %h not answered in %0d AXI cycles", addr, AXI_TIMEOUT));
@@ -1028,8 +1037,12 @@ module rre_tb;
       read_checked(addr, want, '1, 0, 1'b1, OKAY, "read in the first cycle after the AXI reset");
   endtask
 
+  // Variant bit 2 holds scan_mode high through the reset, so the pins drive
+  // both domains' resets directly, and lowers it once both are released.
   task automatic both_reset(input int variant, input int length, input logic [11:0] addr, input logic [31:0] want);
     random_phase(axi_period_ns);
+    if (variant[2])
+      scan_mode = 1'b1;
     rst_n     = 1'b0;
     axi_rst_n = 1'b0;
     fork
@@ -1045,6 +1058,10 @@ module rre_tb;
     join
     if (variant[1])
       read_checked(addr, want, '1, 0, 1'b1, OKAY, "read in the first cycle after both resets");
+    if (variant[2]) begin
+      repeat (4) axi_step();
+      scan_mode = 1'b0;
+    end
   endtask
 
   // An AXI reset of minimum length starts in each AXI cycle of one transfer
@@ -1129,7 +1146,8 @@ module rre_tb;
   endtask
 
   // A core reset of minimum length starts in each AXI cycle of one transfer
-  // to cut_addr in turn. The transfer completes with OKAY, or with SLVERR and
+  // to cut_addr in turn, and in the three cycles before it is presented. The
+  // transfer completes with OKAY, or with SLVERR and
   // read data 0 when the reset cut it, and a cut write leaves the old or the
   // new value. The eight words one address bit away are written beforehand
   // and must keep their values. An access is presented in the first AXI
@@ -1175,12 +1193,13 @@ module rre_tb;
     carried   = 0;
     landed    = 0;
 
-    for (int offset = 0; offset <= span; offset++) begin
-      cut_value      = base ^ 32'h8000_0000 ^ (offset << 12) ^ kind;
+    for (int offset = -3; offset <= span; offset++) begin
+      cut_value      = base ^ 32'h8000_0000 ^ ((offset + 3) << 12) ^ kind;
       done           = 1'b0;
       waited_through = 1'b0;
       fork
         begin : transfer
+          repeat (3) axi_step();
           if (kind == 0)
             axi_write(cut_addr, cut_value, 4'hF, 0, 0, 1'b0, resp, aborted);
           else
@@ -1189,14 +1208,14 @@ module rre_tb;
         end
         begin : pulse
           axi_step();
-          repeat (offset) axi_step();
+          repeat (offset + 3) axi_step();
           random_phase(axi_period_ns);
           rst_n = 1'b0;
           #(8.0 * axi_period_ns);
           rst_n = 1'b1;
           if (done) begin
             if (offset % 2 == 0)
-              read_checked(neighbour[offset % 8], kept[offset % 8], '1, 0, 1'b1, OKAY,
+              read_checked(neighbour[(offset + 3) % 8], kept[(offset + 3) % 8], '1, 0, 1'b1, OKAY,
                            $sformatf("core reset sweep offset %0d, read after the reset", offset));
             else
               write_checked(spare_addr, cut_value ^ 32'hFFFF, 4'hF, 0, 0, 1'b1, OKAY);
@@ -1245,7 +1264,7 @@ module rre_tb;
         read_checked(neighbour[b], kept[b], '1, 0, 1'b0, OKAY,
                      $sformatf("core reset sweep offset %0d, word one address bit (%0d) from the cut word", offset, b));
     end
-    $display("BENCH NOTE core reset sweep of a %s: offsets 0 to %0d over a %0d-cycle transfer, %0d SLVERR, %0d OKAY, %0d held through, %0d cut writes landed",
+    $display("BENCH NOTE core reset sweep of a %s: offsets -3 to %0d over a %0d-cycle transfer, %0d SLVERR, %0d OKAY, %0d held through, %0d cut writes landed",
              kind == 0 ? "write" : "read", span, duration, refused, completed, carried, landed);
     if (refused == 0 || completed + carried == 0)
       fail("core reset sweep never met both a cut and a whole transfer");
