@@ -331,12 +331,13 @@ class Scenario:
         self.command(OP_READE, addr, first, second)
         self.advance_hw(AXI_CYCLES)
 
-    def write_then_read(self, addr, data):
+    def write_then_read(self, addr, data, delay=0):
+        """Write and read presented together; BREADY waits 'delay' cycles."""
         self.settle()
         for m in self.models:
             m.write(addr, data)
         value, _ = self.expected(addr)
-        self.command(OP_WREAD, addr, data, value, addr)
+        self.command(OP_WREAD, addr, data, value, addr, option=delay)
         self.advance_hw(2 * AXI_CYCLES)
 
     def switch_write(self, addr, data, window=96 // N):
@@ -986,6 +987,8 @@ def run_axi_regs():
     s.read(CHAN_ENABLE + 3)
     s.write_then_read(REF_FRAME1, 0x0BAD_F00D)
     s.write_then_read(0x400 + 4 * 200, 0x1357_9BDF)
+    s.write_then_read(CARRIER_K, 0x0123_4567, delay=12)
+    s.write_then_read(0x400 + 4 * 201, 0x2468_ACE0, delay=12)
 
     # Rendering; channel 7 is neither streamed nor enabled, and channel 5
     # sits beyond the delay range

@@ -634,6 +634,10 @@ module rre_tb;
         fail($sformatf("AXI side accepted AW or AR %0.3f ns after the core reset pin rose",
                        $realtime - SAMPLE_SKEW + axi_period_ns / 2.0 + axi_stretch - core_release_time));
 
+      // One transaction at a time: nothing is accepted while a response is owed
+      if ((aw_handshake || ar_handshake) && (b_taken < aw_accepted || r_taken < ar_accepted))
+        fail("AXI side accepted AW or AR while a response was still owed");
+
       if (aw_handshake) aw_accepted++;
       if (w_handshake)  w_accepted++;
       if (ar_handshake) ar_accepted++;
@@ -1529,7 +1533,7 @@ module rre_tb;
 
         OP_WREAD: begin
           fork
-            write_checked(a[11:0], b, 4'hF, 0, 0, 1'b0, OKAY);
+            write_checked(a[11:0], b, 4'hF, 0, int'(option), 1'b0, OKAY);
             read_checked(d[11:0], c, '1, 0, 1'b0, OKAY, "read presented with a write");
           join
         end
