@@ -109,3 +109,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flops become scan flops after the floorplan and the chains are stitched after the first placement"
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+[[coverage.exclude]]
+module = "csr_block"
+text   = ["default: begin"]
+reason = "the handshake state has three codes, resets to idle and is never assigned the fourth"
+
+[[coverage.exclude]]
+module = "epoch_mac"
+text   = ["if (fits_48) result = rounded[47:0];", "else result = rounded[69] ? 48'h8000_0000_0000"]
+reason = "the 48-bit saturation serves p1 and p2 only, and |K d| / 2^23 stays below 2^47 for every K < 2^31 and |d| <= 2^39"
