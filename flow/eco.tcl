@@ -67,7 +67,8 @@ detailed_placement
 check_placement -report_file_name $report_dir/eco_placement.rpt
 
 # Every net whose pins changed, or that reaches a cell that moved, loses its
-# wires and is routed again.
+# wires and is routed again. The repair already strips the nets that it
+# edits, so this catches what legalization moved.
 lassign [layout_state] pins_after places_after
 set moved [dict create]
 dict for {name place} $places_after {
@@ -95,7 +96,7 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "eco: [dict size $moved] cells moved or added, $rerouted nets to route again"
+puts "eco: [dict size $moved] cells moved or added, $rerouted more nets stripped of their wires"
 global_route -end_incremental
 
 # ============================================================================
@@ -118,7 +119,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco.spef
 read_spef  $build_dir/eco.spef
 set report [open $report_file a]
-puts $report "after repair: [dict size $moved] cells moved or added, $rerouted nets routed again"
+puts $report "after repair: [dict size $moved] cells moved or added, $rerouted more nets stripped of their wires"
 close $report
 report_worst_slack -max -digits 3 >> $report_file
 report_tns         -max -digits 3 >> $report_file
