@@ -251,7 +251,7 @@ foreach register $candidates {
                 incr buffers
                 set buffer_name "[$driver getName]_fanout_$buffers"
                 set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
-                set buffer_net [odb::dbNet_create $block $buffer_name]
+                set buffer_net [odb::dbNet_create $block "${buffer_name}_x"]
                 [$buffer findITerm A] connect $driver_net
                 [$buffer findITerm X] connect $buffer_net
                 lappend group_nets $buffer_net
