@@ -219,8 +219,12 @@ foreach register $candidates {
         } else {
             incr clones
             set driver [odb::dbInst_create $block [$register getMaster] "${register_name}_clone_$clones"]
+            # A register fed by an earlier clone group sits on a held net, so the hold is lifted for the connection.
             foreach {pin net} $inputs {
+                set held [$net isDoNotTouch]
+                $net setDoNotTouch 0
                 [$driver findITerm $pin] connect $net
+                $net setDoNotTouch $held
             }
             $driver setLocation $x $y
             $driver setPlacementStatus PLACED
