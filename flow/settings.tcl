@@ -60,9 +60,10 @@ set clock_period  7.299
 # Floorplan
 # ============================================================================
 
-# Outline at 1.4:1 from the area estimate, until the first full pass measures it.
-set core_sites    [setting_from_env RRE_CORE_SITES 3344]
-set core_rows     [setting_from_env RRE_CORE_ROWS  303]
+# Outline at 1.4:1, fixed at RTL freeze from the first full pass at eight channels: 987,880 um2 of cells and SRAMs
+# in the finished layout over 0.56 gives 1,764,000 um2, or 1,570.56 x 1,122.66 um.
+set core_sites    [setting_from_env RRE_CORE_SITES 3272]
+set core_rows     [setting_from_env RRE_CORE_ROWS  297]
 set core_margin_x 10.08
 set core_margin_y 11.34
 set target_aspect 1.4
