@@ -59,15 +59,11 @@ simulate = $(SIMULATOR) sim -nospecify --top $(1) --seed $(2) $(4) $(3) > $(5) 2
 EQUIVALENCE      := eqcheck
 EQUIVALENCE_ID    = $(shell $(EQUIVALENCE) --version 2>&1 | head -n 1)
 EQUIVALENCE_WALL := 1800
-EQUIVALENCE_JOB  := tools/equivalence.yaml
+EQUIVALENCE_JOBS := tools/equivalence_synthesis.yaml tools/equivalence_layout.yaml
 
-# $(call reference,file,sources,removed outputs)
-reference = $(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SYNTHESIS_LIBS)) $(addprefix --remove-port ,$(3)) \
-            --findings $(1).findings -o $(1) $(2) > $(1).log 2>&1
-
-# $(call equivalence_job,file)
+# $(call equivalence_job,template,file)
 equivalence_job = sed 's|@KIT_REF@|$(KIT_REF)|g; s|@TOP@|$(TOP)|g; s|@WALL@|$(EQUIVALENCE_WALL)|; s|@THREADS@|$(THREADS)|' \
-                  $(EQUIVALENCE_JOB) > $(1)
+                  $(1) > $(2)
 
 # $(call prove,job,log) from the job's own folder
 prove = $(EQUIVALENCE) --config $(1) > $(2) 2>&1
