@@ -148,25 +148,40 @@ $(CI_NETLIST): $(BUILD)/$(CI_STAGE).odb
 # Equivalence
 # ============================================================================
 
-# The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with
-# its inputs one level below.
+# The proof runs in two steps that chain: the synthesized netlist against the RTL, guided by the inner stages of
+# synthesis, and the placed netlist against the synthesized one, which copes with the cloned registers. The
+# checker refuses paths through links and inputs in its own folder, so each step runs in the real build folder
+# with its inputs one level below.
 EQUIVALENCE_DIR  := $(realpath build)/$(TOP)/equivalence
 
-eqcheck: $(EQUIVALENCE_DIR)/pass
+eqcheck: $(EQUIVALENCE_DIR)/layout/pass
 
-$(STAMPS)/equivalence.sum: $(CI_NETLIST) $(RTL_FILES) tools/tools.mk $(EQUIVALENCE_JOB) tools/strip_ports.py FORCE
+$(STAMPS)/equivalence_synthesis.sum: $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk $(EQUIVALENCE_JOBS) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(EQUIVALENCE_ID))
 
-# Scan is compared in functional mode, so the chain outputs leave both designs.
-$(EQUIVALENCE_DIR)/pass: $(STAMPS)/equivalence.sum $(SYNTH_NETLIST)
-	rm -rf $(EQUIVALENCE_DIR)
-	mkdir -p $(EQUIVALENCE_DIR)/in
-	$(call reference,$(EQUIVALENCE_DIR)/in/reference.v,$(RTL_FILES),scan_out)
-	python3 tools/strip_ports.py $(CI_NETLIST) $(EQUIVALENCE_DIR)/in/netlist.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
-	$(call equivalence_job,$(EQUIVALENCE_DIR)/job.yaml)
-	cd $(EQUIVALENCE_DIR) && $(call prove,job.yaml,equivalence.log) || { tail -n 30 equivalence.log; exit 1; }
-	tail -n 3 $(EQUIVALENCE_DIR)/equivalence.log
+$(EQUIVALENCE_DIR)/synthesis/pass: $(STAMPS)/equivalence_synthesis.sum
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(@D)/in/
+	cp $(SYNTH_NETLIST) $(@D)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+	$(call equivalence_job,tools/equivalence_synthesis.yaml,$(@D)/job.yaml)
+	cd $(@D) && $(call prove,job.yaml,equivalence.log) || { tail -n 30 equivalence.log; exit 1; }
+	tail -n 1 $(@D)/equivalence.log
+	touch $@
+
+$(STAMPS)/equivalence_layout.sum: $(CI_NETLIST) $(SYNTH_NETLIST) tools/tools.mk $(EQUIVALENCE_JOBS) tools/strip_ports.py FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(EQUIVALENCE_ID))
+
+# Scan is compared in functional mode, so the chain outputs leave both netlists.
+$(EQUIVALENCE_DIR)/layout/pass: $(STAMPS)/equivalence_layout.sum $(EQUIVALENCE_DIR)/synthesis/pass
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	python3 tools/strip_ports.py $(SYNTH_NETLIST) $(@D)/in/synthesized.v scan_out
+	python3 tools/strip_ports.py $(CI_NETLIST) $(@D)/in/placed.v scan_out
+	$(call equivalence_job,tools/equivalence_layout.yaml,$(@D)/job.yaml)
+	cd $(@D) && $(call prove,job.yaml,equivalence.log) || { tail -n 30 equivalence.log; exit 1; }
+	tail -n 1 $(@D)/equivalence.log
 	touch $@
 
 # ============================================================================
