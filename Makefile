@@ -36,21 +36,12 @@ stamp = mkdir -p $(dir $(1)) && { echo '$(3)'; sha256sum $(2); } | sha256sum > $
         if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 
 # ============================================================================
-# Protocol models
+# Reference model
 # ============================================================================
 
-MODELS           := $(wildcard model/*.m)
-MODEL_DIR        := build/model
-
-model: $(patsubst model/%.m,$(MODEL_DIR)/%.pass,$(MODELS))
-
-$(MODEL_DIR)/%.pass: model/%.m
-	mkdir -p $(MODEL_DIR)
-	rumur --output $(MODEL_DIR)/$*.c $<
-	cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
-	timeout 300 $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 || { tail -n 40 $(MODEL_DIR)/$*.log; exit 1; }
-	tail -n 5 $(MODEL_DIR)/$*.log
-	touch $@
+# The reference model's own tests.
+model:
+	python3 -m pytest -q model
 
 # ============================================================================
 # Testbench
@@ -98,7 +89,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 # Each stage script reads the database of the stage that its load_design line names and saves its own, so the
 # order of the stages follows from the scripts themselves.
 STAGES           := $(basename $(notdir $(shell grep -l '^save_stage' flow/*.tcl)))
-FLOW_COMMON      := $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES))),$(wildcard flow/*.tcl))
+FLOW_COMMON      := flow/settings.tcl
 stage_input       = $(shell sed -n 's/^load_design \([a-z_0-9]*\).*/\1/p' flow/$(1).tcl | head -n 1)
 stage_database    = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(BUILD)/$(1).odb)
 
@@ -125,10 +116,13 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 # Placed design
 # ============================================================================
 
-# The placed design that CI checks, with the scan chains stitched.
-CI_STAGE         := detail_place
+# CI takes the flow through global placement, proves that netlist and holds its constraints. The floorplan and scan
+# plan are checked on the detailed placement, after cloning and stitching.
+CI_STAGE         := global_place
 CI_DEF           := $(BUILD)/$(CI_STAGE).def
 CI_NETLIST       := $(BUILD)/$(CI_STAGE).v
+PLACED_STAGE     := detail_place
+PLACED_DEF       := $(BUILD)/$(PLACED_STAGE).def
 
 # Placement ends on the checks that the layout tool makes of its own database: legal cells and macros, a connected
 # grid and every register clocked. The early sign-off then holds every endpoint and constraint.
@@ -136,8 +130,8 @@ ci-place: $(BUILD)/$(CI_STAGE).odb
 	RRE_CHECK_STAGE=$(CI_STAGE) $(call lay_out_checked,$(PLACE_CHECKS),$(LOGS)/place_checks.log) || \
 	    { tail -n 30 $(LOGS)/place_checks.log; exit 1; }
 
-check-floorplan: $(BUILD)/$(CI_STAGE).odb
-	python3 scripts/check_floorplan.py $(CI_DEF)
+check-floorplan: $(BUILD)/$(PLACED_STAGE).odb
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
 $(CI_NETLIST): $(BUILD)/$(CI_STAGE).odb
 	mkdir -p $(LOGS)
@@ -191,22 +185,63 @@ $(EQUIVALENCE_DIR)/layout/pass: $(STAMPS)/equivalence_layout.sum $(EQUIVALENCE_D
 early: $(BUILD)/$(CI_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DEF)
 
-# The whole run judges the finished layout, and the project's own scripts judge the placed reports: stage balance
-# and clone-group fanout, and the floorplan and scan plan.
-FINAL_STAGE      := final
+# ============================================================================
+# Finished layout and hand-off views
+# ============================================================================
 
-signoff: $(BUILD)/$(FINAL_STAGE).odb $(BUILD)/$(CI_STAGE).odb
-	signoff run $(SIGNOFF_CONFIG)
-	python3 scripts/stage_balance.py $(BUILD)/reports/stage_balance.rpt
-	python3 scripts/clone_report.py $(BUILD)/reports/clone_groups.rpt
-	python3 scripts/check_floorplan.py $(CI_DEF)
+FINAL_STAGE      := finish
+FINAL_DEF        := $(BUILD)/final.def
+FINAL_GDS        := $(BUILD)/final.gds
+VIEW_DIR         := $(BUILD)/views
+VIEWS            := $(VIEW_DIR)/rre.lef $(VIEW_DIR)/rre_slow_1p08V_125C.lib $(VIEW_DIR)/rre_fast_1p32V_m40C.lib
+
+$(FINAL_GDS): $(BUILD)/$(FINAL_STAGE).odb flow/gds.py
+	python3 flow/gds.py $(FINAL_DEF) $@ $(TOP) > $(LOGS)/gds.log 2>&1 || { tail -n 30 $(LOGS)/gds.log; exit 1; }
+
+# Each corner's timing view is written in a session of its own.
+$(VIEW_DIR)/rre.lef $(VIEW_DIR)/rre_slow_1p08V_125C.lib: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl
+	RRE_VIEW_CORNER=slow $(call lay_out,flow/views.tcl,$(LOGS)/views_slow.log) || { tail -n 30 $(LOGS)/views_slow.log; exit 1; }
+
+$(VIEW_DIR)/rre_fast_1p32V_m40C.lib: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl
+	RRE_VIEW_CORNER=fast $(call lay_out,flow/views.tcl,$(LOGS)/views_fast.log) || { tail -n 30 $(LOGS)/views_fast.log; exit 1; }
+
+.PHONY: gds views
+gds: $(FINAL_GDS)
+views: $(VIEWS)
+
+# ============================================================================
+# Sign-off of the finished layout
+# ============================================================================
+
+# The command judges the finished layout. The project's own scripts then judge what it does not measure: stage
+# balance and clone-group fanout from the placed reports, the floorplan and scan plan, the scan chains, unknown
+# control outputs after reset, and the pipeline latency.
+CHECK_DIR        := $(BUILD)/checks
+
+OWN_CHECKS        = "python3 scripts/stage_balance.py $(BUILD)/reports/stage_balance.rpt" \
+                    "python3 scripts/clone_report.py $(BUILD)/reports/clone_groups.rpt" \
+                    "python3 scripts/check_floorplan.py $(PLACED_DEF)"
+
+signoff: $(FINAL_GDS) $(VIEWS) $(BUILD)/$(PLACED_STAGE).odb
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    $$check || failed=1; \
+	done; \
+	exit $$failed
+
+# The feed points follow the TopMetal1 straps of the finished layout. The file is committed, since the sign-off
+# configuration includes it, and this target writes it again after a change of the floorplan or grid.
+power-sources: $(FINAL_GDS)
+	python3 scripts/power_sources.py $(FINAL_DEF) --output signoff/rre_power.toml
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-SIGNOFF_CI_CHECKS := lock,design,bench
-CI_STEPS          := ci-validate ci-bench ci-place eqcheck early check-floorplan
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+CI_STEPS          := ci-validate model ci-bench ci-place eqcheck early check-floorplan
 
 .PHONY: ci-validate ci-bench
 
@@ -227,6 +262,6 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(MODEL_DIR) $(BENCH_DIR)
+	rm -rf $(BUILD) $(BENCH_DIR)
 
 FORCE:

@@ -3,7 +3,10 @@
 # ----------------------------------------------------------------------------
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing view is written without the drivers, which would count into every arc of the view.
+if {![info exists ::rre_timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers once the tree is built.

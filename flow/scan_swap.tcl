@@ -52,6 +52,12 @@ foreach inst [$block getInsts] {
         [$twin findITerm $pin] connect $net
     }
     [$twin findITerm SCE] connect $scan_enable
+
+    # Until the chains are stitched after placement, each scan input takes the flop's own output, so no input pin
+    # is left open in the placed netlist that is proved against the synthesized one.
+    if {[dict exists $connections Q]} {
+        [$twin findITerm SCD] connect [dict get $connections Q]
+    }
     incr swapped
 }
 
