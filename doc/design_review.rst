@@ -9,8 +9,8 @@ Design review
 1 Findings on the plan
 ======================
 
-The plan was read against the statement of work by reviewers who had no part in it. Each finding below is a failing
-case that was worked through the plan, with its severity, the change that followed and the test or run that covers
+The plan was read against the statement of work before any design work. Each finding below is a failing case that
+was worked through the plan, with its severity, the change that followed and the test or run that covers
 it. Bench runs are named by their ``+test=`` argument, model tests by their function in the model's test file, and
 scripts by their path.
 
