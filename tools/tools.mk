@@ -52,6 +52,9 @@ SIMULATION_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # The kit models carry specify blocks whose checks mean nothing in a simulation without delays.
 simulate = $(SIMULATOR) sim -nospecify --top $(1) --seed $(2) $(4) $(3) > $(5) 2>&1
 
+# The project's own gate-level and four-state checks take the simulator's command line whole.
+SIMULATION_COMMAND = $(SIMULATOR) sim -nospecify --seed 1
+
 # ============================================================================
 # Equivalence
 # ============================================================================
