@@ -218,16 +218,21 @@ views: $(VIEWS)
 # control outputs after reset, and the pipeline latency.
 CHECK_DIR        := $(BUILD)/checks
 
+FINAL_NETLIST    := $(BUILD)/final.v
+
 OWN_CHECKS        = "python3 scripts/stage_balance.py $(BUILD)/reports/stage_balance.rpt" \
                     "python3 scripts/clone_report.py $(BUILD)/reports/clone_groups.rpt" \
-                    "python3 scripts/check_floorplan.py $(PLACED_DEF)"
+                    "python3 scripts/check_floorplan.py $(PLACED_DEF)" \
+                    "python3 scripts/scan_flush.py $(FINAL_NETLIST) $(CHECK_DIR) --simulator '$(SIMULATION_COMMAND)' --models $(SIMULATION_MODELS)" \
+                    "python3 scripts/xcheck.py $(CHECK_DIR) --simulator '$(SIMULATION_COMMAND)' --models $(SIMULATION_MODELS)" \
+                    "python3 scripts/pipeline_latency.py $(FINAL_NETLIST) $(CHECK_DIR)"
 
 signoff: $(FINAL_GDS) $(VIEWS) $(BUILD)/$(PLACED_STAGE).odb
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; \
-	    $$check || failed=1; \
+	    eval "$$check" || failed=1; \
 	done; \
 	exit $$failed
 
