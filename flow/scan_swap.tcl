@@ -53,10 +53,11 @@ foreach inst [$block getInsts] {
     }
     [$twin findITerm SCE] connect $scan_enable
 
-    # Until the chains are stitched after placement, each scan input takes the flop's own output, so no input pin
-    # is left open in the placed netlist that is proved against the synthesized one.
-    if {[dict exists $connections Q]} {
-        [$twin findITerm SCD] connect [dict get $connections Q]
+    # Until the chains are stitched after placement, each scan input takes the flop's own data input, so no input
+    # pin is left open in the placed netlist that is proved against the synthesized one. The output would serve as
+    # well, but cloning would then count the scan input among the register's loads.
+    if {[dict exists $connections D]} {
+        [$twin findITerm SCD] connect [dict get $connections D]
     }
     incr swapped
 }
