@@ -270,9 +270,14 @@ foreach chain $chain_list {
 
     set previous $in_net
     foreach flop $members {
+        # The scan input waits on its flop's data net, which may be a clone group's held net.
         set scd [$flop findITerm SCD]
-        if {[$scd getNet] ne "NULL"} {
+        set waiting [$scd getNet]
+        if {$waiting ne "NULL"} {
+            set held [$waiting isDoNotTouch]
+            $waiting setDoNotTouch 0
             $scd disconnect
+            $waiting setDoNotTouch $held
         }
         connect_kept $scd $previous
         set previous [q_net $flop]
