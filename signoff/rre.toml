@@ -2,7 +2,7 @@
 # rre.toml : sign-off configuration of the rre block
 # ----------------------------------------------------------------------------
 
-include = "signoff/rre.limits.toml"
+include = ["signoff/rre.limits.toml", "signoff/rre_power.toml"]
 design  = "design.json"
 
 # The layout reads the kit's own technology and cell LEF, whose via rules its DEF names, so sign-off reads the same.
