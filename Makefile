@@ -209,6 +209,12 @@ $(VIEW_DIR)/rre_fast_1p32V_m40C.lib: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl
 gds: $(FINAL_GDS)
 views: $(VIEWS)
 
+# The README's picture, drawn off screen by OpenROAD's viewer and reduced to a small palette.
+picture: $(FINAL_GDS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(BUILD)/layout.png \
+	    openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -n 30 $(LOGS)/picture.log; exit 1; }
+	convert $(BUILD)/layout.png -resize 720x -colors 64 PNG8:doc/images/rre_layout.png
+
 # ============================================================================
 # Sign-off of the finished layout
 # ============================================================================
