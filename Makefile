@@ -229,6 +229,7 @@ FINAL_NETLIST    := $(BUILD)/final.v
 OWN_CHECKS        = "python3 scripts/stage_balance.py $(BUILD)/reports/stage_balance.rpt" \
                     "python3 scripts/clone_report.py $(BUILD)/reports/clone_groups.rpt" \
                     "python3 scripts/check_floorplan.py $(PLACED_DEF)" \
+                    "python3 scripts/check_floorplan.py $(FINAL_DEF) --only outline,utilization" \
                     "python3 scripts/scan_flush.py $(FINAL_NETLIST) $(CHECK_DIR) --simulator '$(SIMULATION_COMMAND)' --models $(SIMULATION_MODELS)" \
                     "python3 scripts/xcheck.py $(CHECK_DIR) --simulator '$(SIMULATION_COMMAND)' --models $(SIMULATION_MODELS)" \
                     "python3 scripts/pipeline_latency.py $(FINAL_NETLIST) $(CHECK_DIR)"

@@ -61,7 +61,7 @@ def read_lef(paths):
         for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
             name, body = match.group(1), match.group(2)
             size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body)
-            kind = re.search(r"CLASS\s+(\S+)", body)
+            kind = re.search(r"CLASS\s+([^;]+?)\s*;", body)
             pins = {}
             for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.S | re.M):
                 direction = re.search(r"DIRECTION\s+(\S+)", pin.group(2))
@@ -299,6 +299,9 @@ def check_utilization(layout):
         if master is None or master["size"] is None:
             raise CheckError(f"no LEF size for {component['master']} of {name}")
         area = master["size"][0] * master["size"][1]
+        # Fill cells hold no logic and stay out of the utilization of a finished layout.
+        if master["class"].startswith("CORE SPACER"):
+            continue
         if master["class"] == "BLOCK":
             macro_area += area
         else:
