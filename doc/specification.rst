@@ -569,3 +569,23 @@ N      All cells     Registers   Logic cells  Cell area, um2
 Logic cells leave out buffers and ties. N = 8 comes nearest 31,000, 11.6% above it, and is the chosen value. The
 epoch engine (about 10,000 cells) and the interpolator and rotator (about 12,000) do not scale with N, so no legal N
 reaches 31,000. The cell areas leave out the five SRAMs (279,571 um2).
+
+12.1 RTL freeze
+---------------
+
+The RTL is frozen at the figures in the table below, which come from the first full pass to GDS at eight channels
+and from the project's own utilization script on its finished layout. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test.
+
+================================================  ==========================================
+Item                                              Frozen value
+================================================  ==========================================
+``CHANNELS``                                      8
+Sample pipeline latency, S1 to output register    8 cycles (limit 16)
+Standard cells in the finished layout             42,889 cells, 711,054 um2, fill aside
+SRAMs                                             5 macros, 279,571 um2
+Core outline                                      1,570.56 x 1,122.66 um (1.399:1)
+Utilization of the finished layout                56.2%
+================================================  ==========================================
+
+The outline holds 3,272 sites by 297 rows inside a margin of 10.08 um by 11.34 um.
