@@ -12,17 +12,17 @@ Sardonyx-RRE integration
 ``rre`` is delivered as a hard macro with the views listed below. All views are built by ``make`` from the
 repository, and none is committed.
 
-==================  =============================================  ==========================================
-View                File                                           Use
-==================  =============================================  ==========================================
-Layout              ``build/rre/final.gds``                        chip assembly
-Abstract            ``build/rre/views/rre.lef``                    chip floorplan and routing
-Timing, slow        ``build/rre/views/rre_slow_1p08V_125C.lib``    setup at the chip level
-Timing, fast        ``build/rre/views/rre_fast_1p32V_m40C.lib``    hold at the chip level
-Netlist             ``build/rre/final.v``                          chip netlist and equivalence
-Parasitics          ``build/rre/final.spef``                       flat timing of the chip
+==================  ===============================================  ==========================================
+View                File                                             Use
+==================  ===============================================  ==========================================
+Layout              ``build/rre/final.gds``                          chip assembly
+Abstract            ``build/rre/views/rre.lef``                      chip floorplan and routing
+Timing, slow        ``build/rre/views/rre_slow_1p08V_125C.lib``      setup at the chip level
+Timing, fast        ``build/rre/views/rre_fast_1p32V_m40C.lib``      hold at the chip level
+Netlist             ``build/rre/final.v``                            chip netlist and equivalence
+Parasitics          ``build/rre/final.spef``                         flat timing of the chip
 Constraints         ``constraints/rre_func.sdc``, ``rre_shift.sdc``  both modes
-==================  =============================================  ==========================================
+==================  ===============================================  ==========================================
 
 2 Clocks and resets
 ===================

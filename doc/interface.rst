@@ -12,44 +12,44 @@ Sardonyx-RRE interface
 The block ``rre`` has the ports below. Every input is sampled by a flop at the rising edge of its clock, and every
 output is driven from a flop. The reset value is the value while the port's domain is in reset.
 
-==================  =====  ======  ==========  ===========  ======================================================
-Port                Dir    Width   Clock       Reset value  Meaning
-==================  =====  ======  ==========  ===========  ======================================================
-``clk``             in     1                                core clock
-``rst_n``           in     1       async                    core reset, low active, at least 8 ``axi_clk`` cycles
-``smp_valid``       in     1       ``clk``                  sample offered
-``smp_data``        in     16      ``clk``                  [15:8] I, [7:0] Q, signed 8-bit each
-``smp_chan``        in     4       ``clk``                  channel of the sample
-``smp_ready``       out    1       ``clk``     0            sample taken when ``smp_valid`` and ``smp_ready``
-``fb_valid``        in     1       ``clk``                  feedback word offered
-``fb_data``         in     64      ``clk``                  feedback word (2.2)
-``fb_ready``        out    1       ``clk``     0            word taken when ``fb_valid`` and ``fb_ready``
-``out_valid``       out    1       ``clk``     0            one cycle per rendered frame
-``out_data``        out    32      ``clk``     0            [31:16] I, [15:0] Q, signed 16-bit, held between frames
-``axi_clk``         in     1                                AXI clock
-``axi_rst_n``       in     1       async                    AXI reset, low active, at least 8 ``axi_clk`` cycles
-``s_axi_awaddr``    in     12      ``axi_clk``              write byte address
+==================  =====  ======  ===========  ===========  =======================================================
+Port                Dir    Width   Clock        Reset value  Meaning
+==================  =====  ======  ===========  ===========  =======================================================
+``clk``             in     1                                 core clock
+``rst_n``           in     1       async                     core reset, low active, at least 8 ``axi_clk`` cycles
+``smp_valid``       in     1       ``clk``                   sample offered
+``smp_data``        in     16      ``clk``                   [15:8] I, [7:0] Q, signed 8-bit each
+``smp_chan``        in     4       ``clk``                   channel of the sample
+``smp_ready``       out    1       ``clk``      0            sample taken when ``smp_valid`` and ``smp_ready``
+``fb_valid``        in     1       ``clk``                   feedback word offered
+``fb_data``         in     64      ``clk``                   feedback word (2.2)
+``fb_ready``        out    1       ``clk``      0            word taken when ``fb_valid`` and ``fb_ready``
+``out_valid``       out    1       ``clk``      0            one cycle per rendered frame
+``out_data``        out    32      ``clk``      0            [31:16] I, [15:0] Q, signed 16-bit, held between frames
+``axi_clk``         in     1                                 AXI clock
+``axi_rst_n``       in     1       async                     AXI reset, low active, at least 8 ``axi_clk`` cycles
+``s_axi_awaddr``    in     12      ``axi_clk``               write byte address
 ``s_axi_awvalid``   in     1       ``axi_clk``
-``s_axi_awready``   out    1       ``axi_clk`` 0
+``s_axi_awready``   out    1       ``axi_clk``  0
 ``s_axi_wdata``     in     32      ``axi_clk``
-``s_axi_wstrb``     in     4       ``axi_clk``              byte strobes
+``s_axi_wstrb``     in     4       ``axi_clk``               byte strobes
 ``s_axi_wvalid``    in     1       ``axi_clk``
-``s_axi_wready``    out    1       ``axi_clk`` 0
-``s_axi_bresp``     out    2       ``axi_clk`` 0            0 OKAY, 2 SLVERR
-``s_axi_bvalid``    out    1       ``axi_clk`` 0
+``s_axi_wready``    out    1       ``axi_clk``  0
+``s_axi_bresp``     out    2       ``axi_clk``  0            0 OKAY, 2 SLVERR
+``s_axi_bvalid``    out    1       ``axi_clk``  0
 ``s_axi_bready``    in     1       ``axi_clk``
-``s_axi_araddr``    in     12      ``axi_clk``              read byte address
+``s_axi_araddr``    in     12      ``axi_clk``               read byte address
 ``s_axi_arvalid``   in     1       ``axi_clk``
-``s_axi_arready``   out    1       ``axi_clk`` 0
-``s_axi_rdata``     out    32      ``axi_clk`` 0
-``s_axi_rresp``     out    2       ``axi_clk`` 0            0 OKAY, 2 SLVERR
-``s_axi_rvalid``    out    1       ``axi_clk`` 0
+``s_axi_arready``   out    1       ``axi_clk``  0
+``s_axi_rdata``     out    32      ``axi_clk``  0
+``s_axi_rresp``     out    2       ``axi_clk``  0            0 OKAY, 2 SLVERR
+``s_axi_rvalid``    out    1       ``axi_clk``  0
 ``s_axi_rready``    in     1       ``axi_clk``
-``scan_en``         in     1       both                     0 in ``func``
-``scan_mode``       in     1       both                     0 in ``func``
-``scan_in``         in     10      both                     chain inputs, unused in ``func``
-``scan_out``        out    10      both        0            chain outputs, 0 in the RTL
-==================  =====  ======  ==========  ===========  ======================================================
+``scan_en``         in     1       both                      0 in ``func``
+``scan_mode``       in     1       both                      0 in ``func``
+``scan_in``         in     10      both                      chain inputs, unused in ``func``
+``scan_out``        out    10      both         0            chain outputs, 0 in the RTL
+==================  =====  ======  ===========  ===========  =======================================================
 
 1.1 Sample input
 ----------------

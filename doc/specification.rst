@@ -28,32 +28,32 @@ otherwise, figures below are given for N = 8, where a frame lasts 58.4 ns and th
 Every input is registered by the first flop behind its pin, and every output is driven straight from a flop. No
 combinational path runs from an input to an output. The ports are listed in the table below.
 
-=================  =====  =====================  ==========  =================================================
-Port               Dir    Width                  Clock       Function
-=================  =====  =====================  ==========  =================================================
-``clk``            in     1                                  core clock, 137 MHz
-``rst_n``          in     1                      async       core reset, active low
-``smp_valid``      in     1                      ``clk``     input sample valid
-``smp_data``       in     16                     ``clk``     I in [15:8], Q in [7:0], signed 8-bit each
-``smp_chan``       in     4                      ``clk``     channel index of the sample
-``smp_ready``      out    1                      ``clk``     input sample ready
-``fb_valid``       in     1                      ``clk``     feedback word valid
-``fb_data``        in     64                     ``clk``     feedback word (section 6.6)
-``fb_ready``       out    1                      ``clk``     feedback word ready
-``out_valid``      out    1                      ``clk``     output sample valid, one cycle per frame
-``out_data``       out    32                     ``clk``     I in [31:16], Q in [15:0], signed 16-bit each
-``axi_clk``        in     1                                  AXI clock, 68.5 MHz, asynchronous to ``clk``
-``axi_rst_n``      in     1                      async       AXI reset, active low
-``s_axi_aw*``      in/out addr 12, valid, ready  ``axi_clk`` AXI4-Lite write address, byte address
-``s_axi_w*``       in/out data 32, strb 4, v, r  ``axi_clk`` AXI4-Lite write data
-``s_axi_b*``       in/out resp 2, valid, ready   ``axi_clk`` AXI4-Lite write response
-``s_axi_ar*``      in/out addr 12, valid, ready  ``axi_clk`` AXI4-Lite read address
-``s_axi_r*``       in/out data 32, resp 2, v, r  ``axi_clk`` AXI4-Lite read data
-``scan_en``        in     1                      both        scan shift enable
-``scan_mode``      in     1                      both        scan test mode, bypasses reset synchronizers
-``scan_in``        in     ``SCAN_CHAINS`` (10)   both        scan chain inputs
-``scan_out``       out    ``SCAN_CHAINS`` (10)   both        scan chain outputs, tied low in the RTL
-=================  =====  =====================  ==========  =================================================
+=================  ======  =====================  ===========  =================================================
+Port               Dir     Width                  Clock        Function
+=================  ======  =====================  ===========  =================================================
+``clk``            in      1                                   core clock, 137 MHz
+``rst_n``          in      1                      async        core reset, active low
+``smp_valid``      in      1                      ``clk``      input sample valid
+``smp_data``       in      16                     ``clk``      I in [15:8], Q in [7:0], signed 8-bit each
+``smp_chan``       in      4                      ``clk``      channel index of the sample
+``smp_ready``      out     1                      ``clk``      input sample ready
+``fb_valid``       in      1                      ``clk``      feedback word valid
+``fb_data``        in      64                     ``clk``      feedback word (section 6.6)
+``fb_ready``       out     1                      ``clk``      feedback word ready
+``out_valid``      out     1                      ``clk``      output sample valid, one cycle per frame
+``out_data``       out     32                     ``clk``      I in [31:16], Q in [15:0], signed 16-bit each
+``axi_clk``        in      1                                   AXI clock, 68.5 MHz, asynchronous to ``clk``
+``axi_rst_n``      in      1                      async        AXI reset, active low
+``s_axi_aw*``      in/out  addr 12, valid, ready  ``axi_clk``  AXI4-Lite write address, byte address
+``s_axi_w*``       in/out  data 32, strb 4, v, r  ``axi_clk``  AXI4-Lite write data
+``s_axi_b*``       in/out  resp 2, valid, ready   ``axi_clk``  AXI4-Lite write response
+``s_axi_ar*``      in/out  addr 12, valid, ready  ``axi_clk``  AXI4-Lite read address
+``s_axi_r*``       in/out  data 32, resp 2, v, r  ``axi_clk``  AXI4-Lite read data
+``scan_en``        in      1                      both         scan shift enable
+``scan_mode``      in      1                      both         scan test mode, bypasses reset synchronizers
+``scan_in``        in      ``SCAN_CHAINS`` (10)   both         scan chain inputs
+``scan_out``       out     ``SCAN_CHAINS`` (10)   both         scan chain outputs, tied low in the RTL
+=================  ======  =====================  ===========  =================================================
 
 The full AXI4-Lite names are ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata``, ``s_axi_wstrb``,
 ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr``,
@@ -176,32 +176,32 @@ Register writes honour the byte strobes. Parameter memory writes honour the byte
 The registers are listed in the table below. W1C bits clear when written with 1. A flag event and a W1C write of the
 same bit in the same cycle leave the bit set, so no event is lost. Reserved bits read 0.
 
-=======  ==============  ======  ==============================================================================
-Offset   Name            Access  Fields
-=======  ==============  ======  ==============================================================================
-0x000    ``CTRL``        RW      [0] ``enable`` rendering. [1] ``swap``: write 1 to request a buffer swap at the
-                                 next epoch start. Reads as the pending request. Writing 0 has no effect.
-0x004    ``STATUS``      RO/W1C  [0] ``running`` (RO): frame 0 has started and rendering is enabled.
-                                 [1] ``active_buffer`` (RO). [2] ``swap_pending`` (RO). [3] ``engine_busy`` (RO).
-                                 [8] ``stale`` (W1C): an epoch started without a swap request.
-                                 [9] ``seq_error`` (W1C): a feedback sequence number was not the previous plus one.
-                                 [10] ``fb_dropped`` (W1C): a feedback word arrived while rendering was disabled.
-                                 [11] ``bad_channel`` (W1C): a sample carried ``smp_chan`` of N or above.
-                                 [19:16] ``last_seq`` (RO): sequence number of the last accepted feedback word.
-0x008    ``CHAN_ENABLE``     RW  [N-1:0] channel enable mask. Reset 0.
-0x00C    ``LOOP_LATENCY``    RW  [7:0] L in frames. A write is clamped to the legal range E to floor(504/N) - 2.
-                                 Reset E.
-0x010    ``MISS_THRESH``     RW  [15:0] miss threshold, unsigned, 12 fraction bits (samples).
-0x014    ``CARRIER_K``       RW  [30:0] K, carrier cycles per sample, unsigned, 23 fraction bits. Bit 31 reads 0.
-0x018    ``REF_FRAME0``      RW  [31:0] reference frame of parameter buffer 0.
-0x01C    ``REF_FRAME1``      RW  [31:0] reference frame of parameter buffer 1.
-0x020    ``FRAME_COUNT``     RO  [31:0] number of frames started since the core reset.
-0x024    ``MISS_FLAGS``      W1C [N-1:0] per channel, set when an epoch load missed by more than the threshold.
-0x028    ``RANGE_FLAGS``     W1C [N-1:0] per channel, set when the delay left the range or the shift was clamped.
-0x02C    ``UNDERRUN_FLAGS``  W1C [N-1:0] per channel, set when a tap fell outside the written window.
-0x030    ``LOADED``          RO  [N-1:0] per channel, set by the channel's first epoch load since reset.
-0x034    ``CONFIG``          RO  [7:0] 1 (version). [15:8] N. [23:16] E. [31:24] R.
-=======  ==============  ======  ==============================================================================
+=======  ==================  ======  ==================================================================================
+Offset   Name                Access  Fields
+=======  ==================  ======  ==================================================================================
+0x000    ``CTRL``            RW      [0] ``enable`` rendering. [1] ``swap``: write 1 to request a buffer swap at the
+                                     next epoch start. Reads as the pending request. Writing 0 has no effect.
+0x004    ``STATUS``          RO/W1C  [0] ``running`` (RO): frame 0 has started and rendering is enabled.
+                                     [1] ``active_buffer`` (RO). [2] ``swap_pending`` (RO). [3] ``engine_busy`` (RO).
+                                     [8] ``stale`` (W1C): an epoch started without a swap request.
+                                     [9] ``seq_error`` (W1C): a feedback sequence number was not the previous plus one.
+                                     [10] ``fb_dropped`` (W1C): a feedback word arrived while rendering was disabled.
+                                     [11] ``bad_channel`` (W1C): a sample carried ``smp_chan`` of N or above.
+                                     [19:16] ``last_seq`` (RO): sequence number of the last accepted feedback word.
+0x008    ``CHAN_ENABLE``     RW      [N-1:0] channel enable mask. Reset 0.
+0x00C    ``LOOP_LATENCY``    RW      [7:0] L in frames. A write is clamped to the legal range E to floor(504/N) - 2.
+                                     Reset E.
+0x010    ``MISS_THRESH``     RW      [15:0] miss threshold, unsigned, 12 fraction bits (samples).
+0x014    ``CARRIER_K``       RW      [30:0] K, carrier cycles per sample, unsigned, 23 fraction bits. Bit 31 reads 0.
+0x018    ``REF_FRAME0``      RW      [31:0] reference frame of parameter buffer 0.
+0x01C    ``REF_FRAME1``      RW      [31:0] reference frame of parameter buffer 1.
+0x020    ``FRAME_COUNT``     RO      [31:0] number of frames started since the core reset.
+0x024    ``MISS_FLAGS``      W1C     [N-1:0] per channel, set when an epoch load missed by more than the threshold.
+0x028    ``RANGE_FLAGS``     W1C     [N-1:0] per channel, set when the delay left the range or the shift was clamped.
+0x02C    ``UNDERRUN_FLAGS``  W1C     [N-1:0] per channel, set when a tap fell outside the written window.
+0x030    ``LOADED``          RO      [N-1:0] per channel, set by the channel's first epoch load since reset.
+0x034    ``CONFIG``          RO      [7:0] 1 (version). [15:8] N. [23:16] E. [31:24] R.
+=======  ==================  ======  ==================================================================================
 
 Every register resets to 0 except ``LOOP_LATENCY``.
 
@@ -226,7 +226,7 @@ Word  Contents                            Weight                      Meaning
 6, 7  free                                                            stored, not read by the engine
 ====  ==================================  ==========================  ===================================
 
-The forward differences saturate without a flag when |c2 + 3 c3 t| >= 2^30 (d2) or |c3| > 357,913,941 (d3). Both
+The forward differences saturate without a flag when \|c2 + 3 c3 t| >= 2^30 (d2) or \|c3| > 357,913,941 (d3). Both
 limits lie far beyond the rig's trajectories.
 
 The nominal delay of channel c is d(f) = c0 + c1 (f - ref) + c2 (f - ref)^2 + c3 (f - ref)^3 at frame f, where ref is
@@ -308,14 +308,14 @@ and sets its ``RANGE_FLAGS`` bit.
 6.4 Interpolator
 ----------------
 
-The four taps x_-1, x_0, x_1, x_2 (signed 8-bit, I and Q alike) give six times the cubic Lagrange coefficients, exactly:
+The four taps x\_-1, x_0, x_1, x_2 (signed 8-bit, I and Q alike) give six times the cubic Lagrange coefficients, exactly:
 
 =========================================  ==========
 Coefficient                                Format
 =========================================  ==========
-C3 = -x_-1 + 3 x_0 - 3 x_1 + x_2           x[12, 0]
-C2 = 3 x_-1 - 6 x_0 + 3 x_1                x[12, 0]
-C1 = -2 x_-1 - 3 x_0 + 6 x_1 - x_2         x[12, 0]
+C3 = -x\_-1 + 3 x_0 - 3 x_1 + x_2          x[12, 0]
+C2 = 3 x\_-1 - 6 x_0 + 3 x_1               x[12, 0]
+C1 = -2 x\_-1 - 3 x_0 + 6 x_1 - x_2        x[12, 0]
 C0 = 6 x_0                                 x[12, 0]
 =========================================  ==========
 
@@ -470,8 +470,9 @@ count, issues no slot and emits no ``out_valid``. Rendering resumes, with no fra
 its samples again. Samples of a disabled channel are still written and counted, so the enable mask can change while
 samples flow without shifting any channel. Because the head sample holds the whole port, the upstream must offer
 sample n - 2 of every enabled channel before sample n (n >= 4) of any channel. Otherwise the head sample waits for a
-frame that waits for a sample behind it, and the port stalls until a core reset. A round-robin upstream meets this. The upstream must stream every channel that may be enabled, from the start. The lead limit and window check
-are exact while a channel's stream lags the frame count by less than 2^31 frames (about 125 s at N = 8).
+frame that waits for a sample behind it, and the port stalls until a core reset. A round-robin upstream meets this. The
+upstream must stream every channel that may be enabled, from the start. The lead limit and window check are exact while
+a channel's stream lags the frame count by less than 2^31 frames (about 125 s at N = 8).
 
 A change of ``CHAN_ENABLE`` takes effect in the sum from the next frame that starts. Clearing ``enable`` takes effect at
 a frame boundary. The current frame is completed, and the pipeline clock keeps running until that frame has left S8
@@ -511,7 +512,7 @@ mismatch, and uses the word in either case. The first word used after a reset is
 compared nor recorded in ``last_seq``.
 
 At the load, the stepper compares its own d0, as stepped to frame f_c, with the new d0, and sets the channel's
-``MISS_FLAGS`` bit when |old d0 - new d0| > ``MISS_THRESH`` x 2^24. The compare is made only for a channel whose
+``MISS_FLAGS`` bit when \|old d0 - new d0| > ``MISS_THRESH`` x 2^24. The compare is made only for a channel whose
 ``LOADED`` bit is already set, and the load then sets that bit.
 
 10 Clock gating and scan
