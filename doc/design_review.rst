@@ -72,11 +72,13 @@ DR-16  high      After 36 idle input cycles the newest sample fell    Before eac
                  to k and never recovered, so tap k + 1 read zero     channel must hold w_c >= k + 3, else    stall); model
                  until a reset.                                       the frame count and out_valid are held  ``test_hold_recovery``
                                                                       (spec 8.4).
-DR-17  medium    rst_n falling just before a clock edge during a      Every flop that drives a parameter      spec 4.1 and the reset-length
-                 granted write cleared the address and select         memory pin takes the reset              table in 4.5; bench ``resets``
-                 asynchronously inside the SRAM's setup window.       synchronously on assertion.             (memory kept)
-DR-18  medium    Clearing enable just after the edge that set         A disable takes effect at a frame       bench ``errors`` (disable in
-                 out_valid froze the gated pipeline with out_valid    boundary, and the pipeline clock runs   every slot of a frame)
+DR-17  medium    rst_n falling just before a clock edge during a      Every flop that drives a parameter      bench ``resets`` (core reset in
+                 granted write cleared the address and select         memory pin, the engine's request        each AXI cycle of a transfer,
+                 asynchronously inside the SRAM's setup window.       included, takes the reset               neighbouring words kept). A
+                                                                      synchronously on assertion (spec        zero-delay simulation cannot
+                                                                      4.1).                                   show the race itself.
+DR-18  medium    Clearing enable just after the edge that set         A disable takes effect at a frame       bench ``enable_stop`` (enable
+                 out_valid froze the gated pipeline with out_valid    boundary, and the pipeline clock runs   cleared in every slot)
                  high.                                                until the frame has left S8 and
                                                                       out_valid is low (spec 8.4, 10).
 =====  ========  ===================================================  ======================================  ==============================
