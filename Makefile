@@ -116,8 +116,9 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 # Placed design
 # ============================================================================
 
-# CI takes the flow through global placement, proves that netlist and holds its constraints. The floorplan and scan
-# plan are checked on the detailed placement, after cloning and stitching.
+# CI proves the netlist of global placement, the last one before cloning, against the synthesized one. The end
+# checks of the placement, the early sign-off and the floorplan and scan plan are judged on the detailed placement,
+# which is legal and has its chains stitched.
 CI_STAGE         := global_place
 CI_DEF           := $(BUILD)/$(CI_STAGE).def
 CI_NETLIST       := $(BUILD)/$(CI_STAGE).v
@@ -126,8 +127,8 @@ PLACED_DEF       := $(BUILD)/$(PLACED_STAGE).def
 
 # Placement ends on the checks that the layout tool makes of its own database: legal cells and macros, a connected
 # grid and every register clocked. The early sign-off then holds every endpoint and constraint.
-ci-place: $(BUILD)/$(CI_STAGE).odb
-	RRE_CHECK_STAGE=$(CI_STAGE) $(call lay_out_checked,$(PLACE_CHECKS),$(LOGS)/place_checks.log) || \
+ci-place: $(BUILD)/$(PLACED_STAGE).odb
+	RRE_CHECK_STAGE=$(PLACED_STAGE) $(call lay_out_checked,$(PLACE_CHECKS),$(LOGS)/place_checks.log) || \
 	    { tail -n 30 $(LOGS)/place_checks.log; exit 1; }
 
 check-floorplan: $(BUILD)/$(PLACED_STAGE).odb
@@ -182,8 +183,8 @@ $(EQUIVALENCE_DIR)/layout/pass: $(STAMPS)/equivalence_layout.sum $(EQUIVALENCE_D
 # Sign-off
 # ============================================================================
 
-early: $(BUILD)/$(CI_STAGE).odb
-	signoff run $(SIGNOFF_CONFIG) --early $(CI_DEF)
+early: $(BUILD)/$(PLACED_STAGE).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # ============================================================================
 # Finished layout and hand-off views
