@@ -1,0 +1,23 @@
+.. ----------------------------------------------------------------------------
+.. README.rst : table of the layout and sign-off runs of rre
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something has a record of its own in this folder. The table below gives the stage that each
+reached and its figures at that stage. WNS and TNS are setup figures at the slow corner with 5% OCV, and hold is
+the worst of the fast and slow corners. Figures before the clock tree use ideal clocks.
+
+=====  =================================  ==============  ========  =====  ========  ==========  =====  ====================
+Run    What                               Stage reached   WNS, ns   TNS    Hold, ns  Overflow    DRC    Area, um2
+=====  =================================  ==============  ========  =====  ========  ==========  =====  ====================
+R01    first synthesis, N = 8, 12, 16     synthesis                                                     837,166 (N = 8)
+R02    first placement, N = 12            detail_place    +0.272    0      -0.517                       1,100,095 (60%)
+R03    first pass to GDS, N = 8           finish, GDS     +0.455    0      +0.093    2 edges     0      987,880 (53.7%)
+R04    frozen outline, whole sign-off     sign-off        +0.537    0      +0.087    0           R04    990,625 (56.2%)
+=====  =================================  ==============  ========  =====  ========  ==========  =====  ====================
+
+Areas hold the standard cells and the five SRAMs, fill aside. The DRC column of R03 is the router's own count, and
+R04's is the sign-off deck's, given in its record.
