@@ -237,7 +237,7 @@ OWN_CHECKS        = "python3 scripts/stage_balance.py $(BUILD)/reports/stage_bal
 
 signoff: $(FINAL_GDS) $(VIEWS) $(BUILD)/$(PLACED_STAGE).odb
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; \
 	    eval "$$check" || failed=1; \

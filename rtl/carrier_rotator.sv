@@ -4,6 +4,7 @@
 
 module carrier_rotator (
   input  logic        clk_pipe,
+  input  logic        rst_n,
   input  logic        contrib_s2,
   input  logic [31:0] p0_s2,
   input  logic [15:0] gain_s2,
@@ -137,9 +138,19 @@ module carrier_rotator (
   logic [15:0] gain_s5;
 
   // A channel that does not contribute takes zero gain, so both its products are exactly zero.
+  // The phase registers are cloned in the layout, and copies without a reset could power up apart from their
+  // original until the first clock. A reset makes every copy equal from reset on.
+  always_ff @(posedge clk_pipe or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_s3 <= '0;
+      p0_s4 <= '0;
+    end else begin
+      p0_s3 <= p0_s2;
+      p0_s4 <= p0_s3;
+    end
+  end
+
   always_ff @(posedge clk_pipe) begin
-    p0_s3   <= p0_s2;
-    p0_s4   <= p0_s3;
     gain_s3 <= contrib_s2 ? gain_s2 : 16'd0;
     gain_s4 <= gain_s3;
     gain_s5 <= gain_s4;

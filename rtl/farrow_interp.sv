@@ -4,6 +4,7 @@
 
 module farrow_interp (
   input  logic        clk_pipe,
+  input  logic        rst_n,
   input  logic [11:0] mu_s2,
   input  logic [31:0] tap_i_s3,
   input  logic [31:0] tap_q_s3,
@@ -49,10 +50,18 @@ module farrow_interp (
   logic [11:0] mu_s4;
   logic [11:0] mu_s5;
 
-  always_ff @(posedge clk_pipe) begin
-    mu_s3 <= mu_s2;
-    mu_s4 <= mu_s3;
-    mu_s5 <= mu_s4;
+  // The fraction and phase registers are cloned in the layout, and copies without a reset could power up apart
+  // from their original until the first clock. A reset makes every copy equal from reset on.
+  always_ff @(posedge clk_pipe or negedge rst_n) begin
+    if (!rst_n) begin
+      mu_s3 <= '0;
+      mu_s4 <= '0;
+      mu_s5 <= '0;
+    end else begin
+      mu_s3 <= mu_s2;
+      mu_s4 <= mu_s3;
+      mu_s5 <= mu_s4;
+    end
   end
 
   // --------------------------------------------------------------------------

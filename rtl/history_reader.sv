@@ -161,10 +161,20 @@ module history_reader #(
     end
   end
 
+  // The fraction and phase registers are cloned in the layout, and copies without a reset could power up apart
+  // from their original until the first clock. A reset makes every copy equal from reset on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mu_s1 <= '0;
+      p0_s1 <= '0;
+    end else begin
+      mu_s1 <= fraction;
+      p0_s1 <= slot_phase;
+    end
+  end
+
   always_ff @(posedge clk) begin
     in_range_s1 <= in_range;
-    mu_s1       <= fraction;
-    p0_s1       <= slot_phase;
     gain_s1     <= slot_gain;
     oldest_s1   <= oldest;
     span_s1     <= span;
@@ -230,9 +240,17 @@ module history_reader #(
   end
 
   // The read data goes straight into the capture flops, with no logic in front of them.
+  always_ff @(posedge clk_pipe or negedge rst_n) begin
+    if (!rst_n) begin
+      mu_s2 <= '0;
+      p0_s2 <= '0;
+    end else begin
+      mu_s2 <= mu_s1;
+      p0_s2 <= p0_s1;
+    end
+  end
+
   always_ff @(posedge clk_pipe) begin
-    mu_s2     <= mu_s1;
-    p0_s2     <= p0_s1;
     gain_s2   <= gain_s1;
     rotate_s2 <= oldest_s1[1:0];
     zero_s2   <= zero;

@@ -309,6 +309,7 @@ module rre #(
 
   farrow_interp u_interp (
     .clk_pipe (clk_pipe),
+    .rst_n    (core_rst_n),
     .mu_s2    (mu_s2),
     .tap_i_s3 (tap_i_s3),
     .tap_q_s3 (tap_q_s3),
@@ -318,6 +319,7 @@ module rre #(
 
   carrier_rotator u_rotator (
     .clk_pipe    (clk_pipe),
+    .rst_n       (core_rst_n),
     .contrib_s2  (contrib_s2),
     .p0_s2       (p0_s2),
     .gain_s2     (gain_s2),
