@@ -89,7 +89,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 # Each stage script reads the database of the stage that its load_design line names and saves its own, so the
 # order of the stages follows from the scripts themselves.
 STAGES           := $(basename $(notdir $(shell grep -l '^save_stage' flow/*.tcl)))
-FLOW_COMMON      := flow/settings.tcl
+FLOW_COMMON      := flow/settings.tcl flow/stage_report.tcl
 stage_input       = $(shell sed -n 's/^load_design \([a-z_0-9]*\).*/\1/p' flow/$(1).tcl | head -n 1)
 stage_database    = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(BUILD)/$(1).odb)
 
@@ -210,6 +210,12 @@ $(VIEW_DIR)/rre_fast_1p32V_m40C.lib: $(BUILD)/$(FINAL_STAGE).odb flow/views.tcl
 gds: $(FINAL_GDS)
 views: $(VIEWS)
 
+# Stage balance again on the extracted parasitics of the finished layout
+ROUTED_STAGES    := $(BUILD)/reports/stage_balance_routed.rpt
+
+$(ROUTED_STAGES): $(BUILD)/$(FINAL_STAGE).odb flow/routed_report.tcl flow/stage_report.tcl
+	$(call lay_out,flow/routed_report.tcl,$(LOGS)/routed_report.log) || { tail -n 30 $(LOGS)/routed_report.log; exit 1; }
+
 # The README's picture, drawn off screen by OpenROAD's viewer and reduced to a small palette.
 picture: $(FINAL_GDS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(BUILD)/layout.png \
@@ -228,6 +234,7 @@ CHECK_DIR        := $(BUILD)/checks
 FINAL_NETLIST    := $(BUILD)/final.v
 
 OWN_CHECKS        = "python3 scripts/stage_balance.py $(BUILD)/reports/stage_balance.rpt" \
+                    "python3 scripts/stage_balance.py $(ROUTED_STAGES)" \
                     "python3 scripts/clone_report.py $(BUILD)/reports/clone_groups.rpt" \
                     "python3 scripts/check_floorplan.py $(PLACED_DEF)" \
                     "python3 scripts/check_floorplan.py $(FINAL_DEF) --only outline,utilization" \
@@ -235,7 +242,7 @@ OWN_CHECKS        = "python3 scripts/stage_balance.py $(BUILD)/reports/stage_bal
                     "python3 scripts/xcheck.py $(CHECK_DIR) --simulator '$(SIMULATION_COMMAND)' --models $(SIMULATION_MODELS)" \
                     "python3 scripts/pipeline_latency.py $(FINAL_NETLIST) $(CHECK_DIR)"
 
-signoff: $(FINAL_GDS) $(VIEWS) $(BUILD)/$(PLACED_STAGE).odb
+signoff: $(FINAL_GDS) $(VIEWS) $(ROUTED_STAGES) $(BUILD)/$(PLACED_STAGE).odb
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed=1; \
 	for check in $(OWN_CHECKS); do \
