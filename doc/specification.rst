@@ -583,10 +583,13 @@ Item                                              Frozen value
 ================================================  ==========================================
 ``CHANNELS``                                      8
 Sample pipeline latency, S1 to output register    8 cycles (limit 16)
-Standard cells in the finished layout             42,889 cells, 711,054 um2, fill aside
+Standard cells in the finished layout             42,114 cells, 709,180 um2, fill aside
 SRAMs                                             5 macros, 279,571 um2
 Core outline                                      1,570.56 x 1,122.66 um (1.399:1)
-Utilization of the finished layout                56.2%
+Utilization of the finished layout                56.1%
 ================================================  ==========================================
 
-The outline holds 3,272 sites by 297 rows inside a margin of 10.08 um by 11.34 um.
+The outline holds 3,272 sites by 297 rows inside a margin of 10.08 um by 11.34 um. One RTL change followed the
+freeze: the fraction and phase pipeline registers of S1 to S5 take the core reset, because the sign-off's comparison
+with the RTL found cloned copies of them starting apart from their original. The figures above are those of the
+layout after that change.

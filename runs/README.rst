@@ -16,8 +16,10 @@ Run    What                               Stage reached   WNS, ns   TNS    Hold,
 R01    first synthesis, N = 8, 12, 16     synthesis                                                     837,166 (N = 8)
 R02    first placement, N = 12            detail_place    +0.272    0      -0.517                       1,100,095 (60%)
 R03    first pass to GDS, N = 8           finish, GDS     +0.455    0      +0.093    2 edges     0      987,880 (53.7%)
-R04    frozen outline, whole sign-off     sign-off        +0.537    0      +0.087    0           R04    990,625 (56.2%)
+R04    frozen outline, whole sign-off     sign-off        +0.537    0      +0.087    0           0      990,625 (56.2%)
+R05    reset of cloned registers          sign-off        +0.564    0      +0.094    0           0      988,751 (56.1%)
 =====  =================================  ==============  ========  =====  ========  ==========  =====  ====================
 
 Areas hold the standard cells and the five SRAMs, fill aside. The DRC column of R03 is the router's own count, and
-R04's is the sign-off deck's, given in its record.
+R04's and R05's are the sign-off deck's. WNS and hold of R04 and R05 are the flow's own figures at the finish
+stage; the sign-off figures are in their records.
