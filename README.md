@@ -37,6 +37,11 @@ layout's DEF and netlist are identical to R05's.
 | Power, workload at typical | (no limit) | 46.1 mW | signoff power, R05 |
 | Coverage, mutants | 90% lines and branches; mutant bars | 100% and 100%; 100% and 100% | signoff coverage, mutants, R05 |
 
+The worst setup path runs from the parameter SRAM's read data to the epoch engine's coefficient registers
+(`u_memory.u_sram.u_macro/A_DOUT[12]` to `u_engine.coef3[12]`, +0.588 ns), and the worst hold path from the history
+writer to a history bank's write address (`u_writer.head_chan[3]` to `g_bank[2].u_bank.u_sram/A_ADDR[7]`, +0.087 ns
+at the fast corner).
+
 ## Closed and open
 
 The block is **not signed off**. In R05 every sign-off check passed except `rtl`, whose random runs found one
