@@ -49,8 +49,9 @@ difference from the RTL in a register behind cloned copies of the interpolator's
 in `signoff/pending` as a fault of the command's random runs, with what was shown and what was not: the same kind
 of difference fell from 21 to 1 once the cloned registers took a reset, the differing logic was simulated equal to
 the RTL for every input (R05), the command's own `equiv` item proves the final netlist equal to the synthesized one,
-and the equivalence proof of the build finds the synthesized netlist equal to the RTL. With that row the verdict is
-SIGNOFF OPEN, not PASS.
+and the equivalence proof of the build finds the synthesized netlist equal to the RTL. A rerun of the `rtl` check alone with that row
+in place marks the item OPEN, so a whole run of R05's layout would end SIGNOFF OPEN, not PASS; no whole run has been
+made since the row was added.
 
 Closed: the specification with its RTL freeze, the interface description, the integration notes and the design
 review; the reference model and its tests; the RTL of every unit at full size; the self-checking testbench with eight
