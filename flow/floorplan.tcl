@@ -31,12 +31,12 @@ proc instances_of {master_name} {
 
 set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
-set core_llx    $core_margin_x
-set core_lly    $core_margin_y
 set core_urx    [expr {$core_llx + $core_width}]
 set core_ury    [expr {$core_lly + $core_height}]
-set die_width   [expr {$core_urx + $core_margin_x}]
-set die_height  [expr {$core_ury + $core_margin_y}]
+set die_width   [format %.3f [expr {$target_aspect * $die_height}]]
+if {$core_urx > $die_width - 5.0 || $core_ury > $die_height - 5.0} {
+    error "floorplan: the core $core_width x $core_height um leaves under 5 um to the die's edge"
+}
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \

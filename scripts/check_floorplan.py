@@ -23,6 +23,7 @@ from collections import defaultdict
 
 ASPECT           = 1.4
 ASPECT_TOLERANCE = 0.01
+DIE_TOLERANCE    = 0.0005
 UTILIZATION      = 56.0
 UTIL_TOLERANCE   = 2.0
 SCAN_CHAINS      = 10
@@ -286,7 +287,14 @@ def check_outline(layout):
     dx0, dy0, dx1, dy1 = layout.die
     if not (dx0 <= llx and dy0 <= lly and urx <= dx1 and ury <= dy1):
         failures.append("the core reaches outside the die")
-    return failures, [f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}"]
+
+    # The chip places the die's outline, so the die itself is held to the ratio.
+    die_width, die_height = dx1 - dx0, dy1 - dy0
+    die_aspect = die_width / die_height
+    if abs(die_aspect - ASPECT) > DIE_TOLERANCE:
+        failures.append(f"die aspect {die_aspect:.4f}, expected {ASPECT} within {DIE_TOLERANCE}")
+    return failures, [f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}",
+                      f"die {die_width:.2f} x {die_height:.2f} um, aspect {die_aspect:.4f}"]
 
 
 def check_utilization(layout):

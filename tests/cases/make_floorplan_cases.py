@@ -11,7 +11,8 @@ The files are written beside this script. Run it again after changing it.
 import os
 
 HERE      = os.path.dirname(os.path.abspath(__file__))
-DIE       = (1625280, 1168020)
+DIE       = (1635228, 1168020)
+OLD_DIE   = (1625280, 1168020)
 CORE      = (10080, 11340, 1615200, 1156680)
 HISTORY   = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 PARAM     = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -33,7 +34,7 @@ PINS = [("clk", "INPUT", "Metal2", 810480, 1167660),
         ("rst_n", "INPUT", "Metal2", 815280, 1167660),
         ("smp_valid", "INPUT", "Metal3", 360, 200000),
         ("smp_ready", "OUTPUT", "Metal3", 360, 220000),
-        ("out_valid", "OUTPUT", "Metal3", 1624920, 300000),
+        ("out_valid", "OUTPUT", "Metal3", 1634868, 300000),
         ("fb_valid", "INPUT", "Metal2", 440160, 1167660),
         ("fb_ready", "OUTPUT", "Metal2", 460320, 1167660),
         ("axi_clk", "INPUT", "Metal2", 830400, 1167660),
@@ -60,6 +61,7 @@ def build(fault=None):
     banks = list(BANKS)
     extra = []
     special_top = "TopMetal1"
+    die = DIE
 
     if fault == "rotated_bank":
         banks[0] = banks[0][:3] + ("N",)
@@ -71,11 +73,14 @@ def build(fault=None):
         extra.append(("stray_cell", "sg13g2_buf_1", 200000, 150000))
     if fault == "top_metal2":
         special_top = "TopMetal2"
+    if fault == "die_ratio":
+        die = OLD_DIE
+        pins = [p[:3] + (OLD_DIE[0] - 360, p[4]) if p[0] == "out_valid" else p for p in pins]
 
     lines = ["# Written by make_floorplan_cases.py; do not edit.",
              "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN rre ;",
              "UNITS DISTANCE MICRONS 1000 ;",
-             f"DIEAREA ( 0 0 ) ( {DIE[0]} {DIE[1]} ) ;",
+             f"DIEAREA ( 0 0 ) ( {die[0]} {die[1]} ) ;",
              f"ROW ROW_0 CoreSite {CORE[0]} {CORE[1]} N DO 3344 BY 1 STEP 480 0 ;",
              f"ROW ROW_1 CoreSite {CORE[0]} {CORE[3] - 3780} FS DO 3344 BY 1 STEP 480 0 ;"]
 
@@ -161,7 +166,8 @@ def main():
              "floorplan_pin_side.def": "pin_side",
              "floorplan_chain_end.def": "chain_end",
              "floorplan_halo.def": "halo",
-             "floorplan_top_metal2.def": "top_metal2"}
+             "floorplan_top_metal2.def": "top_metal2",
+             "floorplan_die_ratio.def": "die_ratio"}
     for name, fault in cases.items():
         with open(os.path.join(HERE, name), "w") as handle:
             handle.write(build(fault))
