@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/commands.mk
+
+.DEFAULT_GOAL    := all
 
 SHELL            := /bin/bash
 .SHELLFLAGS      := -o pipefail -c
@@ -260,7 +263,7 @@ power-sources: $(FINAL_GDS)
 # Continuous integration
 # ============================================================================
 
-SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS          := ci-validate model ci-bench ci-place eqcheck early check-floorplan
 
 .PHONY: ci-validate ci-bench
