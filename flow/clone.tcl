@@ -96,6 +96,16 @@ if {[llength $candidates] == 0} {
     error "clone: no register matches $clone_patterns"
 }
 
+# A register's clones join the net that feeds it, which may be an earlier stage's clone group. Later stages are
+# cloned first, so that an earlier stage shares out every copy of its loads.
+proc stage_of {inst} {
+    if {[regexp {_s([0-9]+)(\[|_reg|\$|$)} [string map {\\ {}} [$inst getName]] -> stage]} {
+        return $stage
+    }
+    return 0
+}
+set candidates [lsort -command {apply {{a b} {expr {[stage_of $b] - [stage_of $a]}}}} $candidates]
+
 # ============================================================================
 # Clones
 # ============================================================================
