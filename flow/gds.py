@@ -73,7 +73,13 @@ def main(def_file, gds_file, top):
     merged.dbu = layout.dbu
     merged_top = merged.create_cell(top)
     merged_top.copy_tree(top_cell)
-    merged.write(gds_file)
+
+    # No time stamps and a fixed library name, so that the same layout streams to the same bytes.
+    save = kdb.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    save.gds2_libname = top
+    merged.write(gds_file, save)
 
     cells = len(list(merged_top.each_child_cell()))
     print(f"gds: {gds_file}, {cells} cell layouts, {copied} pin shapes added to the drawing layers")
