@@ -18,6 +18,10 @@ def scale(source, target, factor):
             continue
 
         keyword = words[0]
+        # The date is left empty, so that a rebuild of the same layout writes the same bytes.
+        if keyword == "*DATE":
+            target.write('*DATE ""\n')
+            continue
         if keyword == "*D_NET":
             if len(words) != 3:
                 sys.exit(f"spef_corner: unparsed net line: {line.strip()}")
