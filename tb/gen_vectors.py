@@ -653,6 +653,84 @@ def tie_patterns(rand, stage, count):
     raise ScenarioError(f"no rounding tie found for {stage}")
 
 
+TIE_SHIFTS = {"h3": 8, "h2": 12, "y": 16}
+OPERAND_MASK = (1 << 18) - 1
+
+
+def lowest_one(value):
+    value &= OPERAND_MASK
+    return value & -value
+
+
+def farrow_forced_tie(taps, mu, stage, bit):
+    """Interpolator whose tie search in 'stage' also takes bit 'bit' of mu as
+    its lowest one, so it can report a tie where there is none."""
+    xm, x0, x1, x2 = taps
+    c3 = -xm + 3 * x0 - 3 * x1 + x2
+    c2 = 3 * xm - 6 * x0 + 3 * x1
+    c1 = -2 * xm - 3 * x0 + 6 * x1 - x2
+    c0 = 6 * x0
+
+    def rounded(name, first, total):
+        shift = TIE_SHIFTS[name]
+        first_low = lowest_one(first)
+        mu_low = lowest_one(mu)
+        if name == stage:
+            mu_low |= 1 << bit
+        tie = any((first_low >> j) & 1 and (mu_low >> (shift - 1 - j)) & 1 for j in range(shift))
+        value = (total + (1 << (shift - 1))) >> shift
+        return value & ~1 if tie else value
+
+    h3 = rounded("h3", c3, c3 * mu + (c2 << 12))
+    h2 = rounded("h2", h3, h3 * mu + (c1 << 16))
+    return rounded("y", h2, h2 * mu + (c0 << 16))
+
+
+def first_operand(taps, mu, stage):
+    xm, x0, x1, x2 = taps
+    c3 = -xm + 3 * x0 - 3 * x1 + x2
+    if stage == "h3":
+        return c3
+    c2 = 3 * xm - 6 * x0 + 3 * x1
+    h3 = rhe(c3 * mu + (c2 << 12), 8)
+    if stage == "h2":
+        return h3
+    c1 = -2 * xm - 3 * x0 + 6 * x1 - x2
+    return rhe(h3 * mu + (c1 << 16), 12)
+
+
+def false_tie_patterns(rand, stage, bit, count):
+    """mu and tap patterns whose Y changes when the tie search of 'stage'
+    takes bit 'bit' of mu as set. The first operand then has exactly
+    TIE_SHIFTS - 1 - bit trailing zeros, and mu's lowest one lies elsewhere.
+    The operand moves almost monotonically with x_2, so a draw of x_-1, x_0
+    and x_1 is scanned over every x_2 only when its range can hold such a
+    value."""
+    zeros = TIE_SHIFTS[stage] - 1 - bit
+    for _ in range(40):
+        mu = rand.randint(1, 4095)
+        if lowest_one(mu) == 1 << bit:
+            continue
+        found = []
+        for _ in range(4000):
+            head = [rand.randint(-128, 127) for _ in range(3)]
+            ends = [first_operand((*head, x2), mu, stage) for x2 in (-128, 127)]
+            odd = -(-(min(ends) - 64) >> zeros)
+            odd += 1 - (odd & 1)
+            if odd << zeros > max(ends) + 64:
+                continue
+            for x2 in range(-128, 128):
+                taps = (*head, x2)
+                if trailing_zeros(first_operand(taps, mu, stage)) != zeros:
+                    continue
+                if farrow_forced_tie(taps, mu, stage, bit) != farrow(taps, mu):
+                    found.append(taps)
+                    break
+            if len(found) == count:
+                return mu, found
+    raise ScenarioError(f"no false tie found for bit {bit} of mu in {stage}")
+
+
 def check_constants(s):
     """Reads whose values the specification fixes, also checked here."""
     if s.read(CONFIG) != CONFIG_VALUE:
@@ -928,6 +1006,38 @@ def run_delay_sweep():
                     hits.add((trace.channel, lane))
     if len(hits) != 2 * N:
         raise ScenarioError(f"rounding ties met on {sorted(hits)} only")
+
+    # Epoch 7: the same with fractions and taps where a tie search that
+    # took one low bit of mu as its lowest one would round a result that is
+    # no tie to even, on each lane of each channel
+    forced = [("y", 1), ("y", 2), ("y", 3), ("y", 4), ("h2", 1), ("h2", 2), ("h3", 1), ("h3", 2)]
+    plans = [false_tie_patterns(s.rand, stage, bit, 8) for stage, bit in forced]
+    for c, (mu, _) in enumerate(plans):
+        s.write_words(0, c, channel_words(c0=(4096 * 10 - mu) << 12, u=(0, 0, 0), gain=0x4000)[:6], live=True)
+    epoch = s.soon(10)
+    s.write(REF_FRAME0, epoch + latency, live=True)
+    s.write(CTRL, 3, live=True)
+    epoch = max(epoch, s.soon())
+    loads = epoch + latency
+    first = loads + (N - 1) * R + 16
+    for c, (_, taps) in enumerate(plans):
+        samples = []
+        for b in range(4):
+            samples += list(zip(taps[2 * b], taps[2 * b + 1]))
+        s.set_samples(first, c, samples)
+    s.feedback(s.word(), epoch, slot=1)
+    hits = set()
+    s.run_to(first)
+    for _ in range(30):
+        if not s.render():
+            raise ScenarioError("frame held in the false tie epoch")
+        for trace in s.model().last_slots:
+            stage, bit = forced[trace.channel]
+            for lane, taps, y in (("I", trace.taps_i, trace.y_i), ("Q", trace.taps_q, trace.y_q)):
+                if farrow_forced_tie(taps, trace.mu, stage, bit) != y:
+                    hits.add((trace.channel, lane))
+    if len(hits) != 2 * N:
+        raise ScenarioError(f"false ties met on {sorted(hits)} only")
     s.settle()
     s.read(RANGE_FLAGS)
     s.read(UNDERRUN_FLAGS)
