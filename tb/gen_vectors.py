@@ -66,6 +66,7 @@ OP_NOTE    = 0x19
 OP_STOP    = 0x1A
 OP_CLEAR   = 0x1B
 OP_CSWEEP  = 0x1C
+OP_FBGAP   = 0x1D
 
 FORK_SWITCH = 1
 
@@ -404,6 +405,22 @@ class Scenario:
                 raise ScenarioError("engine busy")
         self.command(OP_FB, NONE, word >> 32, word, NONE)
         self.advance_hw(8)
+
+    def feedback_during_hold(self, word):
+        """Presented while the next frame is held; its epoch starts there."""
+        self.settle()
+        if not self.model().enable:
+            raise ScenarioError("feedback during a hold needs rendering enabled")
+        for m in self.models:
+            if not m.feedback(word, during_hold=True):
+                raise ScenarioError("engine busy during the hold")
+        start = self.frame
+        latency = self.model().loop_latency
+        busy_end = start + latency + (N - 1) * R
+        self.command(OP_FBGAP, start, word >> 32, word, start + latency, field=busy_end)
+        self.busy_until = busy_end
+        self.advance_hw(8)
+        return start
 
     def feedback_held(self, word, after):
         """Presented after frame 'after' has left while the engine is busy."""
@@ -1258,6 +1275,21 @@ def run_errors():
     s.run_to(last + (N - 1) * R + 4)
     s.settle()
     for addr in [STATUS, MISS_FLAGS, LOADED, UNDERRUN_FLAGS, RANGE_FLAGS, FRAME_COUNT]:
+        s.read(addr)
+
+    # Feedback word taken while the next frame is held for samples. Its
+    # epoch starts at the held frame, and the hold goes on with the engine
+    # busy until the stream resumes.
+    held = s.feedback_during_hold(s.random_word(span=60))
+    s.command(OP_CYCLES, 120)
+    s.advance_hw(120)
+    s.command(OP_COUNT, s.frame)
+    for addr in [STATUS, FRAME_COUNT]:
+        s.read(addr)
+    s.resume()
+    s.run_to(held + latency + (N - 1) * R + 4)
+    s.settle()
+    for addr in [STATUS, MISS_FLAGS, LOADED, FRAME_COUNT]:
         s.read(addr)
     s.end()
     return s
