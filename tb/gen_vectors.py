@@ -67,6 +67,7 @@ OP_STOP    = 0x1A
 OP_CLEAR   = 0x1B
 OP_CSWEEP  = 0x1C
 OP_FBGAP   = 0x1D
+OP_TRESET  = 0x1E
 
 FORK_SWITCH = 1
 
@@ -424,6 +425,8 @@ class Scenario:
 
     def feedback_held(self, word, after):
         """Presented after frame 'after' has left while the engine is busy."""
+        if self.hw_frame > after + 1:
+            raise ScenarioError(f"bench too late for a word held after frame {after} (about frame {self.hw_frame:.1f})")
         self.wait(after)
         latency = self.model().loop_latency
         frame = after + 1
@@ -506,6 +509,41 @@ class Scenario:
         want = self.models[0].read(addr) if not self.unknown else 0
         self.command(OP_ARESET, length, addr, want, cut_addr, option=variant)
         self.advance_hw(4 * length + 3 * AXI_CYCLES)
+
+    def timed_reset(self, axi, frame, offset, write_at, addr, value, check_addr):
+        """Minimum-length reset in cycle S1(frame) + offset, with a write to a
+        free word presented in cycle S1(frame) + write_at. The bench writes
+        the word again afterwards, so it holds the new value."""
+        # The bench places the reset from the output of frame - FB_LEAD - 1,
+        # which leaves 25 cycles before the first S1 cycle of 'frame'.
+        if self.hw_frame >= frame - FB_LEAD or min(offset, write_at) < -20:
+            raise ScenarioError(f"bench too late for a reset in frame {frame} (about frame {self.hw_frame:.1f})")
+        if check_addr == addr:
+            raise ScenarioError("the word read after the reset is the cut word")
+        index = (addr - 0x400) >> 2
+        old = self.model().memory[index]
+        later = max(offset, write_at)
+        self.run_to(frame + later // N + 2)
+        if axi:
+            want = self.model().read(check_addr)
+            self.command(OP_STAGE, 0, check_addr, want, old)
+            self.command(OP_TRESET, frame, offset, addr, value, option=1, field=write_at & 0xFFFF)
+            for m in self.models:
+                m.write(addr, value)
+            spent = later + 2 * 8 + 3 * AXI_CYCLES
+            self.cycles += spent
+            self.hw_frame = max(self.hw_frame, frame + spent / N)
+            return
+        memory = list(self.models[0].memory)
+        memory[index] = value
+        self._finish_segment()
+        self.segment(checked=True)
+        self.models[0].memory = memory
+        self._new_segment()
+        want = self.models[0].read(check_addr)
+        self.command(OP_STAGE, 0, check_addr, want, old)
+        self.command(OP_TRESET, frame, offset, addr, value, option=0, field=write_at & 0xFFFF)
+        self.advance_hw(frame * N + later + 2 * 8 + 3 * AXI_CYCLES)
 
     def sweep(self, kind, addr_a, addr_b, span=0):
         self.command(OP_SWEEP, addr_a, addr_b, span, option=kind)
@@ -1295,6 +1333,27 @@ def run_errors():
     return s
 
 
+def engine_neighbours(s, buffer, channels):
+    """Words that the engine reads for the channels and every word one
+    address bit away. Those it never reads are written here first."""
+    engine = {(param_address(buffer, c, w) - 0x400) >> 2 for c in channels for w in range(6)}
+    near = sorted(engine | {i ^ (1 << b) for i in engine for b in range(8)})
+    for i in near:
+        if i & 7 > 5 or (i >> 3) & 15 >= N:
+            s.write(0x400 + 4 * i, s.rand.getrandbits(32))
+    return [0x400 + 4 * i for i in near]
+
+
+def lean_bring_up(s, carrier, rows):
+    """Rendering after a core reset with LOOP_LATENCY at its reset value E,
+    and an epoch. Returns the frame of its first load."""
+    s.write(CHAN_ENABLE, ALL)
+    s.write(CARRIER_K, carrier)
+    start(s, rows)
+    s.wait(4)
+    return s.feedback(s.random_word(), s.soon(), slot=s.rand.randint(0, N - 1))
+
+
 def run_resets():
     s = Scenario("resets", 606)
 
@@ -1354,6 +1413,47 @@ def run_resets():
     s.core_reset(variant=0x06, length=10, addr=CONFIG, cut_addr=param_address(0, 6, 2))
     s.core_reset(variant=0x08, length=10, cut_addr=scratch(1, 5), stage_value=0x5555_6666)
     s.read_either(scratch(1, 5), 0, 0x5555_6666)
+    bring_up()
+    s.wait(40)
+
+    # Minimum-length core resets while the engine is busy, one in each cycle
+    # from two before channel 1 starts its computation to two after its
+    # load, which also covers channel 0's load. A write to a free word of
+    # channel 1 is presented a few cycles ahead of each. In the first ten
+    # cycles it is presented so that it waits for the engine's reads. Every
+    # epoch that follows a reset is whole and checked.
+    near = engine_neighbours(s, 0, [1, 6])
+    checks = [addr for addr in near if (addr >> 2) & 7 < 6]
+    s.core_reset(variant=0x00, length=8)
+    channel = 1
+    for offset in range(-2, E * N + channel + 3):
+        write_at = -5 if 0 <= offset < 10 else offset - 3 - (offset * 5) % 11
+        first = lean_bring_up(s, carrier, rows)
+        second = s.feedback_held(s.random_word(), first + (N - 1) * R - 2) + 1 + E
+        s.timed_reset(False, second + channel * R - E, offset, write_at,
+                      param_address(0, channel, 6 + (offset & 1)), s.rand.getrandbits(32),
+                      checks[offset % len(checks)])
+    first = lean_bring_up(s, carrier, rows)
+    s.run_to(first + (N - 1) * R + 2)
+    s.settle()
+    for addr in [STATUS, LOADED, MISS_FLAGS, RANGE_FLAGS, UNDERRUN_FLAGS, FRAME_COUNT] + near:
+        s.read(addr)
+
+    # Minimum-length AXI resets while the engine reads channel 1 or 6, with
+    # a write to a free word of that channel presented just before its reads
+    bring_up()
+    for k, offset in enumerate(range(-4, 28, 2)):
+        channel = (1, 6)[k % 2]
+        s.run_to(s.busy_until + 1)
+        s.wait(s.frame - 1)
+        epoch = s.feedback(s.random_word(), s.soon(), slot=s.rand.randint(0, N - 1))
+        s.timed_reset(True, epoch + channel * R - E, offset, -4,
+                      param_address(0, channel, 6 + (k // 2) % 2), s.rand.getrandbits(32),
+                      checks[(5 * k) % len(checks)])
+    s.run_to(s.busy_until + 2)
+    s.settle()
+    for addr in [STATUS, LOADED, MISS_FLAGS, RANGE_FLAGS, UNDERRUN_FLAGS] + near:
+        s.read(addr)
     bring_up()
     s.wait(40)
 
