@@ -28,6 +28,18 @@ proc sink_iterms {net} {
     return $sinks
 }
 
+# Scan inputs stay tied to their flop's own D until the chains are stitched, and then leave the net, so they are
+# no loads to share out.
+proc load_iterms {net} {
+    set loads {}
+    foreach iterm [sink_iterms $net] {
+        if {[[$iterm getMTerm] getName] ne "SCD"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
 proc output_iterms {inst} {
     set outputs {}
     foreach iterm [$inst getITerms] {
@@ -131,7 +143,7 @@ foreach register $candidates {
     while {[llength $frontier] > 0} {
         set next {}
         foreach driver $frontier {
-            foreach sink [sink_iterms [$driver getNet]] {
+            foreach sink [load_iterms [$driver getNet]] {
                 set inst [$sink getInst]
                 if {[is_buffer $inst]} {
                     lappend tree_buffers [$inst getName]
@@ -158,7 +170,7 @@ foreach register $candidates {
     set items {}
     foreach output [output_iterms $register] {
         set pin [[$output getMTerm] getName]
-        foreach sink [sink_iterms [$output getNet]] {
+        foreach sink [load_iterms [$output getNet]] {
             lassign [centre_of [$sink getInst]] x y
             set slack [expr {[dict exists $slack_of [$sink getId]] ? [dict get $slack_of [$sink getId]] : 0.0}]
             lappend items [list $x $y [list $sink $pin $slack]]
