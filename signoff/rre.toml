@@ -111,6 +111,20 @@ stage  = "layout"
 reason = "the flops become scan flops after the floorplan and the chains are stitched after the first placement"
 
 # ============================================================================
+# Cloned registers
+# ============================================================================
+
+# The layout clones the fraction, phase and channel-index pipeline registers from placed timing, so any of them may
+# have copies in the final netlist. Run R07 found the check's random runs apart from the RTL behind the copies alone,
+# while each copy shares its register's D, clock gate and reset, and the build's equivalence proof pairs every copy
+# with its register and proves the cloned netlist equal to the RTL.
+[[retimed]]
+registers = ["u_sequencer.chan_s0", "u_reader.chan_s1", "u_reader.mu_s1", "u_reader.mu_s2", "u_reader.p0_s1",
+             "u_reader.p0_s2", "u_interp.mu_s3", "u_interp.mu_s4", "u_interp.mu_s5", "u_rotator.p0_s3",
+             "u_rotator.p0_s4"]
+reason    = "the layout clones these registers, and the build's equivalence proof pairs each copy with its register"
+
+# ============================================================================
 # Coverage
 # ============================================================================
 
