@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# check_floorplan.py : placed design against the floorplan and scan plan
+# check_floorplan.py : placed or routed design against floorplan and scan plan
 # ----------------------------------------------------------------------------
-"""Hold a placed design (DEF) and the flow settings to the floorplan and scan
-targets of the block: outline and utilization, macro places and orientation,
-keep-outs, pin sides, scan chains and routing and supply layers.
+"""Hold a placed or routed design (DEF) and the flow settings to the floorplan
+and scan targets of the block: outline and utilization, macro places and
+orientation, keep-outs, pin sides, scan chains and routing and supply layers.
 
 Cell sizes and pin directions come from the kit's LEF files. Every check runs
 unless --only names some, and a check that cannot read what it needs fails.
@@ -31,6 +31,7 @@ CHAIN_LIMIT      = 800
 CHAIN_BALANCE    = 0.10
 DOMAINS          = ("clk", "axi_clk")
 SIGNAL_LAYERS    = ("Metal2", "Metal3", "Metal4", "Metal5")
+ACCESS_LAYER     = "Metal1"
 SUPPLY_LAYERS    = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
 PIN_SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER       = "TopMetal2"
@@ -74,6 +75,18 @@ def read_lef(paths):
     return macros
 
 
+def read_vias(paths):
+    """Return via name -> metal layers, from the LEF files that define vias."""
+    vias = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^\s*VIA\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.S | re.M | re.I):
+            layers = re.findall(r"^\s*LAYER\s+(\S+)\s*;", match.group(2), re.M)
+            vias[match.group(1)] = {layer for layer in layers if "Metal" in layer}
+    return vias
+
+
 def clean(name):
     return name.replace("\\", "")
 
@@ -87,11 +100,21 @@ def read_def(path):
         raise CheckError("the DEF has no UNITS or DIEAREA")
     scale = float(units.group(1))
     design = {"die": tuple(int(v) / scale for v in die.groups()), "rows": [], "components": {},
-              "pins": {}, "nets": {}, "special": [], "scale": scale}
+              "pins": {}, "nets": {}, "special": [], "vias": {}, "scale": scale}
 
     for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site, x, y, _, nx, ny, sx, sy = row.groups()
         design["rows"].append((int(x) / scale, int(y) / scale, int(nx), int(ny), int(sx) / scale, int(sy) / scale))
+
+    section = section_of(text, "VIAS", required=False)
+    for statement in section.split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+\S+\s+(\S+)", rest)
+        shapes = re.findall(r"\+\s*(?:RECT|POLYGON)\s+(\S+)", rest)
+        design["vias"][name] = {layer for layer in (layers.groups() if layers else shapes) if "Metal" in layer}
 
     section = section_of(text, "COMPONENTS")
     for statement in section.split(";"):
@@ -128,9 +151,13 @@ def read_def(path):
         if not match:
             continue
         name, rest = match.groups()
-        connections = [(clean(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)]
-        layers = re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest)
-        design["nets"][clean(name)] = {"connections": connections, "layers": layers}
+
+        # A routed net lists its wires after the connections, and their points look like connections
+        # too, so only the text before the first option is read for them.
+        head, options = (re.split(r"\s\+\s", rest, maxsplit=1) + [""])[:2]
+        connections = [(clean(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        wires = re.findall(r"\b(?:ROUTED|FIXED|COVER|NOSHIELD|NEW)\s+(\S+)(.*?)(?=\bNEW\b|\+|$)", options, re.S)
+        design["nets"][clean(name)] = {"connections": connections, "wires": wires}
 
     section = section_of(text, "SPECIALNETS", required=False)
     for statement in section.split(";"):
@@ -214,10 +241,11 @@ def core_of(design):
 class Layout:
     """The placed design with its macros found by master name."""
 
-    def __init__(self, design, macros, settings):
+    def __init__(self, design, macros, settings, vias=None):
         self.design = design
         self.macros = macros
         self.settings = settings
+        self.vias = {**(vias or {}), **design["vias"]}
         self.core = core_of(design)
         self.die = design["die"]
         self.banks = sorted((name for name, c in design["components"].items() if c["master"] == HISTORY_CELL))
@@ -684,11 +712,11 @@ def check_layers(layout):
         for layer in pin["layers"]:
             if layer not in allowed:
                 failures.append(f"pin {name} lies on {layer}")
+    wiring = defaultdict(int)
     for name, net in layout.design["nets"].items():
-        for layer in net["layers"]:
-            if layer not in SIGNAL_LAYERS:
-                failures.append(f"net {name} is routed on {layer}")
-                break
+        fault = wiring_fault(layout, net, wiring)
+        if fault:
+            failures.append(f"net {name} {fault}")
     layers = defaultdict(int)
     for wire in layout.design["special"]:
         layers[wire["layer"]] += 1
@@ -718,7 +746,90 @@ def check_layers(layout):
                 crossing += 1
         if crossing == 0:
             failures.append(f"no {SRAM_LAYER} strap crosses {name}")
-    return failures, [" ".join(f"{layer}:{count}" for layer, count in sorted(layers.items()))]
+    notes = [" ".join(f"{layer}:{count}" for layer, count in sorted(layers.items()))]
+    if wiring:
+        notes.append("signal wires, patches and vias " + ", ".join(f"{kind}:{count}"
+                                                                   for kind, count in sorted(wiring.items())))
+    return failures, notes
+
+
+def wiring_fault(layout, net, wiring):
+    """The first wire, patch or via of a net off its layers, else None."""
+
+    # Signals and clocks route on Metal2 to Metal5, below the TopMetal1 straps and the chip's TopMetal2. The
+    # router still reaches the cells' Metal1 pins through Via1 and can add Metal1 patches or jogs there, so
+    # Metal1 passes only where it lies within one cell of the net, and anywhere else it is a route.
+    cells = None
+    components = layout.design["components"]
+    scale = layout.design["scale"]
+    for layer, body in net["wires"]:
+        if layer not in SIGNAL_LAYERS and layer != ACCESS_LAYER:
+            return f"is routed on {layer}"
+        access = []
+        point = None
+        jump = False
+        tokens = re.findall(r"\([^)]*\)|[^\s()]+", body)
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            index += 1
+            if token.startswith("("):
+                values = token[1:-1].split()
+                if len(values) < 2 or (point is None and "*" in values[:2]):
+                    raise CheckError(f"unreadable point {token}")
+                previous = None if jump else point
+                jump = False
+                point = (point[0] if values[0] == "*" else int(values[0]) / scale,
+                         point[1] if values[1] == "*" else int(values[1]) / scale)
+                if previous is not None:
+                    wiring[layer] += 1
+                    if layer == ACCESS_LAYER:
+                        access.append(("wire", previous, point))
+                continue
+            if token == "TAPER":
+                continue
+            if token == "VIRTUAL":
+                jump = True
+                continue
+            if token in ("TAPERRULE", "STYLE", "MASK"):
+                index += 1
+                continue
+            if point is None:
+                raise CheckError(f"{token} before the first point of a wire")
+            if token == "RECT":
+                if index >= len(tokens) or len(tokens[index][1:-1].split()) != 4:
+                    raise CheckError("unreadable RECT of a wire")
+                dx0, dy0, dx1, dy1 = (int(v) / scale for v in tokens[index][1:-1].split())
+                index += 1
+                wiring[f"{layer} patch"] += 1
+                if layer == ACCESS_LAYER:
+                    access.append(("patch", (point[0] + dx0, point[1] + dy0), (point[0] + dx1, point[1] + dy1)))
+            else:
+                metals = layout.vias.get(token)
+                if metals is None:
+                    raise CheckError(f"no LEF or DEF definition of the via {token}")
+                above = sorted(metals - set(SIGNAL_LAYERS) - {ACCESS_LAYER})
+                if above:
+                    return f"has a via {token} to {above[0]}"
+                kind = re.sub(r"_.*", "", token)
+                wiring[kind[:1].upper() + kind[1:]] += 1
+                if ACCESS_LAYER in metals:
+                    access.append(("via", point, point))
+
+        # Metal1 within one cell of the net
+        if access and cells is None:
+            cells = [box_of(components[inst], layout.macros) for inst, _ in net["connections"] if inst in components]
+        for kind, first, second in access:
+            if not any(inside(first, box) and inside(second, box) for box in cells):
+                where = f"({first[0]:.3f}, {first[1]:.3f})"
+                if second != first:
+                    where += f" to ({second[0]:.3f}, {second[1]:.3f})"
+                return f"has a {ACCESS_LAYER} {kind} outside its cells at {where}"
+    return None
+
+
+def inside(point, box):
+    return box[0] - 1e-6 <= point[0] <= box[2] + 1e-6 and box[1] - 1e-6 <= point[1] <= box[3] + 1e-6
 
 
 # ============================================================================
@@ -733,7 +844,8 @@ def main():
     parser.add_argument("--lef", action="append", default=None)
     parser.add_argument("--only", default=",".join(CHECKS), help="comma-separated checks: " + ", ".join(CHECKS))
     args = parser.parse_args()
-    lefs = args.lef or [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+    lefs = args.lef or [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+                        os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
                         os.path.join(kit, "sg13g2_sram", "lef", HISTORY_CELL + ".lef"),
                         os.path.join(kit, "sg13g2_sram", "lef", PARAM_CELL + ".lef")]
     chosen = args.only.split(",")
@@ -744,9 +856,10 @@ def main():
 
     try:
         macros = read_lef(lefs)
+        vias = read_vias(lefs)
         design = read_def(args.def_file)
         settings = read_settings(args.settings)
-        layout = Layout(design, macros, settings)
+        layout = Layout(design, macros, settings, vias)
     except (OSError, CheckError) as error:
         print(f"check_floorplan: FAIL: {error}")
         return 1

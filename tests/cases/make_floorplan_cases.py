@@ -4,6 +4,8 @@
 # ----------------------------------------------------------------------------
 """Write a small DEF with the block's outline, macros, pins and ten one-to-two
 flop scan chains, and one faulty copy of it for each check that it exercises.
+The routed copies add wires, a hold cell and two inverters on scan links, an
+antenna diode and a fill cell, as the router and its repair leave them.
 
 The files are written beside this script. Run it again after changing it.
 """
@@ -17,6 +19,7 @@ CORE      = (10080, 11340, 1615200, 1156680)
 HISTORY   = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 PARAM     = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 FLOP      = "sg13g2_sdfrbpq_1"
+ARRAY_VIA = "via4_5_2200_440_1_5_410_410"
 BANKS     = [("g_history[0].u_bank.u_sram", 10080, 11340, "FS"),
              ("g_history[1].u_bank.u_sram", 450240, 11340, "FS"),
              ("g_history[2].u_bank.u_sram", 10080, 273380, "N"),
@@ -54,7 +57,31 @@ def flops():
     return cells
 
 
-def build(fault=None):
+def routes(connections, places, pin_places):
+    """Metal3 and Metal2 wires through the cells and pins of a net, with Via1 at every cell."""
+    points = []
+    for connection in connections:
+        inst, pin = connection[1:-1].split()
+        if inst == "PIN":
+            points.append(pin_places[pin] + (False,))
+        elif inst in places:
+            x, y = places[inst]
+            points.append((x + 480, y + 1890, True))
+    if len(points) < 2:
+        return []
+    wires = []
+    for (ax, ay, _), (bx, by, _) in zip(points, points[1:]):
+        wires.append(f"Metal2 ( {ax} {ay} ) Via2_YX")
+        if ax != bx:
+            wires.append(f"Metal3 ( {ax} {ay} ) ( {bx} * )")
+        if ay != by:
+            wires.append(f"Metal2 ( {bx} {ay} ) ( * {by} )")
+        wires.append(f"Metal2 ( {bx} {ay} ) Via2_YX")
+    wires += [f"Metal1 ( {x} {y} ) Via1_YY" for x, y, cell in points if cell]
+    return wires
+
+
+def build(fault=None, routed=False):
     cells = flops()
     chains = [[f"core_{c}_0", f"core_{c}_1"] for c in range(9)] + [["axi_0_0"]]
     pins = list(PINS)
@@ -93,8 +120,19 @@ def build(fault=None):
         components.append(f"    - {name} {FLOP} + PLACED ( {x} {y} ) N ;")
     components.append("    - tie_low sg13g2_tielo + PLACED ( 1100160 400000 ) N ;")
     components.append("    - tie_high sg13g2_tiehi + PLACED ( 1100160 403780 ) N ;")
+    if routed:
+        extra += [("hold_2", "sg13g2_dlygate4sd3_1", 1060000, 537800),
+                  ("invert_6_0", "sg13g2_inv_1", 1060000, 613400),
+                  ("invert_6_1", "sg13g2_inv_1", 1062400, 613400),
+                  ("antenna_4", "sg13g2_antennanp", 1060000, 575600),
+                  ("fill_0", "sg13g2_fill_2", 1100160, 407560)]
     for name, master, x, y in extra:
         components.append(f"    - {name} {master} + PLACED ( {x} {y} ) N ;")
+    if routed:
+        lines += ["VIAS 1 ;",
+                  f"    - {ARRAY_VIA} + VIARULE via4Array + CUTSIZE 190 190 + LAYERS Metal4 Via4 Metal5"
+                  " + CUTSPACING 220 220 + ENCLOSURE 5 50 50 5 + ROWCOL 1 5 ;",
+                  "END VIAS"]
     lines += [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
 
     pin_lines = []
@@ -121,6 +159,18 @@ def build(fault=None):
     nets["axi_0_0_q"].append("( core_8_0 D )")
     nets.setdefault("core_8_0_q", ["( core_8_0 Q )"]).append("( core_8_1 D )")
 
+    # Hold repair on chain 2, an inverter pair on chain 6 and a diode on chain 4
+    if routed:
+        nets["core_2_0_q"] = ["( core_2_0 Q )", "( hold_2 A )"]
+        nets["hold_2_x"] = ["( hold_2 X )", "( core_2_1 SCD )"]
+        nets["core_6_0_q"] = ["( core_6_0 Q )", "( invert_6_0 A )"]
+        nets["invert_6_0_y"] = ["( invert_6_0 Y )", "( invert_6_1 A )"]
+        nets["invert_6_1_y"] = ["( invert_6_1 Y )", "( core_6_1 SCD )"]
+        nets["core_4_0_q"].append("( antenna_4 A )")
+    if fault == "chain_split":
+        nets["hold_2_x"] = ["( hold_2 X )"]
+        nets["core_2_1_scd"] = ["( core_2_1 SCD )"]
+
     low = ["( tie_low L_LO )"]
     high = ["( tie_high L_HI )"]
     for name, *_ in banks:
@@ -134,12 +184,45 @@ def build(fault=None):
     for name in ("smp_valid", "smp_ready", "out_valid", "fb_valid", "fb_ready", "rst_n", "s_axi_awvalid"):
         nets[name] = [f"( PIN {name} )"]
 
+    wiring = {}
+    if routed:
+        places = {name: (x, y) for name, (x, y, _) in cells.items()}
+        places.update({"tie_low": (1100160, 400000), "tie_high": (1100160, 403780)})
+        places.update({name: (x, y) for name, _, x, y in extra})
+        pin_places = {name: (x, y) for name, _, _, x, y in pins}
+        wiring = {name: routes(connections, places, pin_places) for name, connections in nets.items()}
+
+        # A Metal4 and Metal5 spur on clk through the DEF's own via, and a Metal1 patch at a flop pin
+        x, y = pin_places["clk"]
+        wiring["clk"] += [f"Metal3 ( {x} {y - 20000} ) Via3_XY",
+                          f"Metal4 TAPER ( {x} {y - 20000} ) ( * {y - 40000} )",
+                          f"Metal4 ( {x} {y - 40000} ) {ARRAY_VIA}",
+                          f"Metal5 ( {x} {y - 40000} ) ( {x + 40000} * )"]
+        x, y = places["core_0_0"]
+        wiring["core_0_0_q"].append(f"Metal1 ( {x + 480} {y + 1890} ) RECT ( -100 -300 100 300 )")
+
+    if fault == "signal_top_metal2":
+        x, y = pin_places["scan_en"]
+        wiring["scan_en"] += [f"TopMetal2 ( {x} {y + 50000} ) ( {x + 50000} * )",
+                              f"TopMetal1 ( {x} {y + 50000} ) TopVia2EWNS"]
+    if fault == "metal1_wire":
+        (ax, ay), (bx, _) = places["core_5_0"], places["core_5_1"]
+        wiring["core_5_0_q"] = [f"Metal1 ( {ax + 480} {ay + 1890} ) ( {bx + 480} * )",
+                                f"Metal1 ( {ax + 480} {ay + 1890} ) Via1_YY",
+                                f"Metal1 ( {bx + 480} {ay + 1890} ) Via1_YY"]
+
     lines.append(f"NETS {len(nets)} ;")
     for name, connections in nets.items():
         lines.append(f"    - {escape(name)}")
         for start in range(0, len(connections), 6):
             lines.append("      " + " ".join(connections[start:start + 6]))
-        lines.append("      + USE SIGNAL ;")
+        wires = wiring.get(name)
+        if not wires:
+            lines.append("      + USE SIGNAL ;")
+            continue
+        lines.append("      + USE SIGNAL")
+        lines += [f"      + ROUTED {wires[0]}"] + [f"      NEW {wire}" for wire in wires[1:]]
+        lines[-1] += " ;"
     lines.append("END NETS")
 
     special = []
@@ -161,16 +244,20 @@ def escape(name):
 
 
 def main():
-    cases = {"floorplan_good.def": None,
-             "floorplan_rotated_bank.def": "rotated_bank",
-             "floorplan_pin_side.def": "pin_side",
-             "floorplan_chain_end.def": "chain_end",
-             "floorplan_halo.def": "halo",
-             "floorplan_top_metal2.def": "top_metal2",
-             "floorplan_die_ratio.def": "die_ratio"}
-    for name, fault in cases.items():
+    cases = {"floorplan_good.def": (None, False),
+             "floorplan_rotated_bank.def": ("rotated_bank", False),
+             "floorplan_pin_side.def": ("pin_side", False),
+             "floorplan_chain_end.def": ("chain_end", False),
+             "floorplan_halo.def": ("halo", False),
+             "floorplan_top_metal2.def": ("top_metal2", False),
+             "floorplan_die_ratio.def": ("die_ratio", False),
+             "floorplan_routed.def": (None, True),
+             "floorplan_routed_topmetal2.def": ("signal_top_metal2", True),
+             "floorplan_routed_metal1.def": ("metal1_wire", True),
+             "floorplan_routed_split.def": ("chain_split", True)}
+    for name, (fault, routed) in cases.items():
         with open(os.path.join(HERE, name), "w") as handle:
-            handle.write(build(fault))
+            handle.write(build(fault, routed))
 
 
 if __name__ == "__main__":
