@@ -92,6 +92,8 @@ eight ``axi_clk`` cycles later, plus any wait for the memory port.
 
 The registers, fields, reset values and access types are those of the specification, section 5.2, and the parameter
 memory layout is that of section 5.3. Reads of reserved bits and of unmapped addresses return 0.
+Revision 2 of the block adds ``STATUS`` [12] ``out_saturated`` and ``SAT_COUNT`` at 0x038 (specification, section
+6.7) and reads 2 in ``CONFIG`` [7:0]. Its ports and every other register are those of revision 1.
 
 2.2 Feedback word
 -----------------
@@ -137,6 +139,11 @@ History write and read of one word            The writer holds the sample until 
                                               channel's underrun flag.
 Flag event and W1C write of the flag in one   The flag stays set.
 cycle
+Saturated sample and clearing write of        The count is 1 after that cycle (revision 2).
+``SAT_COUNT`` in one core cycle
+Read of ``SAT_COUNT`` while the count steps   The read returns the count of the core cycle that performs it,
+                                              before that cycle's step, so seen from the AXI side it returns
+                                              the old or the new value (revision 2).
 Write and read waiting in one ``axi_clk``     The write goes first.
 cycle
 ``enable`` cleared within a frame             The frame completes and leaves, ``out_valid`` pulses for it, and no

@@ -187,6 +187,7 @@ Offset   Name                Access  Fields
                                      [9] ``seq_error`` (W1C): a feedback sequence number was not the previous plus one.
                                      [10] ``fb_dropped`` (W1C): a feedback word arrived while rendering was disabled.
                                      [11] ``bad_channel`` (W1C): a sample carried ``smp_chan`` of N or above.
+                                     [12] ``out_saturated`` (W1C, revision 2): an output sample was clamped (6.7).
                                      [19:16] ``last_seq`` (RO): sequence number of the last accepted feedback word.
 0x008    ``CHAN_ENABLE``     RW      [N-1:0] channel enable mask. Reset 0.
 0x00C    ``LOOP_LATENCY``    RW      [7:0] L in frames. A write is clamped to the legal range E to floor(504/N) - 2.
@@ -200,10 +201,14 @@ Offset   Name                Access  Fields
 0x028    ``RANGE_FLAGS``     W1C     [N-1:0] per channel, set when the delay left the range or the shift was clamped.
 0x02C    ``UNDERRUN_FLAGS``  W1C     [N-1:0] per channel, set when a tap fell outside the written window.
 0x030    ``LOADED``          RO      [N-1:0] per channel, set by the channel's first epoch load since reset.
-0x034    ``CONFIG``          RO      [7:0] 1 (version). [15:8] N. [23:16] E. [31:24] R.
+0x034    ``CONFIG``          RO      [7:0] version, 1 in revision 1 and 2 in revision 2. [15:8] N. [23:16] E.
+                                     [31:24] R.
+0x038    ``SAT_COUNT``       RO/WC   Revision 2. [15:0] output samples clamped since the core reset or the last
+                                     clearing write, holding at 65,535 (6.7). [31:16] read 0. A write that strobes
+                                     byte 0 or byte 1 clears it, whatever its data.
 =======  ==================  ======  ==================================================================================
 
-Every register resets to 0 except ``LOOP_LATENCY``.
+Every register resets to 0 except ``LOOP_LATENCY``. In revision 1, offset 0x038 and ``STATUS`` [12] are reserved.
 
 5.3 Parameter memory
 --------------------
@@ -396,6 +401,20 @@ most E frames before its load. Since A1 2^24 + A2 2^16 + A3 is exact at L 76, d1
 holds a1 + a2 + a3 rounded once, and d2 holds 2 a2 + 6 a3 rounded once.
 
 The gain G (word 5) is loaded with the terms, and each channel keeps its own gain register in its stepper bank.
+
+6.7 Saturation status (revision 2)
+----------------------------------
+
+An output sample is saturated when rhe(AI, 8) or rhe(AQ, 8) lies outside -32,768 to 32,767, so that sat16 clamps it.
+The status follows the clamp and not the output value. A rounded sum of exactly 32,767 or -32,768 is not saturated,
+although the output then equals a bound. AI = 8,388,480 (32,767.5 times 256) rounds to 32,768 and is saturated, and
+AI = -8,388,736 (-32,768.5 times 256) rounds to -32,768 and is not.
+
+The clamp is registered with the output sample. In the cycle in which ``out_valid`` presents a saturated sample, the
+core counts one event, and ``STATUS`` [12] and ``SAT_COUNT`` show it from the next cycle. A register read that the
+core performs in that cycle returns the values from before the event. An event and a W1C write of ``STATUS`` [12] in
+the same cycle leave the bit set (5.2). An event and a clearing write of ``SAT_COUNT`` in the same cycle leave the
+count at 1. Both are core registers, so a core reset clears them and an AXI reset leaves them unchanged.
 
 7 Sample pipeline
 =================
