@@ -376,7 +376,7 @@ ifeq ($(FROZEN_LAYOUT),)
 ECO_MAKE          = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" FROZEN_LAYOUT=1
 ECO_SYNTH        := $(ECO_BUILD)/synth/$(TOP).v
 
-.PHONY: eco-synth eco-layout eco-views eco-equivalence eco-signoff
+.PHONY: eco-synth eco-layout eco-views eco-picture eco-equivalence eco-signoff
 
 eco-synth: $(ECO_SYNTH)
 
@@ -467,6 +467,13 @@ eco-views: $(ECO_FINAL_ODB) $(VIEW_DIR)/rre.lef
 	diff $(VIEW_DIR)/rre.lef $(ECO_BUILD)/views/rre.lef > $(ECO_BUILD)/reports/lef_difference.rpt || \
 	    { echo "eco-views: the ECO's LEF differs from the release's"; head -n 20 $(ECO_BUILD)/reports/lef_difference.rpt; exit 1; }
 	@echo "eco-views: the ECO's LEF equals the release's"
+
+# The picture of the ECO layout covers exactly the die, and the added cells are circled on it.
+eco-picture: eco-views
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$(ECO_BUILD)/layout.png \
+	    openroad -exit -no_splash flow/eco1/picture.tcl > $(ECO_LOGS)/picture.log 2>&1 || { tail -n 30 $(ECO_LOGS)/picture.log; exit 1; }
+	python3 flow/eco1/mark_cells.py $(ECO_FINAL_DEF) $(ECO_BUILD)/release_cells.txt $(ECO_BUILD)/layout.png \
+	    doc/images/rre_eco1_layout.png
 
 eco-equivalence: $(ECO_FINAL_ODB) $(ECO_SYNTH)
 	@$(ECO_MAKE) PROVED_NETLIST=$(abspath $(ECO_FINAL_NETLIST)) equivalence

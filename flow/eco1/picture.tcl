@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------------
+# picture.tcl : ECO layout picture, exactly the die
+# ----------------------------------------------------------------------------
+
+# The layout tool draws no picture, so this script runs in OpenROAD's own viewer, off screen. The picture covers
+# exactly the die, so that the added cells can be marked on it by their coordinates.
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit_dir/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+read_lef $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+read_def $::env(PICTURE_DEF)
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set dbu   [$block getDbUnitsPerMicron]
+save_image -width 900 -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+    $::env(PICTURE_PNG)
