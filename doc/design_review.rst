@@ -82,3 +82,65 @@ DR-18  medium    Clearing enable just after the edge that set         A disable 
                  high.                                                until the frame has left S8 and
                                                                       out_valid is low (spec 8.4, 10).
 =====  ========  ===================================================  ======================================  ==============================
+
+3 Findings on revision 2 and its ECO
+====================================
+
+Revision 2 adds the saturation status as a functional ECO on the Release 1.0 layout. The change was reviewed before
+it was handed over (DR-E1 to DR-E5), and a second review, which had no part in the change, read the requirements,
+the change and the ECO plan before the layout work (DR-E6 to DR-E13). DR-E14 was found by the equivalence checks on
+the first ECO layout. Runs are named in the run record of the ECO (R10).
+
+======  ========  ===================================================  ======================================  ==============================
+ID      Severity  Failing case                                         Fix                                     Covered by
+======  ========  ===================================================  ======================================  ==============================
+DR-E1   high      Five channels at tap 127 and full gain plus a        The flag follows the clamp, not the     bench ``saturation`` (bounds,
+                  sixth give AI = 8,388,318, so rhe(AI, 8) = 32,767    output value (spec 6.7).                both ties, I, Q and both)
+                  and nothing is clamped, yet the output is 0x7FFF.
+                  Ties: 32,767.5 rounds to 32,768 and saturates,
+                  -32,768.5 rounds to -32,768 and does not.
+DR-E2   medium    A write to 0x038 with no strobe, or with only the    A write clears the count only when it   bench ``saturation`` (strobes
+                  reserved byte 3, cleared the count although          strobes byte 0 or byte 1 (spec 5.2).    0000, 1100, 0100, 1000 keep
+                  register writes honour the byte strobes.                                                     it; 0001 and 0010 clear it)
+DR-E3   medium    A read of SAT_COUNT while it steps, and a clearing   The interface description gives both    bench ``saturation`` (read,
+                  write in the cycle of a saturated sample, had no     outcomes: the write leaves 1, the read  clear and W1C sweeps across
+                  stated outcome.                                      returns the count of its core cycle.    the event's cycle)
+DR-E4   medium    The new registers sit beside read_data, whose        The new registers join a clk chain      scripts/check_floorplan.py and
+                  nearest chain can be an axi_clk chain, and a mixed   between two clk registers, within 800   scripts/scan_flush.py on the
+                  chain passes a zero-delay flush.                     flops and 10% balance.                  ECO layout
+DR-E5   medium    Nothing preloads the count, so its hold at 65,535    The hold is a run of its own, timed     bench ``saturation_hold`` in
+                  needs 65,536 saturated frames, and a mutant that     on RTL, netlists and mutants before     CI and in gate simulation
+                  wraps survives every shorter run.                    it joined the bench.
+DR-E6   medium    The plan gave the released .odb as the frozen        The frozen start is the release's       signoff ``frozen`` on the ECO
+                  check's start, which the sign-off tools cannot       final DEF, written from the same
+                  read (schema 0.139 against 0.129).                   database.
+DR-E7   medium    Fill is removed and placed again around the new      None needed: the frozen placement       signoff ``frozen``: placement
+                  cells, while the goals allow no removed or moved     kind does not count fill, so the        passes with 0 removed and 0
+                  cell.                                                refill moves no released cell.          moved
+DR-E8   medium    The router can rewire nets whose pins did not        nets_rerouted is a maximum with         signoff ``goals``; the LEF
+                  change, so a goal equal to the touched nets fails,   margin, and make compares the ECO's     comparison in ``eco-views``
+                  and a rerouted port net changes the LEF's antenna    LEF with the release's.
+                  areas.
+DR-E9   medium    The clamp status crosses the die (about 1,750 um),   The placement leaves the crossing net   signoff ``slack``,
+                  so a flop at the centroid of its pins sits           out, so each end stays with its unit,   ``electrical`` and ``antenna``
+                  mid-die, and its output net is over the flop's       and the repair buffers the net.
+                  0.3 pF limit.
+DR-E10  medium    The floorplan and scan check could not read a        The check reads routed DEFs, and the    scripts/check_floorplan.py on
+                  routed DEF, and the scan flush takes chain lengths   splice writes the ECO's chain report    the ECO's final DEF; four
+                  from a report that the ECO did not write.            from the re-stitched netlist.           routed failing cases
+DR-E11  low       The clone-group check reads the release's placed     The splice stops with an error if it    clone check on the release's
+                  report, which cannot fail for the ECO.               touches a net of a cloned register,     report, with the splice's
+                                                                       so the release's groups stand.          guard (listed as open)
+DR-E12  low       The read_data registers have no reset, and their     Reset and scan-enable nets are traced   signoff ``equiv`` resets item
+                  RESET_B nets come from a tie tree among the CSR      to the source of a reference register   (it failed on the first
+                  registers, so a choice by polarity and fanout can    (the core reset mux, the scan_en        layout, on 3 counter bits and
+                  leave a new register without reset.                  port).                                  saturated_s8)
+DR-E13  low       The piece was synthesized without arrival times,     The piece's constraints give the        signoff ``slack``
+                  so the merge into read_data took two gates on the    release's arrivals, so the merge is
+                  release's worst path.                                one gate.
+DR-E14  high      The tap search took nets of the sum before the       Corner samples run carries from bit 7   signoff ``equiv`` and ``rtl``;
+                  rounding bias for three bits of total_i and five     to the top, and each chosen net is      the search's own proof fails
+                  which equal the sum except where the bias carries    proved equal to its bit of the sum      on the first choice
+                  into the top bits (total_q = 0x3F80003A): a          before the splice.
+                  sample in range was flagged as saturated.
+======  ========  ===================================================  ======================================  ==============================

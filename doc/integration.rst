@@ -16,8 +16,9 @@ stream to its summing stage on the east edge. Motion feedback and the AXI4-Lite 
 the scan ports on the south edge. The block's function and registers are given in the specification and its ports in
 the interface description.
 
-The figures in this document come from the release run R09 of Release 1.0 (commit f13dc21) and from the views
-that it built.
+Release 1.1 is revision 2 of the block, the Release 1.0 layout with the saturation status added by a functional
+ECO (section 9). The figures in this document come from the release run R09 of Release 1.0 (commit f13dc21) and
+from the views that it built, unless section 9 gives the ECO's.
 
 2 Views
 =======
@@ -152,12 +153,48 @@ Chains     Clock        Flops       Inputs                    Outputs
 9          ``axi_clk``  95          ``scan_in[9]``            ``scan_out[9]``
 =========  ===========  ==========  ========================  ========================
 
-The shift clock is 25 MHz. A full load takes 611 shift cycles. The chains were flushed through in simulation of the
+The shift clock is 25 MHz. A full load takes 611 shift cycles in Release 1.0. In Release 1.1 chain 8 holds 628
+flops (section 10). The chains were flushed through in simulation of the
 final netlist.
 
-8 Not covered and open items
+8 Metal fill
+============
+
+The block carries no metal fill. Its free sites hold the kit's filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``),
+which draw only the cells' base layers and Metal1 supply rails, and no fill shapes are drawn on Metal1 to TopMetal1.
+The chip's fill must therefore cover the block's whole outline on Metal1 to TopMetal2 to meet the kit's density
+rules, which the block's DRC did not check. The block was timed and signed off without fill capacitance, so fill
+that the chip adds on the signal layers (Metal2 to Metal5) adds coupling capacitance that the block's slack does
+not include. The chip should keep fill off those layers over the block or hold a margin for it in its own timing.
+
+9 Not covered and open items
 ============================
 
 The five SRAMs are the kit's macros. They are outside the scan chains, their BIST ports are tied off and no memory
 BIST is provided, and their contents are not tested. They are black boxes in LVS. The open items of Release 1.0 are
 given in the README.
+
+10 Release 1.1
+==============
+
+Release 1.1 is revision 2 of the block: ``STATUS`` [12] ``out_saturated`` and ``SAT_COUNT`` at 0x038 report output
+samples that the summation clamps (specification 6.7), and ``CONFIG`` [7:0] reads 2. The change was made as a
+functional ECO on the routed database of Release 1.0, so the outline, ports, pins, pin order, the place of every
+released cell and the released clock tree are unchanged, as the sign-off's frozen check shows. The chip team takes
+over the views below, built by ``make eco-views`` into ``build/rre_eco1/views/``.
+
+==================  ======================================================================================
+View                Change against Release 1.0
+==================  ======================================================================================
+``rre.lef``         none: ``make eco-views`` compares it with the release's and stops on any difference
+``rre.gds``         new: the cells of the change are added and their nets routed, nothing else moves
+``rre.v``           new: the netlist of revision 2
+Liberty and SPEF    new: written from the ECO layout in the same way as the release's
+SDC                 unchanged in content, written again from the ECO layout
+==================  ======================================================================================
+
+Software reads ``CONFIG`` [7:0] to tell the revisions apart: 1 in Release 1.0 and 2 in Release 1.1. Ports, the
+8-cycle pipeline, the feedback latency, every other register and the memory map are those of Release 1.0. The new
+registers are core registers in the chain of ``scan_in[8]``, which now holds 628 flops, so a full load takes 628
+shift cycles. The ECO's figures are given in the README and in its run record (R10).
+

@@ -625,3 +625,25 @@ Release 1.0 is commit f13dc21, built by one ``make signoff`` on a clean checkout
 Its finished layout holds 42,073 cells of 701,766 um2, fill aside, at 55.7% utilization of the core, in the die given
 above. The whole sign-off and the release run on the same build both gave SIGNOFF PASS, and the project's own
 scripts passed. The open items of the release are listed in the README.
+
+12.3 Release 1.1
+----------------
+
+Release 1.1 is revision 2 (6.7), made as a functional ECO on the routed database of Release 1.0, which the chip holds
+frozen. The RTL, model and testbench of the release stay as they are, and ``make`` still builds Release 1.0 to the
+same GDS. Revision 2's RTL, model and testbench are patches that the build applies to a copy of the sources.
+
+The change is spliced in as a small piece of logic, synthesized alone, that reads nets of the released netlist.
+These are register outputs, the D nets of ``read_data[15:0]`` and the sum's bits total[29:23] of both lanes, which
+have synthesis names and are found by their function and then proved equal to the sum's bits. A rounded sum lies
+outside -32,768 to 32,767 exactly when total[29:23] are not all equal. The piece's merge into ``read_data`` is one
+gate, since the release's worst setup path ends there. A hand-written gate list would serve a 16-bit saturating
+counter with clear and its decode less well, and copying the patched synthesis's whole cones into the layout would
+replace the read mux and both adders of the sum.
+
+The piece's registers are scan registers named as the patched synthesis names them. They hang on new clock leaves
+at the level of their neighbours' leaves, take the core reset and scan enable from nets traced to those signals'
+sources, and join the clk chain 8 between two of its registers. Only the new cells are placed and legalized, every
+released cell keeping its place, and the nets whose pins changed are routed again. A repair that holds every
+released cell then sizes and buffers the new cells.
+
