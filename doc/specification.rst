@@ -643,7 +643,10 @@ replace the read mux and both adders of the sum.
 
 The piece's registers are scan registers named as the patched synthesis names them. They hang on new clock leaves
 at the level of their neighbours' leaves, take the core reset and scan enable from nets traced to those signals'
-sources, and join the clk chain 8 between two of its registers. Only the new cells are placed and legalized, every
+sources, and join the clk chain 8 in two local links between its registers. Only the new cells are placed and legalized, every
 released cell keeping its place, and the nets whose pins changed are routed again. A repair that holds every
 released cell then sizes and buffers the new cells.
+
+Release 1.1 was built from commit b15c074 by one ``make signoff`` on a clean checkout with an empty build folder, and
+signed off under its own configuration with the Release 1.0 layout as its frozen start (run R10).
 

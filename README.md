@@ -6,15 +6,23 @@ reports it is, and corrects each channel's cubic delay polynomial once per feedb
 35,000 synthesized cells, four two-port 256 x 16 history SRAMs and one 256 x 32 parameter SRAM, in a die of
 1,596.91 x 1,140.65 um (1.4:1).
 
+**Release 1.1** is revision 2 of the block, which adds the output saturation status (`STATUS[12]` and `SAT_COUNT`)
+as a functional ECO on the routed database of Release 1.0. It was built from commit b15c074, and the commits after it
+change only the run records and documents. It is signed off: one `make signoff` on a clean checkout rebuilt Release
+1.0 to the same GDS bytes and gave SIGNOFF PASS for both `signoff/rre.toml` and the ECO's `signoff/rre_eco1.toml`,
+the release run of the ECO on the same build gave SIGNOFF PASS with the release bars, and every one of the project's
+own scripts passed on both layouts (run R10).
+
 **Release 1.0** is commit f13dc21. It is signed off: the whole `signoff` run of a clean checkout gave SIGNOFF PASS, the
 release run on the same build gave SIGNOFF PASS with the release bars, and every one of the project's own scripts
-passed (run R09).
+passed (run R09). `make` still builds it, byte for byte.
 
 ![Routed layout of rre, Release 1.0](doc/images/rre_layout.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the interface description
 (`doc/interface.rst`), the integration notes for the chip team (`doc/integration.rst`) and the design review
-(`doc/design_review.rst`). Run records are in `runs/`, the release run in `runs/r09_release.rst`.
+(`doc/design_review.rst`). Run records are in `runs/`, the release runs in `runs/r09_release.rst` and
+`runs/r10_eco_release.rst`.
 
 ## Targets and results
 
@@ -50,6 +58,37 @@ The worst setup path runs from the parameter SRAM's read data to the control reg
 parameter memory's strobe register to the SRAM's bit mask (`u_memory.sram_strobe[1]` to
 `u_memory.u_sram.u_macro/A_BM[14]`, +0.091 ns at the fast corner).
 
+### Release 1.1, the ECO layout
+
+The figures of the ECO layout come from run R10: `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
+b15c074 with an empty build folder, then `signoff run signoff/rre_eco1.toml --release` on the same build. Every
+target of the table above holds on it; the rows below are those that changed or that the ECO adds.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Frozen against the Release 1.0 DEF | ports, pin order, pins, outline, placement, clock tree | no change beyond the listed new registers and leaves | signoff frozen |
+| Cells added, removed, moved | goals of 250, 0, 0 | 167, 0, 0 | signoff goals |
+| Nets rerouted | goal of 450 | 305 | signoff goals |
+| Core clock at slow_1p08V_125C with 5% OCV | setup slack >= 0 | +0.142 ns | signoff slack |
+| Hold at fast and slow, both modes | >= 0 | +0.091 ns fast, +0.243 ns slow | signoff slack |
+| Scan shift at 25 MHz | setup and hold >= 0 | +0.610 ns setup, +0.091 ns hold | signoff slack |
+| Port register skew of `clk`, clock slew | signoff's bars | 0.104 ns, 61 ps | signoff clocks |
+| ECO netlist against the patched RTL | equal | rtl 7 of 7, equiv 6 of 6; the project's proof EQUIVALENT | signoff rtl, equiv; `make eco-equivalence` |
+| Stage balance, routed | >= 60% of the period | 68.7% to 86.4% (S8 is now `u_sum.saturated_s8`) | `scripts/stage_balance.py` |
+| Scan chains of `clk` | at most 800 flops, within 10% | 610 to 628 (the new registers in chain 8) | `scripts/check_floorplan.py`, `scripts/scan_flush.py` |
+| Pipeline latency | <= 16 cycles | 8 | `scripts/pipeline_latency.py` |
+| LEF | equal to Release 1.0's | equal | `make eco-views` |
+| Static IR drop | <= 2% a rail | 0.073% | signoff ir |
+| DRC and LVS | clean | 0 markers with the extra rules, LVS clean | signoff drc, lvs |
+| Power, workload at typical | (no limit) | 45.3 mW | signoff power |
+| Coverage, mutants (default draw) | 90% lines and branches; mutant bars | 100% and 100%; 100% and 100% | signoff coverage, mutants |
+
+The worst setup path is that of Release 1.0, into `u_csr.read_data[10]`, which now passes the ECO's one-gate merge
+of the new register's read data (0.24 ns); the worst shift path is the clearing write's decode into
+`u_csr.sat_count[7]`, under the crossing bound.
+
+![Routed layout of rre, Release 1.1, with the ECO's 167 added cells circled](doc/images/rre_eco1_layout.png)
+
 ## Closed and open
 
 Closed in Release 1.0: the specification with its RTL freeze and the 1.4:1 die, the interface description, the
@@ -60,9 +99,38 @@ floorplan, power grid, scan, cloning, placement, clock tree, routing, ECO, fill 
 (GDS, LEF with antenna areas, slow and fast Liberty, netlist, SPEF at maximum and minimum RC, self-contained SDC of
 each mode) with their own check; the equivalence proof from the RTL to the cloned, stitched placement in CI; the
 project's own scripts for stage balance, clone groups, floorplan and scan plan, scan flush, four-state reset check
-with traffic and pipeline latency; CI (`make ci`, about 4 minutes on a clean checkout).
+with traffic and pipeline latency; CI (`make ci`).
+
+Closed in Release 1.1: revision 2 in the specification (section 6.7, the register table and section 12.3) and the
+interface description (the new bit and register, and section 3's rows for a clearing write or a read in the cycle
+that the count steps); the RTL, model and bench changes as patches in `eco/` that the build applies to a copy of the
+sources, with the bench's `saturation` and `saturation_hold` runs; the ECO as scripted stages on the released routed
+database (`flow/eco1/`: tap search with its SAT proof, splice of the synthesized piece with clock leaves, resets and
+a local scan re-stitch, repair of the new cells, routing, fill, GDS, views and picture); the ECO's own sign-off
+configuration with its frozen table and goals; `make signoff` judging both layouts with the project's own scripts;
+CI running the patched design's design, bench, coverage and mutant checks (`.ci/run` took 3 minutes 38 seconds on a
+clean checkout of commit b15c074).
 
 Open, and listed as weaknesses:
+
+- The ECO's goals on the frozen figures were written into `signoff/rre_eco1.toml` from the plan, but only after trial
+  splices had shown about the figures that the ECO reached (R10), not before its first run.
+- The ECO layout's setup slack fell from +0.477 to +0.142 ns, on the read-data path that now passes the merge gate
+  (`sg13g2_a21o_1`, 0.24 ns), and its port register skew of `clk` rose from 0.065 to 0.104 ns, because the new clock
+  leaf `eco1_clkbuf_leaf_2_clk` stands about 250 um from its branch buffer (R10). Both are within their bars; a
+  larger merge gate and a leaf placed at the branch buffer were not tried.
+- The clone-group check of the ECO reads the release's placed report, since the ECO adds no clone; it rests on the
+  splice stage's guard, which stops if the splice touches a cloned register's net.
+- Mutant draws other than the default leave survivors in the release's logic on the patched design. On the R10 build,
+  `signoff run signoff/rre_eco1.toml --only mutants --seed 3` caught 27 of 30 (90%, passing) and 20 of 20 in
+  control logic; survivors: `u_core_reset.first_stage` stuck at 1, `!core_active` stuck at 1 in `u_bridge.request`,
+  `u_reader.stale[1]` stuck at 0 in `u_reader.zero`. `--seed 4` caught 25 of 30 (83.3%, under the 85% bar) and 18 of
+  20 in control logic; survivors: `u_axi_reset.first_stage` and `u_axi_state_sync.second_stage` stuck at 1, an
+  inverted `u_interp.mu_s4[10]` in the interpolator's tie search, the case match for the epoch engine's LOS word
+  address stuck at 1, `u_reader.prior[3]` stuck at 1, and in control logic `!write_ready` stuck at 1 in
+  `u_port.accept_read` and `u_memory.sram_write` stuck at 1. No better test has been written for them yet.
+- Specification 5.4 does not name the core cycle whose value a read returns; the interface description's section 3
+  gives it for `SAT_COUNT` alone.
 
 - The logic cell count is 11.5% above the planned 31,000 at the smallest legal channel count, because the epoch
   engine and the interpolator do not scale with N (R01).
@@ -96,9 +164,14 @@ hand-off views and draws the picture.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check (about 4 minutes) |
-| `make signoff` | rebuilds everything from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts (about 35 minutes on 8 threads) |
+| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks (3 minutes 38 seconds on a clean checkout of b15c074) |
+| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, then builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml` (38 minutes on 8 threads in R10) |
 | `make views` | the hand-off views in `build/rre/views/` with their check (`doc/integration.rst`) |
 | `make equivalence` | the proof chain RTL, synthesized netlist, cloned and stitched detailed placement |
+| `make eco-sources`, `eco-synth` | the revision 2 sources (the release's with `eco/*.patch` applied) in `build/rre_eco1/src/`, and their synthesis |
+| `make eco-layout` | the ECO stages of `flow/eco1/` on the release's routed database, to `build/rre_eco1/final.*` |
+| `make eco-views`, `eco-picture` | the ECO's hand-off views with their check and the LEF comparison; the layout picture with the added cells circled |
+| `make eco-equivalence` | the proof chain patched RTL, its synthesis, the ECO's final netlist |
+| `make eco-signoff` | `signoff/rre_eco1.toml` and the project's own scripts on the ECO layout |
 
 `build/` is a work folder and is never committed.
