@@ -356,7 +356,9 @@ proc hang_on_tree {flops clock_net_name references} {
         foreach flop $members {
             [$flop findITerm CLK] connect $net
         }
-        lassign $here x y
+        # The leaf stands beside its branch buffer, so that the branch net gains only an input pin and the
+        # released leaves on it keep their arrival. The leaf's own net carries the distance to the registers.
+        lassign [inst_centre [net_driver $branch_net]] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         touch $branch_net
