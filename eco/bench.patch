@@ -1,6 +1,6 @@
 diff -ruN a/tb/gen_vectors.py b/tb/gen_vectors.py
---- a/tb/gen_vectors.py	2026-12-24 06:47:23.086838792 +0000
-+++ b/tb/gen_vectors.py	2026-12-24 08:20:02.540410115 +0000
+--- a/tb/gen_vectors.py	2026-12-24 15:15:11.529428622 +0000
++++ b/tb/gen_vectors.py	2026-12-24 15:15:11.532449489 +0000
 @@ -8,15 +8,18 @@
  import pathlib
  import random
@@ -276,7 +276,40 @@ diff -ruN a/tb/gen_vectors.py b/tb/gen_vectors.py
      for value in (0, 1, 3, 4, 5, 17, 60, 61, 62, 0x7F, 0xFF, 0x1FF, 0x10014):
          s.write(LOOP_LATENCY, value)
          s.read(LOOP_LATENCY)
-@@ -1526,6 +1647,253 @@
+@@ -1329,6 +1450,32 @@
+     s.settle()
+     for addr in [STATUS, MISS_FLAGS, LOADED, FRAME_COUNT]:
+         s.read(addr)
++
++    # Window edge on channel 7, still neither enabled nor streamed. After a
++    # core reset its delay is set to 59 samples. Once it is loaded, every tap
++    # lies before sample 0 up to frame 56, and in frame 57 only the newest tap
++    # reaches sample 0, which has not been written and flags the underrun.
++    edge = 59
++    s.core_reset(variant=0, length=8)
++    s.write_words(0, 7, channel_words(c0=delay_word(edge), u=(0, 0, 0), gain=0x8000)[:6])
++    configure(s, E, carrier_word(s.rand), enable_mask=ALL >> 1)
++    start(s, frames)
++    s.wait(4)
++    loaded = s.feedback(s.word(), s.soon(), slot=0) + (N - 1) * R
++    s.run_to(loaded + 1)
++    s.settle()
++    if s.frame > edge - 3:
++        raise ScenarioError(f"window edge: frame {s.frame} already at the edge")
++    s.read(UNDERRUN_FLAGS)
++    s.write(UNDERRUN_FLAGS, ALL)
++    s.read(UNDERRUN_FLAGS)
++    s.set_limit(edge + 1)
++    s.wait(edge - 2)
++    s.settle()
++    if s.frame != edge - 1 or s.model().underrun_flags != 1 << 7:
++        raise ScenarioError(f"window edge: frame {s.frame}, underrun flags {s.model().underrun_flags:#x}")
++    for addr in [UNDERRUN_FLAGS, RANGE_FLAGS, FRAME_COUNT]:
++        s.read(addr)
+     s.end()
+     return s
+ 
+@@ -1526,6 +1673,253 @@
      return s
  
  
@@ -530,7 +563,7 @@ diff -ruN a/tb/gen_vectors.py b/tb/gen_vectors.py
  RUNS = {
      "workload":    run_workload,
      "loop_max":    lambda: run_loop("loop_max", L_MAX, 202, 8),
-@@ -1535,13 +1903,20 @@
+@@ -1535,13 +1929,20 @@
      "errors":      run_errors,
      "resets":      run_resets,
      "enable_stop": run_enable_stop,
@@ -555,8 +588,8 @@ diff -ruN a/tb/gen_vectors.py b/tb/gen_vectors.py
  
  if __name__ == "__main__":
 diff -ruN a/tb/rre_tb.sv b/tb/rre_tb.sv
---- a/tb/rre_tb.sv	2026-12-24 06:47:23.086502524 +0000
-+++ b/tb/rre_tb.sv	2026-12-24 07:16:52.200794677 +0000
+--- a/tb/rre_tb.sv	2026-12-24 15:15:11.529552915 +0000
++++ b/tb/rre_tb.sv	2026-12-24 15:15:11.532597236 +0000
 @@ -17,7 +17,7 @@
    localparam int FB_LEAD      = (FIRST_SLOT + 4 + CHANNELS - 1) / CHANNELS;
  
@@ -632,7 +665,114 @@ diff -ruN a/tb/rre_tb.sv b/tb/rre_tb.sv
        out_count        = 0;
        out_seen         = 1'b0;
        fb_entries       = 0;
-@@ -650,6 +660,10 @@
+@@ -475,6 +485,56 @@
+ 
+   always @(posedge rst_n) core_release_time = $realtime;
+ 
++  // Reset release edges
++  // An edge in the same time step as the pin counts, because the synchronizer
++  // may already take it. A release in scan mode bypasses the synchronizers.
++  realtime core_leave_time   = -1.0e9;
++  realtime core_edge_now     = -1.0;
++  realtime core_edge_counted = -1.0;
++  int      core_leave_edges  = 2;
++  bit      core_release_scan = 1'b0;
++  realtime axi_edge_now      = -1.0;
++  realtime axi_edge_counted  = -1.0;
++  int      axi_leave_edges   = 1000;
++  bit      axi_release_scan  = 1'b0;
++
++  always @(posedge rst_n) begin
++    core_leave_time   = 1.0e9;
++    core_leave_edges  = 0;
++    core_release_scan = scan_mode;
++    if (core_edge_now == $realtime) begin
++      core_leave_edges  = 1;
++      core_edge_counted = $realtime;
++    end
++  end
++
++  always @(posedge clk) begin
++    if (rst_n === 1'b1 && core_leave_edges < 2 && core_edge_counted != $realtime) begin
++      core_leave_edges++;
++      core_edge_counted = $realtime;
++      if (core_leave_edges == 2)
++        core_leave_time = $realtime;
++    end
++    core_edge_now = $realtime;
++  end
++
++  always @(posedge axi_rst_n) begin
++    axi_leave_edges  = 0;
++    axi_release_scan = scan_mode;
++    if (axi_edge_now == $realtime) begin
++      axi_leave_edges  = 1;
++      axi_edge_counted = $realtime;
++    end
++  end
++
++  always @(posedge axi_clk) begin
++    if (axi_rst_n === 1'b1 && axi_leave_edges < 1000 && axi_edge_counted != $realtime) begin
++      axi_leave_edges++;
++      axi_edge_counted = $realtime;
++    end
++    axi_edge_now = $realtime;
++  end
++
+   // ==========================================================================
+   // Sample stream
+   // ==========================================================================
+@@ -583,8 +643,17 @@
+   int unsigned core_reset_axi_cycles = 0;
+   int unsigned axi_reset_count = 0;
+ 
++  longint      response_cyc = 0;
++  bit          response_clean = 1'b0;
++  bit          reset_since_accept = 1'b1;
++
+   always @(negedge axi_rst_n) axi_reset_count++;
+ 
++  always @(negedge rst_n or negedge axi_rst_n) begin
++    reset_since_accept = 1'b1;
++    response_clean     = 1'b0;
++  end
++
+   always @(negedge axi_clk) begin : axi_monitor
+     #(SAMPLE_SKEW);
+     axi_cyc = axi_cyc + 1;
+@@ -646,10 +715,42 @@
+         fail($sformatf("AXI side accepted AW or AR %0.3f ns after the core reset pin rose",
+                        $realtime - SAMPLE_SKEW + axi_period_ns / 2.0 + axi_stretch - core_release_time));
+ 
++      // Two edges of the core's reset synchronizer, two of the AXI side's
++      // state synchronizer and the ready flop come before an AW or AR is taken.
++      if ((aw_handshake || ar_handshake) && !core_release_scan && !scan_mode &&
++          $realtime - SAMPLE_SKEW + axi_period_ns / 2.0 + axi_stretch < core_leave_time + 3.0 * axi_period_ns - 0.001)
++        fail($sformatf("AXI side accepted AW or AR %0.3f ns after the core left reset, under three AXI periods",
++                       $realtime - SAMPLE_SKEW + axi_period_ns / 2.0 + axi_stretch - core_leave_time));
++
++      // After its own reset the AXI side leaves reset on the second edge, and
++      // its acknowledge synchronizer shows low two edges later.
++      if ((aw_handshake || ar_handshake) && !axi_release_scan && !scan_mode && axi_leave_edges + 1 < 6)
++        fail($sformatf("AXI side accepted AW or AR on AXI edge %0d after its reset pin rose, before edge 6",
++                       axi_leave_edges + 1));
++
++      // The request falls when the response is taken. The acknowledge falls
++      // after that and passes two flops, so the next AW or AR takes at least
++      // four edges. A reset drops the request earlier.
++      if ((aw_handshake || ar_handshake) && response_clean && axi_cyc - response_cyc < 4)
++        fail($sformatf("AXI side accepted AW or AR %0d AXI edges after the last response was taken, under 4",
++                       axi_cyc - response_cyc));
++      if (aw_handshake || ar_handshake) begin
++        response_clean = 1'b0;
++        reset_since_accept = 1'b0;
++      end
++      if (b_handshake || r_handshake) begin
++        response_clean = !reset_since_accept && (b_handshake ? b_resp_seen : r_resp_seen) === OKAY;
++        response_cyc   = axi_cyc;
++      end
++
+       // One transaction at a time: nothing is accepted while a response is owed
        if ((aw_handshake || ar_handshake) && (b_taken < aw_accepted || r_taken < ar_accepted))
          fail("AXI side accepted AW or AR while a response was still owed");
  
@@ -643,7 +783,7 @@ diff -ruN a/tb/rre_tb.sv b/tb/rre_tb.sv
        if (aw_handshake) aw_accepted++;
        if (w_handshake)  w_accepted++;
        if (ar_handshake) ar_accepted++;
-@@ -1459,6 +1473,101 @@
+@@ -1459,6 +1560,101 @@
    endtask
  
    // ==========================================================================
@@ -745,7 +885,7 @@ diff -ruN a/tb/rre_tb.sv b/tb/rre_tb.sv
    // Random traffic
    // ==========================================================================
  
-@@ -1555,7 +1664,7 @@
+@@ -1555,7 +1751,7 @@
  
      if (!$value$plusargs("test=%s", test_name))
        fatal("no +test=NAME given");
@@ -754,7 +894,7 @@ diff -ruN a/tb/rre_tb.sv b/tb/rre_tb.sv
      $readmemh({base, ".cmd.hex"}, cmd_mem);
      $readmemh({base, ".row.hex"}, row_mem);
      $readmemh({base, ".exp.hex"}, expect_mem);
-@@ -1598,6 +1707,7 @@
+@@ -1598,6 +1794,7 @@
            next_seg_expect_count = b;
            next_seg_row_base     = c;
            next_seg_checked      = d[0];
@@ -762,7 +902,7 @@ diff -ruN a/tb/rre_tb.sv b/tb/rre_tb.sv
            if (d[1]) begin
              if (out_count != 0)
                fatal("segment applied after outputs appeared");
-@@ -1605,6 +1715,7 @@
+@@ -1605,6 +1802,7 @@
              seg_expect_count = b;
              seg_row_base     = c;
              seg_checked      = d[0];
@@ -770,7 +910,7 @@ diff -ruN a/tb/rre_tb.sv b/tb/rre_tb.sv
            end
          end
  
-@@ -1759,6 +1870,10 @@
+@@ -1759,6 +1957,10 @@
            timed_reset(int'(option), int'(a), int'(b), int'($signed(field)), c[11:0], d);
          end
  
@@ -781,7 +921,7 @@ diff -ruN a/tb/rre_tb.sv b/tb/rre_tb.sv
          OP_NOTE: begin
            $display("BENCH NOTE step %0d at cycle %0d, %0d outputs in segment", a, cyc, out_count);
          end
-@@ -1773,6 +1888,10 @@
+@@ -1773,6 +1975,10 @@
            end
            if (timed_resets > 0)
              $display("BENCH NOTE %0d timed resets, %0d of their cut writes landed", timed_resets, timed_landed);
