@@ -89,7 +89,7 @@ DR-18  medium    Clearing enable just after the edge that set         A disable 
 Revision 2 adds the saturation status as a functional ECO on the Release 1.0 layout. The change was reviewed before
 it was handed over (DR-E1 to DR-E5), and a second review, which had no part in the change, read the requirements,
 the change and the ECO plan before the layout work (DR-E6 to DR-E13). DR-E14 was found by the equivalence checks on
-the first ECO layout. Runs are named in the run record of the ECO (R10).
+the first ECO layout. Runs are named in the run records of the ECO (R10, R11).
 
 ======  ========  ===================================================  ======================================  ==============================
 ID      Severity  Failing case                                         Fix                                     Covered by

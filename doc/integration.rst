@@ -18,7 +18,7 @@ the interface description.
 
 Release 1.1 is revision 2 of the block, the Release 1.0 layout with the saturation status added by a functional
 ECO (section 10). The figures in this document come from the release run R09 of Release 1.0 (commit f13dc21) and
-from the views that it built, unless section 10 gives those of Release 1.1 (run R10).
+from the views that it built, unless section 10 gives those of Release 1.1 (run R11).
 
 2 Views
 =======
@@ -198,23 +198,23 @@ Software reads ``CONFIG`` [7:0] to tell the revisions apart: 1 in Release 1.0 an
 registers are core registers in the chain of ``scan_in[8]``, which now holds 628 flops, so a full load takes 628
 shift cycles.
 
-Release 1.1 was built from commit b15c074 and signed off in run R10 (``make signoff`` on a clean checkout, and the
-ECO's release run). Its views differ from Release 1.0's in timing only where the change reaches, as the table below
-gives from the views' own check and the sign-off of R10.
+Release 1.1 is commit 757e008 and was signed off in run R11 (``make signoff`` on a clean checkout, and the ECO's
+release run). Its views differ from Release 1.0's in timing only where the change reaches, as the table below gives
+from the views' own check and the sign-off of R11.
 
 ==============================================  ==================  ==================
 Figure                                          Release 1.0         Release 1.1
 ==============================================  ==================  ==================
-``clk`` insertion, slow, min and max ns         1.044, 1.355        1.046, 1.393
+``clk`` insertion, slow, min and max ns         1.044, 1.355        1.045, 1.365
 ``clk`` insertion, fast, min and max ns         0.448, 0.606        0.448, 0.606
 ``axi_clk`` insertion, slow, min and max ns     0.495, 0.597        0.496, 0.598
-Port register skew of ``clk``, slow             0.065 ns            0.104 ns
-Setup slack, func, slow                         +0.477 ns           +0.142 ns
+Port register skew of ``clk``, slow             0.065 ns            0.057 ns
+Setup slack, func, slow                         +0.477 ns           +0.214 ns
 Hold slack, fast                                +0.091 ns           +0.091 ns
 Power, workload at typical                      45.1 mW             45.3 mW
 ==============================================  ==================  ==================
 
-The later ``clk`` insertion at the slow corner comes from a new clock leaf that loads the branch of three released
-leaves, among them that of the feedback register ``u_engine.feedback[18]``, now the latest port register. The port
-budgets of section 5 still hold with it, as the sign-off's port and slack checks of R10 show. The ECO's other figures are given in the README and in its run record.
+The new clock leaves stand beside their branch buffers, so the released registers keep their clock arrival, and
+the insertion delays above differ by 10 ps at most. The port budgets of section 5 hold unchanged, as the sign-off's
+port and slack checks of R11 show. The ECO's other figures are given in the README and in its run record.
 

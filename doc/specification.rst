@@ -642,11 +642,12 @@ counter with clear and its decode less well, and copying the patched synthesis's
 replace the read mux and both adders of the sum.
 
 The piece's registers are scan registers named as the patched synthesis names them. They hang on new clock leaves
-at the level of their neighbours' leaves, take the core reset and scan enable from nets traced to those signals'
-sources, and join the clk chain 8 in two local links between its registers. Only the new cells are placed and legalized, every
-released cell keeping its place, and the nets whose pins changed are routed again. A repair that holds every
-released cell then sizes and buffers the new cells.
+at the level of their neighbours' leaves. Each leaf stands beside its branch buffer, so that the released leaves on
+that branch keep their arrival. The registers take the core reset and scan enable from nets traced to those
+signals' sources, and join the clk chain 8 in two local links between its registers. Only the new cells are placed
+and legalized, every released cell keeping its place, and the nets whose pins changed are routed again. A repair
+that holds every released cell then sizes and buffers the new cells.
 
-Release 1.1 was built from commit b15c074 by one ``make signoff`` on a clean checkout with an empty build folder, and
-signed off under its own configuration with the Release 1.0 layout as its frozen start (run R10).
+Release 1.1 is commit 757e008, built by one ``make signoff`` on a clean checkout with an empty build folder, and signed
+off under its own configuration with the Release 1.0 layout as its frozen start (run R11).
 

@@ -22,12 +22,13 @@ R06    1.4:1 die, first whole sign-off    sign-off        +0.450    0      +0.08
 R07    rtl check with clones              sign-off, rtl
 R08    second whole sign-off, fadee0c     sign-off        +0.477    0      +0.091    1 edge      0      981,341 (55.7%)
 R09    Release 1.0, f13dc21               sign-off        +0.477    0      +0.091    1 edge      0      981,341 (55.7%)
-R10    Release 1.1 ECO, b15c074           sign-off        +0.142    0      +0.091                0      983,829 (55.8%)
+R10    first ECO run, b15c074             sign-off        +0.142    0      +0.091                0      983,829 (55.8%)
+R11    Release 1.1 ECO, 757e008           sign-off        +0.214    0      +0.091                0      984,092 (55.8%)
 =====  =================================  ==============  ========  =====  ========  ==========  =====  ====================
 
 Areas hold the standard cells and the five SRAMs, fill aside. The DRC column of R03 is the router's own count, and
 R04's to R06's are the sign-off deck's. WNS and hold of R04 and R05 are the flow's own figures at the finish
 stage, and from R06 on the sign-off's; the other figures are in their records. Overflow is that left by global
-routing, which detailed routing then cleared. R10 is the ECO on R09's routed database: its incremental global
-route prints no overflow figure, and its detailed routing of the touched nets ended with no violation. Its area
-adds the ECO's 167 cells.
+routing, which detailed routing then cleared. R10 and R11 are the ECO on R09's routed database: its incremental
+global route prints no overflow figure, and its detailed routing of the touched nets ended with no violation. Their
+areas add the ECO's 167 and 194 cells.

@@ -1,14 +1,15 @@
 .. ----------------------------------------------------------------------------
-.. r10_eco_release.rst : release run of Release 1.1, the saturation status ECO
+.. r10_eco_release.rst : first release run of the saturation status ECO
 .. ----------------------------------------------------------------------------
 
-====================================================
-R10 Release run, Release 1.1 (saturation status ECO)
-====================================================
+==================================================
+R10 First release run of the saturation status ECO
+==================================================
 
-Release 1.1 is revision 2 of the block (specification 6.7), made as a functional ECO on the routed database of
-Release 1.0 (specification 12.3). It was built from commit b15c074; the commits after it change only the run
-records and documents. ``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of that commit with an empty
+Revision 2 of the block (specification 6.7) is made as a functional ECO on the routed database of Release 1.0
+(specification 12.3). This run signed off the ECO of commit b15c074. It showed that the new clock leaves loaded
+released branch nets of the clock tree, and the next run (R11) signs off the ECO with the leaves moved, which is
+Release 1.1. ``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of that commit with an empty
 build folder: it rebuilt Release 1.0 from the RTL, signed it off under ``signoff/rre.toml`` with the project's own
 scripts, then built the ECO on the released routed database and signed it off under ``signoff/rre_eco1.toml`` with
 the same scripts on the ECO layout. ``signoff run signoff/rre_eco1.toml --release`` then ran on the same build. The
@@ -83,13 +84,18 @@ Verdict                                         SIGNOFF PASS                    
 
 The worst setup path is the one of Release 1.0, from the parameter SRAM's read data to ``u_csr.read_data[10]``; it
 now passes the piece's merge gate (``eco1__140_``, an ``sg13g2_a21o_1``, 0.24 ns at the slow corner), which takes
-+0.477 ns to +0.142 ns. The repair sizes only to reach zero slack, so the merge gate was left at its smallest
-drive. The worst shift-mode setup path is now the clearing write's decode from the bridge's held address into
++0.477 ns to +0.142 ns. The repair works to the flow's setup margin of 0.15 ns, which the flow's own timing met
+at +0.172 ns, so the merge gate was left at its smallest drive. The worst shift-mode setup path is now the clearing write's decode from the bridge's held address into
 ``u_csr.sat_count[7]``, which the crossing bound of 7.299 ns times in both modes. The port register skew of ``clk``
 rose because the new leaf ``eco1_clkbuf_leaf_2_clk`` stands about 250 um from the branch buffer
 ``clkbuf_5_1__f_clk`` that drives it: the branch net's load rose from 21 to 50 fF, and the three released leaves on
 it clock 65 ps later (the flow's timing, ``u_engine.feedback[18]`` at 1.346 against 1.281 ns). Every figure stays
 within its bar.
+
+Every new leaf stood at the centre of its registers, so its branch net carried the distance: the two leaves on
+``clknet_5_2__f_clk`` about 120 um from their branch buffer, which drives six released leaves, and the ``clk_pipe``
+leaf about 360 um from ``clkbuf_4_11__f__00164_``, which drives seven. The next run places each leaf beside its
+branch buffer instead (R11).
 
 The project's own scripts
 =========================
@@ -130,10 +136,11 @@ Unchecked and weaknesses
 - The record was written by the whole run, so the release run's record item compares the same layout with itself.
 - The rtl check is no full proof on either layout: on the ECO, 263 of 17,723 compare points rest on 20,000 random
   cycles, behind the cloned registers (R07).
-- Mutant draws other than the default leave survivors in the release's logic on the patched design (see the
-  README); the default draw passed.
-- The merge gate on the read data and the far clock leaf cost setup slack and clock skew that a larger gate and a
-  leaf placed at its branch buffer would likely recover; neither was tried.
+- Mutant draws other than the default left survivors in the release's logic on the patched design: on this build,
+  ``--only mutants --seed 3`` caught 27 of 30 and 20 of 20 in control logic, and ``--seed 4`` 25 of 30 (under the
+  bar of 85%) and 18 of 20. The default draw passed. The bench's checks added for them are in R11.
+- The merge gate on the read data costs 0.24 ns of the worst path, and a larger gate was not tried. The leaves'
+  placement is changed in R11.
 
 The layout picture (``doc/images/rre_eco1_layout.png``, by ``make eco-picture`` from this build) circles the 167
 added cells on the Release 1.0 layout.

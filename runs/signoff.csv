@@ -16,16 +16,16 @@ rre,timed_endpoints,32561
 rre,wire_length_um,2.00761e+06
 rre-eco1,bench_channel_samples_per_cycle,1
 rre-eco1,bench_feedback_latency_cycles,511
-rre-eco1,cell_area_um2,704258
+rre-eco1,cell_area_um2,704521
 rre-eco1,core_area_um2,1.7632e+06
 rre-eco1,die_area_um2,1.82152e+06
 rre-eco1,excepted_endpoints,10938
 rre-eco1,exceptions,10
-rre-eco1,hold_slack_ns,0.090924
+rre-eco1,hold_slack_ns,0.090923
 rre-eco1,max_delays_ns,7.299
 rre-eco1,period_ns,7.299
-rre-eco1,power_mw,45.2953
-rre-eco1,setup_slack_ns,0.142329
+rre-eco1,power_mw,45.2976
+rre-eco1,setup_slack_ns,0.214269
 rre-eco1,synth_cells,35372
 rre-eco1,timed_endpoints,32669
-rre-eco1,wire_length_um,2.0265e+06
+rre-eco1,wire_length_um,2.02692e+06

@@ -7,11 +7,11 @@ reports it is, and corrects each channel's cubic delay polynomial once per feedb
 1,596.91 x 1,140.65 um (1.4:1).
 
 **Release 1.1** is revision 2 of the block, which adds the output saturation status (`STATUS[12]` and `SAT_COUNT`)
-as a functional ECO on the routed database of Release 1.0. It was built from commit b15c074, and the commits after it
-change only the run records and documents. It is signed off: one `make signoff` on a clean checkout rebuilt Release
+as a functional ECO on the routed database of Release 1.0. It is commit 757e008, and the commits after it change only
+the run records and documents. It is signed off: one `make signoff` on a clean checkout rebuilt Release
 1.0 to the same GDS bytes and gave SIGNOFF PASS for both `signoff/rre.toml` and the ECO's `signoff/rre_eco1.toml`,
 the release run of the ECO on the same build gave SIGNOFF PASS with the release bars, and every one of the project's
-own scripts passed on both layouts (run R10).
+own scripts passed on both layouts (run R11).
 
 **Release 1.0** is commit f13dc21. It is signed off: the whole `signoff` run of a clean checkout gave SIGNOFF PASS, the
 release run on the same build gave SIGNOFF PASS with the release bars, and every one of the project's own scripts
@@ -22,7 +22,7 @@ passed (run R09). `make` still builds it, byte for byte.
 The documents are in `doc/`: the specification (`doc/specification.rst`), the interface description
 (`doc/interface.rst`), the integration notes for the chip team (`doc/integration.rst`) and the design review
 (`doc/design_review.rst`). Run records are in `runs/`, the release runs in `runs/r09_release.rst` and
-`runs/r10_eco_release.rst`.
+`runs/r11_eco_release.rst`.
 
 ## Targets and results
 
@@ -60,19 +60,20 @@ parameter memory's strobe register to the SRAM's bit mask (`u_memory.sram_strobe
 
 ### Release 1.1, the ECO layout
 
-The figures of the ECO layout come from run R10: `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
-b15c074 with an empty build folder, then `signoff run signoff/rre_eco1.toml --release` on the same build. Every
+The figures of the ECO layout come from run R11: `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
+757e008 with an empty build folder, then `signoff run signoff/rre_eco1.toml --release` on the same build. Every
 target of the table above holds on it; the rows below are those that changed or that the ECO adds.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Frozen against the Release 1.0 DEF | ports, pin order, pins, outline, placement, clock tree | no change beyond the listed new registers and leaves | signoff frozen |
-| Cells added, removed, moved | goals of 250, 0, 0 | 167, 0, 0 | signoff goals |
-| Nets rerouted | goal of 450 | 305 | signoff goals |
-| Core clock at slow_1p08V_125C with 5% OCV | setup slack >= 0 | +0.142 ns | signoff slack |
+| Cells added, removed, moved | goals of 250, 0, 0 | 194, 0, 0 | signoff goals |
+| Nets rerouted | goal of 450 | 334 | signoff goals |
+| Core clock at slow_1p08V_125C with 5% OCV | setup slack >= 0 | +0.214 ns | signoff slack |
 | Hold at fast and slow, both modes | >= 0 | +0.091 ns fast, +0.243 ns slow | signoff slack |
-| Scan shift at 25 MHz | setup and hold >= 0 | +0.610 ns setup, +0.091 ns hold | signoff slack |
-| Port register skew of `clk`, clock slew | signoff's bars | 0.104 ns, 61 ps | signoff clocks |
+| Scan shift at 25 MHz | setup and hold >= 0 | +1.542 ns setup, +0.091 ns hold | signoff slack |
+| Clock skew, port register skew of `clk`, clock slew | signoff's bars | 0.156 ns, 0.057 ns, 86 ps | signoff clocks |
+| `clk` insertion, slow corner | (no limit; Release 1.0 has 1.355 ns) | 1.365 ns | `scripts/check_views.py` on the ECO's views |
 | ECO netlist against the patched RTL | equal | rtl 7 of 7, equiv 6 of 6; the project's proof EQUIVALENT | signoff rtl, equiv; `make eco-equivalence` |
 | Stage balance, routed | >= 60% of the period | 68.7% to 86.4% (S8 is now `u_sum.saturated_s8`) | `scripts/stage_balance.py` |
 | Scan chains of `clk` | at most 800 flops, within 10% | 610 to 628 (the new registers in chain 8) | `scripts/check_floorplan.py`, `scripts/scan_flush.py` |
@@ -83,11 +84,11 @@ target of the table above holds on it; the rows below are those that changed or 
 | Power, workload at typical | (no limit) | 45.3 mW | signoff power |
 | Coverage, mutants (default draw) | 90% lines and branches; mutant bars | 100% and 100%; 100% and 100% | signoff coverage, mutants |
 
-The worst setup path is that of Release 1.0, into `u_csr.read_data[10]`, which now passes the ECO's one-gate merge
-of the new register's read data (0.24 ns); the worst shift path is the clearing write's decode into
-`u_csr.sat_count[7]`, under the crossing bound.
+The worst setup path runs from the parameter SRAM's read data into `u_csr.read_data[12]`, through the ECO's one-gate
+merge of that bit (0.24 ns). Each new clock leaf stands beside its branch buffer, so the slow corner's `clk`
+insertion in the views moves by 10 ps at most.
 
-![Routed layout of rre, Release 1.1, with the ECO's 167 added cells circled](doc/images/rre_eco1_layout.png)
+![Routed layout of rre, Release 1.1, with the ECO's 194 added cells circled](doc/images/rre_eco1_layout.png)
 
 ## Closed and open
 
@@ -115,23 +116,36 @@ Open, and listed as weaknesses:
 
 - The ECO's goals on the frozen figures were written into `signoff/rre_eco1.toml` from the plan, but only after trial
   splices had shown about the figures that the ECO reached (R10), not before its first run.
-- The ECO layout's setup slack fell from +0.477 to +0.142 ns, on the read-data path that now passes the merge gate
-  (`sg13g2_a21o_1`, 0.24 ns), and its port register skew of `clk` rose from 0.065 to 0.104 ns, because the new clock
-  leaf `eco1_clkbuf_leaf_2_clk` stands about 250 um from its branch buffer (R10). Both are within their bars; a
-  larger merge gate and a leaf placed at the branch buffer were not tried.
+- The ECO's merge gate on the read data costs about 0.24 ns, which takes the worst setup slack from +0.477 to
+  +0.214 ns (R11); a larger gate was not tried. The repair put 55 buffers on three endpoints to reach its margin. The
+  new registers clock through their leaves' longer nets, with the block's slowest clock edge (86 ps, against a bar of
+  150) at `u_csr.saturated_flag`. The first ECO run, R10, had its leaves at their registers, which delayed released
+  leaves by up to 65 ps.
 - The clone-group check of the ECO reads the release's placed report, since the ECO adds no clone; it rests on the
   splice stage's guard, which stops if the splice touches a cloned register's net.
-- Mutant draws other than the default leave survivors in the release's logic on the patched design. On the R10 build,
-  `signoff run signoff/rre_eco1.toml --only mutants --seed 3` caught 27 of 30 (90%, passing) and 20 of 20 in
-  control logic; survivors: `u_core_reset.first_stage` stuck at 1, `!core_active` stuck at 1 in `u_bridge.request`,
-  `u_reader.stale[1]` stuck at 0 in `u_reader.zero`. `--seed 4` caught 25 of 30 (83.3%, under the 85% bar) and 18 of
-  20 in control logic; survivors: `u_axi_reset.first_stage` and `u_axi_state_sync.second_stage` stuck at 1, an
-  inverted `u_interp.mu_s4[10]` in the interpolator's tie search, the case match for the epoch engine's LOS word
-  address stuck at 1, `u_reader.prior[3]` stuck at 1, and in control logic `!write_ready` stuck at 1 in
-  `u_port.accept_read` and `u_memory.sram_write` stuck at 1. No better test has been written for them yet.
+- Mutant draws other than the default leave survivors in the release's logic on the patched design, which the
+  documents give no way to see at the ports. On the R11 build, `signoff run signoff/rre_eco1.toml --only mutants
+  --seed 3` caught 29 of 30 (96.7%) and 20 of 20 in control logic, and `--seed 4` caught 27 of 30 (90%) and 18
+  of 20 in control logic.
+  R10's draws had caught 27 and 25 of 30 (seed 4 under the bar of 85%), and the revision 2 bench gained four checks
+  for the survivors: the reset and handshake latencies that the two-flop synchronizers fix, and an underrun at the
+  edge of the history window. The Release 1.0 bench stays as released, without them. The survivors left, with the
+  reasoning (not a proof) why no port shows them:
+  - `u_reader.stale[1]` stuck at 0 in `u_reader.zero` changes only a stale tap's value, and a stale tap never
+    reaches the sum: an enabled channel in range keeps every tap inside the window, and any other channel has zero
+    gain.
+  - An inverted `u_interp.mu_s4[10]` in lane 0's tie search changes only mu = 0x800 or 0xC00, where H3 is a
+    multiple of 4 and so never odd.
+  - `u_axi_state_sync.second_stage` stuck at 1: the bridge's request is cleared by the same AXI reset and passes a
+    synchronizer of the same depth, so a synchronized request already implies that the AXI side is out of reset.
+    One draw on another build of the same bench proved this mutant equivalent; this one left it undecided.
+  - The case match for the epoch engine's LOS word address stuck at 1 changes the SRAM address only in cycles
+    without a memory request.
+  - In control logic, `!write_ready` stuck at 1 in `u_port.accept_read` is redundant while the AXI master keeps its
+    VALID signals until the handshake, as the protocol requires; `u_memory.sram_write` stuck at 1 makes every
+    access a write whose bit mask is 0 outside real writes, which the SRAM's model treats as a read.
 - Specification 5.4 does not name the core cycle whose value a read returns; the interface description's section 3
   gives it for `SAT_COUNT` alone.
-
 - The logic cell count is 11.5% above the planned 31,000 at the smallest legal channel count, because the epoch
   engine and the interpolator do not scale with N (R01).
 - The rtl check's random runs found the RTL apart from the final netlist behind cloned registers alone (R07). The
