@@ -109,8 +109,8 @@ sources, with the bench's `saturation` and `saturation_hold` runs; the ECO as sc
 database (`flow/eco1/`: tap search with its SAT proof, splice of the synthesized piece with clock leaves, resets and
 a local scan re-stitch, repair of the new cells, routing, fill, GDS, views and picture); the ECO's own sign-off
 configuration with its frozen table and goals; `make signoff` judging both layouts with the project's own scripts;
-CI running the patched design's design, bench, coverage and mutant checks (`.ci/run` took 3 minutes 38 seconds on a
-clean checkout of commit b15c074).
+CI running the patched design's design, bench, coverage and mutant checks (`.ci/run` took 4 minutes 50 seconds on a
+clean checkout of commit aa4b92e).
 
 Open, and listed as weaknesses:
 
@@ -178,8 +178,8 @@ hand-off views and draws the picture.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks (3 minutes 38 seconds on a clean checkout of b15c074) |
-| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, then builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml` (38 minutes on 8 threads in R10) |
+| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks (4 minutes 50 seconds on a clean checkout of aa4b92e) |
+| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, then builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml` (45 minutes on 8 threads in R11) |
 | `make views` | the hand-off views in `build/rre/views/` with their check (`doc/integration.rst`) |
 | `make equivalence` | the proof chain RTL, synthesized netlist, cloned and stitched detailed placement |
 | `make eco-sources`, `eco-synth` | the revision 2 sources (the release's with `eco/*.patch` applied) in `build/rre_eco1/src/`, and their synthesis |
