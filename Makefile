@@ -17,8 +17,13 @@ BUILD            := build/$(TOP)
 STAMPS           := $(BUILD)/stamps
 LOGS             := $(BUILD)/logs
 SIGNOFF_CONFIG   := signoff/$(TOP).toml
+DESIGN           := design.json
 
-RTL_FILES        := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# A speed grade's build names its own design description, constraints and layout settings.
+GRADE            :=
+GRADE_SETTINGS   :=
+
+RTL_FILES        := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC_FILES        := $(wildcard constraints/*.sdc)
 FUNC_SDC         := constraints/$(TOP)_func.sdc
 SYNTH_DIR        := $(BUILD)/synth
@@ -51,10 +56,10 @@ model:
 # ============================================================================
 
 BENCH_DIR        := build/bench
-BENCH_TOP        := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"] or {}; print(b.get("top", ""))')
-BENCH_FILES      := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"] or {}; print(" ".join(b.get("files", [])))')
-BENCH_RUNS       := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"] or {}; print(len(b.get("plusargs", [])))')
-CLOCK_PERIOD     := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_TOP        := $(shell python3 -c 'import json; b = json.load(open("$(DESIGN)"))["bench"] or {}; print(b.get("top", ""))')
+BENCH_FILES      := $(shell python3 -c 'import json; b = json.load(open("$(DESIGN)"))["bench"] or {}; print(" ".join(b.get("files", [])))')
+BENCH_RUNS       := $(shell python3 -c 'import json; b = json.load(open("$(DESIGN)"))["bench"] or {}; print(len(b.get("plusargs", [])))')
+CLOCK_PERIOD     := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
 
 # Each run of the bench under the simulator, as the design description lists them. A run passes when its last line
 # says so.
@@ -62,7 +67,7 @@ tests:
 	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
 	@for run in $$(seq 0 $$(( $(BENCH_RUNS) - 1 ))); do \
-	    args=$$(python3 -c "import json; print(json.load(open('design.json'))['bench']['plusargs'][$$run])"); \
+	    args=$$(python3 -c "import json; print(json.load(open('$(DESIGN)'))['bench']['plusargs'][$$run])"); \
 	    log=$(BENCH_DIR)/run$$run.log; \
 	    $(call simulate,$(BENCH_TOP),1,$$args +period_ns=$(CLOCK_PERIOD),$(SIMULATION_MODELS) $(RTL_FILES) $(BENCH_FILES),$$log); \
 	    last=$$(tail -n 1 $$log); \
@@ -92,7 +97,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 # Each stage script reads the database of the stage that its load_design line names and saves its own, so the
 # order of the stages follows from the scripts themselves.
 STAGES           := $(basename $(notdir $(shell grep -l '^save_stage' flow/*.tcl)))
-FLOW_COMMON      := flow/settings.tcl flow/stage_report.tcl
+FLOW_COMMON      := flow/settings.tcl flow/stage_report.tcl $(GRADE_SETTINGS)
 stage_input       = $(shell sed -n 's/^load_design \([a-z_0-9]*\).*/\1/p' flow/$(1).tcl | head -n 1)
 stage_database    = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(BUILD)/$(1).odb)
 
@@ -100,6 +105,7 @@ export RRE_BUILD   = $(abspath $(BUILD))
 export RRE_NETLIST = $(abspath $(SYNTH_NETLIST))
 export RRE_SDC     = $(abspath $(FUNC_SDC))
 export RRE_THREADS = $(THREADS)
+export RRE_GRADE_SETTINGS = $(GRADE_SETTINGS)
 
 define stage_rules
 $(STAMPS)/$(1).sum: $(call stage_database,$(call stage_input,$(1))) flow/$(1).tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
@@ -287,10 +293,12 @@ $(ROUTED_STAGES): $(BUILD)/$(FINAL_STAGE).odb flow/routed_report.tcl flow/stage_
 	$(call lay_out,flow/routed_report.tcl,$(LOGS)/routed_report.log) || { tail -n 30 $(LOGS)/routed_report.log; exit 1; }
 
 # The README's picture, drawn off screen by OpenROAD's viewer and reduced to a small palette.
+PICTURE          := doc/images/rre_layout.png
+
 picture: $(FINAL_GDS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(BUILD)/layout.png \
 	    openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -n 30 $(LOGS)/picture.log; exit 1; }
-	convert $(BUILD)/layout.png -resize 720x -colors 64 PNG8:doc/images/rre_layout.png
+	convert $(BUILD)/layout.png -resize 720x -colors 64 PNG8:$(PICTURE)
 
 # ============================================================================
 # Sign-off of the finished layout
@@ -303,21 +311,22 @@ CHECK_DIR        := $(BUILD)/checks
 
 FINAL_NETLIST    := $(BUILD)/final.v
 
-OWN_CHECKS        = "python3 scripts/stage_balance.py $(BUILD)/reports/stage_balance.rpt" \
-                    "python3 scripts/stage_balance.py $(ROUTED_STAGES)" \
+OWN_CHECKS        = "python3 scripts/stage_balance.py $(BUILD)/reports/stage_balance.rpt --period $(CLOCK_PERIOD)" \
+                    "python3 scripts/stage_balance.py $(ROUTED_STAGES) --period $(CLOCK_PERIOD)" \
                     "python3 scripts/clone_report.py $(BUILD)/reports/clone_groups.rpt" \
                     "python3 scripts/check_floorplan.py $(PLACED_DEF)" \
                     "python3 scripts/check_floorplan.py $(FINAL_DEF)" \
                     "python3 scripts/scan_flush.py $(FINAL_NETLIST) $(CHECK_DIR) --simulator '$(SIMULATION_COMMAND)' --models $(SIMULATION_MODELS)" \
-                    "python3 scripts/xcheck.py $(CHECK_DIR) --simulator '$(SIMULATION_COMMAND)' --models $(SIMULATION_MODELS)" \
+                    "python3 scripts/xcheck.py $(CHECK_DIR) $(XCHECK_PATCHES) --simulator '$(SIMULATION_COMMAND)' --models $(SIMULATION_MODELS)" \
                     "python3 scripts/pipeline_latency.py $(FINAL_NETLIST) $(CHECK_DIR)"
 
-# make signoff judges both layouts: Release 1.0, then the ECO of revision 2 on it. Each part runs whole, so that
-# a failure of one does not hide the state of the other.
+# make signoff judges every layout: Release 1.0, the ECO of revision 2 on it, and the 150 MHz grade. Each part
+# runs whole, so that a failure of one does not hide the state of the others.
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory release-signoff || failed=1; \
 	$(MAKE) --no-print-directory eco-signoff || failed=1; \
+	$(MAKE) --no-print-directory grade-signoff || failed=1; \
 	exit $$failed
 
 .PHONY: release-signoff
@@ -369,8 +378,9 @@ $(ECO_SOURCES): $(ECO_STAMPS)/sources.sum
 	python3 $(ECO_SRC)/tb/gen_vectors.py > /dev/null
 	touch $@
 
-# The ECO's own rules stand only in the top build, since the runs on the ECO's folder reuse the release's.
-ifeq ($(FROZEN_LAYOUT),)
+# The ECO's own rules stand only in the top build, since the runs on the ECO's and the grade's folders reuse the
+# release's.
+ifeq ($(FROZEN_LAYOUT)$(GRADE),)
 
 # The patched RTL is synthesized, and its equivalence proved, by the rules above run on the ECO's folder.
 ECO_MAKE          = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" FROZEN_LAYOUT=1
@@ -494,6 +504,62 @@ eco-signoff: eco-views $(ECO_SYNTH)
 	@failed=0; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || failed=1; \
 	for check in $(ECO_OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    eval "$$check" || failed=1; \
+	done; \
+	exit $$failed
+
+endif
+
+# ============================================================================
+# Release 2.0: the 150 MHz grade
+# ============================================================================
+
+# The grade lays out revision 2 afresh at 150 MHz in the release's outline, with the same pins and grid. It runs
+# the release's rules on a folder of its own, with its own design description, constraints and layout settings.
+GRADE_NAME       := rre150
+GRADE_BUILD      := build/$(GRADE_NAME)
+GRADE_CONFIG     := signoff/$(GRADE_NAME).toml
+GRADE_DESIGN     := grade/$(GRADE_NAME).json
+GRADE_MAKE        = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) GRADE=$(GRADE_NAME) \
+                    GRADE_SETTINGS=flow/$(GRADE_NAME).tcl FUNC_SDC=constraints/$(GRADE_NAME)_func.sdc \
+                    SIGNOFF_CONFIG=$(GRADE_CONFIG) PICTURE=doc/images/$(GRADE_NAME)_layout.png \
+                    XCHECK_PATCHES="--patch eco/rtl.patch"
+
+ifeq ($(FROZEN_LAYOUT)$(GRADE),)
+
+.PHONY: grade-synth grade-place grade-layout grade-views grade-picture grade-equivalence grade-abstract grade-signoff
+
+grade-synth: $(ECO_SOURCES)
+	@$(GRADE_MAKE) synth
+
+grade-place: grade-synth
+	@$(GRADE_MAKE) $(PLACED_STAGE)
+
+grade-layout: grade-synth
+	@$(GRADE_MAKE) $(FINAL_STAGE)
+
+grade-views: grade-synth
+	@$(GRADE_MAKE) gds views $(GRADE_BUILD)/reports/stage_balance_routed.rpt
+
+grade-picture: grade-views
+	@$(GRADE_MAKE) picture
+
+grade-equivalence: grade-layout
+	@$(GRADE_MAKE) PROVED_NETLIST=$(abspath $(GRADE_BUILD)/final.v) equivalence
+
+# The grade drops into the release's place, so its abstract must equal the release's but for the antenna figures,
+# which follow its own routing.
+grade-abstract: grade-views $(VIEW_DIR)/rre.lef
+	python3 scripts/check_views.py same-abstract $(GRADE_BUILD)/views/rre.lef $(VIEW_DIR)/rre.lef
+
+GRADE_OWN_CHECKS  = "$(MAKE) --no-print-directory grade-equivalence" \
+                    "$(MAKE) --no-print-directory grade-abstract"
+
+grade-signoff: grade-views
+	@failed=0; \
+	$(GRADE_MAKE) release-signoff || failed=1; \
+	for check in $(GRADE_OWN_CHECKS); do \
 	    echo "== $$check"; \
 	    eval "$$check" || failed=1; \
 	done; \

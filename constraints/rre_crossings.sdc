@@ -2,9 +2,6 @@
 # rre_crossings.sdc : crossings between clk and axi_clk, and reset pins
 # ----------------------------------------------------------------------------
 
-# One functional core period bounds every crossing in every mode.
-set crossing_bound 7.299
-
 # Between the clocks
 # Only the request, the acknowledge and the two reset states cross, into two-flop synchronizers, beside words that
 # stay still for the whole handshake. The bound lets each word settle before the far side can see the request.

@@ -13,6 +13,9 @@ set fb_budget       3.6
 set axi_budget      8.0
 set scan_budget     2.9
 
+# One functional core period bounds every crossing in every mode.
+set crossing_bound  7.299
+
 source $constraints_dir/rre_clocks.sdc
 
 # The scan flops take their functional data in this mode.

@@ -13,6 +13,9 @@ set fb_budget       10.0
 set axi_budget      10.0
 set scan_budget     10.0
 
+# One functional core period bounds every crossing in every mode.
+set crossing_bound  7.299
+
 source $constraints_dir/rre_clocks.sdc
 
 # The scan flops take the chain data in this mode.

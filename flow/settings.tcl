@@ -146,6 +146,16 @@ set clone_reach    150.0
 set clone_buffer_slack 0.30
 
 # ============================================================================
+# Speed grade
+# ============================================================================
+
+# A speed grade's own file follows the release's settings and replaces those that it names.
+set grade_settings [setting_from_env RRE_GRADE_SETTINGS ""]
+if {$grade_settings ne ""} {
+    source [file join $project_dir $grade_settings]
+}
+
+# ============================================================================
 # Design loading
 # ============================================================================
 

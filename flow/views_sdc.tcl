@@ -5,7 +5,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set view_mode $::env(RRE_VIEW_MODE)
-set mode_sdc  $project_dir/constraints/rre_$view_mode.sdc
+# The other mode's constraints stand beside the functional ones, under the same prefix.
+set mode_sdc  [regsub {_func\.sdc$} $sdc_file _$view_mode.sdc]
 set view_dir  $build_dir/views
 if {![file exists $mode_sdc]} {
     error "views_sdc: no constraints for mode $view_mode"

@@ -648,6 +648,88 @@ def check_abstract(args):
     return signal_pins > 0 and not faults
 
 
+def abstract_shapes(path):
+    """Size, pins (direction, use and shapes by layer) and obstructions of a LEF macro, and its antenna lines."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no file {path}")
+    with open(path) as handle:
+        text = handle.read()
+    macros = re.findall(r"^MACRO (\S+)$", text, re.M)
+    size = re.search(r"^\s*SIZE ([0-9.]+) BY ([0-9.]+) ;", text, re.M)
+    if len(macros) != 1 or size is None:
+        raise CheckError(f"{path} does not hold exactly one macro with a SIZE")
+    pins = {}
+    antennas = 0
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.M | re.S):
+        direction = re.search(r"^\s*DIRECTION (\S+) ;", body, re.M)
+        use = re.search(r"^\s*USE (\S+) ;", body, re.M)
+        shapes = []
+        layer = None
+        for line in body.split("\n"):
+            if re.match(r"\s*ANTENNA", line):
+                antennas += 1
+                continue
+            found = re.match(r"\s*LAYER (\S+) ;", line)
+            if found:
+                layer = found.group(1)
+            rect = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
+            if rect:
+                shapes.append((layer,) + tuple(round(float(value), 4) for value in rect.groups()))
+        if direction is None or not shapes:
+            raise CheckError(f"{path}: pin {name} has no direction or no shape")
+        pins[name] = (direction.group(1), use.group(1) if use else "SIGNAL", sorted(shapes))
+    obstruction = re.search(r"^  OBS\n(.*?)^  END$", text, re.M | re.S)
+    obstructions = []
+    if obstruction:
+        layer = None
+        for line in obstruction.group(1).split("\n"):
+            found = re.match(r"\s*LAYER (\S+) ;", line)
+            if found:
+                layer = found.group(1)
+            rect = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
+            if rect:
+                obstructions.append((layer,) + tuple(round(float(value), 4) for value in rect.groups()))
+    if not pins:
+        raise CheckError(f"{path} has no pin")
+    return macros[0], (float(size.group(1)), float(size.group(2))), pins, sorted(obstructions), antennas
+
+
+def check_same_abstract(args):
+    """The abstract of one layout against another's: the same macro name, size, pin names, directions, uses,
+    layers and shapes, and obstructions. Antenna figures follow each layout's routing and are only counted."""
+    name, size, pins, obstructions, antennas = abstract_shapes(args.lef)
+    reference_name, reference_size, reference_pins, reference_obstructions, reference_antennas = \
+        abstract_shapes(args.reference_lef)
+    faults = []
+    if name != reference_name:
+        faults.append(f"macro {name}, reference {reference_name}")
+    if size != reference_size:
+        faults.append(f"size {size[0]} x {size[1]} um, reference {reference_size[0]} x {reference_size[1]} um")
+    for pin in sorted(set(reference_pins) - set(pins)):
+        faults.append(f"pin {pin} is missing")
+    for pin in sorted(set(pins) - set(reference_pins)):
+        faults.append(f"pin {pin} is not in the reference")
+    for pin in sorted(set(pins) & set(reference_pins)):
+        direction, use, shapes = pins[pin]
+        reference_direction, reference_use, reference_shapes = reference_pins[pin]
+        if (direction, use) != (reference_direction, reference_use):
+            faults.append(f"pin {pin} is {direction} {use}, reference {reference_direction} {reference_use}")
+        if shapes != reference_shapes:
+            faults.append(f"pin {pin} has {len(shapes)} shapes on {sorted({shape[0] for shape in shapes})}, "
+                          f"which differ from the reference's {len(reference_shapes)}")
+    if obstructions != reference_obstructions:
+        faults.append(f"{len(obstructions)} obstructions differ from the reference's {len(reference_obstructions)}")
+
+    print(f"{os.path.basename(args.lef)} against {args.reference_lef}: macro {name}, {size[0]} x {size[1]} um, "
+          f"{len(pins)} pins, {len(obstructions)} obstructions")
+    print(f"antenna lines: {antennas}, reference {reference_antennas} (not compared)")
+    for fault in faults[:40]:
+        print(f"  {fault}")
+    if len(faults) > 40:
+        print(f"  and {len(faults) - 40} more")
+    return not faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -662,9 +744,13 @@ def main():
     abstract = commands.add_parser("abstract")
     abstract.add_argument("lef")
     abstract.add_argument("routed_def")
+    same_abstract = commands.add_parser("same-abstract")
+    same_abstract.add_argument("lef")
+    same_abstract.add_argument("reference_lef")
     args = parser.parse_args()
 
-    checks = {"timing": check_timing, "constraints": check_constraints, "abstract": check_abstract}
+    checks = {"timing": check_timing, "constraints": check_constraints, "abstract": check_abstract,
+              "same-abstract": check_same_abstract}
     try:
         passed = checks[args.command](args)
     except CheckError as error:

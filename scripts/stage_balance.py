@@ -16,7 +16,6 @@ import argparse
 import re
 import sys
 
-PERIOD_NS        = 7.299
 CORNER           = "slow"
 SHARE            = 0.60
 ARITHMETIC       = (1, 3, 4, 5, 6, 7, 8)
@@ -127,7 +126,9 @@ def finish(path, number):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("report", nargs="?", default="build/rre/reports/stage_balance.rpt")
+    parser.add_argument("--period", type=float, default=7.299, help="core clock period of the layout (ns)")
     args = parser.parse_args()
+    period_ns = args.period
 
     try:
         with open(args.report) as handle:
@@ -138,8 +139,8 @@ def main():
         return 1
 
     failures = []
-    if abs(period - PERIOD_NS) > 1e-6:
-        failures.append(f"the report is timed at {period} ns, not {PERIOD_NS} ns")
+    if abs(period - period_ns) > 1e-6:
+        failures.append(f"the report is timed at {period} ns, not {period_ns} ns")
     if corner != CORNER or any(path["corner"] != CORNER for path in paths):
         failures.append(f"the report is not timed at the {CORNER} corner alone")
     timed = {name for name, kind in endpoints if kind == "timed"}
@@ -162,7 +163,7 @@ def main():
         if stage not in worst or path["delay"] > worst[stage]["delay"]:
             worst[stage] = path
 
-    floor = SHARE * PERIOD_NS
+    floor = SHARE * period_ns
     print(f"{'stage':<6} {'delay_ns':>9} {'share':>7} {'slack_ns':>9}  endpoint")
     for stage in ARITHMETIC:
         if stage not in worst:
@@ -170,7 +171,7 @@ def main():
             print(f"S{stage:<5} {'-':>9} {'-':>7} {'-':>9}  none")
             continue
         path = worst[stage]
-        share = path["delay"] / PERIOD_NS
+        share = path["delay"] / period_ns
         print(f"S{stage:<5} {path['delay']:9.3f} {share:7.1%} {path['slack']:9.3f}  {path['end']}")
         if path["delay"] < floor:
             failures.append(f"stage S{stage} peaks at {path['delay']:.3f} ns, under {floor:.3f} ns")
@@ -179,7 +180,7 @@ def main():
         print(f"stage_balance: FAIL: {failure}")
     if failures:
         return 1
-    print(f"stage_balance: PASS: every arithmetic stage reaches {SHARE:.0%} of {PERIOD_NS} ns")
+    print(f"stage_balance: PASS: every arithmetic stage reaches {SHARE:.0%} of {period_ns} ns")
     return 0
 
 
