@@ -292,6 +292,17 @@ ROUTED_STAGES    := $(BUILD)/reports/stage_balance_routed.rpt
 $(ROUTED_STAGES): $(BUILD)/$(FINAL_STAGE).odb flow/routed_report.tcl flow/stage_report.tcl
 	$(call lay_out,flow/routed_report.tcl,$(LOGS)/routed_report.log) || { tail -n 30 $(LOGS)/routed_report.log; exit 1; }
 
+# Setup slack by class of endpoint on the placement, the clock tree and the finished layout, as the grade's trial
+# counted it.
+CLASS_STAGES     := $(PLACED_STAGE) clock_tree $(FINAL_STAGE)
+
+.PHONY: classes
+classes: $(BUILD)/$(FINAL_STAGE).odb
+	for stage in $(CLASS_STAGES); do \
+	    RRE_CLASS_STAGE=$$stage $(call lay_out,flow/class_report.tcl,$(LOGS)/classes_$$stage.log) || exit 1; \
+	    cat $(VIEW_REPORTS)/classes_$$stage.rpt; \
+	done
+
 # The README's picture, drawn off screen by OpenROAD's viewer and reduced to a small palette.
 PICTURE          := doc/images/rre_layout.png
 
@@ -528,7 +539,8 @@ GRADE_MAKE        = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(G
 
 ifeq ($(FROZEN_LAYOUT)$(GRADE),)
 
-.PHONY: grade-synth grade-place grade-layout grade-views grade-picture grade-equivalence grade-abstract grade-signoff
+.PHONY: grade-synth grade-place grade-layout grade-views grade-picture grade-equivalence grade-abstract \
+        grade-feed-points grade-classes grade-signoff
 
 grade-synth: $(ECO_SOURCES)
 	@$(GRADE_MAKE) synth
@@ -545,6 +557,9 @@ grade-views: grade-synth
 grade-picture: grade-views
 	@$(GRADE_MAKE) picture
 
+grade-classes: grade-layout
+	@$(GRADE_MAKE) classes
+
 grade-equivalence: grade-layout
 	@$(GRADE_MAKE) PROVED_NETLIST=$(abspath $(GRADE_BUILD)/final.v) equivalence
 
@@ -553,8 +568,16 @@ grade-equivalence: grade-layout
 grade-abstract: grade-views $(VIEW_DIR)/rre.lef
 	python3 scripts/check_views.py same-abstract $(GRADE_BUILD)/views/rre.lef $(VIEW_DIR)/rre.lef
 
+# The grade's straps must stand where the release's do, so that the chip's feed points hold: the feed points written
+# from its finished layout must equal the committed ones.
+grade-feed-points: grade-views
+	python3 scripts/power_sources.py $(GRADE_BUILD)/final.def --output $(GRADE_BUILD)/reports/power_sources.toml
+	diff signoff/rre_power.toml $(GRADE_BUILD)/reports/power_sources.toml
+	@echo "grade-feed-points: the grade's feed points equal the release's"
+
 GRADE_OWN_CHECKS  = "$(MAKE) --no-print-directory grade-equivalence" \
-                    "$(MAKE) --no-print-directory grade-abstract"
+                    "$(MAKE) --no-print-directory grade-abstract" \
+                    "$(MAKE) --no-print-directory grade-feed-points"
 
 grade-signoff: grade-views
 	@failed=0; \
@@ -572,9 +595,10 @@ endif
 # ============================================================================
 
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS          := ci-validate model ci-bench ci-place equivalence early check-floorplan ci-eco-bench
+CI_STEPS          := ci-validate model ci-bench ci-place equivalence early check-floorplan ci-eco-bench \
+                     ci-grade-bench ci-grade-place
 
-.PHONY: ci-validate ci-bench ci-eco-bench
+.PHONY: ci-validate ci-bench ci-eco-bench ci-grade-bench ci-grade-place
 
 ci-validate:
 	signoff validate $(SIGNOFF_CONFIG)
@@ -587,6 +611,21 @@ ci-eco-bench: $(ECO_SOURCES)
 	signoff validate $(ECO_CONFIG)
 	python3 -m pytest -q $(ECO_SRC)/model
 	signoff run $(ECO_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(ECO_BUILD)/ci_signoff
+
+# The grade runs revision 2's sources, whose coverage and mutants the step above judges, so its own checks are the
+# lock, the design description and the bench. Its placement then meets the same end checks, proof and early
+# sign-off as the release's.
+ci-grade-bench:
+	signoff validate $(GRADE_CONFIG)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_BUILD)/ci_signoff
+
+ci-grade-place: grade-synth
+	@failed=0; \
+	for step in ci-place check-floorplan equivalence early; do \
+	    echo "== $(GRADE_NAME) $$step"; \
+	    $(GRADE_MAKE) $$step || failed=1; \
+	done; \
+	exit $$failed
 
 # Every step runs, so that one failure does not hide the state of the others.
 ci:
