@@ -144,3 +144,45 @@ DR-E14  high      The tap search took nets of the sum before the       Corner sa
                   into the top bits (total_q = 0x3F80003A): a          before the splice.
                   sample in range was flagged as saturated.
 ======  ========  ===================================================  ======================================  ==============================
+
+4 Findings on the 150 MHz grade
+===============================
+
+The grade ``rre150`` lays out revision 2 afresh at 6.666 ns in the release's outline (specification 12.4). Its plan
+was reviewed before the layout work by a reviewer who had no part in it, who read the requirements, the plan, the
+released sources, documents and routed reports of Release 1.0 and the SRAM timing views, and worked the grade's
+budgets through them (DR-S1 to DR-S4). DR-S5 and DR-S6 were found while the release's flow was made to serve the
+grade. Runs are named in the grade's run records (R12 to R14).
+
+======  ========  ===================================================  ======================================  ==============================
+ID      Severity  Failing case                                         Fix                                     Covered by
+======  ========  ===================================================  ======================================  ==============================
+DR-S1   high      The worst release stage, 6.17 ns from clock to D,    The window is restated as about 5.96    R12 class counts and stage
+                  was set against 6.45 ns (period less                 ns. S1, S8 and S4 to S6 are failing     table (none failing after the
+                  uncertainty), leaving out setup and the offset       classes of the trial, to be fixed by    tree); scripts/stage_balance.py
+                  between launch and capture (0.61 to 0.70 ns), so     clones without a buffer level and,      at 6.666 ns and signoff
+                  S1 (-0.21 ns), S8 of revision 2 (about -0.35 ns)     where a report shows the need, by RTL   ``slack`` on the grade's layout
+                  and S4 to S6 fail at 6.666 ns.                       that keeps port cycles.                 (R13, R14)
+DR-S2   medium    Release 1.0's sign-off timed at 6.666 ns leaves 121  An advance of about 0.26 ns on the      R12: the class closes after
+                  endpoints short, 118 of them parameter SRAM reads    parameter SRAM's clock pin is the       synthesis and repair at 6.666
+                  into the engine's coefficient and line-of-sight      first fix, built into the tree, with    ns (+0.045 ns after the tree),
+                  registers, since each read bit drives seven          its effect on the SRAM's input setup    so no advance was built;
+                  registers through an inverter pair and two gates.    and on hold written down.               signoff ``slack`` +0.193 ns at
+                                                                                                               ``u_csr.read_data[9]`` (R13)
+DR-S3   low       The plan left utilization open, while the            An area budget of about 743,000 um2     scripts/check_floorplan.py on
+                  floorplan check holds 56% within 2 points, and       of standard cells; a miss is listed,    the grade's placed and final
+                  Release 1.0 gained 8.2 points from synthesis to      not a relaxed check.                    layouts (716,176 um2, 56.5%)
+                  layout.
+DR-S4   low       The abstract was to equal Release 1.0's, but the     Size, pin names, directions, layers     ``check_views.py
+                  LEF carries antenna areas written from the routing   and shapes must equal; the antenna      same-abstract`` in make
+                  (1,494 lines), which a fresh route changes, so a     figures are handed over as new.         signoff; integration notes,
+                  file comparison fails.                                                                       section 11
+DR-S5   medium    The crossing bound stood as 7.299 ns in the          Each mode file sets the bound, and      signoff ``sdc`` and
+                  crossings file that every mode sources, so the       the grade's files set 6.666 ns.         ``constrained`` on the grade
+                  grade's constraints would have bounded its                                                   (max_delay_ns 6.666)
+                  crossings by the release's period.
+DR-S6   low       The grade's sign-off takes the release's feed        make signoff writes the feed points     ``make grade-feed-points`` in
+                  points, which only hold while its TopMetal1 straps   from the grade's finished layout and    make signoff
+                  stand where the release's do; a moved strap would    compares them with the committed ones.
+                  be fed at points off its metal.
+======  ========  ===================================================  ======================================  ==============================

@@ -651,3 +651,54 @@ that holds every released cell then sizes and buffers the new cells.
 Release 1.1 is commit 757e008, built by one ``make signoff`` on a clean checkout with an empty build folder, and signed
 off under its own configuration with the Release 1.0 layout as its frozen start (run R11).
 
+
+12.4 Speed grade rre150
+-----------------------
+
+The grade ``rre150`` is revision 2 (6.7) laid out afresh for a 150 MHz grade of the rig ASIC, as a second hard
+macro that drops into the place of Release 1.0. Its top module is ``rre``, and its function, ports, registers,
+memory map, pipeline and feedback latency are those of revision 2, so the revision 2 model and testbench serve it
+unchanged. Release 1.0 and Release 1.1 keep building to the same GDS from the same sources. The grade's clocks are
+given in the table below.
+
+=============  =====================  ===============  =====================
+Clock          ``func``               ``shift``        Relation
+=============  =====================  ===============  =====================
+``clk``        6.666 ns (150.0 MHz)   40 ns (25 MHz)
+``axi_clk``    13.332 ns (75.0 MHz)   40 ns (25 MHz)   asynchronous to ``clk``
+=============  =====================  ===============  =====================
+
+Uncertainty, derates and corners are those of section 3. The port delays stay in nanoseconds (sample input and
+output 2.9, feedback 3.6, AXI 8.0), since the neighbours' clock-to-output and the wires do not shrink with this
+block's period, so the block keeps 3.55 ns after a sample input, 2.85 ns after a feedback input and 5.11 ns after an
+AXI input. Every crossing is bounded by one core period, 6.666 ns, in both modes.
+
+A register-to-register path at 6.666 ns has about 5.96 ns from the launching clock edge to the D pin, once
+uncertainty, the scan flop's setup and the offset between launch and capture clocks are taken off. The stage-balance
+floor of 60% falls to 4.0 ns. The sums of section 4.5 come to 86.7 ns for the core reset and 80.0 ns for the AXI reset at the
+grade's clocks, so the minimum of 8 cycles of ``axi_clk`` (106.7 ns) still covers both.
+
+The grade keeps every fixed figure of the block. The outline is Release 1.0's die (1,596.91 x 1,140.65 um) with its
+core, the pins have the same names, directions, layers, shapes and positions, and the TopMetal1 straps stand at the
+same positions, so the chip's feed points hold. The five SRAMs keep their places and orientations. Standard cells
+may grow by sizing and buffering only within the utilization band of 56% within 2 points, about 743,000 um2 beside
+the SRAMs. The pipeline keeps 8 register stages, the loop path gains no register, and throughput stays one
+channel-sample a cycle.
+
+The grade was closed in the order that the plan for it set: a trial at the new period on the release's floorplan,
+then each class of failing endpoints fixed at its cause, cheapest first (a clock advance of the parameter SRAM,
+floorplan and placement, synthesis and repair settings, clones without a buffer level, then RTL). The trial (run
+R12) synthesized and repaired revision 2 for 6.666 ns and left no class failing after the clock tree, so no fix
+of that list was made and the grade's layout is the release's flow at the new period. The settings that differ from
+the release's stand in the grade's own settings file of the layout scripts, which holds only the period.
+
+=============================================  ============================  ============================
+Item                                           Release 1.1                   Grade rre150
+=============================================  ============================  ============================
+Core clock                                     137 MHz                       150 MHz
+Layout                                         ECO on Release 1.0's          laid out afresh from
+                                                                             revision 2's RTL
+Standard cells, fill aside                     704,521 um2                   716,176 um2
+Utilization of the core                        55.8%                         56.5%
+Clones of fraction, phase and channel index    15                            1
+=============================================  ============================  ============================
