@@ -17,8 +17,9 @@ the scan ports on the south edge. The block's function and registers are given i
 the interface description.
 
 Release 1.1 is revision 2 of the block, the Release 1.0 layout with the saturation status added by a functional
-ECO (section 10). The figures in this document come from the release run R09 of Release 1.0 (commit f13dc21) and
-from the views that it built, unless section 10 gives those of Release 1.1 (run R11).
+ECO (section 10). The speed grade ``rre150`` is revision 2 laid out afresh at 150 MHz as a drop-in for the same place
+(section 11). The figures in this document come from the release run R09 of Release 1.0 (commit f13dc21) and from
+the views that it built, unless section 10 gives those of Release 1.1 (run R11) or section 11 those of the grade.
 
 2 Views
 =======
@@ -218,3 +219,51 @@ The new clock leaves stand beside their branch buffers, so the released register
 the insertion delays above differ by 10 ps at most. The port budgets of section 5 hold unchanged, as the sign-off's
 port and slack checks of R11 show. The ECO's other figures are given in the README and in its run record.
 
+
+11 Speed grade rre150
+=====================
+
+The grade ``rre150`` is revision 2 of the block laid out afresh at a ``clk`` of 150 MHz and an ``axi_clk`` of 75 MHz
+(specification 12.4). It drops into the place of Release 1.0: the outline, the pin names, directions, layers,
+shapes and positions, and the TopMetal1 supply straps are the same, so the chip's floorplan, pin routing and grid
+feed points of sections 3 and 6 hold. Its function and registers are those of Release 1.1, and ``CONFIG`` [7:0] reads
+2. The chip team takes over the views below, built by ``make grade-views`` into ``build/rre150/views/`` with the same
+names and the same check as the release's.
+
+==================  ======================================================================================
+View                Against Release 1.0
+==================  ======================================================================================
+``rre.lef``         the same size, pins, layers, shapes and obstructions; antenna figures new (1,516 lines
+                    against 1,494), written from the grade's routing, which the chip's antenna check must read
+``rre.gds``         new layout
+``rre.v``           new netlist of revision 2
+Liberty and SPEF    new, at 150 and 75 MHz, written in the same way as the release's
+SDC                 new, with the periods of 6.666 and 13.332 ns and crossing bounds of 6.666 ns
+==================  ======================================================================================
+
+``make signoff`` compares the grade's abstract with Release 1.0's on size, pin names, directions, uses, layers,
+shapes and obstructions, and the feed points written from the grade's straps with those of section 6. The port
+budgets of section 5 stay in nanoseconds, so the chip keeps the same outside time at each interface. Clock
+insertion, the views' port arcs and power differ, as the table below gives from the views' own check and the
+sign-off of run R13. Port arcs are those of bit 0 at the slow corner, setup at the pin and clock to output.
+
+==============================================  ==================  ==================
+Figure                                          Release 1.0         rre150
+==============================================  ==================  ==================
+``clk`` insertion, slow, min and max ns         1.044, 1.355        1.064, 1.391
+``clk`` insertion, fast, min and max ns         0.448, 0.606        0.483, 0.655
+``axi_clk`` insertion, slow, min and max ns     0.495, 0.597        0.495, 0.600
+``axi_clk`` insertion, fast, min and max ns     0.203, 0.250        0.214, 0.258
+Setup at ``smp_data[0]``, ``fb_data[0]``        -0.206, -0.393 ns   -0.158, -0.067 ns
+Setup at ``s_axi_wdata[0]``                     0.190 ns            0.369 ns
+``clk`` to ``out_data[0]``, ``smp_ready``       1.932, 1.850 ns     2.001, 1.991 ns
+``axi_clk`` to ``s_axi_rdata[0]``               1.711 ns            1.699 ns
+Port register skew of ``clk``, slow             0.065 ns            0.040 ns
+Setup slack, func, slow                         +0.477 ns           +0.193 ns
+Hold slack, fast                                +0.091 ns           +0.092 ns
+Static IR drop                                  0.07%               0.08%
+Power, workload at typical                      45.1 mW             49.5 mW
+==============================================  ==================  ==================
+
+The grade's power is that of Release 1.1 scaled with the clock. The reset lengths of section 4 hold unchanged in
+cycles of ``axi_clk``, which is 106.7 ns at 75 MHz. A scan load of the ``clk`` chains takes 611 shift cycles.

@@ -24,6 +24,9 @@ R08    second whole sign-off, fadee0c     sign-off        +0.477    0      +0.09
 R09    Release 1.0, f13dc21               sign-off        +0.477    0      +0.091    1 edge      0      981,341 (55.7%)
 R10    first ECO run, b15c074             sign-off        +0.142    0      +0.091                0      983,829 (55.8%)
 R11    Release 1.1 ECO, 757e008           sign-off        +0.214    0      +0.091                0      984,092 (55.8%)
+R12    grade trial at 6.666 ns, 3212f6a   clock_tree      +0.045    0      +0.087                       993,579 (56%)
+R13    grade first route, 3212f6a         sign-off        +0.193    0      +0.092    2 edges     0      995,747 (56.5%)
+R14    Release 2.0 grade, 4f25d4c         sign-off        +0.193    0      +0.092    2 edges     0      995,747 (56.5%)
 =====  =================================  ==============  ========  =====  ========  ==========  =====  ====================
 
 Areas hold the standard cells and the five SRAMs, fill aside. The DRC column of R03 is the router's own count, and
@@ -31,4 +34,5 @@ R04's to R06's are the sign-off deck's. WNS and hold of R04 and R05 are the flow
 stage, and from R06 on the sign-off's; the other figures are in their records. Overflow is that left by global
 routing, which detailed routing then cleared. R10 and R11 are the ECO on R09's routed database: its incremental
 global route prints no overflow figure, and its detailed routing of the touched nets ended with no violation. Their
-areas add the ECO's 167 and 194 cells.
+areas add the ECO's 167 and 194 cells. R12 to R14 are the 150 MHz grade, timed at 6.666 ns: R12's figures are
+the flow's own after the clock tree's repair, and R13's and R14's the sign-off's.

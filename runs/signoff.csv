@@ -29,3 +29,18 @@ rre-eco1,setup_slack_ns,0.214269
 rre-eco1,synth_cells,35372
 rre-eco1,timed_endpoints,32669
 rre-eco1,wire_length_um,2.02692e+06
+rre150,bench_channel_samples_per_cycle,1
+rre150,bench_feedback_latency_cycles,511
+rre150,cell_area_um2,716176
+rre150,core_area_um2,1.7632e+06
+rre150,die_area_um2,1.82152e+06
+rre150,excepted_endpoints,10910
+rre150,exceptions,10
+rre150,hold_slack_ns,0.092293
+rre150,max_delays_ns,6.666
+rre150,period_ns,6.666
+rre150,power_mw,49.5313
+rre150,setup_slack_ns,0.192665
+rre150,synth_cells,36389
+rre150,timed_endpoints,32585
+rre150,wire_length_um,2.02144e+06

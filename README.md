@@ -1,10 +1,21 @@
 # Sardonyx-RRE
 
-Sardonyx-RRE is a closed-loop GNSS re-rendering engine, hardened as one flat block `rre` on IHP SG13G2 at 137 MHz.
+Sardonyx-RRE is a closed-loop GNSS re-rendering engine, hardened as one flat block `rre` on IHP SG13G2 at 137 MHz,
+and as a second macro of the same block and outline at 150 MHz.
 It delays, Doppler-shifts, scales and sums eight satellite channels of clean baseband to match where a unit under test
 reports it is, and corrects each channel's cubic delay polynomial once per feedback epoch. The block holds about
 35,000 synthesized cells, four two-port 256 x 16 history SRAMs and one 256 x 32 parameter SRAM, in a die of
 1,596.91 x 1,140.65 um (1.4:1).
+
+**Release 2.0** is the 150 MHz speed grade `rre150`: revision 2 of the block (the function of Release 1.1) laid out
+afresh at a core clock of 150 MHz and an AXI clock of 75 MHz, in Release 1.0's die with the same pins, supply straps
+and SRAMs, so that the chip can take either macro in the same place. It is commit 4f25d4c, and the commits after it
+change only the run records and documents. It is signed off: one `make signoff` on a clean checkout with an empty
+build folder rebuilt Release 1.0 and Release 1.1 to their released GDS bytes and gave SIGNOFF PASS for `rre`,
+`rre-eco1` and `rre150`, the grade's release run on the same build gave SIGNOFF PASS with the release bars, and every
+one of the project's own scripts passed on all three layouts (run R14).
+
+![Routed layout of rre150, Release 2.0](doc/images/rre150_layout.png)
 
 **Release 1.1** is revision 2 of the block, which adds the output saturation status (`STATUS[12]` and `SAT_COUNT`)
 as a functional ECO on the routed database of Release 1.0. It is commit 757e008, and the commits after it change only
@@ -17,14 +28,50 @@ own scripts passed on both layouts (run R11).
 release run on the same build gave SIGNOFF PASS with the release bars, and every one of the project's own scripts
 passed (run R09). `make` still builds it, byte for byte.
 
-![Routed layout of rre, Release 1.0](doc/images/rre_layout.png)
-
 The documents are in `doc/`: the specification (`doc/specification.rst`), the interface description
 (`doc/interface.rst`), the integration notes for the chip team (`doc/integration.rst`) and the design review
-(`doc/design_review.rst`). Run records are in `runs/`, the release runs in `runs/r09_release.rst` and
-`runs/r11_eco_release.rst`.
+(`doc/design_review.rst`). Run records are in `runs/`, the release runs in `runs/r09_release.rst`,
+`runs/r11_eco_release.rst` and `runs/r14_grade_release.rst`.
 
 ## Targets and results
+
+### Release 2.0, the 150 MHz grade
+
+The table gives each target of the grade (specification 12.4) against the figure of the release run R14: one
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 4f25d4c with an empty build folder, followed by
+`signoff run signoff/rre150.toml --release` on the same build. The project's own scripts ran in the same `make
+signoff`.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock at slow_1p08V_125C with 5% OCV | 150 MHz (6.666 ns), setup slack >= 0 | +0.193 ns | signoff slack |
+| Hold at fast_1p32V_m40C and at slow, both modes | >= 0 | +0.092 ns fast, +0.256 ns slow | signoff slack |
+| Scan shift at 25 MHz | setup and hold >= 0 | +1.224 ns setup, +0.092 ns hold | signoff slack |
+| AXI clock at 75 MHz, asynchronous | every crossing synchronized, bound 6.666 ns | 2,768 crossings, all passed | signoff crossings, sdc |
+| Port delays | 2.9, 3.6 and 8.0 ns, unchanged | met | signoff slack, clocks |
+| Outline and pins | Release 1.0's die, pins and strap positions | equal | `scripts/check_views.py same-abstract`, `make grade-feed-points` |
+| Macros | the same five SRAMs, in place | unmoved | `scripts/check_floorplan.py`, signoff macros |
+| Utilization | 56% within 2 points, at most about 743,000 um2 of cells | 56.5%, 716,176 um2 | `scripts/check_floorplan.py`, signoff size |
+| Pipeline latency | 8 register stages, none added | 8 | `scripts/pipeline_latency.py` |
+| Feedback to first affected output | <= 512 cycles | 511 | bench `loop_max` |
+| Throughput | 1 channel-sample per cycle | 1.0 | bench `workload` |
+| Stage balance, arithmetic stages S1, S3 to S8 | >= 60% of 6.666 ns | 76.4% to 88.6% placed, 73.3% to 86.6% routed | `scripts/stage_balance.py` |
+| Clone groups | <= 24 pins a group | 17 pins a group, 8 a net | `scripts/clone_report.py` |
+| Static IR drop | <= 2% a rail | 0.077% (0.92 mV) | signoff ir |
+| Routing layers | Metal1 to TopMetal1 | met | signoff routing |
+| DRC and LVS | clean | 0 markers with the extra rules, LVS clean | signoff drc, lvs |
+| Scan chains | at most 800 flops, within 10%, one clock a chain | 610 to 611 on `clk`, 95 on `axi_clk` | `scripts/check_floorplan.py`, `scripts/scan_flush.py` |
+| Clock skew, port register skew, clock slew | signoff's bars | 0.096 ns, 0.040 ns, 64 ps | signoff clocks |
+| Final netlist against revision 2's RTL | equal | rtl 7 of 7, equiv 6 of 6; the project's proof EQUIVALENT | signoff rtl, equiv; `make grade-equivalence` |
+| Coverage, mutants | the sign-off's bars, on the grade's sources | 100% and 100%; 100% and 100% | signoff coverage, mutants |
+| Power, workload at typical | against Release 1.1's 45.3 mW | 49.5 mW | signoff power |
+
+The worst setup path runs from the parameter SRAM's read data into `u_csr.read_data[9]` (+0.193 ns), the class that
+the grade's plan expected to fail first. Synthesis and repair at the grade's period closed it and every other class
+of the plan in the trial (R12), so no clock advance, floorplan change, clone rule or RTL change was made, and the
+grade is the release's flow at the new period (`flow/rre150.tcl`, `constraints/rre150_*.sdc`).
+
+### Release 1.0
 
 The table gives each target of the specification against the figure of the release run R09: one `make signoff`
 on a clean checkout of commit f13dc21 with an empty build folder, followed by `signoff run signoff/rre.toml
@@ -112,8 +159,25 @@ configuration with its frozen table and goals; `make signoff` judging both layou
 CI running the patched design's design, bench, coverage and mutant checks (`.ci/run` took 4 minutes 50 seconds on a
 clean checkout of commit aa4b92e).
 
+Closed in Release 2.0: the 150 MHz grade `rre150` in the specification (section 12.4), the integration notes
+(section 11) and the design review (section 4, DR-S1 to DR-S6); the grade's own mode constraints, settings file,
+design description and sign-off configuration on the release's flow, with Release 1.0 and Release 1.1 still
+rebuilding to their released GDS bytes; the trial with its count of failing endpoints by class
+(`flow/class_report.tcl`, R12), the first route and whole sign-off (R13) and the release run (R14); the grade's
+hand-off views with their check, the comparison of its abstract and feed points with Release 1.0's, its picture;
+`make signoff` judging all three layouts; CI running the grade's lock, design and bench checks and its flow through
+detailed placement with the end checks, the proof and the early sign-off (`.ci/run` took 5 minutes 56 seconds on a
+clean checkout of commit bb13da2).
+
 Open, and listed as weaknesses:
 
+- The grade closes with +0.193 ns of setup slack in sign-off (R14), on the parameter SRAM's read paths, which the
+  flow's own extraction times at +0.156 ns. The parameter SRAM's clock advance of the grade's plan (design review
+  DR-S2), which would add margin there, was not built, since no report asked for it and it moves hold at the SRAM's
+  inputs. The grade's power (49.5 mW) rests on the workload's activity at typical, as the release's does.
+- The grade's coverage and mutant figures are those of revision 2's sources, which it shares, so the mutant
+  survivors of Release 1.1 listed below stand for it too. CI leaves the grade's coverage and mutants to the
+  revision 2 step for the same reason.
 - The ECO's goals on the frozen figures were written into `signoff/rre_eco1.toml` from the plan, but only after trial
   splices had shown about the figures that the ECO reached (R10), not before its first run.
 - The ECO's merge gate on the read data costs about 0.24 ns, which takes the worst setup slack from +0.477 to
@@ -178,8 +242,8 @@ hand-off views and draws the picture.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks (4 minutes 50 seconds on a clean checkout of aa4b92e) |
-| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, then builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml` (45 minutes on 8 threads in R11) |
+| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, then the grade's lock, design and bench checks and its placement with the same end checks, proof and early sign-off (5 minutes 56 seconds on a clean checkout of bb13da2) |
+| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml`, then lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade (67 minutes on 8 threads in R14) |
 | `make views` | the hand-off views in `build/rre/views/` with their check (`doc/integration.rst`) |
 | `make equivalence` | the proof chain RTL, synthesized netlist, cloned and stitched detailed placement |
 | `make eco-sources`, `eco-synth` | the revision 2 sources (the release's with `eco/*.patch` applied) in `build/rre_eco1/src/`, and their synthesis |
@@ -187,5 +251,10 @@ hand-off views and draws the picture.
 | `make eco-views`, `eco-picture` | the ECO's hand-off views with their check and the LEF comparison; the layout picture with the added cells circled |
 | `make eco-equivalence` | the proof chain patched RTL, its synthesis, the ECO's final netlist |
 | `make eco-signoff` | `signoff/rre_eco1.toml` and the project's own scripts on the ECO layout |
+| `make grade-synth`, `grade-layout` | revision 2 synthesized at 6.666 ns and laid out by the release's stages in `build/rre150/` |
+| `make grade-views`, `grade-picture` | the grade's hand-off views with their check; its layout picture |
+| `make grade-classes` | setup endpoints by class on the grade's placement, clock tree and finished layout |
+| `make grade-equivalence`, `grade-abstract`, `grade-feed-points` | the proof of the grade's final netlist against revision 2's RTL; its abstract and its feed points against Release 1.0's |
+| `make grade-signoff` | `signoff/rre150.toml`, the project's own scripts and the checks above on the grade |
 
 `build/` is a work folder and is never committed.
