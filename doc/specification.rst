@@ -702,3 +702,6 @@ Standard cells, fill aside                     704,521 um2                   716
 Utilization of the core                        55.8%                         56.5%
 Clones of fraction, phase and channel index    15                            1
 =============================================  ============================  ============================
+
+Release 2.0 is the grade of commit 4f25d4c, built by one ``make signoff`` on a clean checkout with an empty build
+folder together with Release 1.0 and Release 1.1, and signed off under its own configuration (run R14).
