@@ -18,8 +18,8 @@ one of the project's own scripts passed on all three layouts (run R14).
 ![Routed layout of rre150, Release 2.0](doc/images/rre150_layout.png)
 
 **Release 1.1** is revision 2 of the block, which adds the output saturation status (`STATUS[12]` and `SAT_COUNT`)
-as a functional ECO on the routed database of Release 1.0. It is commit 757e008, and the commits after it change only
-the run records and documents. It is signed off: one `make signoff` on a clean checkout rebuilt Release
+as a functional ECO on the routed database of Release 1.0. It is commit 757e008, and `make` still builds it byte for
+byte; the later commits add the grade beside it. It is signed off: one `make signoff` on a clean checkout rebuilt Release
 1.0 to the same GDS bytes and gave SIGNOFF PASS for both `signoff/rre.toml` and the ECO's `signoff/rre_eco1.toml`,
 the release run of the ECO on the same build gave SIGNOFF PASS with the release bars, and every one of the project's
 own scripts passed on both layouts (run R11).
