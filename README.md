@@ -166,8 +166,8 @@ rebuilding to their released GDS bytes; the trial with its count of failing endp
 (`flow/class_report.tcl`, R12), the first route and whole sign-off (R13) and the release run (R14); the grade's
 hand-off views with their check, the comparison of its abstract and feed points with Release 1.0's, its picture;
 `make signoff` judging all three layouts; CI running the grade's lock, design and bench checks and its flow through
-detailed placement with the end checks, the proof and the early sign-off (`.ci/run` took 5 minutes 56 seconds on a
-clean checkout of commit bb13da2).
+detailed placement with the end checks, the proof and the early sign-off (`.ci/run` took 5 minutes 33 seconds on a
+clean checkout of commit d46a9c6).
 
 Open, and listed as weaknesses:
 
@@ -242,7 +242,7 @@ hand-off views and draws the picture.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, then the grade's lock, design and bench checks and its placement with the same end checks, proof and early sign-off (5 minutes 56 seconds on a clean checkout of bb13da2) |
+| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, then the grade's lock, design and bench checks and its placement with the same end checks, proof and early sign-off (5 minutes 33 seconds on a clean checkout of d46a9c6) |
 | `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml`, then lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade (67 minutes on 8 threads in R14) |
 | `make views` | the hand-off views in `build/rre/views/` with their check (`doc/integration.rst`) |
 | `make equivalence` | the proof chain RTL, synthesized netlist, cloned and stitched detailed placement |
