@@ -591,6 +591,73 @@ grade-signoff: grade-views
 endif
 
 # ============================================================================
+# Release 3.0: the twelve-channel derivative
+# ============================================================================
+
+# The derivative hardens revision 2 at twelve channels as a macro of its own name. Its sources are revision 2's
+# with the derivative's patches applied to a further copy, and it runs the release's rules on a folder of its own.
+DERIVATIVE_NAME  := rre12
+DERIVATIVE_BUILD := build/$(DERIVATIVE_NAME)
+DERIVATIVE_SRC   := $(DERIVATIVE_BUILD)/src
+DERIVATIVE_STAMPS:= $(DERIVATIVE_BUILD)/stamps
+DERIVATIVE_PATCHES := $(wildcard derivative/*.patch)
+DERIVATIVE_CONFIG:= signoff/$(DERIVATIVE_NAME).toml
+DERIVATIVE_DESIGN:= derivative/$(DERIVATIVE_NAME).json
+DERIVATIVE_SOURCES := $(DERIVATIVE_SRC)/applied
+DERIVATIVE_MAKE   = $(MAKE) --no-print-directory TOP=$(DERIVATIVE_NAME) BUILD=$(DERIVATIVE_BUILD) \
+                    DESIGN=$(DERIVATIVE_DESIGN) GRADE=$(DERIVATIVE_NAME) GRADE_SETTINGS=flow/$(DERIVATIVE_NAME).tcl \
+                    SIGNOFF_CONFIG=$(DERIVATIVE_CONFIG) PICTURE=doc/images/$(DERIVATIVE_NAME)_layout.png \
+                    BENCH_DIR=$(DERIVATIVE_BUILD)/bench \
+                    XCHECK_PATCHES="--patch eco/rtl.patch --patch derivative/rtl.patch"
+
+.PHONY: derivative-sources derivative-tests
+
+derivative-sources: $(DERIVATIVE_SOURCES)
+
+$(DERIVATIVE_STAMPS)/sources.sum: $(ECO_SOURCES) $(DERIVATIVE_PATCHES) FORCE
+	@$(call stamp,$@,$(ECO_STAMPS)/sources.sum $(DERIVATIVE_PATCHES),sources)
+
+$(DERIVATIVE_SOURCES): $(DERIVATIVE_STAMPS)/sources.sum
+	rm -rf $(DERIVATIVE_SRC)
+	mkdir -p $(DERIVATIVE_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,$(SOURCE_TREES)) $(DERIVATIVE_SRC)/
+	rm -rf $(DERIVATIVE_SRC)/tb/vectors $(DERIVATIVE_SRC)/model/__pycache__
+	for patch in $(DERIVATIVE_PATCHES); do patch -p1 -s -d $(DERIVATIVE_SRC) < $$patch || exit 1; done
+	python3 $(DERIVATIVE_SRC)/tb/gen_vectors.py > /dev/null
+	touch $@
+
+ifeq ($(FROZEN_LAYOUT)$(GRADE),)
+
+derivative-tests: $(DERIVATIVE_SOURCES)
+	@$(DERIVATIVE_MAKE) tests
+
+.PHONY: derivative-synth derivative-place derivative-layout derivative-views derivative-picture \
+        derivative-equivalence derivative-classes
+
+derivative-synth: $(DERIVATIVE_SOURCES)
+	@$(DERIVATIVE_MAKE) synth
+
+derivative-place: derivative-synth
+	@$(DERIVATIVE_MAKE) $(PLACED_STAGE)
+
+derivative-layout: derivative-synth
+	@$(DERIVATIVE_MAKE) $(FINAL_STAGE)
+
+derivative-views: derivative-synth
+	@$(DERIVATIVE_MAKE) gds views $(DERIVATIVE_BUILD)/reports/stage_balance_routed.rpt
+
+derivative-picture: derivative-views
+	@$(DERIVATIVE_MAKE) picture
+
+derivative-classes: derivative-layout
+	@$(DERIVATIVE_MAKE) classes
+
+derivative-equivalence: derivative-layout
+	@$(DERIVATIVE_MAKE) PROVED_NETLIST=$(abspath $(DERIVATIVE_BUILD)/final.v) equivalence
+
+endif
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

@@ -16,6 +16,10 @@ set scan_budget     2.9
 # One functional core period bounds every crossing in every mode.
 set crossing_bound  6.666
 
+# Scan chains, the axi_clk chain last
+set scan_chains     10
+set axi_clk_chains  {9}
+
 source $constraints_dir/rre_clocks.sdc
 
 # The scan flops take their functional data in this mode.

@@ -4,10 +4,7 @@
 
 # Chains by clock
 # The chain ports serve only in shift. In the functional mode they keep the budget of the neighbouring block's
-# ports, so that every pin stays timed in both modes.
-set scan_chains     10
-set axi_clk_chains  {9}
-
+# ports, so that every pin stays timed in both modes. The mode file gives the count and the axi_clk chains.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$chain in $axi_clk_chains} {
         set outside $axi_clk_outside
