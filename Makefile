@@ -97,7 +97,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 # Each stage script reads the database of the stage that its load_design line names and saves its own, so the
 # order of the stages follows from the scripts themselves.
 STAGES           := $(basename $(notdir $(shell grep -l '^save_stage' flow/*.tcl)))
-FLOW_COMMON      := flow/settings.tcl flow/stage_report.tcl $(GRADE_SETTINGS)
+FLOW_COMMON      := flow/settings.tcl flow/stage_report.tcl flow/spare_cells.tcl flow/spare_sites.py $(GRADE_SETTINGS)
 stage_input       = $(shell sed -n 's/^load_design \([a-z_0-9]*\).*/\1/p' flow/$(1).tcl | head -n 1)
 stage_database    = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(BUILD)/$(1).odb)
 
@@ -212,26 +212,36 @@ FINAL_ODB        := $(BUILD)/$(FINAL_STAGE).odb
 VIEW_DIR         := $(BUILD)/views
 VIEW_REPORTS     := $(BUILD)/reports
 VIEW_MODES       := func shift
-SLOW_VIEW        := $(VIEW_DIR)/rre_slow_1p08V_125C
-FAST_VIEW        := $(VIEW_DIR)/rre_fast_1p32V_m40C
-VIEW_SDC         := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/rre_$(mode).sdc)
+SLOW_VIEW        := $(VIEW_DIR)/$(TOP)_slow_1p08V_125C
+FAST_VIEW        := $(VIEW_DIR)/$(TOP)_fast_1p32V_m40C
+VIEW_SDC         := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
 VIEW_READS       := $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(LOGS)/views_read_$(mode)_$(corner).log))
 VIEW_CHECK       := $(VIEW_REPORTS)/views_check.rpt
-VIEW_FILES       := $(VIEW_DIR)/rre.gds $(VIEW_DIR)/rre.lef $(VIEW_DIR)/rre.v \
+VIEW_FILES       := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
                     $(SLOW_VIEW).lib $(SLOW_VIEW).spef $(FAST_VIEW).lib $(FAST_VIEW).spef $(VIEW_SDC)
+VIEW_TIMING      := $(VIEW_REPORTS)/views_slow.rpt $(VIEW_REPORTS)/views_fast.rpt
+
+# A build with TEST_VIEWS set also hands over a test-mode timing view of each corner under its own name.
+TEST_VIEWS       :=
+TEST_SLOW_VIEW   := $(VIEW_DIR)/$(TOP)_test_slow_1p08V_125C
+TEST_FAST_VIEW   := $(VIEW_DIR)/$(TOP)_test_fast_1p32V_m40C
+ifneq ($(TEST_VIEWS),)
+VIEW_FILES       += $(TEST_SLOW_VIEW).lib $(TEST_FAST_VIEW).lib
+VIEW_TIMING      += $(VIEW_REPORTS)/views_test_slow.rpt $(VIEW_REPORTS)/views_test_fast.rpt
+endif
 
 # The views count as built once their check has passed.
 VIEWS            := $(VIEW_FILES) $(VIEW_CHECK)
 
-$(VIEW_DIR)/rre.gds: $(FINAL_ODB) flow/gds.py
+$(VIEW_DIR)/$(TOP).gds: $(FINAL_ODB) flow/gds.py
 	mkdir -p $(VIEW_DIR) $(LOGS)
 	python3 flow/gds.py $(FINAL_DEF) $@ $(TOP) > $(LOGS)/gds.log 2>&1 || { tail -n 30 $(LOGS)/gds.log; exit 1; }
 
 # Sign-off reads the layout beside the other stages' files.
-$(FINAL_GDS): $(VIEW_DIR)/rre.gds
+$(FINAL_GDS): $(VIEW_DIR)/$(TOP).gds
 	cp $< $@
 
-$(VIEW_DIR)/rre.v: $(FINAL_ODB)
+$(VIEW_DIR)/$(TOP).v: $(FINAL_ODB)
 	mkdir -p $(VIEW_DIR)
 	cp $(BUILD)/final.v $@
 
@@ -258,27 +268,51 @@ $(FAST_VIEW).spef: $(NOMINAL_SPEF) flow/spef_corner.py
 # Each corner's timing view is written in a session of its own.
 VIEW_SCRIPTS     := flow/views.tcl flow/lef_antenna.py $(FLOW_COMMON) $(SDC_FILES)
 
-$(VIEW_DIR)/rre.lef $(SLOW_VIEW).lib $(VIEW_REPORTS)/views_slow.rpt &: $(FINAL_ODB) $(SLOW_VIEW).spef $(VIEW_SCRIPTS)
+$(VIEW_DIR)/$(TOP).lef $(SLOW_VIEW).lib $(VIEW_REPORTS)/views_slow.rpt &: $(FINAL_ODB) $(SLOW_VIEW).spef $(VIEW_SCRIPTS)
 	RRE_VIEW_CORNER=slow $(call lay_out,flow/views.tcl,$(LOGS)/views_slow.log) || { tail -n 30 $(LOGS)/views_slow.log; exit 1; }
 
 $(FAST_VIEW).lib $(VIEW_REPORTS)/views_fast.rpt &: $(FINAL_ODB) $(FAST_VIEW).spef $(VIEW_SCRIPTS)
 	RRE_VIEW_CORNER=fast $(call lay_out,flow/views.tcl,$(LOGS)/views_fast.log) || { tail -n 30 $(LOGS)/views_fast.log; exit 1; }
 
-$(VIEW_DIR)/rre_%.sdc: $(FINAL_ODB) $(SLOW_VIEW).spef $(FAST_VIEW).spef flow/views_sdc.tcl $(FLOW_COMMON) $(SDC_FILES)
+# The test views are timed in the shift mode with scan_en left free, on the same extracted parasitics.
+$(TEST_SLOW_VIEW).lib $(VIEW_REPORTS)/views_test_slow.rpt &: $(FINAL_ODB) $(SLOW_VIEW).spef $(VIEW_SCRIPTS)
+	RRE_VIEW_MODE=test RRE_VIEW_CORNER=slow $(call lay_out,flow/views.tcl,$(LOGS)/views_test_slow.log) || \
+	    { tail -n 30 $(LOGS)/views_test_slow.log; exit 1; }
+
+$(TEST_FAST_VIEW).lib $(VIEW_REPORTS)/views_test_fast.rpt &: $(FINAL_ODB) $(FAST_VIEW).spef $(VIEW_SCRIPTS)
+	RRE_VIEW_MODE=test RRE_VIEW_CORNER=fast $(call lay_out,flow/views.tcl,$(LOGS)/views_test_fast.log) || \
+	    { tail -n 30 $(LOGS)/views_test_fast.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL_ODB) $(SLOW_VIEW).spef $(FAST_VIEW).spef flow/views_sdc.tcl $(FLOW_COMMON) $(SDC_FILES)
 	RRE_VIEW_MODE=$* $(call lay_out,flow/views_sdc.tcl,$(LOGS)/views_sdc_$*.log) || { tail -n 30 $(LOGS)/views_sdc_$*.log; exit 1; }
 
 # Each hand-off constraint file is read again with nothing but one corner's libraries and the netlist.
-$(LOGS)/views_read_%.log: $(VIEW_SDC) $(VIEW_DIR)/rre.v flow/views_sdc_read.tcl
+$(LOGS)/views_read_%.log: $(VIEW_SDC) $(VIEW_DIR)/$(TOP).v flow/views_sdc_read.tcl
 	RRE_VIEW_MODE=$(word 1,$(subst _, ,$*)) RRE_VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	    $(call lay_out,flow/views_sdc_read.tcl,$@) || { tail -n 30 $@; exit 1; }
 
-$(VIEW_CHECK): $(VIEW_FILES) $(VIEW_REPORTS)/views_slow.rpt $(VIEW_REPORTS)/views_fast.rpt $(VIEW_READS) scripts/check_views.py
+# A test view is held to the layout as the functional one is, with the shift mode's derates and loads, and must
+# check scan_en against both clocks, which no functional view may do.
+TEST_VIEW_CHECK   = python3 scripts/check_views.py timing --corner slow_1p08V_125C --liberty $(TEST_SLOW_VIEW).lib \
+                        --report $(VIEW_REPORTS)/views_test_slow.rpt --constraints $(VIEW_DIR)/$(TOP)_shift.sdc && \
+                    python3 scripts/check_views.py timing --corner fast_1p32V_m40C --liberty $(TEST_FAST_VIEW).lib \
+                        --report $(VIEW_REPORTS)/views_test_fast.rpt --constraints $(VIEW_DIR)/$(TOP)_shift.sdc &&
+
+$(VIEW_CHECK): $(VIEW_FILES) $(VIEW_TIMING) $(VIEW_READS) scripts/check_views.py
 	{ python3 scripts/check_views.py timing --corner slow_1p08V_125C --liberty $(SLOW_VIEW).lib \
-	      --report $(VIEW_REPORTS)/views_slow.rpt --constraints $(VIEW_DIR)/rre_func.sdc && \
+	      --report $(VIEW_REPORTS)/views_slow.rpt --constraints $(VIEW_DIR)/$(TOP)_func.sdc && \
 	  python3 scripts/check_views.py timing --corner fast_1p32V_m40C --liberty $(FAST_VIEW).lib \
-	      --report $(VIEW_REPORTS)/views_fast.rpt --constraints $(VIEW_DIR)/rre_func.sdc && \
+	      --report $(VIEW_REPORTS)/views_fast.rpt --constraints $(VIEW_DIR)/$(TOP)_func.sdc && \
+	  $(if $(TEST_VIEWS),$(TEST_VIEW_CHECK)) \
+	  python3 scripts/check_views.py scan-enable --corner slow_1p08V_125C --functional $(SLOW_VIEW).lib \
+	      $(if $(TEST_VIEWS),--test $(TEST_SLOW_VIEW).lib) && \
+	  python3 scripts/check_views.py scan-enable --corner fast_1p32V_m40C --functional $(FAST_VIEW).lib \
+	      $(if $(TEST_VIEWS),--test $(TEST_FAST_VIEW).lib) && \
 	  python3 scripts/check_views.py constraints $(VIEW_SDC) --logs $(VIEW_READS) && \
-	  python3 scripts/check_views.py abstract $(VIEW_DIR)/rre.lef $(FINAL_DEF); } > $@.new || { cat $@.new; exit 1; }
+	  python3 scripts/check_views.py abstract $(VIEW_DIR)/$(TOP).lef $(FINAL_DEF) && \
+	  python3 scripts/check_views.py names --top $(TOP) --gds $(VIEW_DIR)/$(TOP).gds --lef $(VIEW_DIR)/$(TOP).lef \
+	      --netlist $(VIEW_DIR)/$(TOP).v --liberty $(filter %.lib,$(VIEW_FILES)) --spef $(filter %.spef,$(VIEW_FILES)) \
+	      --sdc $(VIEW_SDC); } > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 
@@ -632,7 +666,7 @@ derivative-tests: $(DERIVATIVE_SOURCES)
 	@$(DERIVATIVE_MAKE) tests
 
 .PHONY: derivative-synth derivative-place derivative-layout derivative-views derivative-picture \
-        derivative-equivalence derivative-classes
+        derivative-equivalence derivative-classes derivative-ci-place
 
 derivative-synth: $(DERIVATIVE_SOURCES)
 	@$(DERIVATIVE_MAKE) synth
@@ -654,6 +688,15 @@ derivative-classes: derivative-layout
 
 derivative-equivalence: derivative-layout
 	@$(DERIVATIVE_MAKE) PROVED_NETLIST=$(abspath $(DERIVATIVE_BUILD)/final.v) equivalence
+
+# The derivative's placement meets the release's end checks, proof and early sign-off.
+derivative-ci-place: derivative-synth
+	@failed=0; \
+	for step in ci-place check-floorplan equivalence early; do \
+	    echo "== $(DERIVATIVE_NAME) $$step"; \
+	    $(DERIVATIVE_MAKE) $$step || failed=1; \
+	done; \
+	exit $$failed
 
 endif
 

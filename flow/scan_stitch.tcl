@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] settings.tcl]
 load_design clone
 set block [ord::get_db_block]
 
+if {$spare_reach > 0} {
+    source $project_dir/flow/spare_cells.tcl
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {

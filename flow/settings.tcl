@@ -146,6 +146,15 @@ set clone_reach    150.0
 set clone_buffer_slack 0.30
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Clusters for metal-only ECOs go where every register lies within the reach of one, and a reach of zero places
+# none. The search aims short of the reach, which leaves room for the moves of legalization and repair.
+set spare_reach   0.0
+set spare_aim     135.0
+
+# ============================================================================
 # Speed grade
 # ============================================================================
 

@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# spare_sites.py : spare cluster centres by register coverage
+# ----------------------------------------------------------------------------
+"""Choose spare cluster centres so that every register lies within a reach of one.
+
+The input file holds one record a line: 'core X0 Y0 X1 Y1', 'blocked X0 Y0 X1 Y1', 'first X Y' (a centre that
+is taken before any other) and 'register X Y', in microns. The centres are written one 'X Y' a line."""
+
+import argparse
+import heapq
+import math
+import sys
+from collections import defaultdict
+
+
+def read_input(path):
+    core, blocked, first, registers = None, [], [], []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            try:
+                values = [float(value) for value in fields[1:]]
+            except ValueError:
+                sys.exit(f"spare_sites: {path}:{number}: not a number in {line.strip()!r}")
+            if fields[0] == "core" and len(values) == 4:
+                core = values
+            elif fields[0] == "blocked" and len(values) == 4:
+                blocked.append(values)
+            elif fields[0] == "first" and len(values) == 2:
+                first.append(values)
+            elif fields[0] == "register" and len(values) == 2:
+                registers.append(values)
+            else:
+                sys.exit(f"spare_sites: {path}:{number}: unknown record {line.strip()!r}")
+    if core is None or not registers:
+        sys.exit(f"spare_sites: {path} gives no core or no register")
+    return core, blocked, first, registers
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("input")
+    parser.add_argument("output")
+    parser.add_argument("--reach", type=float, required=True, help="register to cluster centre, um")
+    parser.add_argument("--step", type=float, default=10.0, help="pitch of the candidate centres, um")
+    parser.add_argument("--margin", type=float, default=25.0, help="clearance of a centre from blocked boxes, um")
+    arguments = parser.parse_args()
+
+    core, blocked, first, registers = read_input(arguments.input)
+    reach = arguments.reach
+    margin = arguments.margin
+
+    # Candidate centres on a grid inside the core, clear of macros and keep-outs
+    def free(x, y):
+        if not (core[0] + margin <= x <= core[2] - margin and core[1] + margin <= y <= core[3] - margin):
+            return False
+        return not any(box[0] - margin < x < box[2] + margin and box[1] - margin < y < box[3] + margin
+                       for box in blocked)
+
+    candidates = []
+    x = core[0] + margin
+    while x <= core[2] - margin:
+        y = core[1] + margin
+        while y <= core[3] - margin:
+            if free(x, y):
+                candidates.append((x, y))
+            y += arguments.step
+        x += arguments.step
+
+    # Registers binned by the reach, so that each candidate looks at nine bins
+    bins = defaultdict(list)
+    for index, (x, y) in enumerate(registers):
+        bins[(int(x // reach), int(y // reach))].append(index)
+
+    def covered_by(x, y):
+        found = set()
+        column, row = int(x // reach), int(y // reach)
+        for dx in (-1, 0, 1):
+            for dy in (-1, 0, 1):
+                for index in bins.get((column + dx, row + dy), ()):
+                    rx, ry = registers[index]
+                    if math.hypot(rx - x, ry - y) <= reach:
+                        found.add(index)
+        return found
+
+    cover = [covered_by(x, y) for x, y in candidates]
+    uncovered = set(range(len(registers)))
+    centres = []
+    for x, y in first:
+        centres.append((x, y))
+        uncovered -= covered_by(x, y)
+
+    # Greedy cover with lazy gains: a popped gain is counted again before it is taken.
+    queue = [(-len(found), index) for index, found in enumerate(cover)]
+    heapq.heapify(queue)
+    while uncovered and queue:
+        stale, index = heapq.heappop(queue)
+        gain = len(cover[index] & uncovered)
+        if gain == 0:
+            continue
+        if queue and gain < -queue[0][0]:
+            heapq.heappush(queue, (-gain, index))
+            continue
+        centres.append(candidates[index])
+        uncovered -= cover[index]
+
+    # A centre whose registers all lie within reach of other centres is dropped, the latest first.
+    holders = defaultdict(int)
+    reached = [covered_by(x, y) for x, y in centres]
+    for found in reached:
+        for index in found:
+            holders[index] += 1
+    kept = list(range(len(centres)))
+    for position in reversed(range(len(first), len(centres))):
+        if all(holders[index] > 1 for index in reached[position]):
+            for index in reached[position]:
+                holders[index] -= 1
+            kept.remove(position)
+    centres = [centres[position] for position in kept]
+
+    if uncovered:
+        left = sorted(uncovered)[:5]
+        sys.exit(f"spare_sites: {len(uncovered)} registers out of reach of every free centre, "
+                 f"first at {[registers[index] for index in left]}")
+
+    with open(arguments.output, "w") as handle:
+        for x, y in centres:
+            handle.write(f"{x:.2f} {y:.2f}\n")
+    print(f"spare_sites: {len(centres)} centres cover {len(registers)} registers within {reach:g} um")
+
+
+if __name__ == "__main__":
+    main()
