@@ -365,13 +365,14 @@ OWN_CHECKS        = "python3 scripts/stage_balance.py $(BUILD)/reports/stage_bal
                     "python3 scripts/xcheck.py $(CHECK_DIR) $(XCHECK_PATCHES) --simulator '$(SIMULATION_COMMAND)' --models $(SIMULATION_MODELS)" \
                     "python3 scripts/pipeline_latency.py $(FINAL_NETLIST) $(CHECK_DIR)"
 
-# make signoff judges every layout: Release 1.0, the ECO of revision 2 on it, and the 150 MHz grade. Each part
-# runs whole, so that a failure of one does not hide the state of the others.
+# make signoff judges every layout: Release 1.0, the ECO of revision 2 on it, the 150 MHz grade and the
+# twelve-channel derivative. Each part runs whole, so that a failure of one does not hide the state of the others.
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory release-signoff || failed=1; \
 	$(MAKE) --no-print-directory eco-signoff || failed=1; \
 	$(MAKE) --no-print-directory grade-signoff || failed=1; \
+	$(MAKE) --no-print-directory derivative-signoff || failed=1; \
 	exit $$failed
 
 .PHONY: release-signoff
@@ -666,7 +667,7 @@ derivative-tests: $(DERIVATIVE_SOURCES)
 	@$(DERIVATIVE_MAKE) tests
 
 .PHONY: derivative-synth derivative-place derivative-layout derivative-views derivative-picture \
-        derivative-equivalence derivative-classes derivative-ci-place
+        derivative-equivalence derivative-classes derivative-ci-place derivative-feed-points derivative-signoff
 
 derivative-synth: $(DERIVATIVE_SOURCES)
 	@$(DERIVATIVE_MAKE) synth
@@ -677,8 +678,9 @@ derivative-place: derivative-synth
 derivative-layout: derivative-synth
 	@$(DERIVATIVE_MAKE) $(FINAL_STAGE)
 
+# The derivative also hands over a test-mode timing view of each corner.
 derivative-views: derivative-synth
-	@$(DERIVATIVE_MAKE) gds views $(DERIVATIVE_BUILD)/reports/stage_balance_routed.rpt
+	@$(DERIVATIVE_MAKE) TEST_VIEWS=1 gds views $(DERIVATIVE_BUILD)/reports/stage_balance_routed.rpt
 
 derivative-picture: derivative-views
 	@$(DERIVATIVE_MAKE) picture
@@ -688,6 +690,26 @@ derivative-classes: derivative-layout
 
 derivative-equivalence: derivative-layout
 	@$(DERIVATIVE_MAKE) PROVED_NETLIST=$(abspath $(DERIVATIVE_BUILD)/final.v) equivalence
+
+# The derivative's feed points follow its own straps: those written from its finished layout must equal the
+# committed ones that its sign-off reads.
+derivative-feed-points: derivative-views
+	python3 scripts/power_sources.py $(DERIVATIVE_BUILD)/final.def --block $(DERIVATIVE_NAME) \
+	    --output $(DERIVATIVE_BUILD)/reports/power_sources.toml
+	diff signoff/$(DERIVATIVE_NAME)_power.toml $(DERIVATIVE_BUILD)/reports/power_sources.toml
+	@echo "derivative-feed-points: the feed points equal the committed ones"
+
+DERIVATIVE_OWN_CHECKS = "$(MAKE) --no-print-directory derivative-equivalence" \
+                        "$(MAKE) --no-print-directory derivative-feed-points"
+
+derivative-signoff: derivative-views
+	@failed=0; \
+	$(DERIVATIVE_MAKE) release-signoff || failed=1; \
+	for check in $(DERIVATIVE_OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    eval "$$check" || failed=1; \
+	done; \
+	exit $$failed
 
 # The derivative's placement meets the release's end checks, proof and early sign-off.
 derivative-ci-place: derivative-synth
@@ -706,9 +728,9 @@ endif
 
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS          := ci-validate model ci-bench ci-place equivalence early check-floorplan ci-eco-bench \
-                     ci-grade-bench ci-grade-place
+                     ci-grade-bench ci-grade-place ci-derivative-bench ci-derivative-place
 
-.PHONY: ci-validate ci-bench ci-eco-bench ci-grade-bench ci-grade-place
+.PHONY: ci-validate ci-bench ci-eco-bench ci-grade-bench ci-grade-place ci-derivative-bench ci-derivative-place
 
 ci-validate:
 	signoff validate $(SIGNOFF_CONFIG)
@@ -736,6 +758,14 @@ ci-grade-place: grade-synth
 	    $(GRADE_MAKE) $$step || failed=1; \
 	done; \
 	exit $$failed
+
+# The derivative's sources differ from revision 2's once elaborated at twelve channels, so it gets coverage and
+# mutants of its own.
+ci-derivative-bench: $(DERIVATIVE_SOURCES)
+	signoff validate $(DERIVATIVE_CONFIG)
+	signoff run $(DERIVATIVE_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(DERIVATIVE_BUILD)/ci_signoff
+
+ci-derivative-place: derivative-ci-place
 
 # Every step runs, so that one failure does not hide the state of the others.
 ci:

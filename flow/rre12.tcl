@@ -12,10 +12,12 @@ set design_top    rre12
 # Floorplan
 # ============================================================================
 
-# Core from the plan's estimate at twelve channels: about 1,998,000 um2 at 56%, 1.4:1 with the release's margins.
-set core_sites    3485
-set core_rows     316
-set die_height    1213.70
+# Core fixed at RTL freeze from the first full pass at twelve channels: 1,149,984 um2 of cells and SRAMs in the
+# finished layout over 0.56 gives 2,053,543 um2, or 1,697.28 x 1,213.38 um on the site and row grid. The die of
+# 1,723.89 x 1,231.35 um keeps 1.4:1 on the 5 nm grid with the release's margins.
+set core_sites    3536
+set core_rows     321
+set die_height    1231.35
 
 # ============================================================================
 # Scan

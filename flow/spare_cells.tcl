@@ -89,9 +89,41 @@ set ties      {tielo_0 {nand2_0 A nand2_0 B nand2_1 A nand2_1 B nor2_0 A nor2_0 
 set tie_pins  {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
 
 set clock_net  [[$block findBTerm clk] getNet]
-set enable_net [[$block findBTerm scan_en] getNet]
-if {$clock_net eq "NULL" || $enable_net eq "NULL"} {
-    error "spare_cells: clk or scan_en has no net"
+if {$clock_net eq "NULL"} {
+    error "spare_cells: clk has no net"
+}
+
+# Placement has already buffered scan_en, and repairs leave its port net alone, so the spare flops take the
+# enable from the nearest leaf of that tree that has room for two more loads within the kit's fanout of 8.
+set enable_leaves {}
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SCE]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL" || ![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend enable_leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [$enable getNet]]
+}
+
+proc enable_net_near {x y} {
+    global enable_leaves
+    set nearest [lsort -real -index 0 [lmap leaf $enable_leaves {
+        list [expr {hypot([lindex $leaf 0] - $x, [lindex $leaf 1] - $y)}] [lindex $leaf 2]
+    }]]
+    foreach candidate $nearest {
+        set net [lindex $candidate 1]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads <= 6 && [llength [$net getBTerms]] == 0} {
+            return $net
+        }
+    }
+    error "spare_cells: no scan_en leaf with room near $x $y"
 }
 
 # The row that holds a span at a height, with its site grid
@@ -181,6 +213,7 @@ foreach centre $centres {
     }
 
     # Flops on the clk tree and the scan enable; the stitch below links them into the clk chains.
+    set enable_net [enable_net_near $x_mid $y_mid]
     foreach role {flop_0 flop_1} {
         set flop [$block findInst ${name}_$role]
         [$flop findITerm CLK] connect $clock_net
