@@ -99,8 +99,10 @@ def read_def(path):
     if not units or not die:
         raise CheckError("the DEF has no UNITS or DIEAREA")
     scale = float(units.group(1))
+    name = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
     design = {"die": tuple(int(v) / scale for v in die.groups()), "rows": [], "components": {},
-              "pins": {}, "nets": {}, "special": [], "vias": {}, "scale": scale}
+              "pins": {}, "nets": {}, "special": [], "vias": {}, "scale": scale,
+              "name": name.group(1) if name else None}
 
     for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site, x, y, _, nx, ny, sx, sy = row.groups()
@@ -182,9 +184,12 @@ def section_of(text, name, required=True):
     return match.group(1)
 
 
-def read_settings(path):
-    """Return the plain values that the settings file sets, with the flow's overrides."""
-    values = {}
+def read_settings(path, values=None):
+    """Return the plain values that the settings file sets, with the flow's overrides.
+
+    A file read after another, as the flow sources a derivative's file after the release's, replaces the values
+    that it sets again."""
+    values = {} if values is None else values
     with open(path) as handle:
         lines = handle.readlines()
     index = 0
@@ -205,6 +210,29 @@ def read_settings(path):
             value = value[1:-1]
         values[name] = value.strip()
     return values
+
+
+def read_flow_settings(paths):
+    """The settings as the flow reads them, and the chain count of the target.
+
+    Without named files the release's file is read, then the speed grade's or derivative's file that it sources.
+    The release's chain count is the target unless a later file sets its own, as a derivative's does."""
+    if not paths:
+        paths = ["flow/settings.tcl"]
+        grade = read_settings(paths[0]).get("grade_settings", "").strip('"')
+        if grade:
+            paths.append(os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(paths[0]))), grade))
+    settings = read_settings(paths[0])
+    chains = SCAN_CHAINS
+    for path in paths[1:]:
+        own = read_settings(path)
+        if "scan_chains" in own:
+            try:
+                chains = int(own["scan_chains"])
+            except ValueError:
+                raise CheckError(f"{path} sets scan_chains to {own['scan_chains']!r}")
+        settings.update(own)
+    return settings, chains
 
 
 # ============================================================================
@@ -241,8 +269,9 @@ def core_of(design):
 class Layout:
     """The placed design with its macros found by master name."""
 
-    def __init__(self, design, macros, settings, vias=None):
+    def __init__(self, design, macros, settings, vias=None, scan_chains=SCAN_CHAINS):
         self.design = design
+        self.scan_chains = scan_chains
         self.macros = macros
         self.settings = settings
         self.vias = {**(vias or {}), **design["vias"]}
@@ -281,7 +310,7 @@ class Layout:
 def check_settings(layout):
     s = layout.settings
     failures = []
-    expected = {"scan_chains": str(SCAN_CHAINS), "signal_layers": "Metal2-Metal5",
+    expected = {"scan_chains": str(layout.scan_chains), "signal_layers": "Metal2-Metal5",
                 "strap_layer": PIN_SUPPLY_LAYER, "sram_layer": SRAM_LAYER,
                 "history_cell": HISTORY_CELL, "param_cell": PARAM_CELL}
     for name, value in expected.items():
@@ -302,6 +331,23 @@ def check_settings(layout):
         failures.append(f"clock_layers is {clock!r}, outside Metal2 to Metal5")
     if s.get("scan_domains", "").split() != list(DOMAINS):
         failures.append(f"scan_domains is {s.get('scan_domains')!r}, expected {' '.join(DOMAINS)}")
+
+    # Settings against the layout at hand
+    name = layout.design["name"]
+    if name is not None and s.get("design_top") != name:
+        failures.append(f"design_top is {s.get('design_top')!r}, the DEF holds {name!r}")
+    llx, lly, urx, ury = layout.core
+    sizes = (("core width", urx - llx, ("core_sites", "site_width")),
+             ("core height", ury - lly, ("core_rows", "row_height")),
+             ("die height", layout.die[3] - layout.die[1], ("die_height",)))
+    for what, measured, names in sizes:
+        try:
+            value = math.prod(float(s[name]) for name in names)
+        except (KeyError, ValueError):
+            failures.append(f"the {what} cannot be read from {' and '.join(names)}")
+            continue
+        if abs(value - measured) > 0.01:
+            failures.append(f"{what} {measured:.2f} um, the settings give {value:.2f} um")
     return failures, []
 
 
@@ -640,13 +686,20 @@ def check_chains(layout):
                     if direction == "INPUT" and use == "SIGNAL" and (driver, pin) in netlist.pin_of:
                         following.append(netlist.pin_of[(driver, pin)])
             frontier = following
-        return sources > 0 and sources == constants
+        if sources == 0 or sources != constants:
+            return False
+
+        # A flop whose reset is tied as well, as a spare flop is, never samples and is no synchronizer.
+        reset = netlist.pin_of.get((flop, "RESET_B"))
+        holder = None if reset is None else netlist.backward(reset)
+        return not (isinstance(holder, str) and netlist.master(holder).startswith("sg13g2_tie"))
 
     failures = []
     notes = []
     chained = {}
     lengths = defaultdict(list)
-    for index in range(SCAN_CHAINS):
+    order = []
+    for index in range(layout.scan_chains):
         scan_in, scan_out = f"scan_in[{index}]", f"scan_out[{index}]"
         if scan_in not in layout.design["pins"] or scan_out not in layout.design["pins"]:
             failures.append(f"no port {scan_in} or {scan_out}")
@@ -683,7 +736,13 @@ def check_chains(layout):
         if first_stage(members[-1]):
             failures.append(f"chain {index} ends on {members[-1]}, a synchronizer's first stage")
         lengths[sorted(domains)[0]].append(len(members))
+        order.append((index, sorted(domains)[0]))
         notes.append(f"chain {index} {sorted(domains)[0]} {len(members)}")
+
+    ranks = [DOMAINS.index(name) if name in DOMAINS else len(DOMAINS) for _, name in order]
+    if ranks != sorted(ranks):
+        failures.append("chains do not run in the domain order " + ", ".join(DOMAINS) + ": "
+                        + " ".join(f"{index}:{name}" for index, name in order))
 
     missing = [flop for flop in flops if flop not in chained]
     if missing:
@@ -840,7 +899,11 @@ def main():
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file", nargs="?", default="build/rre/detail_place.def")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", default=None,
+                        help="settings file, repeated in the flow's order (default flow/settings.tcl and the "
+                             "file that it sources from RRE_GRADE_SETTINGS)")
+    parser.add_argument("--scan-chains", type=int, default=None,
+                        help="chain count of the target (default a later settings file's, else the release's)")
     parser.add_argument("--lef", action="append", default=None)
     parser.add_argument("--only", default=",".join(CHECKS), help="comma-separated checks: " + ", ".join(CHECKS))
     args = parser.parse_args()
@@ -858,8 +921,8 @@ def main():
         macros = read_lef(lefs)
         vias = read_vias(lefs)
         design = read_def(args.def_file)
-        settings = read_settings(args.settings)
-        layout = Layout(design, macros, settings, vias)
+        settings, chains = read_flow_settings(args.settings)
+        layout = Layout(design, macros, settings, vias, args.scan_chains or chains)
     except (OSError, CheckError) as error:
         print(f"check_floorplan: FAIL: {error}")
         return 1

@@ -37,6 +37,8 @@ REPORT_STAGE     = re.compile(r"^first_stage\s+(\S+)$")
 BENCH_CHAIN      = re.compile(r"^chain (\d+) length (\d+) domain (\d+) shifted (\d+) errors (\d+) unknown (\d+) "
                               r"first_error (-?\d+)$")
 BENCH_VERDICT    = re.compile(r"^SCAN FLUSH (PASS|FAIL.*|ERROR.*)$")
+BENCH_CHAINS     = re.compile(r"^(\s*localparam int\s+SCAN_CHAINS\s*=\s*)(\d+)(;)", re.M)
+BENCH_DUT        = re.compile(r"^(\s*)([A-Za-z_]\w*)( dut \(\.\*\);)", re.M)
 
 
 class CheckError(Exception):
@@ -179,6 +181,15 @@ def standard_outputs(cell):
 # Chain report
 # ============================================================================
 
+def scan_ports(netlist):
+    """The chain count that the netlist's scan_in ports give."""
+    bits = sorted(int(name[8:-1]) for name, direction in netlist.ports.items()
+                  if re.match(r"^scan_in\[\d+\]$", name) and direction == "input")
+    if not bits or bits != list(range(len(bits))):
+        raise CheckError(f"{netlist.path}: scan_in ports {bits} are not 0 to N-1")
+    return len(bits)
+
+
 def read_report(path):
     try:
         with open(path) as handle:
@@ -201,9 +212,12 @@ def read_report(path):
             raise CheckError(f"{path}: line {number} names an unknown clock {match.group(2)}")
         chains[chain] = {"domain": match.group(2), "length": int(match.group(3)), "scan_in": match.group(4),
                          "scan_out": match.group(5), "last": match.group(6)}
-    if sorted(chains) != list(range(SCAN_CHAINS)):
-        raise CheckError(f"{path}: chains {sorted(chains)} listed, {SCAN_CHAINS} expected")
     return chains
+
+
+def check_report(path, chains, count):
+    if sorted(chains) != list(range(count)):
+        raise CheckError(f"{path}: chains {sorted(chains)} listed, {count} expected")
 
 
 # ============================================================================
@@ -285,7 +299,7 @@ def check_trace(netlist, report, results):
     scan_flops = {name for name, (cell, _) in netlist.cells.items() if SCAN_FLOP.match(cell)}
     plain_flops = sorted(name for name, (cell, _) in netlist.cells.items() if PLAIN_FLOP.match(cell))
     chained = {}
-    for chain in range(SCAN_CHAINS):
+    for chain in range(len(results)):
         expected = report[chain]
         result = results[chain]
         try:
@@ -311,7 +325,7 @@ def check_trace(netlist, report, results):
             failures.append(f"chain {chain}: flops clocked from {sorted(map(str, domains))}, the report gives "
                             f"{expected['domain']}")
     outside = sorted(scan_flops - set(chained))
-    if outside and all(results[chain]["traced"] != "broken" for chain in range(SCAN_CHAINS)):
+    if outside and all(result["traced"] != "broken" for result in results.values()):
         failures.append(f"{len(outside)} scan flops on no chain, first {outside[0]}")
     if plain_flops:
         failures.append(f"{len(plain_flops)} flops without scan, first {plain_flops[0]}")
@@ -322,15 +336,35 @@ def check_trace(netlist, report, results):
 # Shift simulation
 # ============================================================================
 
-def run_bench(args, report, results, folder):
+def bench_for(netlist, count, folder):
+    """The bench, or a copy of it in the output folder set to the netlist's top module and chain count."""
+    with open(BENCH) as handle:
+        text = handle.read()
+    chains = BENCH_CHAINS.findall(text)
+    duts = BENCH_DUT.findall(text)
+    if len(chains) != 1 or len(duts) != 1:
+        raise CheckError(f"{BENCH}: no single SCAN_CHAINS parameter and dut instance to set")
+    if int(chains[0][1]) == count and duts[0][1] == netlist.module:
+        return BENCH
+
+    # The bench names the release's top and chain count, so a derivative's netlist gets a copy set to its own.
+    text = BENCH_CHAINS.sub(lambda match: f"{match.group(1)}{count}{match.group(3)}", text)
+    text = BENCH_DUT.sub(lambda match: f"{match.group(1)}{netlist.module}{match.group(3)}", text)
+    copy = os.path.join(folder, os.path.basename(BENCH))
+    with open(copy, "w") as handle:
+        handle.write(text)
+    return copy
+
+
+def run_bench(args, report, results, folder, bench=BENCH):
     table = os.path.join(folder, "scan_flush_chains.txt")
     with open(table, "w") as handle:
-        for chain in range(SCAN_CHAINS):
+        for chain in range(len(results)):
             handle.write(f"{report[chain]['length']} {DOMAINS[report[chain]['domain']]} "
                          f"{results[chain].get('invert', 0)}\n")
 
     command = shlex.split(args.simulator) + ["--top", BENCH_TOP] + args.models
-    command += [os.path.abspath(args.netlist), BENCH, f"+chains={os.path.abspath(table)}"]
+    command += [os.path.abspath(args.netlist), bench, f"+chains={os.path.abspath(table)}"]
     log = os.path.join(folder, "scan_flush_sim.log")
     with open(log, "w") as handle:
         try:
@@ -365,7 +399,7 @@ def run_bench(args, report, results, folder):
         failures.append(f"the bench gave no verdict, see {log}")
     elif verdict.startswith("ERROR"):
         failures.append(f"bench: {verdict}")
-    if seen != set(range(SCAN_CHAINS)):
+    if seen != set(results):
         failures.append(f"the bench reported chains {sorted(seen)}, see {log}")
     if verdict == "PASS" and failures:
         failures.append("the bench passed while its chain lines did not")
@@ -384,12 +418,13 @@ def main():
     parser.add_argument("--simulator", default=os.environ.get("SIMULATION_COMMAND"),
                         help="simulator command and options, before --top")
     parser.add_argument("--models", nargs="*", default=[], help="cell and memory models")
+    parser.add_argument("--scan-chains", type=int, help="chain count, by default the netlist's scan_in ports")
     args = parser.parse_args()
 
     started = time.time()
     os.makedirs(args.output, exist_ok=True)
     report_path = args.chains or os.path.join(os.path.dirname(args.netlist), "reports", "scan_chains.rpt")
-    results = {chain: {} for chain in range(SCAN_CHAINS)}
+    results = {chain: {} for chain in range(args.scan_chains or SCAN_CHAINS)}
     failures = []
     try:
         if not args.simulator:
@@ -402,8 +437,15 @@ def main():
         report = read_report(report_path)
         netlist = Netlist(args.netlist)
         netlist.index(standard_outputs)
+        ports = scan_ports(netlist)
+        count = args.scan_chains or ports
+        if ports != count:
+            raise CheckError(f"{args.netlist}: {ports} scan_in ports, {count} chains expected")
+        results = {chain: {} for chain in range(count)}
+        check_report(report_path, report, count)
+        bench = bench_for(netlist, count, os.path.abspath(args.output))
         failures += check_trace(netlist, report, results)
-        failures += run_bench(args, report, results, os.path.abspath(args.output))
+        failures += run_bench(args, report, results, os.path.abspath(args.output), bench)
     except CheckError as error:
         failures.append(f"cannot run: {error}")
         report = None
@@ -411,7 +453,7 @@ def main():
     # Summary
     lines = [f"scan_flush netlist {args.netlist}", f"scan_flush chains {report_path}"]
     lines.append(f"{'chain':<6} {'domain':<8} {'report':>7} {'traced':>7} {'invert':>6} {'shifted':>8} {'errors':>7}")
-    for chain in range(SCAN_CHAINS):
+    for chain in range(len(results)):
         result = results[chain]
         domain = report[chain]["domain"] if report else "-"
         length = report[chain]["length"] if report else "-"

@@ -37,29 +37,114 @@ WATCHDOG_LINE    = re.compile(r"^watchdog at (\S+) ns after (\d+) resets$")
 RESULT_PREFIX    = re.compile(r"^(output|response|accept|resets|axi|samples|watchdog|XCHECK) ")
 VERDICT_LINE     = re.compile(r"^XCHECK (PASS|FAIL)$")
 
+# Top-level parameters of the RTL and the lines of the bench that follow them
+TOP_MODULE       = re.compile(r"^\s*module\s+([A-Za-z_]\w*)", re.M)
+TOP_PARAMETER    = r"\bparameter\s+int\s+{}\s*=\s*(\d+)"
+BENCH_CHANNELS   = re.compile(r"^(\s*localparam int\s+CHANNELS\s*=\s*)(\d+)(;)", re.M)
+BENCH_SCAN       = re.compile(r"^(\s*logic \[)(\d+)(:0\]\s+scan_(?:in|out);)", re.M)
+BENCH_DUT        = re.compile(r"^(\s*)([A-Za-z_]\w*)( dut \(\.\*\);)", re.M)
+BENCH_ENABLE     = re.compile(r"(make_access\(1'b1, 12'h008, 32'h)([0-9A-Fa-f_]+)(\))")
+
 
 class CheckError(Exception):
     pass
 
 
-def design_files(folder, patch):
-    """RTL files of the design description, from a patched copy when a patch is given."""
+def design_files(folder, patches):
+    """RTL files of the design description and the file of its top, from a patched copy when patches are given.
+
+    A patch that renames, adds or removes a file changes the list to match, as the derivative's patch renames
+    the top."""
     with open(os.path.join(ROOT, "design.json")) as handle:
-        files = json.load(handle)["files"]
-    if not patch:
-        return [os.path.join(ROOT, name) for name in files]
+        description = json.load(handle)
+    files = description["files"]
+    top = top_file(files, description["top"])
+    if not patches:
+        return [os.path.join(ROOT, name) for name in files], os.path.join(ROOT, top)
 
     copy = os.path.join(folder, "rtl_copy")
     shutil.rmtree(copy, ignore_errors=True)
     for name in files:
         os.makedirs(os.path.join(copy, os.path.dirname(name)), exist_ok=True)
         shutil.copy(os.path.join(ROOT, name), os.path.join(copy, name))
+    for patch in patches:
+        with open(patch) as handle:
+            applied = subprocess.run(["patch", "-p1", "-d", copy, "--forward", "--batch"], stdin=handle,
+                                     capture_output=True, text=True)
+        if applied.returncode != 0:
+            raise CheckError(f"patch {patch} does not apply: {applied.stdout.strip()} {applied.stderr.strip()}")
+        for old, new in file_moves(patch):
+            if old is None:
+                files.append(new)
+                continue
+            if old not in files:
+                continue
+            if new is None:
+                files.remove(old)
+            else:
+                files[files.index(old)] = new
+            if top == old:
+                top = new
+    if top is None:
+        raise CheckError("the patches remove the top file")
+    missing = [name for name in files if not os.path.isfile(os.path.join(copy, name))]
+    if missing:
+        raise CheckError(f"the patched copy has no {missing[0]}")
+    return [os.path.join(copy, name) for name in files], os.path.join(copy, top)
+
+
+def top_file(files, module):
+    for name in files:
+        with open(os.path.join(ROOT, name)) as handle:
+            if module in TOP_MODULE.findall(handle.read()):
+                return name
+    raise CheckError(f"no RTL file holds the module {module}")
+
+
+def file_moves(patch):
+    """(old, new) names of every file of a patch whose name changes, None for a file added or removed."""
+    moves = []
     with open(patch) as handle:
-        applied = subprocess.run(["patch", "-p1", "-d", copy, "--forward", "--batch"], stdin=handle,
-                                 capture_output=True, text=True)
-    if applied.returncode != 0:
-        raise CheckError(f"patch {patch} does not apply: {applied.stdout.strip()} {applied.stderr.strip()}")
-    return [os.path.join(copy, name) for name in files]
+        lines = handle.read().splitlines()
+    for first, second in zip(lines, lines[1:]):
+        if not (first.startswith("--- ") and second.startswith("+++ ")):
+            continue
+        old, new = (line[4:].split("\t")[0].strip() for line in (first, second))
+        old, new = (None if name == "/dev/null" else name.split("/", 1)[1] for name in (old, new))
+        if old != new:
+            moves.append((old, new))
+    return moves
+
+
+def bench_for(top, folder):
+    """The bench, or a copy of it in the output folder set to the top's name, channels and scan chains."""
+    with open(top) as handle:
+        source = handle.read()
+    modules = TOP_MODULE.findall(source)
+    values = [re.search(TOP_PARAMETER.format(name), source) for name in ("CHANNELS", "SCAN_CHAINS")]
+    if len(modules) != 1 or None in values:
+        raise CheckError(f"{top} holds no single module with CHANNELS and SCAN_CHAINS")
+    module = modules[0]
+    channels, chains = (int(value.group(1)) for value in values)
+
+    with open(BENCH) as handle:
+        text = handle.read()
+    found = [pattern.findall(text) for pattern in (BENCH_CHANNELS, BENCH_SCAN, BENCH_DUT, BENCH_ENABLE)]
+    if [len(each) for each in found] != [1, 2, 1, 1]:
+        raise CheckError(f"{BENCH}: no single CHANNELS, scan ports, dut and channel enable to set")
+    if (int(found[0][0][1]), {int(each[1]) for each in found[1]}, found[2][0][1]) == (channels, {chains - 1}, module):
+        return BENCH
+
+    # The bench names the release's top, channels and chain count, so a derivative's RTL gets a copy set to its
+    # own, with every channel enabled.
+    text = BENCH_CHANNELS.sub(lambda match: f"{match.group(1)}{channels}{match.group(3)}", text)
+    text = BENCH_SCAN.sub(lambda match: f"{match.group(1)}{chains - 1}{match.group(3)}", text)
+    text = BENCH_DUT.sub(lambda match: f"{match.group(1)}{module}{match.group(3)}", text)
+    text = BENCH_ENABLE.sub(lambda match: f"{match.group(1)}{(1 << channels) - 1:08X}{match.group(3)}", text)
+    copy = os.path.join(folder, os.path.basename(BENCH))
+    with open(copy, "w") as handle:
+        handle.write(text)
+    return copy
 
 
 def read_log(log):
@@ -200,7 +285,8 @@ def judge(result):
 def main():
     parser = argparse.ArgumentParser(description="Simulate the RTL from unknown state through resets in traffic.")
     parser.add_argument("output", nargs="?", default="build/checks")
-    parser.add_argument("--patch", help="apply this patch to a copy of the RTL first")
+    parser.add_argument("--patch", action="append", default=[],
+                        help="apply this patch to a copy of the RTL first, repeated in order")
     parser.add_argument("--simulator", default=os.environ.get("SIMULATION_COMMAND"),
                         help="simulator command and options, before --top")
     parser.add_argument("--models", nargs="*", default=[], help="cell and memory models")
@@ -219,8 +305,9 @@ def main():
         for model in args.models + [BENCH]:
             if not os.path.isfile(model):
                 raise CheckError(f"no model file {model}")
-        files = design_files(folder, args.patch)
-        command = shlex.split(args.simulator) + ["--top", BENCH_TOP] + args.models + files + [BENCH]
+        files, top = design_files(folder, args.patch)
+        bench = bench_for(top, folder)
+        command = shlex.split(args.simulator) + ["--top", BENCH_TOP] + args.models + files + [bench]
         if args.trace:
             command.append("+xcheck_trace")
         with open(log, "w") as handle:
@@ -239,7 +326,7 @@ def main():
         failures.append(f"cannot run: {error}")
 
     # Summary
-    lines = [f"xcheck rtl {'patched by ' + args.patch if args.patch else 'as described'}"]
+    lines = [f"xcheck rtl {'patched by ' + ' then '.join(args.patch) if args.patch else 'as described'}"]
     if result:
         if result["resets"]:
             resets = result["resets"]
