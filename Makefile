@@ -642,7 +642,7 @@ DERIVATIVE_SOURCES := $(DERIVATIVE_SRC)/applied
 DERIVATIVE_MAKE   = $(MAKE) --no-print-directory TOP=$(DERIVATIVE_NAME) BUILD=$(DERIVATIVE_BUILD) \
                     DESIGN=$(DERIVATIVE_DESIGN) GRADE=$(DERIVATIVE_NAME) GRADE_SETTINGS=flow/$(DERIVATIVE_NAME).tcl \
                     SIGNOFF_CONFIG=$(DERIVATIVE_CONFIG) PICTURE=doc/images/$(DERIVATIVE_NAME)_layout.png \
-                    BENCH_DIR=$(DERIVATIVE_BUILD)/bench \
+                    BENCH_DIR=$(DERIVATIVE_BUILD)/bench TEST_VIEWS=1 \
                     XCHECK_PATCHES="--patch eco/rtl.patch --patch derivative/rtl.patch"
 
 .PHONY: derivative-sources derivative-tests
@@ -680,10 +680,15 @@ derivative-layout: derivative-synth
 
 # The derivative also hands over a test-mode timing view of each corner.
 derivative-views: derivative-synth
-	@$(DERIVATIVE_MAKE) TEST_VIEWS=1 gds views $(DERIVATIVE_BUILD)/reports/stage_balance_routed.rpt
+	@$(DERIVATIVE_MAKE) gds views $(DERIVATIVE_BUILD)/reports/stage_balance_routed.rpt
 
+# The derivative's picture covers exactly the die, and each spare cluster is circled on it.
 derivative-picture: derivative-views
-	@$(DERIVATIVE_MAKE) picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(DERIVATIVE_BUILD)/final.def PICTURE_PNG=$(DERIVATIVE_BUILD)/layout.png \
+	    openroad -exit -no_splash flow/eco1/picture.tcl > $(DERIVATIVE_BUILD)/logs/picture.log 2>&1 || \
+	    { tail -n 30 $(DERIVATIVE_BUILD)/logs/picture.log; exit 1; }
+	python3 flow/mark_spares.py $(DERIVATIVE_BUILD)/final.def $(DERIVATIVE_BUILD)/layout.png \
+	    doc/images/$(DERIVATIVE_NAME)_layout.png
 
 derivative-classes: derivative-layout
 	@$(DERIVATIVE_MAKE) classes
@@ -700,7 +705,9 @@ derivative-feed-points: derivative-views
 	@echo "derivative-feed-points: the feed points equal the committed ones"
 
 DERIVATIVE_OWN_CHECKS = "$(MAKE) --no-print-directory derivative-equivalence" \
-                        "$(MAKE) --no-print-directory derivative-feed-points"
+                        "$(MAKE) --no-print-directory derivative-feed-points" \
+                        "python3 scripts/spare_cells.py $(DERIVATIVE_BUILD)/$(PLACED_STAGE).def" \
+                        "python3 scripts/spare_cells.py $(DERIVATIVE_BUILD)/final.def"
 
 derivative-signoff: derivative-views
 	@failed=0; \
@@ -711,13 +718,16 @@ derivative-signoff: derivative-views
 	done; \
 	exit $$failed
 
-# The derivative's placement meets the release's end checks, proof and early sign-off.
+# The derivative's placement meets the release's end checks, proof and early sign-off, and its spare cells the
+# coverage rule.
 derivative-ci-place: derivative-synth
 	@failed=0; \
 	for step in ci-place check-floorplan equivalence early; do \
 	    echo "== $(DERIVATIVE_NAME) $$step"; \
 	    $(DERIVATIVE_MAKE) $$step || failed=1; \
 	done; \
+	echo "== $(DERIVATIVE_NAME) spare cells"; \
+	python3 scripts/spare_cells.py $(DERIVATIVE_BUILD)/$(PLACED_STAGE).def || failed=1; \
 	exit $$failed
 
 endif

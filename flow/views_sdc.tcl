@@ -23,14 +23,14 @@ foreach lib $fast_libs {
     read_liberty -corner $hold_corner $lib
 }
 read_db $build_dir/finish.odb
-read_spef -corner $setup_corner $view_dir/rre_slow_1p08V_125C.spef
-read_spef -corner $hold_corner  $view_dir/rre_fast_1p32V_m40C.spef
+read_spef -corner $setup_corner $view_dir/${design_top}_slow_1p08V_125C.spef
+read_spef -corner $hold_corner  $view_dir/${design_top}_fast_1p32V_m40C.spef
 
 # The mode's constraints as sign-off reads them, with the boundary drivers, written out with every value
 # resolved so that the file needs neither its sources nor the sign-off helper.
 set ::clock_tree_built 1
 read_sdc $mode_sdc
-set handoff_sdc $view_dir/rre_$view_mode.sdc
+set handoff_sdc $view_dir/${design_top}_$view_mode.sdc
 write_sdc -digits 6 $handoff_sdc
 
 # The writer names the slow library in each driving cell, which a fast-corner session lacks, so the cell is left

@@ -12,9 +12,9 @@ set view_libs   [expr {$view_corner eq "slow" ? $slow_libs : $fast_libs}]
 foreach lib $view_libs {
     read_liberty $lib
 }
-read_verilog $build_dir/views/rre.v
+read_verilog $build_dir/views/$design_top.v
 link_design $design_top
 
 puts "== read $view_mode $view_corner"
-read_sdc $build_dir/views/rre_$view_mode.sdc
+read_sdc $build_dir/views/${design_top}_$view_mode.sdc
 puts "== clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"

@@ -13,6 +13,7 @@ import sys
 SETUP_INPUTS   = ["smp_data", "fb_data", "s_axi_wdata"]
 OUTPUTS        = ["out_data", "smp_ready", "s_axi_rdata"]
 CLOCKS         = ["clk", "axi_clk"]
+SCAN_ENABLE    = "scan_en"
 
 RELATIVE_LIMIT = 0.05
 # Below 20 ps a share of the figure means little, so the floor is one picosecond.
@@ -175,6 +176,7 @@ class View:
         cells = library.find("cell")
         if len(cells) != 1:
             raise CheckError(f"Liberty {path}: {len(cells)} cells, not one")
+        self.cell = cells[0].args[0] if cells[0].args else ""
         self.pins = {}
         for pin in cells[0].walk("pin"):
             arcs = []
@@ -468,6 +470,10 @@ def check_clocks(view, latency, slews, early, late, comparison):
 def check_corner(corner_name, view, report_corner):
     if report_corner != corner_name:
         raise CheckError(f"the report is of corner {report_corner}, not {corner_name}")
+    check_conditions(corner_name, view)
+
+
+def check_conditions(corner_name, view):
     if not view.name.endswith(corner_name):
         raise CheckError(f"the view's library {view.name} is not of corner {corner_name}")
     match = re.fullmatch(r"\w+?_(\d+)p(\d+)V_(m?)(\d+)C", corner_name)
@@ -519,10 +525,10 @@ def check_constraints(args):
     for path in args.sdc:
         if not os.path.isfile(path):
             raise CheckError(f"no constraints {path}")
-        match = re.fullmatch(r"rre_(\w+)\.sdc", os.path.basename(path))
+        match = re.fullmatch(r"(\w+)_([a-z]+)\.sdc", os.path.basename(path))
         if match is None:
             raise CheckError(f"constraints {path} name no mode")
-        modes.append(match.group(1))
+        modes.append((match.group(2), os.path.basename(path)))
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 code = line.split("#", 1)[0]
@@ -546,17 +552,87 @@ def check_constraints(args):
         sessions[match.groups()] = (log, faults, clocks.group(1).split() if clocks else None)
 
     failed = False
-    for mode in modes:
+    for mode, name in modes:
         for corner in ("slow", "fast"):
             if (mode, corner) not in sessions:
-                raise CheckError(f"no session read rre_{mode}.sdc at the {corner} corner")
+                raise CheckError(f"no session read {name} at the {corner} corner")
             log, faults, clocks = sessions[(mode, corner)]
             good = not faults and clocks is not None and sorted(clocks) == sorted(CLOCKS)
-            print(f"rre_{mode}.sdc at {corner}: {'reads alone' if good else 'FAIL'}"
+            print(f"{name} at {corner}: {'reads alone' if good else 'FAIL'}"
                   + (f", clocks {' '.join(clocks)}" if clocks else ", the session ended before its clocks")
                   + "".join(f"\n  {line}" for line in faults[:5]))
             failed |= not good
     return not failed
+
+
+# ============================================================================
+# Scan enable
+# ============================================================================
+
+def scan_enable_arcs(view):
+    """(pin, timing type, related pin) of every arc that checks scan_en or starts from it."""
+    if SCAN_ENABLE not in view.pins:
+        raise CheckError(f"the view has no pin {SCAN_ENABLE}")
+    found = []
+    for pin, (_, arcs) in view.pins.items():
+        for attributes, _ in arcs:
+            related = attributes.get("related_pin", "").split()
+            if pin == SCAN_ENABLE or SCAN_ENABLE in related:
+                found.append((pin, attributes.get("timing_type", "combinational"), " ".join(related)))
+    return found
+
+
+def table_span(table):
+    values = [value for row in table.rows for value in row]
+    return f"{min(values):.5f} to {max(values):.5f}"
+
+
+def check_scan_enable(args):
+    """Both sign-off modes hold scan_en constant, so a functional view must carry no arc of it. The test view
+    times it free, and must check it against every clock at both edges."""
+    passed = True
+    functional = None
+    if args.functional:
+        functional = View(args.functional)
+        check_conditions(args.corner, functional)
+        arcs = scan_enable_arcs(functional)
+        print(f"{os.path.basename(args.functional)}: {len(arcs)} arcs of {SCAN_ENABLE}"
+              + ("" if not arcs else "  FAIL, a functional view must carry none"))
+        for pin, timing_type, related in arcs[:10]:
+            print(f"  {timing_type} of {pin} against {related}")
+        passed &= not arcs
+
+    if args.test:
+        test = View(args.test)
+        check_conditions(args.corner, test)
+        print(f"{os.path.basename(args.test)}: {len(scan_enable_arcs(test))} arcs of {SCAN_ENABLE}")
+        for clock in CLOCKS:
+            if clock not in test.pins:
+                raise CheckError(f"the test view has no clock pin {clock}")
+            for check in ("setup", "hold"):
+                arcs = test.arcs(SCAN_ENABLE, clock, f"{check}_rising")
+                edges = [edge for edge in ("rise", "fall") if len(arcs) == 1 and f"{edge}_constraint" in arcs[0][1]]
+                if edges != ["rise", "fall"]:
+                    print(f"  {check} of {SCAN_ENABLE} against {clock}: {len(arcs)} arcs, "
+                          f"edges {' '.join(edges) or 'none'}  FAIL")
+                    passed = False
+                    continue
+                tables = arcs[0][1]
+                print(f"  {check} of {SCAN_ENABLE} against {clock}: rise {table_span(tables['rise_constraint'])} ns, "
+                      f"fall {table_span(tables['fall_constraint'])} ns")
+
+        # Both views stand for one block, so they must show the same pins.
+        if functional is not None:
+            pins = {pin: attributes.get("direction") for pin, (attributes, _) in functional.pins.items()}
+            test_pins = {pin: attributes.get("direction") for pin, (attributes, _) in test.pins.items()}
+            differing = sorted(set(pins.items()) ^ set(test_pins.items()))
+            if functional.cell != test.cell or differing:
+                print(f"  cells {functional.cell} and {test.cell}, {len(differing)} pins differ: "
+                      f"{', '.join(pin for pin, _ in differing[:10])}  FAIL")
+                passed = False
+            else:
+                print(f"  {len(pins)} pins, as in the functional view")
+    return passed
 
 
 # ============================================================================
@@ -730,6 +806,74 @@ def check_same_abstract(args):
     return not faults
 
 
+# ============================================================================
+# Names
+# ============================================================================
+
+def gds_top_cells(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"no file {path}")
+    try:
+        import klayout.db as kdb
+    except ImportError as error:
+        raise CheckError(f"no GDS reader: {error}")
+    layout = kdb.Layout()
+    layout.read(path)
+    return [cell.name for cell in layout.top_cells()]
+
+
+def check_names(args):
+    """Every view names the block as the build's top: the GDS top cell, the LEF macro, the Liberty library and
+    cell, the netlist module, the SPEF design and the constraints' design."""
+    found = []
+    for path in args.gds:
+        found += [(path, "GDS top cell", name) for name in gds_top_cells(path)]
+    for path in args.lef:
+        text = read_text(path)
+        found += [(path, "LEF macro", name) for name in re.findall(r"^MACRO (\S+)$", text, re.M)]
+        found += [(path, "LEF foreign cell", name) for name in re.findall(r"^\s*FOREIGN (\S+)", text, re.M)]
+    for path in args.liberty:
+        view = View(path)
+        found.append((path, "Liberty cell", view.cell))
+        # The library is the top followed by its mode and corner.
+        library = args.top if view.name.startswith(args.top + "_") else view.name
+        found.append((path, "Liberty library", library))
+    for path in args.netlist:
+        text = read_text(path)
+        found += [(path, "netlist module", name) for name in re.findall(r"^\s*module\s+([^\s(;]+)", text, re.M)]
+    for path in args.spef:
+        text = read_text(path, 4096)
+        found += [(path, "SPEF design", name) for name in re.findall(r'^\*DESIGN "([^"]*)"', text, re.M)]
+    for path in args.sdc:
+        text = read_text(path)
+        found += [(path, "constraints design", name) for name in re.findall(r"^current_design (\S+)", text, re.M)]
+
+    kinds = {}
+    for path, kind, name in found:
+        kinds.setdefault(path, []).append((kind, name))
+    faults = []
+    for path in args.gds + args.lef + args.liberty + args.netlist + args.spef + args.sdc:
+        if not kinds.get(path):
+            faults.append(f"{os.path.basename(path)} names no design")
+    for path, kind, name in found:
+        if name != args.top:
+            faults.append(f"{os.path.basename(path)}: {kind} {name}")
+
+    print(f"names of {args.top}: {len(found)} in {len(kinds)} files")
+    for path in kinds:
+        print(f"  {os.path.basename(path):<36} {', '.join(f'{kind} {name}' for kind, name in kinds[path])}")
+    for fault in faults:
+        print(f"  FAIL {fault}")
+    return bool(found) and not faults
+
+
+def read_text(path, size=-1):
+    if not os.path.isfile(path):
+        raise CheckError(f"no file {path}")
+    with open(path) as handle:
+        return handle.read(size)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -747,10 +891,20 @@ def main():
     same_abstract = commands.add_parser("same-abstract")
     same_abstract.add_argument("lef")
     same_abstract.add_argument("reference_lef")
+    scan_enable = commands.add_parser("scan-enable")
+    scan_enable.add_argument("--corner", required=True)
+    scan_enable.add_argument("--functional")
+    scan_enable.add_argument("--test")
+    names = commands.add_parser("names")
+    names.add_argument("--top", required=True)
+    for kind in ("gds", "lef", "liberty", "netlist", "spef", "sdc"):
+        names.add_argument(f"--{kind}", nargs="+", default=[])
     args = parser.parse_args()
+    if args.command == "scan-enable" and not (args.functional or args.test):
+        parser.error("scan-enable needs a functional or a test view")
 
     checks = {"timing": check_timing, "constraints": check_constraints, "abstract": check_abstract,
-              "same-abstract": check_same_abstract}
+              "same-abstract": check_same_abstract, "scan-enable": check_scan_enable, "names": check_names}
     try:
         passed = checks[args.command](args)
     except CheckError as error:

@@ -58,12 +58,20 @@ def shifted_arc(text, pin, share):
     sys.exit(f"no late clock-to-output arc on {pin}")
 
 
-def missing_arc(text, pin, timing_type):
+def missing_arc(text, pin, timing_type, related=None):
     start, end = pin_block(text, pin)
     for at, close in timing_groups(text, start, end):
-        if f"timing_type : {timing_type};" in text[at:close]:
+        group = text[at:close]
+        if f"timing_type : {timing_type};" in group and (related is None or f'related_pin : "{related}";' in group):
             return text[:at] + text[close:]
     sys.exit(f"no {timing_type} arc on {pin}")
+
+
+def moved_pin(text, source, pin):
+    """The text with one pin group taken from another view."""
+    start, end = pin_block(text, pin)
+    source_start, source_end = pin_block(source, pin)
+    return text[:start] + source[source_start:source_end] + text[end:]
 
 
 def main():
@@ -71,10 +79,13 @@ def main():
     parser.add_argument("view_dir")
     parser.add_argument("report_dir")
     parser.add_argument("output_dir")
+    parser.add_argument("--top", default="rre")
+    parser.add_argument("--test-views", action="store_true")
     args = parser.parse_args()
     os.makedirs(args.output_dir, exist_ok=True)
+    top = args.top
 
-    with open(os.path.join(args.view_dir, "rre_slow_1p08V_125C.lib")) as handle:
+    with open(os.path.join(args.view_dir, f"{top}_slow_1p08V_125C.lib")) as handle:
         liberty = handle.read()
     with open(os.path.join(args.output_dir, "views_shifted_arc.lib"), "w") as handle:
         handle.write(shifted_arc(liberty, "out_data[0]", 0.10))
@@ -91,12 +102,22 @@ def main():
         handle.write(report[:line_start] + "                         n/a   data arrival time\n"
                      + report[line:].split("\n", 1)[1])
 
-    with open(os.path.join(args.view_dir, "rre_func.sdc")) as handle:
+    with open(os.path.join(args.view_dir, f"{top}_func.sdc")) as handle:
         constraints = handle.read()
-    with open(os.path.join(args.output_dir, "rre_func.sdc"), "w") as handle:
+    with open(os.path.join(args.output_dir, f"{top}_func.sdc"), "w") as handle:
         handle.write(constraints + "source /opt/signoff/sdc.tcl\n")
 
-    with open(os.path.join(args.view_dir, "rre.lef")) as handle:
+    # The test view without its hold arc of scan_en to axi_clk, and the functional view with the test view's
+    # scan_en pin
+    if args.test_views:
+        with open(os.path.join(args.view_dir, f"{top}_test_slow_1p08V_125C.lib")) as handle:
+            test_liberty = handle.read()
+        with open(os.path.join(args.output_dir, "views_test_hold_missing.lib"), "w") as handle:
+            handle.write(missing_arc(test_liberty, "scan_en", "hold_rising", "axi_clk"))
+        with open(os.path.join(args.output_dir, "views_func_scan_arcs.lib"), "w") as handle:
+            handle.write(moved_pin(liberty, test_liberty, "scan_en"))
+
+    with open(os.path.join(args.view_dir, f"{top}.lef")) as handle:
         abstract = handle.read()
     pin = abstract.index("  PIN fb_data[0]\n")
     gate = re.compile(r"ANTENNAGATEAREA ([0-9.]+)").search(abstract, pin)

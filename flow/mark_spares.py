@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# mark_spares.py : marks the spare clusters on the layout picture
+# ----------------------------------------------------------------------------
+
+import argparse
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+
+def main():
+    parser = argparse.ArgumentParser(description="circle each spare cluster on a picture of exactly the die")
+    parser.add_argument("def_file")
+    parser.add_argument("picture", help="picture of exactly the die")
+    parser.add_argument("output")
+    arguments = parser.parse_args()
+
+    text = open(arguments.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    components = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+    width, height = (int(value) for value in subprocess.run(
+        ["identify", "-format", "%w %h", arguments.picture], capture_output=True, text=True, check=True).stdout.split())
+
+    clusters = defaultdict(list)
+    for name, x, y in re.findall(r"- (spare_\d+)_\S+ \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components):
+        clusters[name].append((int(x), int(y)))
+    if not clusters:
+        sys.exit("mark_spares: no spare cluster found")
+
+    # A circle of 40 um about each cluster's centre
+    radius = 40 * units / (die[2] - die[0]) * width
+    command = ["convert", arguments.picture, "-fill", "none", "-stroke", "white", "-strokewidth", "3"]
+    for places in clusters.values():
+        x = sum(place[0] for place in places) / len(places)
+        y = sum(place[1] for place in places) / len(places)
+        column = (x - die[0]) / (die[2] - die[0]) * width
+        row = height - (y - die[1]) / (die[3] - die[1]) * height
+        command += ["-draw", f"circle {column:.0f},{row:.0f} {column + radius:.0f},{row:.0f}"]
+    command += ["-resize", "720x", "-colors", "64", f"PNG8:{arguments.output}"]
+    subprocess.run(command, check=True)
+    print(f"mark_spares: {len(clusters)} spare clusters marked on {arguments.output}")
+
+
+if __name__ == "__main__":
+    main()
