@@ -87,39 +87,81 @@ def main():
         return found
 
     cover = [covered_by(x, y) for x, y in candidates]
-    uncovered = set(range(len(registers)))
-    centres = []
-    for x, y in first:
-        centres.append((x, y))
-        uncovered -= covered_by(x, y)
 
-    # Greedy cover with lazy gains: a popped gain is counted again before it is taken.
-    queue = [(-len(found), index) for index, found in enumerate(cover)]
-    heapq.heapify(queue)
-    while uncovered and queue:
-        stale, index = heapq.heappop(queue)
-        gain = len(cover[index] & uncovered)
-        if gain == 0:
-            continue
-        if queue and gain < -queue[0][0]:
-            heapq.heappush(queue, (-gain, index))
-            continue
-        centres.append(candidates[index])
-        uncovered -= cover[index]
+    def nearest_free(x, y):
+        best = None
+        for index, (cx, cy) in enumerate(candidates):
+            distance = math.hypot(cx - x, cy - y)
+            if distance <= arguments.step * 4 and (best is None or distance < best[0]):
+                best = (distance, index)
+        return None if best is None else best[1]
 
-    # A centre whose registers all lie within reach of other centres is dropped, the latest first.
-    holders = defaultdict(int)
-    reached = [covered_by(x, y) for x, y in centres]
-    for found in reached:
-        for index in found:
-            holders[index] += 1
-    kept = list(range(len(centres)))
-    for position in reversed(range(len(first), len(centres))):
-        if all(holders[index] > 1 for index in reached[position]):
-            for index in reached[position]:
-                holders[index] -= 1
-            kept.remove(position)
-    centres = [centres[position] for position in kept]
+    def complete(seeds):
+        """Greedy cover of what the seeds leave, then the seeds and fills that add nothing are dropped."""
+        centres = list(first)
+        uncovered = set(range(len(registers)))
+        for x, y in first:
+            uncovered -= covered_by(x, y)
+        for index in seeds:
+            if cover[index] & uncovered:
+                centres.append(candidates[index])
+                uncovered -= cover[index]
+
+        # Greedy with lazy gains: a popped gain is counted again before it is taken.
+        queue = [(-len(found & uncovered), index) for index, found in enumerate(cover) if found & uncovered]
+        heapq.heapify(queue)
+        while uncovered and queue:
+            stale, index = heapq.heappop(queue)
+            gain = len(cover[index] & uncovered)
+            if gain == 0:
+                continue
+            if queue and gain < -queue[0][0]:
+                heapq.heappush(queue, (-gain, index))
+                continue
+            centres.append(candidates[index])
+            uncovered -= cover[index]
+
+        # A centre whose registers all lie within reach of other centres is dropped, the latest first.
+        holders = defaultdict(int)
+        reached = [covered_by(x, y) for x, y in centres]
+        for found in reached:
+            for index in found:
+                holders[index] += 1
+        kept = list(range(len(centres)))
+        for position in reversed(range(len(first), len(centres))):
+            if all(holders[index] > 1 for index in reached[position]):
+                for index in reached[position]:
+                    holders[index] -= 1
+                kept.remove(position)
+        return [centres[position] for position in kept], uncovered
+
+    # Seeds on a hexagonal lattice whose cells just fit inside the reach, tried at several phases, each completed
+    # by the greedy cover. The phase with the fewest centres is kept.
+    column_pitch = math.sqrt(3.0) * reach
+    row_pitch = 1.5 * reach
+    best = None
+    phases = 6
+    for phase_x in range(phases):
+        for phase_y in range(phases):
+            seeds = []
+            row = 0
+            y = core[1] + phase_y * row_pitch / phases
+            while y <= core[3]:
+                x = core[0] + phase_x * column_pitch / phases + (column_pitch / 2 if row % 2 else 0.0)
+                while x <= core[2]:
+                    index = nearest_free(x, y)
+                    if index is not None:
+                        seeds.append(index)
+                    x += column_pitch
+                y += row_pitch
+                row += 1
+            centres, uncovered = complete(seeds)
+            if best is None or (len(uncovered), len(centres)) < (len(best[1]), len(best[0])):
+                best = (centres, uncovered)
+    greedy = complete([])
+    if (len(greedy[1]), len(greedy[0])) <= (len(best[1]), len(best[0])):
+        best = greedy
+    centres, uncovered = best
 
     if uncovered:
         left = sorted(uncovered)[:5]
