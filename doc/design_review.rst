@@ -186,3 +186,57 @@ DR-S6   low       The grade's sign-off takes the release's feed        make sign
                   stand where the release's do; a moved strap would    compares them with the committed ones.
                   be fed at points off its metal.
 ======  ========  ===================================================  ======================================  ==============================
+
+5 Findings on the twelve-channel derivative
+===========================================
+
+The derivative ``rre12`` hardens revision 2 at twelve channels as a macro of its own name (specification 12.5). Its
+plan was reviewed before the layout work by a reviewer who had no part in it, who read the requirements, the plan,
+the released sources, documents and run records, and the reports of a clean rebuild of Release 2.0's checkout, and
+worked the derivative's figures through them (DR-D1 to DR-D4). DR-D5 was found while the flow was made to serve the
+derivative. Runs are named in the derivative's run record (R15).
+
+======  ========  ===================================================  ======================================  ==============================
+ID      Severity  Failing case                                         Fix                                     Covered by
+======  ========  ===================================================  ======================================  ==============================
+DR-D1   high      About 80 spare scan flops with every input tied,     Spare flops are clk leaves with SCE     R15, trial placement with
+                  clock included, and left out of the chains. 80       from scan_en, stitched into the clk     spares: signoff
+                  clock pins on a tie fail the sign-off's              chains, with D and reset tied           ``constrained``, ``rtl``,
+                  ``constrained`` check, the stitch stage stops on a   inactive. Ties drive at most 8 inputs.  ``equiv`` and ``structure``
+                  clock net driven by a tie cell, the chain check      Clusters are placed by coverage (every  passed, and the proof of the
+                  finds flops in no chain and an SCE not from          register within 150 um, one in the tap  placed netlist;
+                  scan_en, and an ECO that clocks a spare adds a sink  channel) after global placement and     scripts/spare_cells.py on the
+                  under the frozen tree. A grid of fixed phase left    before the chains (spec 12.5.4).        placed and finished layouts
+                  the tap channel's capture flops about 310 um from a
+                  cluster, and one tie of each polarity would drive
+                  12 inputs in a cluster.
+DR-D2   medium    SCAN_CHAINS counts both domains. At N = 12 about     SCAN_CHAINS = 11: ten clk chains of     chain report (716 or 717 and
+                  7,060 clk flops and the spares need more than nine   about 715 and the axi_clk chain at      95 in R15) and
+                  chains of 800. Nine ports give eight clk chains of   index 10. Scan port constraints, chain  scripts/check_floorplan.py
+                  about 883, which the stitch stage refuses, and ten   settings, chain checks, RTL default,    chains; scripts/scan_flush.py
+                  give nine of about 794, with no room for clones or   bench and documents follow (spec        through every chain
+                  ECO flops.                                           12.5.3).
+DR-D3   medium    CI ran only the lock, design and bench checks of     CI runs the derivative's mutants from   CI step
+                  the derivative, but its elaborated RTL differs from  its first passing bench and its         ``ci-derivative-bench``, with
+                  revision 2's at N = 8 (three frames a channel, L up  coverage from its RTL freeze.           coverage and mutants
+                  to 40, banks 8 to 11, a 12-way select), so a mutant
+                  that exists only at N = 12 would first fail in the
+                  full sign-off.
+DR-D4   low       Liberty of both modes was to be handed over because  The functional views stay the chip's    the derivative's view check
+                  the scan ports lacked arcs, but the functional       views. A test-mode Liberty per corner,  (``check_views.py
+                  views already carry them. No view has a scan_en      under its own file name, is timed with  scan-enable`` in ``make
+                  arc, since both modes hold scan_en constant, and a   scan_mode = 1, scan_en free and 40 ns   derivative-views``)
+                  view without that case analysis would put            clocks (spec 12.5.5).
+                  shift-only paths into the chip's functional timing.
+DR-D5   medium    Placement had already buffered scan_en before the    Each cluster's flops take the enable    the clock tree stage's tree
+                  stitch stage, so spare flops joined to the scan_en   from the nearest leaf of the scan_en    fanout report (largest fanout
+                  port net gave it 106 loads in one run, which no      tree that has room for two loads.       8 on clk, axi_clk and scan_en,
+                  repair split. The clock tree stage's fanout check                                            R15); signoff ``electrical``
+                  stopped the flow: a net of scan_en drives more than
+                  8 loads.
+======  ========  ===================================================  ======================================  ==============================
+
+The same reading found no failing case in the area and die estimate, the feedback bound of 512 cycles at L = 40
+with E = R = 3, the history addressing up to word 191, the parameter memory's 96 of 128 words a buffer, the register
+field widths, the reset lengths and the north pin pitch. The ``rtl`` check of R15 rests 305 of its 22,355 compare
+points on 20,000 random cycles rather than on a proof.

@@ -18,8 +18,11 @@ the interface description.
 
 Release 1.1 is revision 2 of the block, the Release 1.0 layout with the saturation status added by a functional
 ECO (section 10). The speed grade ``rre150`` is revision 2 laid out afresh at 150 MHz as a drop-in for the same place
-(section 11). The figures in this document come from the release run R09 of Release 1.0 (commit f13dc21) and from
-the views that it built, unless section 10 gives those of Release 1.1 (run R11) or section 11 those of the grade.
+(section 11). The twelve-channel derivative ``rre12`` is revision 2 at twelve channels, a macro of its own name and
+outline for the band that needs twelve channels, and can take the place of one of the two copies (section 12). The
+figures in this document come from the release run R09 of Release 1.0 (commit f13dc21) and from the views that it
+built, unless section 10 gives those of Release 1.1 (run R11), section 11 those of the grade or section 12 those of
+the derivative.
 
 2 Views
 =======
@@ -267,3 +270,144 @@ Power, workload at typical                      45.1 mW             49.5 mW
 
 The grade's power is that of Release 1.1 scaled with the clock. The reset lengths of section 4 hold unchanged in
 cycles of ``axi_clk``, which is 106.7 ns at 75 MHz. A scan load of the ``clk`` chains takes 611 shift cycles.
+
+
+12 Twelve-channel derivative rre12
+==================================
+
+``rre12`` is revision 2 of the block at twelve channels, a hard macro of its own name for the rig ASIC's other RF
+band (specification 12.5). Its clocks, resets, port budgets, supplies and layers are those of sections 4 to 6, and
+its function and registers are those of Release 1.1 at N = 12 (the interface description, section 4). ``CONFIG``
+reads 0x03030C02. The figures of this section come from the layout at the frozen outline of run R15, built by
+``make derivative-views`` into ``build/rre12/``.
+
+12.1 Outline and placement
+--------------------------
+
+The macro measures 1,723.89 x 1,231.35 um (1.4:1, 2,122,712 um2), with a core of 1,697.28 x 1,213.38 um. It is
+placed N, for the reasons of section 3, with the core margins and pin layers given in the table below.
+
+==========  ==================  ==========================================
+Edge        Core margin, um     Pins
+==========  ==================  ==========================================
+west        13.44               ``smp_*``, Metal3
+east        13.17               ``out_*``, Metal3
+north       10.41               ``fb_*``, ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``, ``s_axi_*``, Metal2
+south       7.56                ``scan_*``, Metal2
+==========  ==================  ==========================================
+
+The pins keep the release's edges and their order along each edge, and the south edge gains ``scan_in[10]`` and
+``scan_out[10]``. Their places, taken from the finished layout's DEF, are given in the table below as pin centres
+along the edge from the die's lower left corner. Each pin is 0.2 um wide and reaches 0.72 um in from the outline.
+
+==========================================  ======  ======================  ===============
+Pins, in order along the edge               Count   From, to (um)           Pitch, um
+==========================================  ======  ======================  ===============
+``smp_valid`` to ``smp_ready``, west        22      y 155.82 to 259.98      4.62 or 5.04
+``out_valid`` to ``out_data[31]``, east     33      y 135.24 to 547.26      12.60 or 13.02
+``fb_valid`` to ``fb_ready``, north         66      x 443.04 to 846.72      5.76 or 6.24
+``clk``, ``rst_n``, north                   2       x 858.72, 864.96
+``axi_clk``, ``axi_rst_n``, north           2       x 877.92, 885.60
+``s_axi_*``, north                          106     x 893.28 to 1,696.80    7.20 or 7.68
+``scan_en`` to ``scan_out[10]``, south      24      x 898.56 to 1,128.48    9.60 or 10.08
+==========================================  ======  ======================  ===============
+
+The west pins stand where the release's do. The east, north and south pins follow the same order at the
+derivative's own positions, so the chip routes to them afresh.
+
+The SRAMs stand in the places given in the table below, as the floorplan report of R15 gives them (lower left and
+upper right corners). The history banks form the 2 x 2 block in the south-west corner with the write and tap channel
+between the rows (y 151.20 to 264.60 um), and the parameter memory sits in the north-west corner, flush with the
+core's north edge.
+
+==================================  ===========  =====================  =====================
+Instance                            Orientation  Lower left (um)        Upper right (um)
+==================================  ===========  =====================  =====================
+``g_bank[0].u_bank.u_sram``         MX           13.44, 7.56            433.39, 144.53
+``g_bank[1].u_bank.u_sram``         MX           453.60, 7.56           873.55, 144.53
+``g_bank[2].u_bank.u_sram``         R0           13.44, 269.60          433.39, 406.57
+``g_bank[3].u_bank.u_sram``         R0           453.60, 269.60         873.55, 406.57
+``u_memory.u_sram.u_macro``         R0           13.44, 1,102.16        430.08, 1,220.94
+==================================  ===========  =====================  =====================
+
+12.2 Power
+----------
+
+The derivative has its own supply straps, vertical on TopMetal1 and 2.2 um wide, at the release's pitch of 75.6 um
+for each net and at its offsets from the west edge (the first VSS strap at x 27.04 um and the first VDD strap at
+x 64.84 um). There are 22 VDD straps, up to x 1,652.44 um, and 23 VSS straps, up to x 1,690.24 um. Two short VSS
+straps at x 446.97 um stand between the history bank columns, as in the release. The straps are the block's power
+pins, and TopMetal2 is left to the chip grid.
+
+Its feed points, in ``signoff/rre12_power.toml``, are written by ``scripts/power_sources.py`` from the derivative's
+finished layout for the chip grid that section 6 assumes (horizontal TopMetal2 straps every 100 um for each net,
+the first VDD strap 25 um and the first VSS strap 75 um above the lower edge). That gives 264 VDD and 279 VSS points.
+``make derivative-feed-points`` writes them again from the finished layout and stops if they differ from the
+committed file. For another grid, the feed points are written again and the drop is checked by the sign-off:
+
+.. code-block:: text
+
+   python3 scripts/power_sources.py build/rre12/final.def --block rre12 --pitch 50 --vdd-offset 10 \
+       --vss-offset 35 --output signoff/rre12_power.toml
+   signoff run signoff/rre12.toml --only ir --out build/ir_check_rre12
+
+12.3 Scan
+---------
+
+The block has full mux-D scan in 11 chains, each within one clock domain, as given in the table below from the
+chain report of the stitch stage (the rebuild after R16). ``scan_mode`` and ``scan_en`` act as in section 7.
+
+=========  ===========  ==========  ========================  ========================
+Chains     Clock        Flops       Inputs                    Outputs
+=========  ===========  ==========  ========================  ========================
+0          ``clk``      714         ``scan_in[0]``            ``scan_out[0]``
+1 to 9     ``clk``      715         ``scan_in[9:1]``          ``scan_out[9:1]``
+10         ``axi_clk``  95          ``scan_in[10]``           ``scan_out[10]``
+=========  ===========  ==========  ========================  ========================
+
+The ``clk`` chains include the 90 spare flops. The shift clock is 25 MHz, and a full load takes 715 shift cycles.
+
+12.4 Spare cells
+----------------
+
+The layout holds 45 spare clusters for metal-only ECOs (specification 12.5.4), named ``spare_00`` to ``spare_44``.
+A cell's name joins its cluster's name and its role, such as ``spare_07_nand2_0``, ``spare_07_flop_1`` or
+``spare_07_tielo_0``. Each cluster is a fixed block of two rows, about 34 x 7.6 um, with two NAND2, two NOR2, two
+inverters, a MUX2, an A21O, a BUF4, two scan flops with reset (``sg13g2_sdfrbp_1``) and its ties. The centres of
+the clusters are listed in ``build/rre12/reports/spare_cells.rpt``. ``spare_00`` stands in the write and tap
+channel at about (451, 208) um, and ``spare_36`` and ``spare_38`` also lie in the channel. Every register lies
+within 150 um of a cluster centre (134.9 um at most in the rebuild after R16).
+
+An ECO takes a spare gate by moving its input pins from the cluster's tie net to the logic nets and connecting its
+output, and only the nets that it touches are routed again. A spare flop is taken at D, RESET_B and Q in the same
+way. It already hangs on an ungated leaf of the ``clk`` tree, takes its scan enable from the ``scan_en`` tree and
+sits in a ``clk`` chain, so it adds no clock sink, the frozen clock tree and chain order stay as they are, and its Q
+keeps driving the next flop of its chain.
+
+12.5 Views
+----------
+
+The views of the derivative are built by ``make derivative-views`` into ``build/rre12/views/`` and checked there as
+the release's are (section 2). They are listed in the table below.
+
+==============  ==========================================  ========================  ===========================
+View            File                                        Corner                    Use
+==============  ==========================================  ========================  ===========================
+Layout          ``rre12.gds``                               none                      chip assembly
+Abstract        ``rre12.lef``                               none                      chip floorplan and routing
+Timing, slow    ``rre12_slow_1p08V_125C.lib``               slow_1p08V_125C, max RC   setup at the chip level
+Timing, fast    ``rre12_fast_1p32V_m40C.lib``               fast_1p32V_m40C, min RC   hold at the chip level
+Test, slow      ``rre12_test_slow_1p08V_125C.lib``          slow_1p08V_125C, max RC   scan test timing
+Test, fast      ``rre12_test_fast_1p32V_m40C.lib``          fast_1p32V_m40C, min RC   scan test timing
+Netlist         ``rre12.v``                                 none                      chip netlist, equivalence
+Parasitics      ``rre12_slow_1p08V_125C.spef``              max RC                    flat timing of the chip
+Parasitics      ``rre12_fast_1p32V_m40C.spef``              min RC                    flat timing of the chip
+Constraints     ``rre12_func.sdc``, ``rre12_shift.sdc``     both                      the block alone, both modes
+==============  ==========================================  ========================  ===========================
+
+The functional Liberty views are the chip's views for its functional timing. They hold ``scan_en`` and
+``scan_mode`` at 0 and carry no ``scan_en`` arc. The test views are timed in ``shift`` mode (``scan_mode`` = 1,
+both clocks at 40 ns) with ``scan_en`` left free, so they carry the setup and hold arcs of ``scan_en`` against both
+clocks. They serve only the chip's scan test timing, and must not be used in its functional timing, where they
+would add paths that only shift mode has. The view check fails a functional view with any ``scan_en`` arc, and a
+test view without setup and hold arcs of ``scan_en`` against both clocks.

@@ -161,3 +161,34 @@ AXI reset during an AXI transaction           The transaction is lost without a 
                                               answered by its own acknowledge.
 AXI reset during rendering                    Rendering continues unchanged.
 ============================================  ==================================================================
+
+4 Twelve-channel derivative rre12
+=================================
+
+The derivative ``rre12`` is revision 2 at N = 12 (specification 12.5). Its ports, registers, memory map and the
+rules of sections 1 to 3 are those of revision 2 with N = 12. What differs for a user of the ports and registers is
+given in the table below. The per-channel registers are ``CHAN_ENABLE``, ``MISS_FLAGS``, ``RANGE_FLAGS``,
+``UNDERRUN_FLAGS`` and ``LOADED``, and w is the word within a channel (specification 5.3).
+
+==============================================  ==========================  ==========================
+Item                                            Revision 2, N = 8           ``rre12``, N = 12
+==============================================  ==========================  ==========================
+Block name                                      ``rre``                     ``rre12``
+``scan_in`` and ``scan_out`` width              10                          11
+``smp_chan`` values that are stored             0 to 7                      0 to 11
+``smp_chan`` values dropped and flagged         8 to 15                     12 to 15
+``out_valid`` in steady state, one every        8 cycles                    12 cycles
+Per-channel register fields                     [7:0], [31:8] read 0        [11:0], [31:12] read 0
+``LOOP_LATENCY``, legal L and reset value       4 to 61, reset 4            3 to 40, reset 3
+``CONFIG``                                      0x04040802                  0x03030C02
+Parameter words of channel c, buffer 0          0x400 + 0x20 c + 4 w,       0x400 + 0x20 c + 4 w,
+                                                c = 0 to 7                  c = 0 to 11
+Parameter words of channel c, buffer 1          0x600 + 0x20 c + 4 w,       0x600 + 0x20 c + 4 w,
+                                                c = 0 to 7                  c = 0 to 11
+==============================================  ==========================  ==========================
+
+Channel 11's words lie at 0x560 to 0x57C in buffer 0 and at 0x760 to 0x77C in buffer 1. The words above them in each
+buffer (0x580 to 0x5FC and 0x780 to 0x7FC) are stored and read back like any other parameter word, and the engine
+never reads them. A sample with ``smp_chan`` of 12 to 15 is taken, dropped and sets ``STATUS`` [11] ``bad_channel``.
+Writes to the reserved bits of the per-channel registers are ignored, and a write of ``LOOP_LATENCY`` outside 3 to
+40 is clamped to that range.

@@ -705,3 +705,192 @@ Clones of fraction, phase and channel index    15                            1
 
 Release 2.0 is the grade of commit 4f25d4c, built by one ``make signoff`` on a clean checkout with an empty build
 folder together with Release 1.0 and Release 1.1, and signed off under its own configuration (run R14).
+
+
+12.5 Twelve-channel derivative rre12
+------------------------------------
+
+The derivative ``rre12`` is revision 2 (6.7) at N = 12, the channel count that section 1 planned, hardened as a
+second macro for the rig ASIC's other RF band. It shares the chip with ``rre`` or ``rre150``, so it has an outline
+and a name of its own: its GDS top cell, LEF macro, Liberty cell and netlist module are all named ``rre12``. The
+instance paths inside it stay those of ``rre`` (``u_engine``, ``u_reader.mu_s1`` and so on). The ports and their
+edges, the clocks and modes of section 3, the port budgets, the reset lengths of 4.5 and the five SRAMs are those of
+Release 1.0, except that the scan ports are 11 bits wide (12.5.3). The function is revision 2's at twelve channels,
+bit-exact against the reference model built for twelve channels.
+
+The figures that follow from sections 7 to 9 at N = 12 are given in the table below, beside those of revision 2 at
+N = 8.
+
+==============================================  =========================  ==============================
+Figure                                          N = 8 (revision 2)         N = 12 (``rre12``)
+==============================================  =========================  ==============================
+One output sample every                         8 cycles (58.4 ns)         12 cycles (87.6 ns)
+R and E, frames                                 4 and 4                    3 and 3
+Legal L                                         4 to 61                    3 to 40
+``CONFIG``, N [15:8], E [23:16], R [31:24]      8, 4, 4                    12, 3, 3
+History words in use in each bank               128 of 256                 192 of 256 (0 to 191)
+Parameter words in use in each buffer           64 of 128                  96 of 128
+``smp_chan`` values dropped and flagged         8 to 15                    12 to 15
+Feedback to first output at the largest L       (61 + 2) 8 + 8 = 512       (40 + 2) 12 + 8 = 512
+Sample pipeline latency                         8 stages                   8 stages
+==============================================  =========================  ==============================
+
+At L = 40 the feedback figure lies exactly on the bound of 512 cycles, so no register stage may be added on the
+loop path (sample pipeline, engine schedule or feedback capture) of the derivative.
+
+12.5.1 Size and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis at N = 12 (run R15) is set against that of the early RTL (section 12) in the table below.
+
+==========================================  ======================  ======================
+Synthesis at N = 12                         Early RTL               R15
+==========================================  ======================  ======================
+All cells                                   39,154                  39,010
+Registers                                   7,124                   7,142
+Cell area with the SRAMs                    936,178 um2             935,294 um2
+==========================================  ======================  ======================
+
+The first full pass to the finished layout (R15) used an estimated die of 1,699.18 x 1,213.70 um, with a core of
+3,485 sites by 316 rows, and its finished layout held 1,149,984 um2 of cells and SRAMs, fill aside, at 57.6% of
+the core. The outline was fixed at the derivative's RTL freeze from that area, at 1.4:1 and 56% utilization, as
+the table below derives.
+
+=================================================================  ==================================
+Step                                                               Value
+=================================================================  ==================================
+Cells and SRAMs of the first finished layout, fill aside (R15)     1,149,984 um2
+Core at 56% utilization, 1,149,984 / 0.56                          2,053,543 um2
+Core height at 1.4:1, 1,211.1 um, in whole rows of 3.78 um         321 rows, 1,213.38 um
+Die height, the core with 7.56 um south and about 10.4 um north    1,231.35 um
+Die width, 1.4 x 1,231.35 um                                       1,723.89 um
+Core width, the die less 13.44 um west and 12.91 um east           3,536 sites, 1,697.28 um
+Core                                                               2,059,446 um2 (1.399:1)
+Die                                                                2,122,712 um2
+=================================================================  ==================================
+
+The die height lies on a 25 nm step, so that 1.4 times it falls on the 5 nm grid, and the core width is counted in
+whole sites of 0.48 um. The die stays under the die budget of 2,170,000 um2 that the limits set for the derivative.
+The core's lower left corner sits on the row and site grid that starts at the die's origin, 13.44 um (28 sites) in
+from the west edge and 7.56 um (two rows) up from the south edge, as in the release. That leaves 13.17 um to the east
+edge and 10.41 um to the north edge.
+
+12.5.2 Closure
+~~~~~~~~~~~~~~
+
+The derivative's timing was worked in this order: a trial at N = 12 to the finished layout, with scan flops, clock
+gates, OCV and uncertainty in, then a count of failing endpoints by class, each class to be fixed at its cause,
+cheapest first. A registered one-hot channel select made in S0 was the RTL candidate for S1, whose 12-way select was
+expected to fail first. In the trial (R15) ``flow/class_report.tcl`` found no failing endpoint in any class at the
+detailed placement, after the clock tree or at the finish. The worst at the detailed placement was +0.313 ns, from
+``u_sequencer.chan_s0[0]`` through the 12-way select to a d2 register of the stepper, and the worst after the tree
+was +0.373 ns. No class fix and no RTL change was needed, so the one-hot select was not built and the RTL is revision
+2's. The stage balance at the detailed placement is given in the table below as a share of 7.299 ns, and every
+arithmetic stage lies above the floor of 60%.
+
+=====  =====  =====  =====  =====  =====  =====
+S1     S3     S4     S5     S6     S7     S8
+=====  =====  =====  =====  =====  =====  =====
+85.3%  81.0%  87.0%  82.6%  82.0%  71.1%  80.7%
+=====  =====  =====  =====  =====  =====  =====
+
+An inclusive placement region that held the stepper's 4,104 registers in a box of 760 x 540 um at the core's
+centre gave -0.717 ns at the detailed placement, against +0.247 ns without it (R15), so the stepper is placed
+freely. Its registers then lie between the engine and the interpolator, in the centre and east of the core, 80% of
+them within x 492 to 1,562 um and y 454 to 1,009 um.
+
+The trial's layout (R15) and the layout at the frozen outline with the final spare search (the rebuild after R16)
+are compared in the table below. Slack figures are the flow's own at its finish stage, setup at the slow corner.
+
+==========================================  ===========================  ===========================
+Figure                                      Estimated outline            Frozen outline
+==========================================  ===========================  ===========================
+Die                                         1,699.18 x 1,213.70 um       1,723.89 x 1,231.35 um
+Core                                        3,485 sites x 316 rows       3,536 sites x 321 rows
+Cells in the finished layout, fill aside    50,325                       49,857
+Cells and SRAMs, fill aside                 1,149,984 um2                1,146,250 um2
+Utilization of the core                     57.6%                        55.66%
+Setup slack                                 +0.446 ns                    +0.446 ns
+Hold slack                                  +0.093 ns                    +0.100 ns
+Spare clusters                              52                           45
+Farthest register from a cluster            141.5 um                     134.9 um
+==========================================  ===========================  ===========================
+
+12.5.3 Scan
+~~~~~~~~~~~
+
+Scan follows section 10 in 11 chains (``SCAN_CHAINS`` = 11). At N = 12 about 7,060 ``clk`` flops and the spare
+flops need more than nine chains of 800, and ten ``clk`` chains leave room for clones and later ECO flops. The
+``axi_clk`` chain has index 10. The chains of the frozen layout (the rebuild after R16) are given in the table
+below.
+
+=========  ===========  ==========  ========================  ========================
+Chains     Clock        Flops       Inputs                    Outputs
+=========  ===========  ==========  ========================  ========================
+0          ``clk``      714         ``scan_in[0]``            ``scan_out[0]``
+1 to 9     ``clk``      715         ``scan_in[9:1]``          ``scan_out[9:1]``
+10         ``axi_clk``  95          ``scan_in[10]``           ``scan_out[10]``
+=========  ===========  ==========  ========================  ========================
+
+The ``clk`` chains hold 7,149 flops: the 7,047 ``clk`` registers of synthesis, 12 clones and the 90 spare flops.
+Each chain stays within 800 flops, and the ``clk`` chains are balanced within 10%. A full load takes 715 shift
+cycles.
+
+12.5.4 Spare cells
+~~~~~~~~~~~~~~~~~~
+
+The derivative carries spare cells for metal-only ECOs after its release. They stand in clusters, each a fixed block
+of two rows (about 34 x 7.6 um) with the mix given in the table below. Every tie drives at most 8 inputs, and the
+gates' outputs are left open.
+
+=====================  =====  ==========================================================
+Cell                   Count  Connection
+=====================  =====  ==========================================================
+``sg13g2_nand2_1``     2      inputs on a tielo
+``sg13g2_nor2_1``      2      inputs on a tielo
+``sg13g2_inv_1``       2      input on a tielo
+``sg13g2_mux2_1``      1      A0, A1 and S on a tielo
+``sg13g2_a21o_1``      1      A1, A2 and B1 on a tielo
+``sg13g2_buf_4``       1      input on a tielo
+``sg13g2_sdfrbp_1``    2      D on a tielo, RESET_B on the tiehi, CLK on the ``clk`` tree,
+                              SCE from the ``scan_en`` tree, SCD and Q in a ``clk`` chain
+``sg13g2_tielo``       3      8, 8 and 3 loads
+``sg13g2_tiehi``       1      2 loads
+=====================  =====  ==========================================================
+
+A cluster covers 252 um2, so the 45 clusters of the frozen layout add about 11,340 um2, 1.3% of its standard cell
+area.
+
+Every register of the core must lie within 150 um of a cluster's centre, and at least one cluster must stand in the
+write and tap channel between the bank rows. The centres are chosen after global placement from the registers'
+places, aiming at a reach of 135 um, 15 um short of the rule because detailed placement and repair move registers
+afterwards. The first centre stands in the middle of the channel. The others are seeded on a hexagonal lattice
+whose cells just fit the reach, moved to the nearest point of a 10 um grid clear of the macros, and the registers
+that the seeds leave are covered greedily from that grid, each time by the point that reaches the most registers
+not yet reached. A centre whose registers all lie within reach of other centres is then dropped. The lattice is
+tried at 36 phases and the phase with the fewest centres is kept. A lattice of one fixed phase alone would leave
+registers uncovered near the macros and in the channel, and the greedy search alone gave 51 clusters, some in close
+pairs (R16). In the frozen layout three of the 45 cluster centres lie in the channel, and the farthest register
+lies 134.9 um from a cluster at the detailed placement and in the finished layout. ``scripts/spare_cells.py`` holds the placed and the
+finished layout to the mix, the count, the coverage rule, the channel, the ties, the fixed places and the flops'
+connections.
+
+The spare flops are ordinary ungated leaves of the ``clk`` tree. A cluster's two flops take ``SCE`` from the nearest
+leaf of the ``scan_en`` buffer tree that still has room for two loads within the kit's fanout limit of 8. They are
+stitched into the ``clk`` chains with the other flops, so the scan test covers them. The clusters are made in the
+stitch stage, after global placement and cloning and before the chains are formed.
+
+A metal-only ECO takes a spare gate by moving its inputs from the tie net to the logic nets and connecting its
+output, and only the nets that it touches are routed again. A spare flop is taken in the same way at D, RESET_B and
+Q. It is already a sink of the clock tree and a member of a chain, so it needs no new clock sink, its Q keeps driving
+its chain, and the frozen clock tree stays as it is.
+
+12.5.5 Views
+~~~~~~~~~~~~
+
+The derivative hands over the views of Release 1.0 under its own name: GDS, LEF, the netlist, Liberty at the slow
+and fast corners, SPEF at both corners and the SDC of both modes. The functional Liberty views are the chip's views
+and carry the scan ports' arcs of the functional mode. Both timed modes hold ``scan_en`` constant, so no functional
+view has a ``scan_en`` arc. A test-mode Liberty of each corner is therefore handed over under its own file name,
+timed in ``shift`` mode (``scan_mode`` = 1, 40 ns clocks) with ``scan_en`` free, and the view check holds it to its
+``scan_en`` arcs.
