@@ -355,7 +355,7 @@ committed file. For another grid, the feed points are written again and the drop
 ---------
 
 The block has full mux-D scan in 11 chains, each within one clock domain, as given in the table below from the
-chain report of the stitch stage (the rebuild after R16). ``scan_mode`` and ``scan_en`` act as in section 7.
+chain report of the stitch stage (R17). ``scan_mode`` and ``scan_en`` act as in section 7.
 
 =========  ===========  ==========  ========================  ========================
 Chains     Clock        Flops       Inputs                    Outputs
@@ -376,7 +376,7 @@ A cell's name joins its cluster's name and its role, such as ``spare_07_nand2_0`
 inverters, a MUX2, an A21O, a BUF4, two scan flops with reset (``sg13g2_sdfrbp_1``) and its ties. The centres of
 the clusters are listed in ``build/rre12/reports/spare_cells.rpt``. ``spare_00`` stands in the write and tap
 channel at about (451, 208) um, and ``spare_36`` and ``spare_38`` also lie in the channel. Every register lies
-within 150 um of a cluster centre (134.9 um at most in the rebuild after R16).
+within 150 um of a cluster centre (134.9 um at most in R17).
 
 An ECO takes a spare gate by moving its input pins from the cluster's tie net to the logic nets and connecting its
 output, and only the nets that it touches are routed again. A spare flop is taken at D, RESET_B and Q in the same

@@ -799,8 +799,8 @@ centre gave -0.717 ns at the detailed placement, against +0.247 ns without it (R
 freely. Its registers then lie between the engine and the interpolator, in the centre and east of the core, 80% of
 them within x 492 to 1,562 um and y 454 to 1,009 um.
 
-The trial's layout (R15) and the layout at the frozen outline with the final spare search (the rebuild after R16)
-are compared in the table below. Slack figures are the flow's own at its finish stage, setup at the slow corner.
+The trial's layout (R15) and the released layout at the frozen outline with the final spare search (R17) are
+compared in the table below. Slack figures are the flow's own at its finish stage, setup at the slow corner.
 
 ==========================================  ===========================  ===========================
 Figure                                      Estimated outline            Frozen outline
@@ -821,7 +821,7 @@ Farthest register from a cluster            141.5 um                     134.9 u
 
 Scan follows section 10 in 11 chains (``SCAN_CHAINS`` = 11). At N = 12 about 7,060 ``clk`` flops and the spare
 flops need more than nine chains of 800, and ten ``clk`` chains leave room for clones and later ECO flops. The
-``axi_clk`` chain has index 10. The chains of the frozen layout (the rebuild after R16) are given in the table
+``axi_clk`` chain has index 10. The chains of the frozen layout (R17) are given in the table
 below.
 
 =========  ===========  ==========  ========================  ========================
@@ -894,3 +894,18 @@ and carry the scan ports' arcs of the functional mode. Both timed modes hold ``s
 view has a ``scan_en`` arc. A test-mode Liberty of each corner is therefore handed over under its own file name,
 timed in ``shift`` mode (``scan_mode`` = 1, 40 ns clocks) with ``scan_en`` free, and the view check holds it to its
 ``scan_en`` arcs.
+
+Release 3.0 is the derivative of commit f2eacce, built by one ``make signoff`` on a clean checkout with an empty
+build folder together with Releases 1.0, 1.1 and 2.0, and signed off under its own configuration (run R17). The
+sign-off figures of that run are given in the table below.
+
+==============================================  ==============================================
+Figure                                          R17
+==============================================  ==============================================
+Setup slack, slow corner                        +0.493 ns (parameter SRAM to ``u_csr.read_data[31]``)
+Hold slack, fast and slow corner                +0.097 ns, +0.255 ns
+Scan shift, setup and hold                      +1.209 ns, +0.097 ns
+Utilization, die                                55.66%, 2,122,712 um2
+Static IR drop                                  0.083%
+Power, workload at typical                      52.0 mW
+==============================================  ==============================================

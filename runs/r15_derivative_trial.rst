@@ -30,13 +30,13 @@ Placement and classes
 The outline was the plan's estimate, a die of 1,699.18 x 1,213.70 um with a core of 3,485 sites by 316 rows. The
 table gives the flow's own figures at each stage.
 
-=================  ==========  ========  ===============  ==========================
-Stage              WNS, ns     Hold, ns  Utilization      Note
-=================  ==========  ========  ===============  ==========================
-detail_place       +0.313      -0.509    56% (1,120,788)  ideal clocks, before hold repair
+=================  ==========  ========  ==================  ==================================
+Stage              WNS, ns     Hold, ns  Utilization         Note
+=================  ==========  ========  ==================  ==================================
+detail_place       +0.313      -0.509    56% (1,120,788)     ideal clocks, before hold repair
 clock_tree         +0.373      +0.097
 finish             +0.446      +0.093    57.6% (1,149,984)
-=================  ==========  ========  ===============  ==========================
+=================  ==========  ========  ==================  ==================================
 
 ``flow/class_report.tcl`` counted every endpoint within 0.5 ns of failing by its class. None failed at any of the
 three stages. The closest classes at the detailed placement were the stepper (81 endpoints, worst +0.313 ns from

@@ -29,6 +29,21 @@ rre-eco1,setup_slack_ns,0.214269
 rre-eco1,synth_cells,35372
 rre-eco1,timed_endpoints,32669
 rre-eco1,wire_length_um,2.02692e+06
+rre12,bench_channel_samples_per_cycle,1
+rre12,bench_feedback_latency_cycles,511
+rre12,cell_area_um2,866679
+rre12,core_area_um2,2.05945e+06
+rre12,die_area_um2,2.12271e+06
+rre12,excepted_endpoints,14100
+rre12,exceptions,10
+rre12,hold_slack_ns,0.097133
+rre12,max_delays_ns,7.299
+rre12,period_ns,7.299
+rre12,power_mw,52.0392
+rre12,setup_slack_ns,0.49319
+rre12,synth_cells,39005
+rre12,timed_endpoints,42153
+rre12,wire_length_um,2.45227e+06
 rre150,bench_channel_samples_per_cycle,1
 rre150,bench_feedback_latency_cycles,511
 rre150,cell_area_um2,716176

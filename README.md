@@ -1,11 +1,23 @@
 # Sardonyx-RRE
 
 Sardonyx-RRE is a closed-loop GNSS re-rendering engine, hardened as one flat block `rre` on IHP SG13G2 at 137 MHz,
-and as a second macro of the same block and outline at 150 MHz.
+as a second macro of the same block and outline at 150 MHz, and as a twelve-channel macro `rre12` of its own
+outline at 137 MHz.
 It delays, Doppler-shifts, scales and sums eight satellite channels of clean baseband to match where a unit under test
 reports it is, and corrects each channel's cubic delay polynomial once per feedback epoch. The block holds about
 35,000 synthesized cells, four two-port 256 x 16 history SRAMs and one 256 x 32 parameter SRAM, in a die of
 1,596.91 x 1,140.65 um (1.4:1).
+
+**Release 3.0** is the twelve-channel derivative `rre12`: revision 2 of the block at twelve channels, the count
+that the specification planned, hardened as a second macro of its own name and outline for the rig ASIC's other RF
+band, with spare cells for metal-only ECOs after its release. It keeps the ports, clocks, modes, budgets and SRAMs
+of Release 1.0 in a die of 1,723.89 x 1,231.35 um (1.4:1) and has eleven scan chains. It is commit f2eacce, and the
+commits after it change only the run records and documents. It is signed off: one `make signoff` on a clean checkout
+with an empty build folder rebuilt Releases 1.0, 1.1 and 2.0 to their released GDS bytes and gave SIGNOFF PASS for
+`rre`, `rre-eco1`, `rre150` and `rre12`, the derivative's release run on the same build gave SIGNOFF PASS with the
+release bars, and every one of the project's own scripts passed on all four layouts (run R17).
+
+![Routed layout of rre12, Release 3.0, with its 45 spare clusters circled](doc/images/rre12_layout.png)
 
 **Release 2.0** is the 150 MHz speed grade `rre150`: revision 2 of the block (the function of Release 1.1) laid out
 afresh at a core clock of 150 MHz and an AXI clock of 75 MHz, in Release 1.0's die with the same pins, supply straps
@@ -31,9 +43,50 @@ passed (run R09). `make` still builds it, byte for byte.
 The documents are in `doc/`: the specification (`doc/specification.rst`), the interface description
 (`doc/interface.rst`), the integration notes for the chip team (`doc/integration.rst`) and the design review
 (`doc/design_review.rst`). Run records are in `runs/`, the release runs in `runs/r09_release.rst`,
-`runs/r11_eco_release.rst` and `runs/r14_grade_release.rst`.
+`runs/r11_eco_release.rst`, `runs/r14_grade_release.rst` and `runs/r17_derivative_release.rst`.
 
 ## Targets and results
+
+### Release 3.0, the twelve-channel derivative
+
+The table gives each target of the derivative (specification 12.5) against the figure of the release run R17: one
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit f2eacce with an empty build folder,
+followed by `signoff run signoff/rre12.toml --release` on the same build. The project's own scripts ran in the same
+`make signoff`.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Name | `rre12` for the GDS cell, LEF macro, Liberty cell and netlist module, instance paths as in `rre` | met in all 16 places of the 11 views | `scripts/check_views.py names` |
+| Function at N = 12 | revision 2, bit-exact with the model at `channels=12` | ten bench runs pass on RTL and netlist | signoff bench, gatesim |
+| Core clock at slow_1p08V_125C with 5% OCV | 137 MHz (7.299 ns), setup slack >= 0 | +0.493 ns | signoff slack |
+| Hold at fast_1p32V_m40C and at slow, both modes | >= 0 | +0.097 ns fast, +0.255 ns slow | signoff slack |
+| Scan shift at 25 MHz | setup and hold >= 0 | +1.209 ns setup, +0.097 ns hold | signoff slack |
+| AXI clock at 68.5 MHz, asynchronous | every crossing synchronized, bound 7.299 ns | 2,988 crossings, all passed | signoff crossings, sdc |
+| Port delays and edges | as Release 1.0 | met | signoff slack, clocks; `scripts/check_floorplan.py` |
+| Outline | 1.4:1, fixed at RTL freeze, die at most 2,170,000 um2 | 1,723.89 x 1,231.35 um (1.4000:1), 2,122,712 um2 | `scripts/check_floorplan.py`, signoff goals |
+| Utilization | 56% within 2 points | 55.66% | `scripts/check_floorplan.py`, signoff size |
+| Floorplan | specification 12.5: banks south-west, parameter SRAM north-west, stepper in the centre | banks and parameter SRAM met; stepper placed freely between the engine and the interpolator (see the open items) | `scripts/check_floorplan.py`, R15 |
+| Pipeline latency | 8 register stages, at most 16 | 8 | `scripts/pipeline_latency.py` |
+| Feedback to first affected output | <= 512 cycles at L = 40 | 511 | bench `loop_max` |
+| Throughput | 1 channel-sample per cycle | 1.0 | bench `workload` |
+| Stage balance, arithmetic stages S1, S3 to S8 | >= 60% of 7.299 ns | 71.7% to 88.2% placed, 73.8% to 85.3% routed | `scripts/stage_balance.py` |
+| Clone groups | <= 24 pins a group | 11 pins a group, 7 a net | `scripts/clone_report.py` |
+| Static IR drop | <= 2% a rail | 0.083% (1.0 mV) | signoff ir |
+| Routing layers | Metal1 to TopMetal1, TopMetal2 free | met | signoff routing |
+| DRC and LVS | clean | 0 markers with the extra rules, LVS clean | signoff drc, lvs |
+| Scan | 11 chains, ten on `clk` of at most 800 within 10%, `axi_clk` at index 10 | 714 to 715 on `clk` with the spare flops, 95 on `axi_clk` | `scripts/check_floorplan.py`, `scripts/scan_flush.py` |
+| Spare cells | about 40 clusters of 11, every register within about 150 um, one in the tap channel | 45 clusters, farthest register 134.9 um, 3 in the channel | `scripts/spare_cells.py` on the placed and finished layouts |
+| Cells | counted at the first synthesis, ceiling 78,000 | 39,010 at the first synthesis (R15), 38,142 logic cells | signoff size |
+| Clock skew, port register skew, clock slew | signoff's bars | 0.124 ns, 0.059 ns, 61 ps | signoff clocks |
+| Final netlist against the derivative's RTL | equal | rtl 7 of 7, equiv 6 of 6; the project's proof EQUIVALENT | signoff rtl, equiv; `make derivative-equivalence` |
+| Coverage, mutants | the sign-off's bars, on the derivative's sources, in CI | 100% and 100%; 100% and 100% | signoff coverage, mutants; `make ci` |
+| Test-mode views | a Liberty per corner with the `scan_en` arcs | both carry setup and hold of `scan_en` against both clocks | `scripts/check_views.py scan-enable` |
+| Power, workload at typical | against Release 1.1's 45.3 mW | 52.0 mW | signoff power |
+
+The worst setup path runs from the parameter SRAM's read data into `u_csr.read_data[31]` (+0.493 ns). The 12-way
+channel select of S1, which the plan expected to fail first, kept +0.313 ns at the trial's placement (R15), so no
+class fix and no RTL change was made, and the derivative is revision 2 with its top renamed and its defaults set to
+twelve channels and eleven chains (`derivative/rtl.patch`).
 
 ### Release 2.0, the 150 MHz grade
 
@@ -169,7 +222,41 @@ hand-off views with their check, the comparison of its abstract and feed points 
 detailed placement with the end checks, the proof and the early sign-off (`.ci/run` took 5 minutes 33 seconds on a
 clean checkout of commit d46a9c6).
 
+Closed in Release 3.0: the twelve-channel derivative `rre12` in the specification (section 12.5), the interface
+description (section 4), the integration notes (section 12) and the design review (section 5, DR-D1 to DR-D5); its
+RTL and bench as patches over revision 2 that the build applies to a copy (`derivative/`), with all ten bench runs
+at N = 12; its constraints with eleven chains, settings file, design description and sign-off configuration on the
+release's flow, with Releases 1.0, 1.1 and 2.0 still rebuilding to their released GDS bytes; spare clusters made
+in the stitch stage by a coverage rule and measured by `scripts/spare_cells.py`; the hand-off views under the
+block's own name with test-mode Liberty views and their check; the first synthesis and trial with its count of
+failing endpoints by class (R15), the first route and whole sign-off (R16) and the release run (R17); `make signoff`
+judging all four layouts; CI running the derivative's lock, design, bench, coverage and mutant checks and its flow
+through detailed placement with the end checks, the proof, the early sign-off and the spare cell check (`.ci/run`
+took 9 minutes 47 seconds on a clean checkout of commit cdacb09, 12 steps passed).
+
 Open, and listed as weaknesses:
+
+- The derivative's stepper is placed freely, not as the one block around the select in the core's centre that the
+  plan's floorplan gave it: an inclusive region that held its registers in a 760 x 540 um box at the centre took the
+  select's path into the stepper from +0.247 to -0.717 ns at the detailed placement (R15). Its registers lie
+  between the engine and the interpolator, centre and east of the core.
+- The derivative has 45 spare clusters against the plan's about 40, since the rule aims at 135 um to leave room
+  for the moves after placement. The spare flops have no tested use yet: no metal-only ECO has been made on the
+  derivative.
+- Mutant draws other than the default leave survivors on the derivative's sources that the bench does not see.
+  `signoff run signoff/rre12.toml --only mutants` caught 28 of 30 with `--seed 2`, 29 of 30 with `--seed 3` and 26
+  of 30 with `--seed 4` (after a new check of the register read latency, which the derivative's bench adds). Two
+  survivors are new at N = 12, each argued equivalent by reasoning, not proved: `passed_mask[7]` stuck at 1 in the
+  history writer (the frame start uses it only at a frame boundary, where the channel is 11), and bank 9's `p0`
+  without reset in the stepper (its gain resets to 0 and loads together with `p0`). The others are those of
+  revision 2 listed below.
+- The derivative's `saturation_hold` run needs about 787,000 cycles, 1.5 times revision 2's, since nothing can
+  preload the count.
+- The test-mode views give `scan_en` no input budget, and the view check holds them to the presence of their
+  `scan_en` arcs, not to figures from the layout. `write_timing_model` leaves out exceptions with `-through` or
+  `-to` in them, as in every view.
+- The rtl check of the derivative rests 307 of about 22,350 compare points on 20,000 random cycles (R16), with the
+  equivalence proof standing in for a full proof, as for the release.
 
 - The grade closes with +0.193 ns of setup slack in sign-off (R14), on the parameter SRAM's read paths, which the
   flow's own extraction times at +0.156 ns. The parameter SRAM's clock advance of the grade's plan (design review
@@ -242,8 +329,8 @@ hand-off views and draws the picture.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, then the grade's lock, design and bench checks and its placement with the same end checks, proof and early sign-off (5 minutes 33 seconds on a clean checkout of d46a9c6) |
-| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml`, then lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade (67 minutes on 8 threads in R14) |
+| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, then the grade's lock, design and bench checks and its placement with the same end checks, proof and early sign-off, then the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check (9 minutes 47 seconds on a clean checkout of cdacb09) |
+| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml`, lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade, then lays out the derivative and does the same with `signoff/rre12.toml`, with its proof, feed point and spare cell checks (101 minutes on 8 threads in R17) |
 | `make views` | the hand-off views in `build/rre/views/` with their check (`doc/integration.rst`) |
 | `make equivalence` | the proof chain RTL, synthesized netlist, cloned and stitched detailed placement |
 | `make eco-sources`, `eco-synth` | the revision 2 sources (the release's with `eco/*.patch` applied) in `build/rre_eco1/src/`, and their synthesis |
@@ -256,5 +343,10 @@ hand-off views and draws the picture.
 | `make grade-classes` | setup endpoints by class on the grade's placement, clock tree and finished layout |
 | `make grade-equivalence`, `grade-abstract`, `grade-feed-points` | the proof of the grade's final netlist against revision 2's RTL; its abstract and its feed points against Release 1.0's |
 | `make grade-signoff` | `signoff/rre150.toml`, the project's own scripts and the checks above on the grade |
+| `make derivative-sources`, `derivative-tests` | the derivative's sources (revision 2's with `derivative/*.patch` applied) in `build/rre12/src/`, and its ten bench runs in the simulator |
+| `make derivative-synth`, `derivative-layout` | the derivative synthesized at twelve channels and laid out by the release's stages in `build/rre12/` |
+| `make derivative-views`, `derivative-picture` | its hand-off views, test-mode views included, with their check; its picture with the spare clusters circled |
+| `make derivative-classes`, `derivative-equivalence`, `derivative-feed-points` | setup endpoints by class; the proof of its final netlist against its RTL; its feed points against the committed ones |
+| `make derivative-signoff` | `signoff/rre12.toml`, the project's own scripts, the spare cell check and the checks above on the derivative |
 
 `build/` is a work folder and is never committed.
