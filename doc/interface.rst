@@ -144,6 +144,11 @@ Saturated sample and clearing write of        The count is 1 after that cycle (r
 Read of ``SAT_COUNT`` while the count steps   The read returns the count of the core cycle that performs it,
                                               before that cycle's step, so seen from the AXI side it returns
                                               the old or the new value (revision 2).
+Feedback word waiting and clearing write of   ``fb_waited`` stays set (revision 3).
+``STATUS`` [13] in one core cycle
+Read of ``STATUS`` in the cycle in which a    The read returns ``fb_waited`` of the core cycle that performs it,
+feedback word starts to wait                  before that cycle's event, so seen from the AXI side it returns 0
+                                              or 1 (revision 3). A read from the next core cycle on returns 1.
 Write and read waiting in one ``axi_clk``     The write goes first.
 cycle
 ``enable`` cleared within a frame             The frame completes and leaves, ``out_valid`` pulses for it, and no
@@ -192,3 +197,24 @@ buffer (0x580 to 0x5FC and 0x780 to 0x7FC) are stored and read back like any oth
 never reads them. A sample with ``smp_chan`` of 12 to 15 is taken, dropped and sets ``STATUS`` [11] ``bad_channel``.
 Writes to the reserved bits of the per-channel registers are ignored, and a write of ``LOOP_LATENCY`` outside 3 to
 40 is clamped to that range.
+
+5 Revision 3 of ``rre12``
+=========================
+
+Revision 3 of ``rre12`` (specification 6.8 and 12.6) changes two register fields and nothing else. Its ports, pins,
+timing views and every other register are those of ``rre12`` in section 4.
+
+==============================  ==========================  =============================================
+Item                            ``rre12``, revision 2       ``rre12``, revision 3
+==============================  ==========================  =============================================
+``STATUS`` [13]                 reserved, reads 0           ``fb_waited``, W1C, byte 1 strobe to clear
+``CONFIG``                      0x03030C02                  0x03030C03
+==============================  ==========================  =============================================
+
+``fb_waited`` is set in every core cycle in which ``fb_valid`` is high while ``STATUS`` [3] ``engine_busy`` is high,
+and reads 1 from the next cycle. A word that is taken in the cycle it is offered, a word taken and dropped while
+rendering is disabled, and ``fb_valid`` held high in the first cycle after a core reset do not set it. A write of 1
+to bit 13 with byte 1 strobed clears it, and an event in the cycle of that write leaves it set. A core reset clears
+it and an AXI reset leaves it. Software that sees the bit knows that at least one feedback word may have reached the
+output after the 512-cycle bound.
+

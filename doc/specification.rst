@@ -188,6 +188,8 @@ Offset   Name                Access  Fields
                                      [10] ``fb_dropped`` (W1C): a feedback word arrived while rendering was disabled.
                                      [11] ``bad_channel`` (W1C): a sample carried ``smp_chan`` of N or above.
                                      [12] ``out_saturated`` (W1C, revision 2): an output sample was clamped (6.7).
+                                     [13] ``fb_waited`` (W1C, revision 3): a feedback word waited at the port while
+                                     an epoch was in progress (6.8).
                                      [19:16] ``last_seq`` (RO): sequence number of the last accepted feedback word.
 0x008    ``CHAN_ENABLE``     RW      [N-1:0] channel enable mask. Reset 0.
 0x00C    ``LOOP_LATENCY``    RW      [7:0] L in frames. A write is clamped to the legal range E to floor(504/N) - 2.
@@ -201,14 +203,15 @@ Offset   Name                Access  Fields
 0x028    ``RANGE_FLAGS``     W1C     [N-1:0] per channel, set when the delay left the range or the shift was clamped.
 0x02C    ``UNDERRUN_FLAGS``  W1C     [N-1:0] per channel, set when a tap fell outside the written window.
 0x030    ``LOADED``          RO      [N-1:0] per channel, set by the channel's first epoch load since reset.
-0x034    ``CONFIG``          RO      [7:0] version, 1 in revision 1 and 2 in revision 2. [15:8] N. [23:16] E.
-                                     [31:24] R.
+0x034    ``CONFIG``          RO      [7:0] version, 1 in revision 1, 2 in revision 2 and 3 in revision 3. [15:8] N.
+                                     [23:16] E. [31:24] R.
 0x038    ``SAT_COUNT``       RO/WC   Revision 2. [15:0] output samples clamped since the core reset or the last
                                      clearing write, holding at 65,535 (6.7). [31:16] read 0. A write that strobes
                                      byte 0 or byte 1 clears it, whatever its data.
 =======  ==================  ======  ==================================================================================
 
-Every register resets to 0 except ``LOOP_LATENCY``. In revision 1, offset 0x038 and ``STATUS`` [12] are reserved.
+Every register resets to 0 except ``LOOP_LATENCY``. In revision 1, offset 0x038 and ``STATUS`` [12] are reserved,
+and before revision 3 ``STATUS`` [13] is reserved.
 
 5.3 Parameter memory
 --------------------
@@ -415,6 +418,25 @@ core counts one event, and ``STATUS`` [12] and ``SAT_COUNT`` show it from the ne
 core performs in that cycle returns the values from before the event. An event and a W1C write of ``STATUS`` [12] in
 the same cycle leave the bit set (5.2). An event and a clearing write of ``SAT_COUNT`` in the same cycle leave the
 count at 1. Both are core registers, so a core reset clears them and an AXI reset leaves them unchanged.
+
+6.8 Feedback wait status (revision 3)
+-------------------------------------
+
+A feedback word that the unit offers while the epoch engine is busy with an epoch waits at the port, because
+``fb_ready`` stays low until that epoch ends. Its own epoch then starts late, so its first affected output sample can
+leave after the 512-cycle bound of section 9. Revision 3 records such a wait in ``STATUS`` [13] ``fb_waited``.
+
+The bit is set by every core cycle in which ``fb_valid`` is high while ``engine_busy`` (``STATUS`` [3]) is high.
+``engine_busy`` rises in the cycle after a word is taken and falls in the cycle after the epoch's last load, so a word
+that is taken at once does not set the bit, and neither does one dropped while rendering is disabled, since that
+starts no epoch. In the first cycle after a core reset ``fb_ready`` is low although the engine is idle, and
+``fb_valid`` high in that cycle does not set the bit.
+
+The bit shows in a register read from the cycle after the event. A register read that the core performs in the cycle
+of the event returns the value from before it. A write of 1 to bit 13 with byte 1 strobed clears it. A write of 0,
+or one without byte 1 strobed, leaves it. An event and a clearing write in the same cycle leave the bit set. It is a
+core register, so a core reset clears it and an AXI reset leaves it unchanged. In ``scan_mode`` the core reset pin
+drives its reset directly, as for every core register.
 
 7 Sample pipeline
 =================
@@ -909,3 +931,56 @@ Utilization, die                                55.66%, 2,122,712 um2
 Static IR drop                                  0.083%
 Power, workload at typical                      52.0 mW
 ==============================================  ==============================================
+
+12.6 Revision 3 of rre12
+------------------------
+
+Revision 3 of ``rre12`` adds ``STATUS`` [13] ``fb_waited`` (6.8) and reads 3 in ``CONFIG`` [7:0], so ``CONFIG``
+reads 0x03030C03. Nothing on the sample pipeline or the loop path changes. It is made as a metal-only ECO on the
+routed database of Release 3.0 with that release's spare cells (12.5.4): no cell is added, removed, moved or resized,
+so the base layers, the placement and the clock tree are those of Release 3.0. The RTL, model and testbench of
+revision 3 are patches over the derivative's sources, applied by make to a further copy after the derivative's own
+patches. Release 3.0 and the earlier releases keep building from the same checkout.
+
+12.6.1 Logic
+~~~~~~~~~~~~
+
+The flag is one spare flop with reset. Its Q stays in its scan chain, and its Q_N gives the inverted flag to the
+next-state logic and the read term. Its next state is built from spare gates as
+
+    D = (fb_valid & busy) | NOR(flag_n, NOR(write_status_n, NAND(hold_wstrb[1], hold_wdata[13])))
+
+with one NAND2, two NOR2 and one AND-OR of one cluster. Its reset pin moves from the cluster's tie to a leaf of
+the core flags' reset with room under the fanout of 8. The read terms join the register side of the read mux, one
+logic level ahead of the gate that selects between register value and parameter memory data, so the memory's read
+path into ``u_csr.read_data`` keeps its gates. Each term is ANDed, in inverted form, into an input of the NAND
+that ORs the register values of its bit: ``NOT(status_select & flag)`` by an AND-OR and a MUX2 for bit 13, and
+``NOT(config_select)`` by an AND-OR for bit 0. A NAND input is taken rather than the NAND's output because those
+outputs are wired partly on Metal4.
+
+The nets that the ECO reads are found by their function in the released netlist and proved by a SAT solver
+against the register-level function (the ``STATUS`` and ``CONFIG`` selects and the status write from the address,
+state and request registers), or proved to be what the register loads on a register read (the register side of
+``read_data[13]`` and ``[0]``). Register outputs and the ``fb_valid`` port are taken through any of their buffered
+copies, and the reset leaf is proved equal to the flags' reset.
+
+12.6.2 Layout
+~~~~~~~~~~~~~
+
+Eight spare cells of clusters 16, 23 and 30 are used, as the table below gives them.
+
+=========  ======================================================  ========================================
+Cluster    Cells                                                   Function
+=========  ======================================================  ========================================
+23         flop_0, nand2_0, nor2_0, nor2_1, a21o_0                 flag and its next state
+30         a21o_0, mux2_0                                          read term of ``STATUS`` [13]
+16         a21o_0                                                  read term of ``CONFIG`` [0]
+=========  ======================================================  ========================================
+
+Each tapped net keeps its released wire and gains a branch that is routed on Metal2 and Metal3 and joins it by one
+Via2 at a point of its wire that reaches its driver on Metal1 to Metal3 alone, so that no branch floats on an upper
+metal while it is made and no diode is needed. The nets whose pins move (the two term nets and the ties of the used
+cells) lie on Metal1 to Metal3 in Release 3.0 and are routed again there. Every other net is held, and the layers
+from Via3 up are those of Release 3.0. A comparison of every drawn layer of the two GDS files finds four masks
+changed, Via1, Metal2, Via2 and Metal3, within the five that the plan allowed. Metal1 is unchanged, since each Via1
+enclosure lies within the cell pin that it lands on.
