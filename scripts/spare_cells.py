@@ -30,6 +30,7 @@ ROLES            = {"nand2_0": "sg13g2_nand2_1", "nand2_1": "sg13g2_nand2_1",
                     "buf_0":   "sg13g2_buf_4",
                     "flop_0":  "sg13g2_sdfrbp_1", "flop_1": "sg13g2_sdfrbp_1"}
 TIES             = {"tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi"}
+FLOP_TIES        = {"D": "tielo", "RESET_B": "tiehi"}
 SPARE            = re.compile(r"^spare_(\d{2,})_([a-z0-9]+_\d+)$")
 REGISTER         = re.compile(r"^sg13g2_s?df")
 
@@ -58,6 +59,9 @@ class Spares:
         self.components = layout.design["components"]
         self.clusters = defaultdict(dict)
         self.unreadable = []
+        self.listed = False
+        self.list_faults = []
+        self.used = set()
         for name in sorted(self.components):
             if not name.startswith("spare_"):
                 continue
@@ -84,6 +88,12 @@ class Spares:
     def ties(self):
         return [(index, name) for index, cluster in sorted(self.clusters.items())
                 for role, name in sorted(cluster.items()) if role.split("_")[0] in TIES]
+
+    def index_of(self, name):
+        return SPARE.match(name).group(1)
+
+    def role_of(self, name):
+        return SPARE.match(name).group(2)
 
     def centre(self, index):
         points = [centre_of(self.components[name], self.layout.macros) for name in self.clusters[index].values()]
@@ -157,8 +167,9 @@ def check_count(layout, spares, netlist):
                       f"within {layout.reach:g} um"]
 
 
-def check_coverage(layout, spares, netlist):
-    centres = {index: spares.centre(index) for index in spares.clusters}
+def farthest(layout, spares, indices):
+    """Registers outside the spare cells, the farthest from its nearest cluster of indices, and those beyond reach."""
+    centres = {index: spares.centre(index) for index in indices}
     spare_names = set(spares.names())
     worst = (-1.0, None, None)
     beyond = []
@@ -175,6 +186,11 @@ def check_coverage(layout, spares, netlist):
             beyond.append(name)
     if registers == 0:
         raise CheckError("the DEF holds no register")
+    return registers, worst, beyond
+
+
+def check_coverage(layout, spares, netlist):
+    registers, worst, beyond = farthest(layout, spares, spares.clusters)
     failures = []
     if beyond:
         failures.append(f"{len(beyond)} registers lie beyond {layout.reach:g} um of every cluster, "
@@ -201,6 +217,8 @@ def check_channel(layout, spares, netlist):
 def check_gates(layout, spares, netlist):
     failures = []
     for index, name in spares.gates():
+        if name in spares.used:
+            continue
         pins = layout.macros[netlist.master(name)]["pins"]
         for pin, (direction, use) in sorted(pins.items()):
             if use != "SIGNAL":
@@ -214,7 +232,10 @@ def check_gates(layout, spares, netlist):
                 loads = loads_of(layout, net, (name, pin))
                 if loads:
                     failures.append(f"{name}/{pin} drives {len(loads)} pins on {net}")
-    return failures, [f"{len(spares.gates())} gates"]
+    note = f"{len(spares.gates())} gates"
+    if spares.listed:
+        note += f", {sum(name in spares.used for _, name in spares.gates())} listed as used"
+    return failures, [note]
 
 
 def check_ties(layout, spares, netlist):
@@ -248,7 +269,8 @@ def check_flops(layout, spares, netlist):
         raise CheckError(f"no port {ENABLE_PORT}")
     chained = chain_of(layout, netlist)
     for index, name in spares.flops():
-        for pin, kind in (("D", "tielo"), ("RESET_B", "tiehi")):
+        ties = {} if name in spares.used else FLOP_TIES
+        for pin, kind in ties.items():
             fault = tie_fault(netlist, layout.pin_of.get((name, pin)), index, [TIES[kind]])
             if fault:
                 failures.append(f"{name}/{pin} is {fault}, not on a {kind} of its cluster")
@@ -261,7 +283,112 @@ def check_flops(layout, spares, netlist):
         if name not in chained:
             failures.append(f"{name} is in no scan chain")
     chains = sorted({chained[name] for _, name in spares.flops() if name in chained})
-    return failures, [f"{len(spares.flops())} flops in chains {' '.join(map(str, chains)) or 'none'}"]
+    note = f"{len(spares.flops())} flops in chains {' '.join(map(str, chains)) or 'none'}"
+    if spares.listed:
+        note += f", {sum(name in spares.used for _, name in spares.flops())} listed as used"
+    return failures, [note]
+
+
+def check_used(layout, spares, netlist):
+    failures = list(spares.list_faults)
+    for name in sorted(spares.used):
+        if not uses_of(layout, spares, netlist, name):
+            failures.append(f"{name} is listed as used but is still on its ties with open outputs")
+
+    # Used and free cells by cluster
+    by_cluster = defaultdict(list)
+    for name in sorted(spares.used):
+        by_cluster[spares.index_of(name)].append(spares.role_of(name))
+    notes = [f"{len(spares.used)} listed cells in {len(by_cluster)} clusters"]
+    notes += [f"spare_{index}: {' '.join(roles)}" for index, roles in sorted(by_cluster.items())]
+    free = defaultdict(lambda: defaultdict(int))
+    for index, name in spares.gates() + spares.flops():
+        if name not in spares.used:
+            free[index][kind_of(spares.role_of(name))] += 1
+    kinds = list(dict.fromkeys(kind_of(role) for role in ROLES))
+    totals = {kind: sum(cluster[kind] for cluster in free.values()) for kind in kinds}
+    cells = len(spares.gates()) + len(spares.flops())
+    notes.append("free cells " + ", ".join(f"{kind} {totals[kind]}" for kind in kinds)
+                 + f", {sum(totals.values())} of {cells} in total")
+
+    # Reach of the free cells, reported only
+    gate_kinds = [kind for kind in kinds if kind != "flop" and totals[kind]]
+    measures = (("a free flop", [index for index in free if free[index]["flop"]]),
+                (f"a free gate of each kind left ({' '.join(gate_kinds)})",
+                 [index for index in free if all(free[index][kind] for kind in gate_kinds)]))
+    if not gate_kinds:
+        measures = measures[:1]
+        notes.append("no free gate left")
+    for label, indices in measures:
+        if not indices:
+            notes.append(f"no cluster holds {label}")
+            continue
+        registers, worst, beyond = farthest(layout, spares, indices)
+        notes.append(f"{len(indices)} clusters hold {label}: the farthest register {worst[1]} at {worst[0]:.1f} um "
+                     f"from spare_{worst[2]}, {len(beyond)} of {registers} beyond {layout.reach:g} um (not judged)")
+    return failures, notes
+
+
+def kind_of(role):
+    return role.split("_")[0]
+
+
+def uses_of(layout, spares, netlist, name):
+    """The pins of a spare gate or flop that leave its spare state: inputs off the ties, outputs with loads."""
+    index = spares.index_of(name)
+    flop = spares.role_of(name).startswith("flop")
+    uses = []
+    for pin, (direction, use) in sorted(layout.macros[netlist.master(name)]["pins"].items()):
+        if use != "SIGNAL":
+            continue
+        net = layout.pin_of.get((name, pin))
+        if direction == "INPUT" and (not flop or pin in FLOP_TIES):
+            masters = [TIES[FLOP_TIES[pin]]] if flop else TIES.values()
+            if tie_fault(netlist, net, index, masters):
+                uses.append(pin)
+        elif direction == "OUTPUT" and net is not None:
+            loads = loads_of(layout, net, (name, pin))
+            if flop and pin == "Q":
+                loads = [(inst, load) for inst, load in netlist.forward(net) if not chain_load(layout, inst, load)]
+            if loads:
+                uses.append(pin)
+    return uses
+
+
+def chain_load(layout, inst, pin):
+    """A load that a spare flop's Q drives as a chain member: the next scan data pin, a scan_out port or a diode."""
+    if inst == "PIN":
+        return pin.startswith("scan_out")
+    master = layout.macros[layout.design["components"][inst]["master"]]
+    return pin == "SCD" or master["class"].endswith("ANTENNACELL")
+
+
+def read_used(path, spares):
+    """Read the used spare gates and flops, one name a line, into spares, and keep the faults of the list."""
+    faults = []
+    first = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        words = text.split()
+        if len(words) != 1 or not SPARE.match(words[0]):
+            faults.append(f"line {number} is no spare cell name: {text}")
+            continue
+        name = words[0]
+        if name in first:
+            faults.append(f"line {number} lists {name} again, first on line {first[name]}")
+            continue
+        first[name] = number
+        cluster = spares.clusters.get(spares.index_of(name), {})
+        if cluster.get(spares.role_of(name)) != name or kind_of(spares.role_of(name)) in TIES:
+            faults.append(f"line {number}: {name} is no spare gate or flop of the DEF")
+            continue
+        spares.used.add(name)
+    spares.listed = True
+    spares.list_faults = faults
 
 
 def clock_fault(netlist, net):
@@ -314,19 +441,28 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=None)
     parser.add_argument("--reach", type=float, default=REACH_UM, help="register to cluster centre, um")
-    parser.add_argument("--only", default=",".join(CHECKS), help="comma-separated checks: " + ", ".join(CHECKS))
+    parser.add_argument("--only", default=",".join(CHECKS),
+                        help="comma-separated checks: " + ", ".join(CHECKS) + " (used runs whenever --used is given)")
+    parser.add_argument("--used", help="file of the spare gates and flops that an ECO has connected, one a line")
     args = parser.parse_args()
     lefs = args.lef or [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
                         os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
                         os.path.join(kit, "sg13g2_sram", "lef", floorplan.HISTORY_CELL + ".lef"),
                         os.path.join(kit, "sg13g2_sram", "lef", floorplan.PARAM_CELL + ".lef")]
     chosen = args.only.split(",")
-    unknown = [name for name in chosen if name not in CHECKS]
+    unknown = [name for name in chosen if name not in CHECKS + ("used",)]
     if unknown:
         print(f"spare_cells: FAIL: unknown checks {unknown}")
         return 1
+    if "used" in chosen and not args.used:
+        print("spare_cells: FAIL: the used check needs --used")
+        return 1
+    if args.used and "used" not in chosen:
+        chosen.append("used")
 
     print(f"spare_cells: {args.def_file}")
+    if args.used:
+        print(f"spare_cells: used cells from {args.used}")
     try:
         macros = floorplan.read_lef(lefs)
         design = floorplan.read_def(args.def_file)
@@ -334,7 +470,9 @@ def main():
         layout.reach = args.reach
         netlist = floorplan.Netlist(layout)
         spares = Spares(layout)
-    except (OSError, CheckError, floorplan.CheckError) as error:
+        if args.used:
+            read_used(args.used, spares)
+    except (OSError, UnicodeDecodeError, CheckError, floorplan.CheckError) as error:
         print(f"spare_cells: FAIL: {error}")
         return 1
 

@@ -3,7 +3,8 @@
 # make_spare_cases.py : small placed designs for spare_cells.py
 # ----------------------------------------------------------------------------
 """Write a small DEF with the history banks, eight registers on one scan chain and six spare clusters whose
-flops form a second chain, and one faulty copy of it for each spare-cell check.
+flops form a second chain, and one faulty copy of it for each spare-cell check. A further copy carries a metal-only
+ECO on three spare cells, with lists of its used cells for --used.
 
 The files are written beside this script. Run it again after changing it.
 """
@@ -42,10 +43,47 @@ PINS      = [("clk", "INPUT", 505200, 544320), ("scan_en", "INPUT", 905280, 0),
              ("scan_in[0]", "INPUT", 925440, 0), ("scan_out[0]", "OUTPUT", 935520, 0),
              ("scan_in[1]", "INPUT", 945600, 0), ("scan_out[1]", "OUTPUT", 955680, 0)]
 
+# ECO on the spare cells: an A21O of three register outputs, one of them through a spare inverter, feeds a spare
+# flop cleared by the core reset, whose Q_N drives a register. The pins named here leave their ties. The A21O is the
+# only one of the cluster in the channel, so the free gates of every kind no longer reach the registers beside it.
+ECO_NETS  = {"reg_1_q":      [("spare_00_a21o_0", "A1")],
+             "reg_2_q":      [("spare_00_a21o_0", "A2")],
+             "reg_6_q":      [("spare_02_inv_0", "A")],
+             "eco_inverted": [("spare_02_inv_0", "Y"), ("spare_00_a21o_0", "B1")],
+             "eco_flag":     [("spare_00_a21o_0", "X"), ("spare_00_flop_0", "D")],
+             "rst_n":        [("PIN", "rst_n"), ("spare_00_flop_0", "RESET_B")],
+             "eco_flag_n":   [("spare_00_flop_0", "Q_N"), ("reg_3", "D")]}
+
+# Each of these cells leaves its spare state by one pin alone: a gate input, a gate output, a flop's D, RESET_B,
+# Q_N, or a Q that drives a register besides the next flop of its chain.
+PARTIAL_NETS = {"reg_7_q":           [("spare_05_nand2_0", "A")],
+                "partial_y":         [("spare_05_nand2_1", "Y"), ("reg_6", "D")],
+                "reg_5_q":           [("spare_04_flop_1", "D")],
+                "rst_n":             [("PIN", "rst_n"), ("spare_04_flop_0", "RESET_B")],
+                "partial_q_n":       [("spare_05_flop_1", "Q_N"), ("reg_7", "D")],
+                "spare_05_flop_0_q": [("reg_0", "D")]}
+ECO_PIN   = ("rst_n", "INPUT", 965760, 0)
+
+# Lists of used cells, the first matching its layout and each other with one fault
+USED      = ["spare_00_a21o_0", "spare_02_inv_0", "spare_00_flop_0"]
+USED_LISTS = {"spare_used.txt":          USED,
+              "spare_used_unlisted.txt": USED[:2],
+              "spare_used_idle.txt":     USED + ["spare_01_mux2_0"],
+              "spare_used_idle_flop.txt": USED + ["spare_01_flop_0"],
+              "spare_used_line.txt":     USED[:2] + [USED[2] + " # reset flag"],
+              "spare_used_twice.txt":    USED + [USED[0]],
+              "spare_used_unknown.txt":  USED + ["spare_09_nand2_0"],
+              "spare_used_tie.txt":      USED + ["spare_00_tielo_0"],
+              "spare_partial.txt":       ["spare_05_nand2_0", "spare_05_nand2_1", "spare_04_flop_1", "spare_04_flop_0",
+                                          "spare_05_flop_1", "spare_05_flop_0"]}
+
 
 def build(fault=None):
     clusters = list(CLUSTERS)
     registers = list(REGISTERS)
+    eco = {"used": ECO_NETS, "partial": PARTIAL_NETS}.get(fault, {})
+    pins = PINS + [ECO_PIN] if eco else PINS
+    moved = {load for loads in eco.values() for load in loads if load[0].startswith("spare_")}
     status = {}
     if fault == "count":
         clusters = clusters[:4]
@@ -85,8 +123,8 @@ def build(fault=None):
                    for name, master, x, y in cells]
     lines += [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
 
-    lines.append(f"PINS {len(PINS)} ;")
-    for name, direction, x, y in PINS:
+    lines.append(f"PINS {len(pins)} ;")
+    for name, direction, x, y in pins:
         lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
         lines.append(f"      + PORT + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + FIXED ( {x} {y} ) N ;")
     lines.append("END PINS")
@@ -115,9 +153,12 @@ def build(fault=None):
                     loads = loads + [("inv_0", "A")]
             net = nets.setdefault(f"{prefix}_{tie}_net", [])
             net.insert(0, f"( {prefix}_{tie} {TIE_PINS[master]} )")
-            net += [f"( {prefix}_{role} {pin} )" for role, pin in loads if f"{prefix}_{role}" in present]
+            net += [f"( {prefix}_{role} {pin} )" for role, pin in loads
+                    if f"{prefix}_{role}" in present and (f"{prefix}_{role}", pin) not in moved]
     if fault == "output":
         nets["reg_3_d"] = ["( spare_03_nand2_0 Y )", "( reg_3 D )"]
+    for name, loads in eco.items():
+        nets.setdefault(name, []).extend(f"( {inst} {pin} )" for inst, pin in loads)
 
     lines.append(f"NETS {len(nets)} ;")
     for name, connections in nets.items():
@@ -138,10 +179,15 @@ def main():
              "spare_ties.def": "ties",
              "spare_output.def": "output",
              "spare_placed.def": "placed",
-             "spare_flop.def": "flop"}
+             "spare_flop.def": "flop",
+             "spare_used.def": "used",
+             "spare_partial.def": "partial"}
     for name, fault in cases.items():
         with open(os.path.join(HERE, name), "w") as handle:
             handle.write(build(fault))
+    for name, cells in USED_LISTS.items():
+        with open(os.path.join(HERE, name), "w") as handle:
+            handle.write("# Written by make_spare_cases.py; do not edit.\n\n" + "\n".join(cells) + "\n")
 
 
 if __name__ == "__main__":
