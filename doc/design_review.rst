@@ -240,3 +240,62 @@ The same reading found no failing case in the area and die estimate, the feedbac
 with E = R = 3, the history addressing up to word 191, the parameter memory's 96 of 128 words a buffer, the register
 field widths, the reset lengths and the north pin pitch. The ``rtl`` check of R15 rests 305 of its 22,355 compare
 points on 20,000 random cycles rather than on a proof.
+
+6 Findings on revision 3 of the derivative
+==========================================
+
+Revision 3 of ``rre12`` is made as a metal-only ECO on Release 3.0's routed database with its spare cells
+(specification 12.6). Its plan was reviewed before the work by a reviewer who had no part in it, who read the
+requirements, the plan, and the released sources, make rules, flow and check scripts, sign-off configurations and
+run records of Release 3.0, and worked the ECO through them by reading (DR-M1 to DR-M4). DR-M5 to DR-M7 were found
+while the ECO was built. Runs are named in the ECO's run records (R18 and R19).
+
+======  ========  ===================================================  ======================================  ==============================
+ID      Severity  Failing case                                         Fix                                     Covered by
+======  ========  ===================================================  ======================================  ==============================
+DR-M1   high      The revision 3 patches were planned in ``eco/``.     The patches stand in ``eco/rre12/``,    ``make signoff`` rebuilding
+                  Release 1.1's make rule applies every                which the wildcard does not reach, and  Releases 1.0, 1.1, 2.0 and 3.0
+                  ``eco/*.patch`` to the copy that Releases 1.1, 2.0   make applies them to a further copy     to their released GDS (R19)
+                  and 3.0 build from, so a patch naming              after the derivative's patches.
+                  ``rtl/rre12.sv`` stops all three builds and one on
+                  shared files turns each into revision 3.
+DR-M2   high      The layout proof pairs registers by name, with       The plan writes a hint that pairs the   the ECO's own equivalence
+                  hints for clones only. The used spare flop keeps     used flop with the revision 3 register  proof, EQUIVALENT; sign-off
+                  its name and now drives the read path and its own    (``u_csr.fb_waited_flag``), which the   ``equiv`` and ``rtl`` (R18,
+                  next state, so it and the new register stay          checker proves like the clone hints.    R19)
+                  unpaired and the checker ends undecided.
+DR-M3   high      The routed ECO scripts of Release 1.1 destroy each   Tapped nets keep their released wire.   sign-off ``frozen`` with the
+                  touched net's wire and route it again on Metal2 to   Each gains a branch, routed alone on    held layers, ``antenna`` and
+                  Metal5, so tapped nets that reach across the core    Metal2 and Metal3, that joins it by     ``drc``; the strict antenna
+                  come back partly on Metal4 and Metal5 and fail the   one Via2 on its driver side (reached    deck on the ECO's GDS (R18)
+                  held layers, and without diodes a branch joined      from the driver on Metal1 to Metal3
+                  only above Metal3 can break the antenna rule.        alone).
+DR-M4   medium    The spare-cell script requires every spare gate's    ``scripts/spare_cells.py --used`` takes ``spare_cells.py`` on the ECO
+                  inputs on ties and its output open, and the flops'   the ECO's list of used cells, counts    layout with the list (R18);
+                  D and reset on ties, so it fails the ECO layout,     them in the mix, skips their tie and    cases with a used cell left
+                  and leaving the used cells out fails the mix.        open-output checks, fails a listed      off the list and a listed cell
+                                                                       cell that is unused, and reports the    unused, both failing (CI step
+                                                                       free cells and their reach.             ``ci-spare-cases``)
+DR-M5   medium    The register side of ``read_data[13]`` and           The new term joins the OR one level     plan proofs ``read_side_13``
+                  ``read_data[0]`` (the input of the gate that joins   lower, ANDed into a NAND input whose    and ``read_side_0``; the
+                  the memory data) comes from NAND gates whose         wire lies on Metal1 to Metal3 alone.    ECO's equivalence proof;
+                  outputs are wired partly on Metal4. Moving their                                             ``revision3-read-path``
+                  load to a spare gate reroutes them whole, above                                              (0.496 ns before and after)
+                  Metal3.
+DR-M6   medium    In a trial, a join pin that lay within spacing of a  The plan keeps each join pin 0.26 um    sign-off ``frozen`` (R18)
+                  held net's Via3 made the router move that via stack  clear of other metal on its layer and
+                  to make way, on Metal3 to Metal5, although the net   no other Via2 cut within 0.315 um of
+                  was marked dont_touch.                               the join.
+DR-M7   low       The router moved one held net (``net2946``, beside   The route stage's DEF is taken whole,   sign-off ``frozen`` figure
+                  cluster 30) on Metal2 and Metal3 to make way for a   so the moved wire is kept, and the net  ``nets_rerouted`` 25 against
+                  new branch. A splice of only the ECO's own nets      counts among the rerouted nets.         61 (R18)
+                  would have left its old wire under the new one.
+======  ========  ===================================================  ======================================  ==============================
+
+The same reading found no failing case in ``STATUS`` bit 13 being free in revision 2, ``busy`` against ``fb_ready``
+low after a core reset, the same-cycle rule, the reset behaviour, ``CONFIG`` changing only in bit 0, the register-side
+merge leaving the memory path and the held data alone, the crossing bound, and keeping the clock tree. Of the two
+cases the plan named as suspected, the first did not occur: select nets of ``STATUS`` and ``CONFIG`` survive in the
+released netlist (the plan's proofs find ``STATUS`` in both polarities and ``CONFIG`` inverted), so no decode was
+rebuilt. The second, the used flop's clock arrival against the port-register band, is judged by the ``clocks``
+check (R18).

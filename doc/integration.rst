@@ -411,3 +411,30 @@ both clocks at 40 ns) with ``scan_en`` left free, so they carry the setup and ho
 clocks. They serve only the chip's scan test timing, and must not be used in its functional timing, where they
 would add paths that only shift mode has. The view check fails a functional view with any ``scan_en`` arc, and a
 test view without setup and hold arcs of ``scan_en`` against both clocks.
+
+13 Revision 3 of rre12
+======================
+
+Revision 3 of ``rre12`` adds ``STATUS`` [13] ``fb_waited`` and reads 0x03030C03 in ``CONFIG`` (the interface
+description, section 5, and the specification, 6.8 and 12.6). It is a metal-only change of Release 3.0. The macro's
+name, outline, pins, placement, supplies and clock tree are those of section 12, and a chip that holds Release 3.0
+takes revision 3 by exchanging the masks in the table below.
+
+===========  =====================================================================
+Masks        State in revision 3
+===========  =====================================================================
+Via1         changed
+Metal2       changed
+Via2         changed
+Metal3       changed
+Metal1       as in Release 3.0: the Via1 enclosures lie within the cells' pins
+Via3 and up  as in Release 3.0 (Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1)
+Base layers  as in Release 3.0 (wells, diffusion, poly, contacts), fill included
+===========  =====================================================================
+
+The views are built by ``make revision3-views`` into ``build/rre12_eco1/views/`` under the names of section 12.5 and
+checked as those are. The abstract equals Release 3.0's in size, pins, directions, layers and shapes, and only the
+antenna figures of the nets that changed may differ. The timing views follow the changed wiring, and the ports'
+arcs stay within the budgets of section 5. The test-mode views, the scan chains (count, lengths and order) and the
+feed points of the grid are those of Release 3.0. Eight of the 495 spare gates and flops are used, in clusters 16,
+23 and 30, so 487 stay free for later changes.
