@@ -984,3 +984,25 @@ cells) lie on Metal1 to Metal3 in Release 3.0 and are routed again there. Every 
 from Via3 up are those of Release 3.0. A comparison of every drawn layer of the two GDS files finds four masks
 changed, Via1, Metal2, Via2 and Metal3, within the five that the plan allowed. Metal1 is unchanged, since each Via1
 enclosure lies within the cell pin that it lands on.
+
+12.6.3 Sign-off
+~~~~~~~~~~~~~~~
+
+Release 3.1 is revision 3 of commit dab0f2b, built by one ``make signoff`` on a clean checkout with an empty build
+folder together with Releases 1.0, 1.1, 2.0 and 3.0, which came out at their released GDS bytes, and signed off under
+``signoff/rre12_eco1.toml`` with Release 3.0's final DEF as its frozen start (run R19). The figures of that run
+are given in the table below.
+
+==============================================  ==============================================
+Figure                                          R19
+==============================================  ==============================================
+Cells added, removed, moved, resized            0, 0, 0, 0
+Nets rerouted                                   25
+Layers from Via3 up, base layers, clock tree    unchanged
+Setup slack, slow corner                        +0.493 ns (parameter SRAM to ``u_csr.read_data[31]``)
+Hold slack, fast and slow corner                +0.097 ns, +0.255 ns
+Scan shift, setup and hold                      +1.207 ns, +0.097 ns
+Strict antenna deck                             0 violations
+Power, workload at typical                      52.0 mW
+==============================================  ==============================================
+

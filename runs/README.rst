@@ -31,6 +31,7 @@ R15    derivative trial, N = 12, 4ea3e88  finish          +0.446    0      +0.09
 R16    derivative first route, 0220aa3    sign-off        +0.499    0      +0.089                0      1,144,629 (55.6%)
 R17    Release 3.0 derivative, f2eacce    sign-off        +0.493    0      +0.097    1 edge      0      1,146,250 (55.7%)
 R18    first metal-only ECO of rre12      sign-off        +0.493    0      +0.097                0      1,146,250 (55.7%)
+R19    Release 3.1 ECO of rre12, dab0f2b  sign-off        +0.493    0      +0.097                0      1,146,250 (55.7%)
 =====  =================================  ==============  ========  =====  ========  ==========  =====  ====================
 
 Areas hold the standard cells and the five SRAMs, fill aside. The DRC column of R03 is the router's own count, and
@@ -42,5 +43,5 @@ areas add the ECO's 167 and 194 cells. R12 to R14 are the 150 MHz grade, timed a
 the flow's own after the clock tree's repair, and R13's and R14's the sign-off's. R15 and R16 are the
 twelve-channel derivative at 7.299 ns: R15's figures are the flow's own at the finish stage of the estimated
 outline, and R16's and R17's the sign-off's at the fixed outline. Its router's own count of violations stands in R15's DRC
-column. R18 is revision 3 of the derivative as a metal-only ECO on R17's routed database, with no cell added, so
-its area is R17's and its route stage reports no overflow.
+column. R18 and R19 are revision 3 of the derivative as a metal-only ECO on R17's routed database, with no cell added,
+so their area is R17's and their route stage reports no overflow.

@@ -44,6 +44,21 @@ rre12,setup_slack_ns,0.49319
 rre12,synth_cells,39005
 rre12,timed_endpoints,42153
 rre12,wire_length_um,2.45227e+06
+rre12-eco1,bench_channel_samples_per_cycle,1
+rre12-eco1,bench_feedback_latency_cycles,511
+rre12-eco1,cell_area_um2,866679
+rre12-eco1,core_area_um2,2.05945e+06
+rre12-eco1,die_area_um2,2.12271e+06
+rre12-eco1,excepted_endpoints,14106
+rre12-eco1,exceptions,10
+rre12-eco1,hold_slack_ns,0.097134
+rre12-eco1,max_delays_ns,7.299
+rre12-eco1,period_ns,7.299
+rre12-eco1,power_mw,52.0402
+rre12-eco1,setup_slack_ns,0.493038
+rre12-eco1,synth_cells,39239
+rre12-eco1,timed_endpoints,42157
+rre12-eco1,wire_length_um,2.4551e+06
 rre150,bench_channel_samples_per_cycle,1
 rre150,bench_feedback_latency_cycles,511
 rre150,cell_area_um2,716176

@@ -2,17 +2,29 @@
 
 Sardonyx-RRE is a closed-loop GNSS re-rendering engine, hardened as one flat block `rre` on IHP SG13G2 at 137 MHz,
 as a second macro of the same block and outline at 150 MHz, and as a twelve-channel macro `rre12` of its own
-outline at 137 MHz.
+outline at 137 MHz, whose revision 3 is a metal-only change.
 It delays, Doppler-shifts, scales and sums eight satellite channels of clean baseband to match where a unit under test
 reports it is, and corrects each channel's cubic delay polynomial once per feedback epoch. The block holds about
 35,000 synthesized cells, four two-port 256 x 16 history SRAMs and one 256 x 32 parameter SRAM, in a die of
 1,596.91 x 1,140.65 um (1.4:1).
 
+**Release 3.1** is revision 3 of `rre12`, made as a metal-only ECO on the routed database of Release 3.0 with its
+spare cells: `STATUS[13]` `fb_waited` records a feedback word that waited at the port during an epoch, and `CONFIG`
+reads 0x03030C03. Eight spare cells of three clusters are reconnected and no cell is added, removed, moved or
+resized, so Release 3.0's base layers, placement and clock tree stand. Four masks change, Via1, Metal2, Via2 and
+Metal3, and Metal1 and every layer from Via3 up are as released. It is commit dab0f2b, and the commits after it change only the run
+records and documents. It is signed off: one `make signoff` on a clean checkout with an empty build folder rebuilt
+Releases 1.0, 1.1, 2.0 and 3.0 to their released GDS bytes and gave SIGNOFF PASS for `rre`, `rre-eco1`, `rre150`,
+`rre12` and `rre12-eco1`, the ECO's release run on the same build gave SIGNOFF PASS with the release bars, and every
+one of the project's own scripts passed on all five layouts (run R19).
+
+![Routed layout of rre12, revision 3, with the three used spare clusters in yellow](doc/images/rre12_eco1_layout.png)
+
 **Release 3.0** is the twelve-channel derivative `rre12`: revision 2 of the block at twelve channels, the count
 that the specification planned, hardened as a second macro of its own name and outline for the rig ASIC's other RF
 band, with spare cells for metal-only ECOs after its release. It keeps the ports, clocks, modes, budgets and SRAMs
-of Release 1.0 in a die of 1,723.89 x 1,231.35 um (1.4:1) and has eleven scan chains. It is commit f2eacce, and the
-commits after it change only the run records and documents. It is signed off: one `make signoff` on a clean checkout
+of Release 1.0 in a die of 1,723.89 x 1,231.35 um (1.4:1) and has eleven scan chains. It is commit f2eacce, and
+`make` still builds it byte for byte; the later commits add revision 3 beside it. It is signed off: one `make signoff` on a clean checkout
 with an empty build folder rebuilt Releases 1.0, 1.1 and 2.0 to their released GDS bytes and gave SIGNOFF PASS for
 `rre`, `rre-eco1`, `rre150` and `rre12`, the derivative's release run on the same build gave SIGNOFF PASS with the
 release bars, and every one of the project's own scripts passed on all four layouts (run R17).
@@ -43,9 +55,37 @@ passed (run R09). `make` still builds it, byte for byte.
 The documents are in `doc/`: the specification (`doc/specification.rst`), the interface description
 (`doc/interface.rst`), the integration notes for the chip team (`doc/integration.rst`) and the design review
 (`doc/design_review.rst`). Run records are in `runs/`, the release runs in `runs/r09_release.rst`,
-`runs/r11_eco_release.rst`, `runs/r14_grade_release.rst` and `runs/r17_derivative_release.rst`.
+`runs/r11_eco_release.rst`, `runs/r14_grade_release.rst`, `runs/r17_derivative_release.rst` and
+`runs/r19_eco12_release.rst`.
 
 ## Targets and results
+
+### Release 3.1, revision 3 of rre12 as a metal-only ECO
+
+The table gives each target of the ECO against the figures of the release run R19: one `make signoff THREADS=8
+SIGNOFF_ARGS=--record` on a clean checkout of commit dab0f2b with an empty build folder, followed by `signoff run
+signoff/rre12_eco1.toml --release` and `make revision3-antenna` on the same build. Every target of Release 3.0's table below
+holds on it as well; the rows are those that the ECO adds or that it could change.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Function | revision 3 at N = 12, bit-exact with the model; every bench run plus `fb_waited` | all 11 runs pass on RTL and netlist; `CONFIG` 0x03030C03 | signoff bench, gatesim |
+| Cells | 0 added, removed, moved, resized | 0, 0, 0, 0; 8 spare cells reconnected | signoff frozen, goals |
+| Nets rerouted | at most 61 (the plan's bound) | 25 | signoff goals |
+| Base layers, placement, ports, pin order, pins, outline, clock tree | as Release 3.0's final DEF | 0 changes | signoff frozen |
+| Masks | at most Metal1 to Metal3 with Via1 and Via2; Via3 and up held | Via1, Metal2, Via2, Metal3 changed; held layers 0 changes | `make revision3-masks`, signoff frozen |
+| Setup at slow with 5% OCV, 7.299 ns | >= 0 | +0.493 ns | signoff slack |
+| Hold at fast and slow, both modes | >= 0 | +0.097 ns fast, +0.255 ns slow | signoff slack |
+| Scan shift | setup and hold >= 0 | +1.207 ns, +0.097 ns | signoff slack |
+| Memory read path into `u_csr.read_data` | gains no gate | +0.496 ns before and after, same gates | `make revision3-read-path` |
+| Port register | the used flop within the `clocks` band | 164th port register of `clk`, band figure 0.059 ns as before | signoff clocks |
+| Scan | chain count, lengths and order as Release 3.0 | 11 chains, 714 to 715 and 95, flushed; the used flop in `clk` chain 7 | `scripts/scan_flush.py`, `scripts/check_floorplan.py` |
+| Equivalence | `equiv` with the resynthesized revision 3, `rtl` with its sources; own proof with the spare-flop hint | equiv 6 of 6, rtl 7 of 7; EQUIVALENT | signoff equiv, rtl; `make revision3-equivalence` |
+| Spare cells | used cells listed by cluster; the script passes with the list and unchanged on Release 3.0 | 9 checks pass, 487 cells free | `scripts/spare_cells.py --used` |
+| Antenna without diodes | sign-off antenna; the strict deck run and recorded | passed; strict deck 0 violations | signoff antenna; `make revision3-antenna` |
+| IR, DRC, LVS, slew, fanout | as Release 3.0 | 0.083%, 0 markers, clean, 61 ps, met | signoff ir, drc, lvs, clocks, electrical |
+| Coverage, mutants | on revision 3's sources, in CI | 100% and 100%; 30 of 30 and 20 of 20 | signoff coverage, mutants; `make ci` |
+| Abstract | Release 3.0's but for antenna figures | equal | `scripts/check_views.py same-abstract` |
 
 ### Release 3.0, the twelve-channel derivative
 
@@ -234,15 +274,39 @@ judging all four layouts; CI running the derivative's lock, design, bench, cover
 through detailed placement with the end checks, the proof, the early sign-off and the spare cell check (`.ci/run`
 took 9 minutes 47 seconds on a clean checkout of commit cdacb09, 12 steps passed).
 
+Closed in Release 3.1: revision 3 of `rre12` in the specification (6.8, the register table and 12.6), the
+interface description (section 3's rows for an event in the cycle of a clearing write or a read, and section 5), the
+integration notes (section 13, the masks that change) and the design review (section 6, DR-M1 to DR-M7); its RTL,
+model and bench as patches in `eco/rre12/`, applied after the derivative's to a further copy, with the bench's new
+`fb_waited` run; the ECO as scripted stages on Release 3.0's routed database (`flow/eco12/`: taps found by function
+and proved, spare cells chosen by distance, driver-side joins, routing of the branches alone on Metal2 and Metal3,
+splice, finish); `signoff/rre12_eco1.toml` with its frozen table and goals; `scripts/spare_cells.py --used`; the
+own checks of the equivalence with the spare-flop hint, the abstract, the memory read path and the masks, and the
+strict antenna deck; the views under `rre12`; `make signoff` judging all five layouts; CI running revision 3's lock,
+design, bench, coverage and mutant checks (`.ci/run` took 13 minutes 30 seconds on a clean checkout of commit dab0f2b, on seven cores beside the release run, 15 steps passed).
+
 Open, and listed as weaknesses:
+
+- The router moved one held net of Release 3.0, `net2946` beside cluster 30, on Metal2 and Metal3 to make way for a
+  branch (DR-M7). It is counted among the 25 rerouted nets, and no layer from Via3 up changed.
+- The bench's same-cycle check of a clearing write against an event assumes that a read and a write presented at
+  the same AXI edge are performed in the same core cycle, which the interface gives as one path but does not state
+  in those words. The end of the busy period (an offer in its last cycle against the first ready cycle) is not swept
+  cycle by cycle. No drawn mutant fell in revision 3's new logic, so its bench checks rest on eight deliberate
+  breaks of the RTL, each caught, not on the mutant draw.
+- `scripts/spare_cells.py` does not check the outputs of an unlisted spare flop, and its `used` check passes a
+  listed cell that is only partly connected.
+- The strict antenna deck runs outside `make signoff` (`make revision3-antenna`, about 10 minutes), as a recorded
+  figure rather than a sign-off check.
+- The rtl check of revision 3 rests 294 of 22,316 compare points on 20,000 random cycles (R18), with the project's
+  proof standing in for a full proof.
 
 - The derivative's stepper is placed freely, not as the one block around the select in the core's centre that the
   plan's floorplan gave it: an inclusive region that held its registers in a 760 x 540 um box at the centre took the
   select's path into the stepper from +0.247 to -0.717 ns at the detailed placement (R15). Its registers lie
   between the engine and the interpolator, centre and east of the core.
 - The derivative has 45 spare clusters against the plan's about 40, since the rule aims at 135 um to leave room
-  for the moves after placement. The spare flops have no tested use yet: no metal-only ECO has been made on the
-  derivative.
+  for the moves after placement.
 - Mutant draws other than the default leave survivors on the derivative's sources that the bench does not see.
   `signoff run signoff/rre12.toml --only mutants` caught 28 of 30 with `--seed 2`, 29 of 30 with `--seed 3` and 26
   of 30 with `--seed 4` (after a new check of the register read latency, which the derivative's bench adds). Two
@@ -329,8 +393,8 @@ hand-off views and draws the picture.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, then the grade's lock, design and bench checks and its placement with the same end checks, proof and early sign-off, then the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check (9 minutes 47 seconds on a clean checkout of cdacb09) |
-| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml`, lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade, then lays out the derivative and does the same with `signoff/rre12.toml`, with its proof, feed point and spare cell checks (101 minutes on 8 threads in R17) |
+| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, then the grade's lock, design and bench checks and its placement with the same end checks, proof and early sign-off, then the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, then revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases and the antenna report case (13 minutes 30 seconds on seven cores on a clean checkout of dab0f2b) |
+| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml`, lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade, then lays out the derivative and does the same with `signoff/rre12.toml`, with its proof, feed point and spare cell checks, then makes revision 3 as the metal-only ECO on the derivative's routed database and does the same with `signoff/rre12_eco1.toml`, with its proof, abstract, read path, mask and spare cell checks (127 minutes on 8 threads in R19) |
 | `make views` | the hand-off views in `build/rre/views/` with their check (`doc/integration.rst`) |
 | `make equivalence` | the proof chain RTL, synthesized netlist, cloned and stitched detailed placement |
 | `make eco-sources`, `eco-synth` | the revision 2 sources (the release's with `eco/*.patch` applied) in `build/rre_eco1/src/`, and their synthesis |
@@ -348,5 +412,11 @@ hand-off views and draws the picture.
 | `make derivative-views`, `derivative-picture` | its hand-off views, test-mode views included, with their check; its picture with the spare clusters circled |
 | `make derivative-classes`, `derivative-equivalence`, `derivative-feed-points` | setup endpoints by class; the proof of its final netlist against its RTL; its feed points against the committed ones |
 | `make derivative-signoff` | `signoff/rre12.toml`, the project's own scripts, the spare cell check and the checks above on the derivative |
+| `make revision3-sources`, `revision3-tests`, `revision3-synth` | revision 3's sources (the derivative's with `eco/rre12/*.patch` applied) in `build/rre12_eco1/src/`, its eleven bench runs, and its synthesis |
+| `make revision3-layout` | the plan, route, splice and finish stages of `flow/eco12/` on the derivative's routed database, to `build/rre12_eco1/final.*` |
+| `make revision3-views`, `revision3-picture` | revision 3's hand-off views under `rre12` with their check; its picture with the used clusters in yellow |
+| `make revision3-equivalence`, `revision3-abstract`, `revision3-read-path`, `revision3-masks` | the proof of the ECO's netlist against revision 3 with the spare-flop hint; its abstract against Release 3.0's; the memory read path before and after; the drawn layers that changed |
+| `make revision3-antenna` | the strict copy of the kit's antenna deck on the ECO's GDS (about 10 minutes, outside `make signoff`) |
+| `make revision3-signoff` | `signoff/rre12_eco1.toml`, the project's own scripts and the checks above on revision 3 |
 
 `build/` is a work folder and is never committed.
