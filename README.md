@@ -283,7 +283,7 @@ and proved, spare cells chosen by distance, driver-side joins, routing of the br
 splice, finish); `signoff/rre12_eco1.toml` with its frozen table and goals; `scripts/spare_cells.py --used`; the
 own checks of the equivalence with the spare-flop hint, the abstract, the memory read path and the masks, and the
 strict antenna deck; the views under `rre12`; `make signoff` judging all five layouts; CI running revision 3's lock,
-design, bench, coverage and mutant checks (`.ci/run` took 13 minutes 30 seconds on a clean checkout of commit dab0f2b, on seven cores beside the release run, 15 steps passed).
+design, bench, coverage and mutant checks (`.ci/run` took 10 minutes 24 seconds on a clean checkout of commit 5448242, 15 steps passed).
 
 Open, and listed as weaknesses:
 
@@ -393,7 +393,7 @@ hand-off views and draws the picture.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, then the grade's lock, design and bench checks and its placement with the same end checks, proof and early sign-off, then the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, then revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases and the antenna report case (13 minutes 30 seconds on seven cores on a clean checkout of dab0f2b) |
+| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, then the grade's lock, design and bench checks and its placement with the same end checks, proof and early sign-off, then the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, then revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases and the antenna report case (10 minutes 24 seconds on a clean checkout of 5448242) |
 | `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml`, lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade, then lays out the derivative and does the same with `signoff/rre12.toml`, with its proof, feed point and spare cell checks, then makes revision 3 as the metal-only ECO on the derivative's routed database and does the same with `signoff/rre12_eco1.toml`, with its proof, abstract, read path, mask and spare cell checks (127 minutes on 8 threads in R19) |
 | `make views` | the hand-off views in `build/rre/views/` with their check (`doc/integration.rst`) |
 | `make equivalence` | the proof chain RTL, synthesized netlist, cloned and stitched detailed placement |
