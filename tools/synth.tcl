@@ -55,6 +55,13 @@ if {$sdc_file ne "-"} {
 # Synthesis
 # ============================================================================
 
+# A build's own options, such as the inferred clock gates of the low-power layout, stand in a file that the build
+# names. Its proof then needs the hints on the gated registers.
+set options_file [expr {[info exists ::env(RRE_SYNTH_OPTIONS)] ? $::env(RRE_SYNTH_OPTIONS) : ""}]
+if {$options_file ne ""} {
+    source $options_file
+}
+
 synthesize -stages $out_dir/stages
 
 report_results                         > $out_dir/results.txt
@@ -63,4 +70,7 @@ report_estimate -path_count 4          > $out_dir/estimate.txt
 report_checks -path_count 20 -group_path_count 5 > $out_dir/paths.txt
 
 write_netlist $out_dir/$top.v
+if {$options_file ne ""} {
+    write_hints $out_dir/hints
+}
 write_reference -findings $out_dir/reference.findings $out_dir/reference.v

@@ -17,7 +17,7 @@ SYNTHESIS_LIBS   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
                     $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # $(call synthesize,folder,top,channels,sdc,files)
-synthesize = THREADS=$(THREADS) $(SYNTHESIS) --run-record $(1)/run.json $(SYNTHESIS_SCRIPT) \
+synthesize = THREADS=$(THREADS) RRE_SYNTH_OPTIONS=$(SYNTH_OPTIONS) $(SYNTHESIS) --run-record $(1)/run.json $(SYNTHESIS_SCRIPT) \
              $(1) $(2) $(3) $(4) $(5) > $(1)/synth.log 2>&1
 
 # ============================================================================
