@@ -2,7 +2,7 @@
 # commands.mk : the commands that the build needs, and their check
 # ----------------------------------------------------------------------------
 
-REQUIRED_COMMANDS := signoff $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE) python3
+REQUIRED_COMMANDS := signoff $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE) python3 sby yosys z3
 
 .PHONY: check-tools
 check-tools:
