@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 load_design detail_place
 set block [ord::get_db_block]
+set power_priced [price_power]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjust {
@@ -76,10 +77,6 @@ detailed_placement
 # Clock trees
 # ============================================================================
 
-# The kit's Liberty limits every pin to a fanout of 8, clock nets included.
-set cts_cluster_size   8
-set cts_max_skew       0.15
-
 set_cts_config -sink_clustering_size $cts_cluster_size
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 
@@ -116,24 +113,37 @@ read_sdc $sdc_file
 # Timing repair
 # ============================================================================
 
-set setup_margin       0.10
-set hold_margin        0.10
-
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $tree_setup_margin -skip_pin_swap
+
+# Power recovery resizes and removes cells, so the spare flops, free until the tree stood, are kept from it as their
+# gates and ties already are. Recovery then gives slack to power down to the floor that later ECOs keep.
+if {$power_priced} {
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    if {$power_recovery > 0} {
+        repair_timing -recover_power $power_recovery -setup_margin $power_slack_floor
+    }
+}
 
 # The shift paths from each scan flop to the next are timed only with scan_en
 # free, and hold repair must see them too. The hold margin of 0.1 ns covers the
 # SRAMs' input hold, which the wires after routing move most.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $tree_hold_margin
 read_sdc $sdc_file
 
 detailed_placement
 check_placement -report_file_name $report_dir/clock_tree_placement.rpt
 estimate_parasitics -placement
+if {$power_priced} {
+    report_workload_power $report_dir/clock_tree_power.rpt
+}
 
 # ============================================================================
 # Reports

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 load_design scan_stitch
 set block [ord::get_db_block]
+price_power
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjust {

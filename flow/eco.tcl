@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 load_design detail_route
 set block [ord::get_db_block]
+price_power
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjust {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -35,9 +36,6 @@ proc layout_state {} {
 # The extracted wires time the repair. Sign-off reads the slow corner with
 # more resistance and capacitance than the rules' nominal values, so setup
 # keeps a margin for that.
-set setup_margin 0.15
-set hold_margin  0.05
-
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_routed.spef
@@ -58,10 +56,10 @@ lassign [layout_state] pins_before places_before
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 read_sdc $sdc_file
 detailed_placement
 check_placement -report_file_name $report_dir/eco_placement.rpt

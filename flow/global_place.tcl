@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 load_design scan_swap
+price_power
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjust {

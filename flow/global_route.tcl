@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 load_design clock_tree
+price_power
 
 # Signals and clocks keep to Metal2 to Metal5, under the TopMetal1 straps.
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -31,17 +32,14 @@ report_worst_slack -min -digits 3 >> $report_file
 # Repair on the routes
 # ============================================================================
 
-set setup_margin 0.05
-set hold_margin  0.10
-
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 
 # Shift paths get hold repair with scan_en free, as after the tree.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 read_sdc $sdc_file
 
 detailed_placement

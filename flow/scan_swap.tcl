@@ -65,6 +65,36 @@ foreach inst [$block getInsts] {
 if {[llength $other] > 0} {
     error "scan_swap: flops without a scan twin: [lrange $other 0 9]"
 }
+
+# ============================================================================
+# Clock gates of synthesis
+# ============================================================================
+
+# Gates that synthesis infers come with their test enable tied low. Each takes scan_en, as the RTL's gates do, so
+# that the chains shift through the flops behind it. A tie cell left without loads goes with its net.
+set gates_enabled 0
+if {$gate_test_enable} {
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*gcp_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set test_pin [$inst findITerm SCE]
+        set old_net  [$test_pin getNet]
+        if {$old_net eq $scan_enable} {
+            continue
+        }
+        $test_pin disconnect
+        $test_pin connect $scan_enable
+        incr gates_enabled
+        if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+            set tie [[lindex [$old_net getITerms] 0] getInst]
+            if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $old_net
+            }
+        }
+    }
+}
 if {$swapped == 0} {
     error "scan_swap: no flop was swapped"
 }
@@ -76,6 +106,9 @@ if {$swapped == 0} {
 set report [open $report_dir/scan_swap.rpt w]
 puts $report [format "%-24s %8d" swapped $swapped]
 puts $report [format "%-24s %8d" already_scan $kept]
+if {$gate_test_enable} {
+    puts $report [format "%-24s %8d" gates_on_scan_en $gates_enabled]
+}
 close $report
 puts "scan_swap: $swapped flops swapped, $kept already scan flops"
 

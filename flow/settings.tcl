@@ -155,13 +155,46 @@ set spare_reach   0.0
 set spare_aim     135.0
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# The kit's Liberty limits every pin to a fanout of 8, clock nets included.
+set cts_cluster_size   8
+set cts_max_skew       0.15
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Setup and hold margins of the repairs after the tree, on the global routes and on the routed design
+set tree_setup_margin  0.10
+set tree_hold_margin   0.10
+set route_setup_margin 0.05
+set route_hold_margin  0.10
+set eco_setup_margin   0.15
+set eco_hold_margin    0.05
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# A layout priced for power names a VCD of the workload at the ports. Without one, placement and repair price
+# area and timing alone, as in the releases.
+set power_vcd          [setting_from_env RRE_POWER_VCD ""]
+set power_scope        rre_tb/dut
+set power_recovery     0
+set power_slack_floor  0.10
+set gate_test_enable   0
+
+# ============================================================================
 # Speed grade
 # ============================================================================
 
-# A speed grade's own file follows the release's settings and replaces those that it names.
+# A speed grade's own file follows the release's settings and replaces those that it names. A layout may name
+# several, each read after the one before.
 set grade_settings [setting_from_env RRE_GRADE_SETTINGS ""]
-if {$grade_settings ne ""} {
-    source [file join $project_dir $grade_settings]
+foreach grade_file $grade_settings {
+    source [file join $project_dir $grade_file]
 }
 
 # ============================================================================
@@ -198,6 +231,16 @@ proc load_design {stage_in} {
     read_sdc $sdc_file
     source $rc_script
     set_dont_use $dont_use_cells
+}
+
+# Placement and repair price the workload's power where the layout names its VCD. The layout tool's own commands
+# for that stand in the hook file.
+if {$power_vcd ne ""} {
+    source $project_dir/tools/power_test.tcl
+} else {
+    proc price_power {} {
+        return 0
+    }
 }
 
 proc save_stage {stage} {

@@ -26,6 +26,7 @@ ASPECT_TOLERANCE = 0.01
 DIE_TOLERANCE    = 0.0005
 UTILIZATION      = 56.0
 UTIL_TOLERANCE   = 2.0
+UTIL_CEILING     = 58.0
 SCAN_CHAINS      = 10
 CHAIN_LIMIT      = 800
 CHAIN_BALANCE    = 0.10
@@ -219,8 +220,8 @@ def read_flow_settings(paths):
     The release's chain count is the target unless a later file sets its own, as a derivative's does."""
     if not paths:
         paths = ["flow/settings.tcl"]
-        grade = read_settings(paths[0]).get("grade_settings", "").strip('"')
-        if grade:
+        grades = read_settings(paths[0]).get("grade_settings", "").strip('"')
+        for grade in grades.split():
             paths.append(os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(paths[0]))), grade))
     settings = read_settings(paths[0])
     chains = SCAN_CHAINS
@@ -390,10 +391,29 @@ def check_utilization(layout):
             cell_area += area
     share = 100.0 * (cell_area + macro_area) / core_area
     failures = []
-    if abs(share - UTILIZATION) > UTIL_TOLERANCE:
-        failures.append(f"utilization {share:.1f}%, expected {UTILIZATION}% within {UTIL_TOLERANCE} points")
-    return failures, [f"utilization {share:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-                      f"core {core_area:.0f} um2)"]
+    notes = [f"utilization {share:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+             f"core {core_area:.0f} um2)"]
+
+    # A layout in a held outline (the low-power one) is bounded above only, and a figure below the band that the
+    # outline was sized for is area freed.
+    ceiling = layout.settings.get("util_ceiling")
+    if ceiling is None:
+        if abs(share - UTILIZATION) > UTIL_TOLERANCE:
+            failures.append(f"utilization {share:.1f}%, expected {UTILIZATION}% within {UTIL_TOLERANCE} points")
+        return failures, notes
+    try:
+        ceiling = float(ceiling)
+        freed_below = float(layout.settings["util_freed_below"])
+    except (KeyError, ValueError):
+        raise CheckError("util_ceiling needs a number, and util_freed_below with it")
+    if ceiling > UTIL_CEILING:
+        failures.append(f"util_ceiling is {ceiling}, above {UTIL_CEILING}")
+    if share > ceiling:
+        failures.append(f"utilization {share:.1f}%, above the ceiling of {ceiling}%")
+    if share < freed_below:
+        freed = (freed_below - share) / 100.0 * core_area
+        notes.append(f"area freed: {share:.1f}% is under {freed_below}% of the held core, {freed:.0f} um2 left free")
+    return failures, notes
 
 
 def check_macros(layout):
