@@ -256,7 +256,7 @@ ID      Severity  Failing case                                         Fix      
 DR-M1   high      The revision 3 patches were planned in ``eco/``.     The patches stand in ``eco/rre12/``,    ``make signoff`` rebuilding
                   Release 1.1's make rule applies every                which the wildcard does not reach, and  Releases 1.0, 1.1, 2.0 and 3.0
                   ``eco/*.patch`` to the copy that Releases 1.1, 2.0   make applies them to a further copy     to their released GDS (R19)
-                  and 3.0 build from, so a patch naming              after the derivative's patches.
+                  and 3.0 build from, so a patch naming                after the derivative's patches.
                   ``rtl/rre12.sv`` stops all three builds and one on
                   shared files turns each into revision 3.
 DR-M2   high      The layout proof pairs registers by name, with       The plan writes a hint that pairs the   the ECO's own equivalence
@@ -270,12 +270,13 @@ DR-M3   high      The routed ECO scripts of Release 1.1 destroy each   Tapped ne
                   come back partly on Metal4 and Metal5 and fail the   one Via2 on its driver side (reached    deck on the ECO's GDS (R18)
                   held layers, and without diodes a branch joined      from the driver on Metal1 to Metal3
                   only above Metal3 can break the antenna rule.        alone).
-DR-M4   medium    The spare-cell script requires every spare gate's    ``scripts/spare_cells.py --used`` takes ``spare_cells.py`` on the ECO
-                  inputs on ties and its output open, and the flops'   the ECO's list of used cells, counts    layout with the list (R18);
-                  D and reset on ties, so it fails the ECO layout,     them in the mix, skips their tie and    cases with a used cell left
-                  and leaving the used cells out fails the mix.        open-output checks, fails a listed      off the list and a listed cell
-                                                                       cell that is unused, and reports the    unused, both failing (CI step
-                                                                       free cells and their reach.             ``ci-spare-cases``)
+DR-M4   medium    The spare-cell script requires every spare gate's    ``scripts/spare_cells.py --used``       ``spare_cells.py`` on the ECO
+                  inputs on ties and its output open, and the flops'   takes the ECO's list of used cells,     layout with the list (R18);
+                  D and reset on ties, so it fails the ECO layout,     counts them in the mix, skips their     cases with a used cell left
+                  and leaving the used cells out fails the mix.        tie and open-output checks, fails a     off the list and a listed cell
+                                                                       listed cell that is unused, and         unused, both failing (CI step
+                                                                       reports the free cells and their        ``ci-spare-cases``)
+                                                                       reach.
 DR-M5   medium    The register side of ``read_data[13]`` and           The new term joins the OR one level     plan proofs ``read_side_13``
                   ``read_data[0]`` (the input of the gate that joins   lower, ANDed into a NAND input whose    and ``read_side_0``; the
                   the memory data) comes from NAND gates whose         wire lies on Metal1 to Metal3 alone.    ECO's equivalence proof;
@@ -299,3 +300,70 @@ cases the plan named as suspected, the first did not occur: select nets of ``STA
 released netlist (the plan's proofs find ``STATUS`` in both polarities and ``CONFIG`` inverted), so no decode was
 rebuilt. The second, the used flop's clock arrival against the port-register band, is judged by the ``clocks``
 check (R18).
+
+7 Findings on the low-power layout
+==================================
+
+The low-power layout ``rre12lp`` lays revision 3 out afresh for lower power (specification 12.7). Its plan was
+reviewed before the work by a reviewer who had no part in it, who read the requirements, the plan and the landed
+project and ran no flow (DR-P1 to DR-P5). DR-P6 to DR-P9 were found while the layout was built. Runs are named in
+the layout's run records (R20 to R23).
+
+======  ========  ===================================================  ======================================  ==============================
+ID      Severity  Failing case                                         Fix                                     Covered by
+======  ========  ===================================================  ======================================  ==============================
+DR-P1   high      Clock-gate inference, power recovery and tree        Every means enters through the          ``make signoff`` rebuilding
+                  settings turned on in the shared scripts: all six    layout's own files: a synthesis option  Releases 1.0 to 3.1 to their
+                  layouts run one synthesis script and one chain of    file, a synthesis view of the           released GDS (R23); the
+                  stages, and the tree stage set its skew, cluster     constraints, a settings file read       derivative, 1.0 and 2.0
+                  size and margins after the per-build settings, so    after the derivative's and the          rebuilt at their bytes after
+                  Releases 1.0 to 3.0 would be laid out anew and the   workload's VCD. The tree's skew and     the change (R22)
+                  ECOs of 1.1 and 3.1 would start from other           cluster size and every repair margin
+                  databases.                                           are settings with the released values;
+                                                                       no stage is added.
+DR-P2   medium    Gates that replace hold multiplexers take the        The floorplan check holds a layout in   ``check_floorplan.py`` on the
+                  placed layout under 54%, and the floorplan check     a held outline to at most 58% and       placed and finished layouts
+                  (56% within 2 points) fails in CI.                   prints a figure under 54% as area       (R22: 56.4%, so no area is
+                                                                       freed; no cell is added to reach a      reported freed)
+                                                                       size.
+DR-P3   medium    A bench or generator patch in the job's folder       ``lowpower/`` holds RTL patches only:   ``lowpower-bench-copy`` (38
+                  changes the bench and its workload while the lock    make refuses a patch that names a file  files equal) in CI and in
+                  still passes, since the lock compares the locked     outside ``rtl/``, and a make check      ``make signoff``
+                  files and sign-off runs the build's patched copy.    compares the built bench, model and
+                                                                       vectors with revision 3's byte for
+                                                                       byte.
+DR-P4   medium    CI left out the job's coverage, mutants and          CI runs the layout's lock, design,      CI steps ``ci-lowpower-bench``
+                  spare-cell check, so an unreached branch or a        bench, coverage and mutants on the      and ``ci-lowpower-place``
+                  surviving mutant in a power enable would first       patched RTL, and its placement with
+                  show at ``make signoff``.                            the end checks, the spare-cell check,
+                                                                       the proofs and the early sign-off.
+DR-P5   medium    Power-priced sizing sizes and removes cells put in   The spare flops get dont-touch after    ``spare_cells.py`` on the
+                  by hand unless they carry dont-touch, and the        the tree and before recovery, as the    placed layout, after the
+                  spares (tied inputs, open outputs, no activity) are  spare gates and ties have it from the   tree and recovery, and on the
+                  its first targets.                                   scan stage on.                          finished layout (R22)
+DR-P6   high      Under the functional constraints synthesis           The layout synthesizes under its own    synthesis note SEQ-011: 230
+                  inferred no clock gate: it keeps the hold            view of the constraints, which times    gates for 1,297 bits (R21,
+                  multiplexer of every register behind a clear that    the reset pins, ``scan_mode`` and       R22); layout and sign-off read
+                  it takes as untimed, and the clears come from the    ``scan_en`` as inputs of their          the functional constraints
+                  reset pins, which have only the crossing bound,      domains.
+                  and from ``scan_mode``, which has no input delay.
+DR-P7   high      The inferred gates come with their test enable       The scan stage ties every gate's test   scan flush through all eleven
+                  tied low, so in shift the flops behind them would    enable to ``scan_en`` and removes the   chains; sign-off
+                  not be clocked and the chains would stop there.      tie that is left without loads.         ``structure`` and ``clocks``
+                                                                                                               (R22)
+DR-P8   high      The layout and synthesis means alone reached 49.1    The stepper's banks take the shared     R21 (49.1 mW) against R22
+                  mW (R21): the stepper banks' data pins, 8.5 mW of    step results through AND gates on       (42.7 mW); the patch's proof
+                  Release 3.1, follow the shared step results in       their own select, as an RTL patch in    and sign-off ``rtl``,
+                  every cycle, which no gate or sizing reaches.        ``lowpower/``.                          ``bench``, ``mutants``
+DR-P9   medium    The equivalence checker pairs registers and          The patch is proved against revision    ``lowpower-rtl-proof`` (SBY,
+                  compares their data functions, so it reports the     3's stepper by an SBY proof of a miter  k-induction on z3, 4 minutes)
+                  4,080 gated data pins as different in every mode,    of both, with the kit's gate modelled   and its failure on a case with
+                  although the registers load only when the select     as a latch and an AND, ``scan_en`` at   one field on the wrong select
+                  is 1.                                                0 and the channel index under 12; the   (``lowpower-rtl-proof-case``)
+                                                                       other RTL files are byte for byte
+                                                                       revision 3's.
+======  ========  ===================================================  ======================================  ==============================
+
+The same reading found sound that 46.8 mW lies under 90% of 52.04 mW, that the locked run, mode and corner are those
+of R17 and R19, that the SRAM Liberty charges access energy only with its enables high, that leakage is negligible at
+typical, and that the pins, abstract and feed points are compared by script.

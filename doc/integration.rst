@@ -438,3 +438,33 @@ antenna figures of the nets that changed may differ. The timing views follow the
 arcs stay within the budgets of section 5. The test-mode views, the scan chains (count, lengths and order) and the
 feed points of the grid are those of Release 3.0. Eight of the 495 spare gates and flops are used, in clusters 16,
 23 and 30, so 487 stay free for later changes.
+
+14 Low-power layout rre12lp
+===========================
+
+``rre12lp`` is revision 3 of ``rre12`` (section 13) laid out afresh for lower power (the specification, 12.7). It
+is a drop-in for ``rre12``: a chip that holds Release 3.0 or 3.1 takes it with no change to its netlist, floorplan,
+pin routing or grid. What the chip team sees is given in the table below.
+
+==========================================  ======================================================================
+Item                                        In rre12lp
+==========================================  ======================================================================
+Macro, GDS cell, Liberty cell, top module   ``rre12``, as in Release 3.0
+Outline, pins, pin order, layers, shapes    as in Release 3.0: the abstract equals Release 3.0's but for antenna
+                                            figures
+TopMetal1 straps and feed points            as in Release 3.0 (``signoff/rre12_power.toml``)
+Function at the ports and registers         revision 3, as in Release 3.1 (``CONFIG`` reads 0x03030C03)
+Scan                                        eleven chains of the same ports, lengths within 10%; the order of the
+                                            flops within them follows the new placement
+Workload power at typical                   42.7 mW, against 52.0 mW of Release 3.1
+Insertion delay of ``clk``, slow corner     1.18 to 1.54 ns, against 1.07 to 1.39 ns
+Insertion delay of ``axi_clk``, slow        0.57 to 0.67 ns, against 0.47 to 0.58 ns
+Port arcs of the timing views               changed, within the budgets of section 5
+==========================================  ======================================================================
+
+The ``clk`` tree is deeper, since synthesis adds 230 clock gates and the tree is built below them, and the
+``axi_clk`` tree is built anew for the new placement, so the insertion delays rise by 0.11 to 0.15 ns and 0.09 to
+0.10 ns. The port budgets are met against the mean arrival at the port
+registers, as in every release, so a chip that balances its own flops to the views' insertion delay must read the
+new views. The views are built by ``make lowpower-views`` into ``build/rre12lp/views/`` under the names of section
+12.5, functional and test-mode Liberty at both corners among them, and checked as those are.

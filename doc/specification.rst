@@ -571,6 +571,9 @@ sample pipeline S2 to S8              ``clk``         while rendering or drainin
 AXI holding registers                 ``axi_clk``     when the AXI side captures a transaction
 ====================================  ==============  ==========================================
 
+In the low-power layout (12.7) synthesis also turns the enables of registers that hold into gates of the same
+cell, 230 of them, and the scan stage ties each gate's test enable to ``scan_en``.
+
 Scan is full mux-D scan. Every flop becomes a scan flop after the floorplan, and the chains are stitched by location
 after a first global placement. Each chain stays within one clock domain and is at most 800 flops long, and the chains
 of one domain are balanced within 10%. No chain ends on a synchronizer's first stage. The SRAMs are outside the chains
@@ -1006,3 +1009,110 @@ Strict antenna deck                             0 violations
 Power, workload at typical                      52.0 mW
 ==============================================  ==============================================
 
+
+12.7 Low-power layout rre12lp
+-----------------------------
+
+``rre12lp`` is revision 3 of ``rre12`` (12.6) laid out afresh for lower power, as a drop-in for ``rre12``. Its top
+module, GDS cell, LEF macro and Liberty cell are ``rre12``, and its outline, pins, pin order, TopMetal1 straps and
+feed points, SRAM places and orientations, eleven scan chains and spare clusters are those of Release 3.0 (12.5).
+Its clocks, modes, budgets, corners, derates and bounds are those of 12.5, and its function at every port, cycle and
+register is that of revision 3. The target is the sign-off's power on the whole ``workload`` run of the bench, in
+the functional mode at the typical corner, at most 46.8 mW, 10% below Release 3.1's 52.04 mW.
+
+12.7.1 Breakdown
+~~~~~~~~~~~~~~~~
+
+Release 3.1's power (run R20) is given by group and by unit in the table below. The stepper banks' 4,092 flops are
+clocked once in twelve cycles, but their data pins follow the shared step results, which change in every cycle, and
+take about 8.5 mW of the stepper's 10.2 mW of register power. The engine's 1,057 flops sit behind a gate that is open
+in 59% of the workload's cycles and hold in nearly all of them. The writer's 499 and the CSR block's 229 flops run on
+the free clock and hold.
+
+==============================  =========  ==============================  =========
+Group                           mW         Unit                            mW
+==============================  =========  ==============================  =========
+Sequential                      26.78      Trajectory stepper              13.99
+Combinational                   12.50      Clock tree buffers              7.04
+Clock                           7.09       Farrow interpolator             6.13
+Macro                           5.67       History banks (SRAM)            5.88
+Leakage, in the groups above    0.01       Carrier rotator, epoch engine   5.04, 4.75
+==============================  =========  ==============================  =========
+
+12.7.2 Means
+~~~~~~~~~~~~
+
+The means are taken in the order of the shares, layout and synthesis first. Each enters through the low-power
+layout's own files: a synthesis option file and a synthesis view of the constraints, a layout settings file read
+after the derivative's, and a VCD of the workload at the ports. The stages read these settings with the released
+values as defaults, so the other layouts' stages run as before and build their released bytes. The table below
+gives each means with the saving expected from the register and clock figures of R20 and the saving measured.
+
+==================================  ==========================================  =============  =============
+Share                               Means                                       Expected       Measured
+==================================  ==========================================  =============  =============
+Registers that hold                 clock gates inferred by synthesis from the  2 to 4 mW      2.9 mW (R21)
+(engine, writer, sequencer)         enables of their hold multiplexers
+Stepper banks' data pins            AND of each bank's step inputs with its     5 to 8 mW      6.1 mW (R22)
+                                    own select (RTL)
+Combinational logic                 power recovery on the workload's activity   under 1 mW     in the above
+                                    down to a setup floor of +0.10 ns
+Clock tree                          fewer free-running sinks below the root     under 1 mW     0.6 mW (R22)
+SRAMs                               none: reads and writes are enabled only     0              0
+                                    in cycles whose data is used
+Hold buffers, leakage               none: 0.1 mW and 0.01 mW                    0              0
+==================================  ==========================================  =============  =============
+
+Synthesis infers 230 gates of ``sg13g2_slgcp_1`` for 1,297 register bits (1,024 of the engine, 112 of the writer,
+92 of the summation and 69 of the sequencer). Synthesis keeps the hold multiplexer of a register behind a clear
+that it takes as untimed, so its view of the constraints times the reset pins and ``scan_mode`` and ``scan_en`` as
+inputs of their domains. The gates come with their test enable tied low, and the scan stage ties each to
+``scan_en``, as the RTL's own gates are, so the chains shift through the flops behind them. Sets of fewer bits keep
+their multiplexers, where a gate costs more than it saves.
+
+The layout tool prices the workload's power in placement and in every repair, from the VCD of the workload run on
+the patched RTL. After the tree, power recovery gives the setup slack above +0.10 ns to power and area, and the spare
+flops, free until then, are kept from it with dont-touch as their gates and ties already are.
+
+The stepper's isolation is the one RTL change. Each bank takes the shared step results through AND gates on its own
+select, the same term that enables its clock gate, so its data pins stay still while its clock is stopped. A bank
+loads only when its select is 1, and the AND then passes the step result unchanged, so every register holds the
+value that it holds in revision 3 in every cycle. The patch stands in ``lowpower/``, which holds RTL patches only,
+and adds 4,080 AND gates. It is proved against revision 3's stepper by an SBY proof of a miter of the two, with
+the kit's gate modelled as a latch open while the clock is low and an AND: every output and every bank register of
+one equals its twin in every cycle after the reset. The proof holds ``scan_en`` at 0, where the scan flops take
+their scan input otherwise, and the channel index under twelve, as the frame sequencer gives it. The other RTL
+files equal revision 3's byte for byte, and the bench, model and vectors are those of revision 3.
+
+12.7.3 Floorplan, tree and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, rows, macro places and grid are Release 3.0's, set by the derivative's settings file, which the
+low-power layout reads before its own. The floorplan check holds the utilization of this held outline to at most
+58%, and a figure under 54% would be reported as area freed, since gates that replace hold multiplexers make the
+layout smaller and no cell is added to reach a size. The 4,080 AND gates of the isolation outweigh the multiplexers
+that the gates replace, so the finished layout fills 56.4% of the core (R22). The tree is built by the same stage
+as the derivative's, below the inferred gates, at a cluster size of 8 and a skew bound of 0.15 ns. The spare
+clusters are placed by the same coverage rule, and their flops are on ``clk`` and in the chains.
+
+12.7.4 Sign-off
+~~~~~~~~~~~~~~~
+
+``rre12lp`` is signed off under ``signoff/rre12lp.toml`` on the locked limits of the low-power layout, which fix the
+power run, mode and corner and the power goal. Release 4.0 is commit 6e3798d, built by one ``make signoff`` on a clean
+checkout with an empty build folder together with Releases 1.0 to 3.1, which came out at their released GDS bytes,
+and its GDS equals that of R22 byte for byte (run R23). The trials and the release's figures are given in the table
+below.
+
+=====================================  ==============  ==============  ==================
+Figure                                 Release 3.1     R21             R22 and R23
+=====================================  ==============  ==============  ==================
+Means                                  none            gates, pricing  and isolation
+Power, workload at typical             52.04 mW        49.11 mW        42.66 mW
+Setup slack, slow corner               +0.493 ns       +0.300 ns (1)   +0.370 ns
+Hold slack, fast and slow corner       +0.097, +0.255                  +0.098, +0.249
+Clock skew, port register skew         0.125, 0.059                    0.149, 0.061
+Cells placed, utilization              49,857, 55.66%                  51,519, 56.36%
+=====================================  ==============  ==============  ==================
+
+(1) the flow's own figure after its routed repair; R21 was judged by the power check alone.

@@ -32,6 +32,10 @@ R16    derivative first route, 0220aa3    sign-off        +0.499    0      +0.08
 R17    Release 3.0 derivative, f2eacce    sign-off        +0.493    0      +0.097    1 edge      0      1,146,250 (55.7%)
 R18    first metal-only ECO of rre12      sign-off        +0.493    0      +0.097                0      1,146,250 (55.7%)
 R19    Release 3.1 ECO of rre12, dab0f2b  sign-off        +0.493    0      +0.097                0      1,146,250 (55.7%)
+R20    power breakdown of Release 3.1     R19's power
+R21    low power, layout means alone      finish, power   +0.300    0      -0.531                        1,124,609 (54.6%)
+R22    low power, stepper isolation       sign-off        +0.370    0      +0.098                0      1,160,780 (56.4%)
+R23    Release 4.0 low power, 6e3798d     sign-off        +0.370    0      +0.098                0      1,160,780 (56.4%)
 =====  =================================  ==============  ========  =====  ========  ==========  =====  ====================
 
 Areas hold the standard cells and the five SRAMs, fill aside. The DRC column of R03 is the router's own count, and
@@ -45,3 +49,18 @@ twelve-channel derivative at 7.299 ns: R15's figures are the flow's own at the f
 outline, and R16's and R17's the sign-off's at the fixed outline. Its router's own count of violations stands in R15's DRC
 column. R18 and R19 are revision 3 of the derivative as a metal-only ECO on R17's routed database, with no cell added,
 so their area is R17's and their route stage reports no overflow.
+
+R20 to R23 are the low-power layout ``rre12lp`` of revision 3. R20 ran no layout and reads R19's sign-off power. R21's
+figures are the flow's own after its routed repair, its hold figure that of the asynchronous group, which was not
+examined, and its power the sign-off's power check alone. R22's and R23's are the sign-off's, and R23's GDS equals
+R22's byte for byte. The power of each is given in the table below, as the sign-off measures it on the bench's whole
+workload run at the typical corner.
+
+=====  ===========  ===========  ===========  ===========  ===========
+Run    Power, mW    Sequential   Clock        Logic        Macro
+=====  ===========  ===========  ===========  ===========  ===========
+R19    52.040       26.782       7.088        12.503       5.668
+R21    49.113       23.765       7.153        12.558       5.637
+R22    42.656       16.720       6.976        13.322       5.637
+R23    42.656       16.720       6.976        13.322       5.637
+=====  ===========  ===========  ===========  ===========  ===========

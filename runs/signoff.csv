@@ -59,6 +59,21 @@ rre12-eco1,setup_slack_ns,0.493038
 rre12-eco1,synth_cells,39239
 rre12-eco1,timed_endpoints,42157
 rre12-eco1,wire_length_um,2.4551e+06
+rre12lp,bench_channel_samples_per_cycle,1
+rre12lp,bench_feedback_latency_cycles,511
+rre12lp,cell_area_um2,881209
+rre12lp,core_area_um2,2.05945e+06
+rre12lp,die_area_um2,2.12271e+06
+rre12lp,excepted_endpoints,14098
+rre12lp,exceptions,10
+rre12lp,hold_slack_ns,0.097917
+rre12lp,max_delays_ns,7.299
+rre12lp,period_ns,7.299
+rre12lp,power_mw,42.6555
+rre12lp,setup_slack_ns,0.369908
+rre12lp,synth_cells,42177
+rre12lp,timed_endpoints,42589
+rre12lp,wire_length_um,2.71092e+06
 rre150,bench_channel_samples_per_cycle,1
 rre150,bench_feedback_latency_cycles,511
 rre150,cell_area_um2,716176

@@ -2,21 +2,37 @@
 
 Sardonyx-RRE is a closed-loop GNSS re-rendering engine, hardened as one flat block `rre` on IHP SG13G2 at 137 MHz,
 as a second macro of the same block and outline at 150 MHz, and as a twelve-channel macro `rre12` of its own
-outline at 137 MHz, whose revision 3 is a metal-only change.
+outline at 137 MHz, whose revision 3 is a metal-only change and is also laid out afresh for lower power.
 It delays, Doppler-shifts, scales and sums eight satellite channels of clean baseband to match where a unit under test
 reports it is, and corrects each channel's cubic delay polynomial once per feedback epoch. The block holds about
 35,000 synthesized cells, four two-port 256 x 16 history SRAMs and one 256 x 32 parameter SRAM, in a die of
 1,596.91 x 1,140.65 um (1.4:1).
 
+**Release 4.0** is `rre12lp`, revision 3 of `rre12` laid out afresh for lower power as a drop-in for it: the same
+macro name, outline, pins, straps, feed points, SRAM places and function as Releases 3.0 and 3.1, at 42.66 mW of
+workload power at typical against Release 3.1's 52.04 mW (18.0% less). Synthesis infers 230 clock gates on
+registers that hold (the engine, writer, summation and sequencer), the layout prices the workload's power in every
+step and recovers it down to a setup slack of +0.10 ns, and one RTL patch (`lowpower/stepper_isolation.patch`)
+keeps the stepper banks' data pins still while their clocks are stopped. Of the saving, the stepper gives
+6.08 mW and the engine 2.10 mW (22.3%); the bench's workload keeps the engine busy far
+more than the rig's 1 ms epochs, so the engine's part of the saving in the rig is smaller. It is commit 6e3798d,
+and the commits after it change only the run records and documents. It is signed off: one `make signoff` on a clean
+checkout with an empty build folder rebuilt Releases 1.0, 1.1, 2.0, 3.0 and 3.1 to their released GDS bytes and gave
+SIGNOFF PASS for `rre`, `rre-eco1`, `rre150`, `rre12`, `rre12-eco1` and `rre12lp`, the layout's release run on the
+same build gave SIGNOFF PASS with the release bars, and every one of the project's own scripts passed on all six
+layouts (run R23).
+
+![Routed layout of rre12lp, Release 4.0, with its spare clusters circled](doc/images/rre12lp_layout.png)
+
 **Release 3.1** is revision 3 of `rre12`, made as a metal-only ECO on the routed database of Release 3.0 with its
 spare cells: `STATUS[13]` `fb_waited` records a feedback word that waited at the port during an epoch, and `CONFIG`
-reads 0x03030C03. Eight spare cells of three clusters are reconnected and no cell is added, removed, moved or
-resized, so Release 3.0's base layers, placement and clock tree stand. Four masks change, Via1, Metal2, Via2 and
-Metal3, and Metal1 and every layer from Via3 up are as released. It is commit dab0f2b, and the commits after it change only the run
-records and documents. It is signed off: one `make signoff` on a clean checkout with an empty build folder rebuilt
-Releases 1.0, 1.1, 2.0 and 3.0 to their released GDS bytes and gave SIGNOFF PASS for `rre`, `rre-eco1`, `rre150`,
-`rre12` and `rre12-eco1`, the ECO's release run on the same build gave SIGNOFF PASS with the release bars, and every
-one of the project's own scripts passed on all five layouts (run R19).
+reads 0x03030C03. Eight spare cells of three clusters are reconnected and no cell is added, removed, moved or resized,
+so Release 3.0's base layers, placement and clock tree stand. Four masks change, Via1, Metal2, Via2 and Metal3, and
+Metal1 and every layer from Via3 up are as released. It is commit dab0f2b, and `make` still builds it byte for byte;
+the later commits add the low-power layout beside it. It is signed off: one `make signoff` on a clean checkout with an
+empty build folder rebuilt Releases 1.0, 1.1, 2.0 and 3.0 to their released GDS bytes and gave SIGNOFF PASS for `rre`,
+`rre-eco1`, `rre150`, `rre12` and `rre12-eco1`, the ECO's release run on the same build gave SIGNOFF PASS with the
+release bars, and every one of the project's own scripts passed on all five layouts (run R19).
 
 ![Routed layout of rre12, revision 3, with the three used spare clusters in yellow](doc/images/rre12_eco1_layout.png)
 
@@ -56,9 +72,35 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the in
 (`doc/interface.rst`), the integration notes for the chip team (`doc/integration.rst`) and the design review
 (`doc/design_review.rst`). Run records are in `runs/`, the release runs in `runs/r09_release.rst`,
 `runs/r11_eco_release.rst`, `runs/r14_grade_release.rst`, `runs/r17_derivative_release.rst` and
-`runs/r19_eco12_release.rst`.
+`runs/r19_eco12_release.rst` and `runs/r23_lowpower_release.rst`.
 
 ## Targets and results
+
+### Release 4.0, the low-power layout rre12lp
+
+The table gives each target of the low-power layout (specification 12.7) against the figures of the release run
+R23: one `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit 6e3798d with an empty build
+folder, followed by `signoff run signoff/rre12lp.toml --release` on the same build. The trials are R21 and R22, and
+the breakdown of Release 3.1 is R20.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Power, workload run at typical, func mode, no window | at most 46.8 mW (Release 3.1: 52.04 mW) | 42.66 mW | signoff power, goals |
+| Breakdown | by group and unit, before and after | sequential 26.78 to 16.72 mW, clock 7.09 to 6.98 mW, logic 12.50 to 13.32 mW, SRAM 5.67 to 5.64 mW; stepper 13.99 to 7.91 mW, engine 4.75 to 2.66 mW, clock tree buffers 7.04 to 6.48 mW | `scripts/power_breakdown.py` (R20, R23) |
+| Function | revision 3, every bench run on RTL and netlist, `CONFIG` 0x03030C03 | all 11 runs pass | signoff bench, gatesim |
+| Bench, model, vectors | as Release 3.1's, byte for byte | 38 files equal | `make lowpower-bench-copy` |
+| Setup at slow with 5% OCV, 7.299 ns | >= 0, recovery to stop at +0.10 ns | +0.370 ns | signoff slack |
+| Hold at fast and slow, both modes | >= 0 | +0.098 ns fast, +0.249 ns slow | signoff slack |
+| Scan shift | setup and hold >= 0 | +1.319 ns, +0.098 ns | signoff slack |
+| Clock skew, port register skew, clock slew | the `clocks` check | 0.149 ns, 0.061 ns, 71 ps | signoff clocks |
+| Proofs | `rtl`, `equiv`; own proof of the netlist against its RTL and of the patch against revision 3's | rtl 7 of 7, equiv 6 of 6; EQUIVALENT; the stepper proved by k-induction | signoff rtl, equiv; `make lowpower-equivalence`, `make lowpower-rtl-proof` |
+| Scan | every flop a scan flop, 11 chains within 10%, flushed; every inferred gate's test enable on `scan_en` | 10 on `clk` of 714 to 715 and 95 on `axi_clk`, flushed; 230 gates on `scan_en` | `scripts/scan_flush.py`, `scripts/check_floorplan.py`, signoff structure |
+| Spare cells | the coverage rule on the placed layout, after recovery and finished | 46 clusters, farthest register 136.7 um | `scripts/spare_cells.py` |
+| Outline | abstract and feed points as Release 3.0's, die at most 2,122,800 um2, utilization at most 58% | equal, equal, 2,122,712 um2, 56.36% | `make lowpower-abstract`, `make lowpower-feed-points`, `scripts/check_floorplan.py` |
+| IR, DRC, LVS | 2% a rail, clean, clean | 0.085%, 0 markers, clean | signoff ir, drc, lvs |
+| Latency, loop, throughput | 8 stages, at most 512 cycles, 1.0 | 8, 511, 1.0 | `scripts/pipeline_latency.py`, bench |
+| Stage balance, clone groups | >= 60%, <= 24 pins | met | `scripts/stage_balance.py`, `scripts/clone_report.py` |
+| Coverage, mutants | the sign-off's bars on the patched sources, in CI | 100% and 100%; 100% and 100% | signoff coverage, mutants; `make ci` |
 
 ### Release 3.1, revision 3 of rre12 as a metal-only ECO
 
@@ -285,7 +327,43 @@ own checks of the equivalence with the spare-flop hint, the abstract, the memory
 strict antenna deck; the views under `rre12`; `make signoff` judging all five layouts; CI running revision 3's lock,
 design, bench, coverage and mutant checks (`.ci/run` took 10 minutes 24 seconds on a clean checkout of commit 5448242, 15 steps passed).
 
+Closed in Release 4.0: the low-power layout `rre12lp` in the specification (section 12.7 and section 10), the
+integration notes (section 14) and the design review (section 7, DR-P1 to DR-P9); the breakdown of Release 3.1 by
+group and unit (`scripts/power_breakdown.py`, R20) and the two trials, the layout and synthesis means alone (R21,
+49.1 mW) and with the stepper's isolation (R22); the synthesis option file with inferred clock gates and the
+synthesis view of the constraints; the layout's settings file with recovery to +0.10 ns and the workload's VCD
+priced in every step, with the tree's skew, cluster size and every repair margin as settings at their released
+values; the inferred gates' test enable on `scan_en`; dont-touch on the spare flops before recovery and the spare
+check after it; the RTL patch in `lowpower/`, refused by make if it names a file outside `rtl/`, with the byte
+comparison of the built bench, model and vectors and the SBY proof of the isolated stepper with its failing case;
+`signoff/rre12lp.toml` on the locked limits; the views under `rre12`; `make signoff` judging all six layouts; CI
+running the power cases and the layout's lock, design, bench, coverage and mutant checks, its placement with the end
+checks, proofs, early sign-off and spare cell check, and the stepper proof with its case (`.ci/run` took 24 minutes
+58 seconds on a clean checkout of 6e3798d on 7 cores beside the release run, 18 steps passed); the compiled Python file under `flow/eco12/` removed.
+
 Open, and listed as weaknesses:
+
+- The stepper proof holds `scan_en` at 0 and the channel index under 12, as the frame sequencer gives it; that
+  bound is an assumption of the proof, not proved in it. The clock gates' latches are not compared, since they are
+  not reset and may differ while the clock is high without a load following.
+- Synthesis infers its gates under its own view of the constraints, which times the reset pins, `scan_mode` and
+  `scan_en` as inputs; layout and sign-off time the layout under the functional constraints alone.
+- The CSR block's 229 flops (1.26 mW) got no inferred gate in the whole design, although a synthesis of the block
+  alone gated 179 of its bits. The cause was not traced: the whole design's note gives 22 bits in sets too small
+  and 132 with a late or untimed enable. The pipeline's interpolator and
+  rotator logic (6.4 mW) computes in every sample cycle on data that is used, so no operand isolation was added.
+  Hold was not met by skew in place of buffers, since the hold buffers take 0.1 mW.
+- The power figures rest on a run without cell delays, so glitches are left out, and the SRAMs' share on the kit's
+  typical Liberty, an estimate. The layout tool's own estimate after the tree read 14% under Release 3.0's layout
+  where the sign-off read 18% under Release 3.1, and the cause was not examined.
+- R21's hold figure of -0.531 ns in the flow's asynchronous group was not examined, since that layout was judged on
+  power alone and not used further.
+- Draws of `--seed 2` and `--seed 3` on the low-power sources caught 27 and 28 of 30 (R23). Three survivors lie in
+  the stepper's new terms or select and the locked bench does not see them: bit 16 of bank 11's p3 input inverted,
+  bank 6's select held at 0 on its d1 input, and `valid_s0` stuck at 1 in bank 6's select. The stepper proof fails
+  on the first two (applied by hand to copies, not committed as cases) and ends undecided on the third, which stands
+  as a survivor. The rtl check rests 314 of 22,334 compare points on 20,000 random cycles, with the project's proofs
+  standing in for a full proof.
 
 - The router moved one held net of Release 3.0, `net2946` beside cluster 30, on Metal2 and Metal3 to make way for a
   branch (DR-M7). It is counted among the 25 rerouted nets, and no layer from Via3 up changed.
@@ -393,8 +471,8 @@ hand-off views and draws the picture.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, then the grade's lock, design and bench checks and its placement with the same end checks, proof and early sign-off, then the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, then revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases and the antenna report case (10 minutes 24 seconds on a clean checkout of 5448242) |
-| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml`, lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade, then lays out the derivative and does the same with `signoff/rre12.toml`, with its proof, feed point and spare cell checks, then makes revision 3 as the metal-only ECO on the derivative's routed database and does the same with `signoff/rre12_eco1.toml`, with its proof, abstract, read path, mask and spare cell checks (127 minutes on 8 threads in R19) |
+| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, then the grade's lock, design and bench checks and its placement with the same end checks, proof and early sign-off, then the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, then revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases, the antenna report case and the power breakdown cases, then the low-power layout's lock, design, bench, coverage and mutant checks with its bench comparison, and its placement with the same end checks, proof, early sign-off and spare cell check, the stepper proof and its failing case (24 minutes 58 seconds on a clean checkout of 6e3798d on 7 cores beside the release run) |
+| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml`, lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade, then lays out the derivative and does the same with `signoff/rre12.toml`, with its proof, feed point and spare cell checks, then makes revision 3 as the metal-only ECO on the derivative's routed database and does the same with `signoff/rre12_eco1.toml`, with its proof, abstract, read path, mask and spare cell checks, then lays out the low-power layout and does the same with `signoff/rre12lp.toml`, with its bench comparison, proofs, abstract, feed point and spare cell checks (164 minutes on 8 threads in R23) |
 | `make views` | the hand-off views in `build/rre/views/` with their check (`doc/integration.rst`) |
 | `make equivalence` | the proof chain RTL, synthesized netlist, cloned and stitched detailed placement |
 | `make eco-sources`, `eco-synth` | the revision 2 sources (the release's with `eco/*.patch` applied) in `build/rre_eco1/src/`, and their synthesis |
@@ -418,5 +496,12 @@ hand-off views and draws the picture.
 | `make revision3-equivalence`, `revision3-abstract`, `revision3-read-path`, `revision3-masks` | the proof of the ECO's netlist against revision 3 with the spare-flop hint; its abstract against Release 3.0's; the memory read path before and after; the drawn layers that changed |
 | `make revision3-antenna` | the strict copy of the kit's antenna deck on the ECO's GDS (about 10 minutes, outside `make signoff`) |
 | `make revision3-signoff` | `signoff/rre12_eco1.toml`, the project's own scripts and the checks above on revision 3 |
+| `make lowpower-sources`, `lowpower-tests`, `lowpower-bench-copy` | the low-power sources (revision 3's with `lowpower/*.patch` applied, RTL only) in `build/rre12lp/src/`, its eleven bench runs, and the byte comparison of its bench, model and vectors with revision 3's |
+| `make lowpower-activity`, `lowpower-synth`, `lowpower-layout` | the workload's VCD from the patched RTL; synthesis with inferred clock gates; the layout priced on the workload, in `build/rre12lp/` |
+| `make lowpower-views`, `lowpower-picture` | its hand-off views under `rre12` with their check; its picture with the spare clusters circled |
+| `make lowpower-equivalence`, `lowpower-rtl-proof`, `lowpower-rtl-proof-case` | the proof of its netlist against its RTL with the gate hints; the SBY proof of the isolated stepper against revision 3's, and that proof failing on a broken case |
+| `make lowpower-abstract`, `lowpower-feed-points` | its abstract against Release 3.0's and its feed points against the committed ones |
+| `make lowpower-signoff` | `signoff/rre12lp.toml`, the project's own scripts, the spare cell checks and the checks above on the low-power layout |
+| `make ci-power-cases` | `scripts/power_breakdown.py` on its own cases; the breakdown of a layout is `python3 scripts/power_breakdown.py --signoff build/signoff/NAME --netlist FINAL.v`, with `--before` and `--before-netlist` for a comparison |
 
 `build/` is a work folder and is never committed.
