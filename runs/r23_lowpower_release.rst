@@ -7,12 +7,13 @@ R23 Release 4.0, the low-power layout rre12lp
 ================================================
 
 Release 4.0 is commit 6e3798d. A clean clone of it, with an empty build folder, ran ``make signoff THREADS=8
-SIGNOFF_ARGS=--record``, which rebuilt Releases 1.0, 1.1, 2.0, 3.0 and 3.1 and the low-power layout from their
-sources to GDS and views and judged each with ``signoff`` and the project's own scripts, in 164 minutes 5 seconds.
-``signoff run signoff/rre12lp.toml --release`` then judged the low-power layout on the same build in
-10 minutes 38 seconds, with the release bars and the ``record`` check against the rows that the first run wrote into
-``runs/signoff.csv``. CI (``.ci/run``) ran on another clean clone of the same commit on 7 cores beside the release
-run, in 24 minutes 58 seconds, and its 18 steps passed.
+SIGNOFF_ARGS=--record``, which rebuilt Releases 1.0, 1.1, 2.0, 3.0 and 3.1 and the low-power layout from their sources
+to GDS and views and judged each with ``signoff`` and the project's own scripts, in 164 minutes 5 seconds. ``signoff
+run signoff/rre12lp.toml --release`` then judged the low-power layout on the same build in 10 minutes 38 seconds, with
+the release bars and the ``record`` check against the rows that the first run wrote into ``runs/signoff.csv``. CI
+(``.ci/run``) ran on another clean clone of the same commit on 7 cores beside the release run, in 24 minutes 58
+seconds, and on a third clone with the machine otherwise idle, in 22 minutes 55 seconds, of which the stepper proof
+took 6 minutes. Its 18 steps passed both times.
 
 Verdicts
 ========
