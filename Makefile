@@ -1117,6 +1117,8 @@ lowpower-signoff: lowpower-views
 	exit $$failed
 
 # The placement meets the release's end checks, proof and early sign-off, and its spare cells the coverage rule.
+# The stepper proof must fail on its broken case here; the proof itself takes about six minutes on one solver
+# thread and runs in make signoff.
 lowpower-ci-place: lowpower-synth $(LOWPOWER_VCD)
 	@failed=0; \
 	for step in ci-place check-floorplan equivalence early; do \
@@ -1125,8 +1127,7 @@ lowpower-ci-place: lowpower-synth $(LOWPOWER_VCD)
 	done; \
 	echo "== $(LOWPOWER_NAME) spare cells"; \
 	python3 scripts/spare_cells.py $(LOWPOWER_BUILD)/$(PLACED_STAGE).def || failed=1; \
-	echo "== $(LOWPOWER_NAME) RTL proof"; \
-	$(MAKE) --no-print-directory lowpower-rtl-proof || failed=1; \
+	echo "== $(LOWPOWER_NAME) RTL proof case"; \
 	$(MAKE) --no-print-directory lowpower-rtl-proof-case || failed=1; \
 	exit $$failed
 
