@@ -13,7 +13,8 @@ run signoff/rre12lp.toml --release`` then judged the low-power layout on the sam
 the release bars and the ``record`` check against the rows that the first run wrote into ``runs/signoff.csv``. CI
 (``.ci/run``) ran on another clean clone of the same commit on 7 cores beside the release run, in 24 minutes 58
 seconds, and on a third clone with the machine otherwise idle, in 22 minutes 55 seconds, of which the stepper proof
-took 6 minutes. Its 18 steps passed both times.
+took 6 minutes. Its 18 steps passed both times. CI was then changed to run only the proof's failing case and to leave
+the proof to ``make signoff`` (commit 25b360a), and took 18 minutes 54 seconds on an idle machine.
 
 Verdicts
 ========
