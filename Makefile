@@ -352,7 +352,7 @@ classes: $(BUILD)/$(FINAL_STAGE).odb
 	    cat $(VIEW_REPORTS)/classes_$$stage.rpt; \
 	done
 
-# The README's picture, drawn off screen by OpenROAD's viewer and reduced to a small palette.
+# Release 1.0's picture in the release notes, drawn off screen by OpenROAD's viewer and reduced to a small palette.
 PICTURE          := doc/images/rre_layout.png
 
 picture: $(FINAL_GDS)
