@@ -1140,7 +1140,7 @@ endif
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS          := ci-validate model ci-bench ci-place equivalence early check-floorplan ci-eco-bench \
                      ci-grade-bench ci-grade-place ci-derivative-bench ci-derivative-place ci-revision3-bench ci-spare-cases \
-                     ci-antenna-case ci-power-cases ci-lowpower-bench ci-lowpower-place
+                     ci-antenna-case ci-power-cases ci-lowpower-bench ci-lowpower-place ci-area-cases
 
 .PHONY: ci-validate ci-bench ci-eco-bench ci-grade-bench ci-grade-place ci-derivative-bench ci-derivative-place \
         ci-spare-cases ci-revision3-bench ci-antenna-case
@@ -1283,6 +1283,36 @@ ci-lowpower-bench: $(LOWPOWER_SOURCES)
 	signoff run $(LOWPOWER_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(LOWPOWER_BUILD)/ci_signoff
 
 ci-lowpower-place: lowpower-ci-place
+
+# The area breakdown on its own cases: the good ones must print every line of their expected tables, and each bad
+# one must fail with its message.
+AREA_RUN         := python3 scripts/area_breakdown.py --decimals 3
+AREA_GOOD        := tests/cases/area_small --stages floorplan,scan_swap,clock_tree,finish
+AREA_BEFORE      := --before tests/cases/area_small_before
+AREA_NETLIST     := --def tests/cases/area_small_nonets.def --netlist tests/cases/area_small.v
+AREA_BAD         := "tests/cases/area_small|no DEF of stage pdn: tests/cases/area_small/pdn.def" \
+                    "--def tests/cases/area_small_nosize.def|tests/cases/area_small_nosize.def: no LEF size for sg13g2_nand2_6 of _101_" \
+                    "--def tests/cases/area_small_nonets.def --netlist tests/cases/area_small_lacking.v|the netlist lacks instance hold2 of the DEF" \
+                    "--def tests/cases/area_small_nonets.def|tests/cases/area_small_nonets.def has no NETS, and no netlist is given for it"
+
+.PHONY: ci-area-cases
+ci-area-cases:
+	@failed=0; \
+	for entry in "area_small.expected|$(AREA_GOOD)" "area_small_compare.expected|$(AREA_GOOD) $(AREA_BEFORE)" \
+	             "area_small_netlist.expected|$(AREA_NETLIST)" "area_small_outline.expected|--derive-area 1149984"; do \
+	    expected=$${entry%%|*}; args=$${entry#*|}; \
+	    output=$$($(AREA_RUN) $$args); status=$$?; \
+	    missing=$$(printf '%s\n' "$$output" | sed 's/^ *//; s/  */ /g' | grep -vxFf - tests/cases/$$expected); \
+	    if [ $$status -eq 0 ] && [ -z "$$missing" ]; then echo "pass  $$expected"; \
+	    else echo "FAIL  $$expected (exit $$status), missing: $$(printf '%s' "$$missing" | head -n 3)"; failed=1; fi; \
+	done; \
+	for entry in $(AREA_BAD); do \
+	    args=$${entry%%|*}; message=$${entry#*|}; \
+	    last=$$($(AREA_RUN) $$args | tail -n 1); \
+	    if [ "$$last" = "area_breakdown: FAIL: $$message" ]; then echo "pass  $$args: fails as expected"; \
+	    else echo "FAIL  $$args: expected '$$message', got '$$last'"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 # Every step runs, so that one failure does not hide the state of the others.
 ci:
