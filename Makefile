@@ -425,7 +425,7 @@ include make/rre12lp.mk
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS          := ci-validate model ci-bench ci-place equivalence early check-floorplan ci-eco-bench \
                      ci-grade-bench ci-grade-place ci-derivative-bench ci-derivative-place ci-revision3-bench ci-spare-cases \
-                     ci-antenna-case ci-power-cases ci-lowpower-bench ci-lowpower-place
+                     ci-antenna-case ci-power-cases ci-lowpower-bench ci-lowpower-place ci-area-cases
 
 .PHONY: ci-validate ci-bench
 
