@@ -56,13 +56,14 @@ if {$sdc_file ne "-"} {
 # ============================================================================
 
 # A build's own options, such as the inferred clock gates of the low-power layout, stand in a file that the build
-# names. Its proof then needs the hints on the gated registers.
+# names. Its proof then needs the hints on the gated registers. The file may also give synthesize words of its own.
+set synthesize_words {}
 set options_file [expr {[info exists ::env(RRE_SYNTH_OPTIONS)] ? $::env(RRE_SYNTH_OPTIONS) : ""}]
 if {$options_file ne ""} {
     source $options_file
 }
 
-synthesize -stages $out_dir/stages
+synthesize {*}$synthesize_words -stages $out_dir/stages
 
 report_results                         > $out_dir/results.txt
 report_cell_usage -flat                > $out_dir/cells.txt
