@@ -103,8 +103,9 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 STAGES           := $(basename $(notdir $(shell grep -l '^save_stage' flow/*.tcl)))
 # A layout priced for power also reads the workload's VCD and the layout tool's hooks for it.
 POWER_VCD        :=
+LAYOUT_PRICES    :=
 FLOW_COMMON      := flow/settings.tcl flow/stage_report.tcl flow/spare_cells.tcl flow/spare_sites.py $(GRADE_SETTINGS) \
-                    $(if $(POWER_VCD),$(POWER_VCD) tools/power_test.tcl)
+                    $(if $(POWER_VCD),$(POWER_VCD) tools/power_test.tcl) $(LAYOUT_PRICES)
 stage_input       = $(shell sed -n 's/^load_design \([a-z_0-9]*\).*/\1/p' flow/$(1).tcl | head -n 1)
 stage_database    = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(BUILD)/$(1).odb)
 
@@ -417,6 +418,7 @@ include make/rre150.mk
 include make/rre12.mk
 include make/rre12_eco1.mk
 include make/rre12lp.mk
+include make/rre12c.mk
 
 # ============================================================================
 # Continuous integration
@@ -425,7 +427,8 @@ include make/rre12lp.mk
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS          := ci-validate model ci-bench ci-place equivalence early check-floorplan ci-eco-bench \
                      ci-grade-bench ci-grade-place ci-derivative-bench ci-derivative-place ci-revision3-bench ci-spare-cases \
-                     ci-antenna-case ci-power-cases ci-lowpower-bench ci-lowpower-place ci-area-cases
+                     ci-antenna-case ci-power-cases ci-lowpower-bench ci-lowpower-place ci-area-cases \
+                     ci-compact-design ci-compact-place
 
 .PHONY: ci-validate ci-bench
 

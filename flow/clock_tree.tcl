@@ -78,7 +78,11 @@ detailed_placement
 # ============================================================================
 
 set_cts_config -sink_clustering_size $cts_cluster_size
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set tree_options {}
+if {$cts_max_slew ne ""} {
+    lappend tree_options -max_slew $cts_max_slew
+}
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew {*}$tree_options
 
 # The builder puts the SRAM clock pins on leaves of the register tree, at the
 # registers' depth. Each must hang on a leaf buffer of its own clock's tree.
@@ -113,21 +117,34 @@ read_sdc $sdc_file
 # Timing repair
 # ============================================================================
 
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $tree_setup_margin -skip_pin_swap
-
-# Power recovery resizes and removes cells, so the spare flops, free until the tree stood, are kept from it as their
-# gates and ties already are. Recovery then gives slack to power down to the floor that later ECOs keep.
-if {$power_priced} {
-    foreach inst [$block getInsts] {
+proc keep_spare_flops {} {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {[string match spare_* [$inst getName]]} {
             $inst setDoNotTouch 1
         }
     }
+}
+
+# The spare flops, free until the tree stood, are kept from every repair from here on where the layout asks so, as
+# their gates and ties already are.
+if {$spare_flops_kept eq "tree"} {
+    keep_spare_flops
+}
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $tree_setup_margin -skip_pin_swap
+
+# Power recovery resizes and removes cells, so the spare flops are kept from it at the latest. Recovery then gives
+# slack to power and area down to the floor that later ECOs keep.
+if {$power_priced} {
+    keep_spare_flops
     if {$power_recovery > 0} {
         repair_timing -recover_power $power_recovery -setup_margin $power_slack_floor
     }
+} elseif {$power_recovery > 0} {
+    keep_spare_flops
+    repair_timing -recover_power $power_recovery -setup_margin $power_slack_floor
 }
 
 # The shift paths from each scan flop to the next are timed only with scan_en
@@ -135,7 +152,10 @@ if {$power_priced} {
 # SRAMs' input hold, which the wires after routing move most.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
+pad_macro_hold 1
 repair_timing -hold -hold_margin $tree_hold_margin
+mend_macro_hold -placement
+pad_macro_hold 0
 read_sdc $sdc_file
 
 detailed_placement

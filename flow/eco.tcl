@@ -59,7 +59,10 @@ repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
+pad_macro_hold 1
 repair_timing -hold -hold_margin $eco_hold_margin
+mend_macro_hold ""
+pad_macro_hold 0
 read_sdc $sdc_file
 detailed_placement
 check_placement -report_file_name $report_dir/eco_placement.rpt

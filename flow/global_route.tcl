@@ -36,10 +36,19 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 
+# Recovery on the global routes gives the slack above the floor to area and power once more, on wire estimates
+# that are nearer the finished layout's than the tree stage's.
+if {$route_power_recovery > 0} {
+    repair_timing -recover_power $route_power_recovery -setup_margin $power_slack_floor
+}
+
 # Shift paths get hold repair with scan_en free, as after the tree.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
+pad_macro_hold 1
 repair_timing -hold -hold_margin $route_hold_margin
+mend_macro_hold -global_routing
+pad_macro_hold 0
 read_sdc $sdc_file
 
 detailed_placement

@@ -154,6 +154,10 @@ set clone_buffer_slack 0.30
 set spare_reach   0.0
 set spare_aim     135.0
 
+# The spare flops stay free for the tree builder, which stops on a kept register, and are kept from repair from the
+# tree on ("tree") or from power recovery on ("recovery").
+set spare_flops_kept recovery
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -161,6 +165,10 @@ set spare_aim     135.0
 # The kit's Liberty limits every pin to a fanout of 8, clock nets included.
 set cts_cluster_size   8
 set cts_max_skew       0.15
+
+# Slew that the tree aims at on register clock pins at the slow corner; empty leaves the builder's own aim from the
+# library (92.5 ps here).
+set cts_max_slew       ""
 
 # ============================================================================
 # Timing repair
@@ -174,6 +182,18 @@ set route_hold_margin  0.10
 set eco_setup_margin   0.15
 set eco_hold_margin    0.05
 
+# A file of the layout tool's own prices that steer sizing and buffering in placement and repair, read with every
+# stage's design; none in the releases
+set layout_prices      ""
+
+# A hold uncertainty on the SRAMs' clock pins while hold is repaired, in place of the SDC's 0.05 ns, where a layout
+# keeps more in hand at the SRAMs' inputs than elsewhere; 0 leaves the SDC's alone.
+set macro_hold_uncertainty 0
+
+# Whether hold misses left at the SRAMs' inputs get delay cells at the pin, and the cell
+set macro_hold_mend    0
+set macro_hold_cell    sg13g2_dlygate4sd3_1
+
 # ============================================================================
 # Power
 # ============================================================================
@@ -183,6 +203,7 @@ set eco_hold_margin    0.05
 set power_vcd          [setting_from_env RRE_POWER_VCD ""]
 set power_scope        rre_tb/dut
 set power_recovery     0
+set route_power_recovery 0
 set power_slack_floor  0.10
 set gate_test_enable   0
 
@@ -231,6 +252,9 @@ proc load_design {stage_in} {
     read_sdc $sdc_file
     source $rc_script
     set_dont_use $dont_use_cells
+    if {$::layout_prices ne ""} {
+        source [file join $::project_dir $::layout_prices]
+    }
 }
 
 # Placement and repair price the workload's power where the layout names its VCD. The layout tool's own commands
@@ -241,6 +265,69 @@ if {$power_vcd ne ""} {
     proc price_power {} {
         return 0
     }
+}
+
+proc pad_macro_hold {on} {
+    if {$::macro_hold_uncertainty <= 0} {
+        return
+    }
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach name {A_CLK B_CLK} {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend pins [get_pins "[$inst getName]/$name"]
+            }
+        }
+    }
+    if {$on} {
+        set_clock_uncertainty -hold $::macro_hold_uncertainty $pins
+    } else {
+        unset_clock_uncertainty -hold $pins
+    }
+}
+
+# Hold misses at the SRAMs' data inputs that repair leaves get delay cells of their own at the pin. Repair pads
+# at the driver, whose other loads may need the setup slack, and then gives the padding back.
+proc mend_macro_hold {estimate} {
+    if {!$::macro_hold_mend} {
+        return 0
+    }
+    set mended 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm isClocked]} {
+                continue
+            }
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            for {set round 0} {$round < 6} {incr round} {
+                set slack [get_property [get_pins $name] slack_min]
+                if {$slack eq "" || $slack eq "INF" || $slack >= 0.0} {
+                    break
+                }
+                # A clone's net is kept from repair, and keeps that once the cell stands.
+                set net  [$iterm getNet]
+                set kept [$net isDoNotTouch]
+                $net setDoNotTouch 0
+                insert_buffer -buffer_cell $::macro_hold_cell -load_pins [get_pins $name] \
+                    -buffer_name hold_macro -net_name hold_macro
+                $net setDoNotTouch $kept
+                [$iterm getNet] setDoNotTouch $kept
+                if {$estimate ne ""} {
+                    estimate_parasitics $estimate
+                }
+                incr mended
+            }
+        }
+    }
+    puts "mend_macro_hold: $mended delay cells at SRAM inputs"
+    return $mended
 }
 
 proc save_stage {stage} {

@@ -394,6 +394,17 @@ def check_utilization(layout):
     notes = [f"utilization {share:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
              f"core {core_area:.0f} um2)"]
 
+    # Until an outline is frozen from it, a layout also shows the die that its cells and SRAMs derive at the
+    # target utilization, against the die goal.
+    goal = layout.settings.get("die_goal")
+    if goal is not None:
+        import area_breakdown
+        _, _, outline = area_breakdown.derive(cell_area + macro_area, UTILIZATION)
+        excess = outline["die_area"] - float(goal)
+        notes.append(f"derived die {outline['rows']} rows by {outline['sites']} sites, "
+                     f"{outline['die_width']:.2f} x {outline['die_height']:.2f} um, {outline['die_area']:,.0f} um2, "
+                     f"{'within' if excess <= 0 else 'over'} the goal of {float(goal):,.0f} um2 by {abs(excess):,.0f} um2")
+
     # A layout in a held outline (the low-power one) is bounded above only, and a figure below the band that the
     # outline was sized for is area freed.
     ceiling = layout.settings.get("util_ceiling")
