@@ -367,3 +367,75 @@ DR-P9   medium    The equivalence checker pairs registers and          The patch
 The same reading found sound that 46.8 mW lies under 90% of 52.04 mW, that the locked run, mode and corner are those
 of R17 and R19, that the SRAM Liberty charges access energy only with its enables high, that leakage is negligible at
 typical, and that the pins, abstract and feed points are compared by script.
+
+8 Findings on the compact layout
+================================
+
+The compact layout ``rre12c`` lays revision 3 out afresh in a smaller outline (specification 12.8). Its plan was
+reviewed before the work by a reviewer who had no part in it, who read the requirements, the plan, the landed
+project and the kit's cell and SRAM LEFs, and ran no flow (DR-C1 to DR-C5). DR-C6 and DR-C7 were found by the area
+breakdown, and DR-C8 to DR-C10 while the layout was built. Runs are named in the layout's run records (R24 to R28).
+
+======  ========  ===================================================  ======================================  ==============================
+ID      Severity  Failing case                                         Fix                                     Covered by
+======  ========  ===================================================  ======================================  ==============================
+DR-C1   high      The means first planned were costed from Release     The budget stands in the specification  R24 (budget and expected
+                  4.0 (gates for 1,297 hold multiplexers about         (12.8.1), every means gets an expected  savings), R25 (measured
+                  16,400 um2, the CSR block's 229 flops at most        saving in the breakdown before the      savings)
+                  4,200 um2, recovery about 6,100 um2), some           trial, the register-type and cluster
+                  26,700 um2 in all. The die goal needs about          means are struck, and no function is
+                  49,700 um2 less than Release 3.0's 866,700 um2.      removed and no logic added to reach a
+                  Every register is already the smallest scan flop,    size.
+                  and the tree's cluster size is already the kit's
+                  fanout bound.
+DR-C2   high      An outline frozen from a trial with the synthesis    Every means, RTL patches included,      R25, its derived die against
+                  means alone holds about 1,125,700 um2 and derives    runs before the outline is derived.     2,020,000 um2 by
+                  317 rows, a die of about 2,070,900 um2, 2.5% over    The outline is frozen only when the     scripts/area_breakdown.py
+                  the goal. Closure inside it then saves about         derived die meets the goal, and a
+                  45,000 um2, which takes its utilization to 53.8%     derivation over it counts as one of
+                  and fails the floorplan check, with the die still    the three attempts (spec 12.8.3).
+                  over the goal.
+DR-C3   medium    R15 grew 2.6% from detailed placement                Ideas are judged at placement against   R25 (placed and finished
+                  (1,120,788 um2) to its finish (1,149,984 um2), so a  the budget scaled by the growth         areas)
+                  placement that just meets the budget finishes over   measured on the job's own layouts, and
+                  it and derives more than 313 rows.                   the outline is derived from a finished
+                                                                       layout only.
+DR-C4   medium    A trial on track for the budget fills at most 53.2%  Until the freeze the job's floorplan    scripts/check_floorplan.py on
+                  of Release 3.0's core of 2,059,446 um2, so the band  check holds the upper bound of 58%      the placed and finished
+                  of 54% to 58% fails it in CI, and a trial that       alone and prints the utilization and    layouts of R25
+                  passes the band derives a die over the goal.         the derived die against the goal. From
+                                                                       the freeze it holds 54% to 58% on the
+                                                                       placed and finished layouts.
+DR-C5   low       CI took 18 min 54 s on an idle machine (R23). A      While ``compact/`` is empty the job's   CI time of .ci/run in the
+                  seventh layout adds its synthesis, placement, proof  bench, coverage and mutants are         job's records (R25)
+                  and early sign-off, and its bench, coverage and      revision 3's and are not run twice, a
+                  mutants repeat revision 3's while ``compact/`` is    long proof keeps only its failing case
+                  empty.                                               in CI, and the job's records give CI's
+                                                                       measured time.
+DR-C6   medium    The saving of the clock gates was costed as MUX2     The saving is costed again from         R24; R25 (measured saving)
+                  hold multiplexers, about 16,400 um2 for 1,297 bits,  measured synthesis areas. Revision 3
+                  but neither Release 3.0's nor Release 4.0's netlist  with the gates synthesizes to
+                  has a MUX2 that feeds a register from its own Q.     640,182 um2 against 655,909 um2, about
+                  Synthesis folds each hold into the gate before D.    15,700 um2 less.
+DR-C7   low       Tie cells shared by the SRAMs' constant pins in      None. The rule is the layout tool's     R24
+                  groups of eight were undone by the layout tool's     own, and the 4,703 um2 of ties stay in
+                  repair, which gives every constant pin its own tie   the budget.
+                  cell, so all 646 ties stayed.
+DR-C8   medium    A read address of a history bank comes from a clone  Hold misses left at an SRAM's data      R26, R27 (one and five cells
+                  of ``chan_s0`` whose clock passes a gate. At the     inputs get delay cells of their own at  on the first layout in the
+                  slow corner the SRAM's hold time is 0.59 ns, and     the pin, with the clone net's keep      frozen outline), sign-off
+                  the address missed hold by 0.25 to 0.35 ns while     restored (``macro_hold_mend``).         slack
+                  its setup had 6 ns in hand. The clone's net is kept
+                  from repair, so hold repair padded at the driver,
+                  whose other loads need the setup slack, and took
+                  the padding back.
+DR-C9   low       The recovery floor of +0.10 ns is kept on the        None needed for timing, which must be   R26 (third attempt), R28
+                  flow's own estimate of the global routes. Sign-off   at least 0 ns. The records give the
+                  read +0.091 ns on the third attempt, 9 ps under the  sign-off's figure beside the floor.
+                  floor.
+DR-C10  medium    The smaller die was expected to shorten wires and    The outline's derivation stands on the  R27
+                  save area. The first layout in the frozen outline    third attempt's finished layout, as
+                  held 8,332 um2 more than the third attempt, since    the plan requires. The highest-effort
+                  140 stepper ends failed setup after the tree and     synthesis, with DR-C8's mend, closed
+                  repair sized cells up, leaving recovery less slack.  at 814,519 um2 (55.87%).
+======  ========  ===================================================  ======================================  ==============================

@@ -1116,3 +1116,141 @@ Cells placed, utilization              49,857, 55.66%                  51,519, 5
 =====================================  ==============  ==============  ==================
 
 (1) the flow's own figure after its routed repair; R21 was judged by the power check alone.
+
+
+12.8 Compact layout rre12c
+--------------------------
+
+``rre12c`` is revision 3 of ``rre12`` (12.6) laid out afresh in a smaller outline, for a tape-out of the rig ASIC whose
+die is priced against a tight budget. Its top module, GDS cell, LEF macro, Liberty cell and netlist module are
+``rre12``, so the revision 3 bench runs on it unchanged, and it is signed off as ``rre12c`` under
+``signoff/rre12c.toml``. It is not a drop-in for ``rre12``. The outline is new, and the pins keep their sides, layers,
+shapes and order but are spaced to the new edges. The TopMetal1 supply straps keep their pitch under the chip's
+TopMetal2 grid of 100 um, and the feed points are written again from the finished layout. The five SRAMs are placed
+afresh from the data flow in the smaller core. The clocks, modes, budgets, corners, derates and bounds are those of
+12.5, and the function at every port, cycle and register read is that of revision 3. The target is a die of at most
+2,020,000 um2, the 313-row die of 12.8.1, 4.85% under Release 3.0's 2,122,712 um2. The locked limits of the compact
+layout fix that goal and the power run.
+
+12.8.1 Area budget
+~~~~~~~~~~~~~~~~~~
+
+The die goal is the 313-row die of the derivation of 12.5.1, the row count nearest 5% under Release 3.0, since 312
+rows would need 5.45% and 314 rows would give only 4.25%. Its figures are given in the table below. The outline is
+derived from a finished layout only, by the rule of 12.5.1, and ``scripts/area_breakdown.py`` prints the derivation
+and the die against the goal.
+
+=======================================================  ======================================
+Figure                                                   Value
+=======================================================  ======================================
+Core, 3,448 sites by 313 rows                            1,655.04 x 1,183.14 um, 1,958,144 um2
+Die                                                      1,681.54 x 1,201.10 um, 2,019,698 um2
+Cells and SRAMs at 56% of the core, fill aside           at most 1,096,560 um2
+SRAMs                                                    279,571 um2
+Standard cells                                           at most 816,989 um2
+Standard cells of Release 3.0's finished layout (R24)    866,679 um2
+To be recovered                                          49,690 um2 (5.7%)
+=======================================================  ======================================
+
+Release 3.0 grows from 655,909 um2 of standard cells at synthesis to 866,679 um2 at the finish (R24). The scan swap
+adds 103,668 um2, which no means recovers, because every register is already the kit's smallest scan flop. The rest
+comes mostly from timing-driven global placement (58,090 um2, largely rebuffers), the clock tree stage (28,361 um2
+net, with the tree and hold cells), the spare clusters (11,349 um2) and the tie cells (4,688 um2).
+
+12.8.2 Means
+~~~~~~~~~~~~
+
+The means are taken in the order of the breakdown. Each enters through the compact layout's own files (a synthesis
+option file, a synthesis view of the constraints and a layout settings file read after the derivative's), with the
+released values as defaults, so no earlier layout changes. The table below gives each means with the saving that
+the breakdown expects (R24). The savings measured on the trial stand in its record (R25).
+
+====================================================  ========================
+Means                                                 Expected, um2
+====================================================  ========================
+Clock gates from the register enables in place of     about 15,700
+hold logic, test enable on ``scan_en``
+Synthesis at high effort                              about 8,350
+Hold margin of 0.03 ns, 0.10 ns at the SRAMs' inputs  4,000 to 6,000
+Speed priced at half the default share of area        about 3,500
+Power recovery down to a setup slack of +0.10 ns      about 6,100 (Release 4.0)
+====================================================  ========================
+
+The first four give about 31,000 to 35,000 um2, so the rest must come from the shorter wires of the smaller die and
+from further means, which the trials measure. The trials (R25, R26) added three layout means and took the synthesis
+to its highest effort. The table below gives the means of the frozen layout and what each measured.
+
+====================================================  ==========================================================
+Means in the frozen layout                            Measured
+====================================================  ==========================================================
+Clock gates from the register enables                 synthesis of revision 3 640,182 um2 against 655,909 um2
+Synthesis at the highest effort                       908,249 um2 with the SRAMs by the synthesis estimate,
+                                                      against 919,753 at medium effort (R26, R27)
+Tree aiming at a slew of 200 ps at the slow corner    tree 15,834 um2 against 25,971 um2 at the builder's
+                                                      92.5 ps (R26); clock slew 118 ps at typical (R27)
+Hold margin of 0, the SRAMs' inputs at 0.10 ns        hold cells 5,922 um2 against 20,385 um2 in Release 3.0
+Delay cells at SRAM inputs that repair leaves         closes the read-address hold at the slow corner (R27)
+Recovery down to +0.10 ns after the tree and again    4,460 um2 on the global routes (R26)
+on the global routes
+Speed priced at half the default share of area        about 3,500 um2 at global route (R24)
+====================================================  ==========================================================
+
+Shared tie cells, smaller cells at the tree's leaves, a tighter skew limit, skew on purpose, slack spent on area in
+placement and a placement that barred the smallest buffers were tried and not taken (R24, R26). The stepper's isolation of Release 4.0 (about 37,000 um2) is left out,
+since the power goal does not need it. An RTL change that keeps revision 3's function with less logic is a patch in
+``compact/``, which holds RTL patches only, and the built bench, model and vectors must equal revision 3's byte for
+byte.
+
+12.8.3 Order of work
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown (R24) comes first, then a trial in Release 3.0's outline with every means, RTL patches included, taken
+to a finished layout (R25). Ideas are judged at placement against the budget scaled by the growth from placement to
+finish measured on the compact layout's own runs. The derived die is compared with 2,020,000 um2, and the outline is
+frozen only when it meets the goal, at 313 rows or fewer. A derivation over the goal counts as one of the three
+attempts, and the work goes on in Release 3.0's outline. Until the freeze the floorplan check holds the upper bound
+of 58% alone and prints the derived die against the goal. From the freeze it holds 54% to 58% on the placed and
+finished layouts, and the derivation joins this section. While ``compact/`` is empty, the layout's bench, coverage
+and mutants are those of revision 3 and are not run twice in CI.
+
+12.8.4 Derivation and frozen outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three finished layouts in Release 3.0's outline were derived, as the table below gives. The first two missed the
+goal, and the third met it, so the outline was frozen from it (R26).
+
+==========================================  ==================  ==================  ==================
+Attempt, run                                First, R25          Second, R26         Third, R26
+==========================================  ==================  ==================  ==================
+Standard cells at the finish                825,750 um2         823,598 um2         816,422 um2
+Cells and SRAMs, fill aside                 1,105,320 um2       1,103,169 um2       1,095,993 um2
+Derived core                                315 rows            314 rows            313 rows
+Derived die                                 2,045,253 um2       2,032,498 um2       2,019,698 um2
+==========================================  ==================  ==================  ==================
+
+The third attempt's figures follow the rule of 12.5.1 in the table below.
+
+=================================================================  ==================================
+Step                                                               Value
+=================================================================  ==================================
+Cells and SRAMs of the third attempt's layout, fill aside          1,095,993 um2
+Core at 56% utilization, 1,095,993 / 0.56                          1,957,130 um2
+Core height at 1.4:1, 1,182.4 um, in whole rows of 3.78 um         313 rows, 1,183.14 um
+Die height, the core with 7.56 um south and about 10.4 um north    1,201.10 um
+Die width, 1.4 x 1,201.10 um                                       1,681.54 um
+Core width, the die less 13.44 um west and 13.06 um east           3,448 sites, 1,655.04 um
+Core                                                               1,958,144 um2 (1.399:1)
+Die                                                                2,019,698 um2
+=================================================================  ==================================
+
+In the frozen outline the first layout held 824,754 um2 of standard cells (56.4%), more than the third attempt,
+since the stepper's paths failed setup after the tree and repair sized cells up (R27). The highest-effort synthesis
+closed it at 814,519 um2, 1,094,089 um2 with the SRAMs and 55.87% of the core, within the budget.
+
+Whatever the saving, the layout keeps revision 3's function at every port, cycle and register read, and full scan
+with every flop a scan flop in eleven chains balanced within 10%. The spare clusters follow the coverage rule of
+12.5.4 and carry dont-touch before any sizing step. The 8-stage sample pipeline, the feedback bound of 512 cycles,
+stage balance at 60%, clone groups at 24, static IR drop within 2%, the clock checks' skew and port-register band,
+and clean DRC and LVS hold as in Release 3.0. No function is removed and no logic is added to reach a size. Power
+on the locked workload run (whole ``workload``, functional mode, typical corner) stays at most 52.04 mW, the figure
+that Release 3.1 measured without the stepper's isolation.

@@ -36,6 +36,12 @@ R20    power breakdown of Release 3.1     R19's power
 R21    low power, layout means alone      finish, power   +0.300    0      -0.531                        1,124,609 (54.6%)
 R22    low power, stepper isolation       sign-off        +0.370    0      +0.098                0      1,160,780 (56.4%)
 R23    Release 4.0 low power, 6e3798d     sign-off        +0.370    0      +0.098                0      1,160,780 (56.4%)
+R24    area breakdown of Releases 3.0     R17's, R23's
+       to 4.0
+R25    compact trial, first attempt       finish, power   +0.235    0      +0.082                       1,105,320 (53.7%)
+R26    compact trials, second attempt     finish, power   +0.273    0      +0.081                       1,103,169 (53.6%)
+R26    compact trials, third attempt      finish, power   +0.091    0      +0.052                       1,095,993 (53.2%)
+R27    compact, frozen outline            sign-off        +0.180    0      +0.067                0      1,094,089 (55.9%)
 =====  =================================  ==============  ========  =====  ========  ==========  =====  ====================
 
 Areas hold the standard cells and the five SRAMs, fill aside. The DRC column of R03 is the router's own count, and
@@ -53,7 +59,12 @@ so their area is R17's and their route stage reports no overflow.
 R20 to R23 are the low-power layout ``rre12lp`` of revision 3. R20 ran no layout and reads R19's sign-off power. R21's
 figures are the flow's own after its routed repair, its hold figure that of the asynchronous group, which was not
 examined, and its power the sign-off's power check alone. R22's and R23's are the sign-off's, and R23's GDS equals
-R22's byte for byte. The power of each is given in the table below, as the sign-off measures it on the bench's whole
+R22's byte for byte.
+
+R24 to R28 are the compact layout ``rre12c`` of revision 3. R24 ran no layout and breaks down R17's and R23's
+finished layouts by area. R25 and R26's attempts stand in Release 3.0's core of 2,059,446 um2, so their
+utilization is that of the core they were derived from, and their figures are the sign-off's power, slack, clock and
+electrical checks alone. R27 is the whole sign-off of the frozen outline, whose core is 1,958,144 um2. The power of each is given in the table below, as the sign-off measures it on the bench's whole
 workload run at the typical corner.
 
 =====  ===========  ===========  ===========  ===========  ===========
@@ -63,4 +74,8 @@ R19    52.040       26.782       7.088        12.503       5.668
 R21    49.113       23.765       7.153        12.558       5.637
 R22    42.656       16.720       6.976        13.322       5.637
 R23    42.656       16.720       6.976        13.322       5.637
+R25    48.722
+R26    47.468
+R26    47.250
+R27    47.066       23.618       5.825        11.987       5.637
 =====  ===========  ===========  ===========  ===========  ===========
