@@ -176,7 +176,7 @@ not include. The chip should keep fill off those layers over the block or hold a
 
 The five SRAMs are the kit's macros. They are outside the scan chains, their BIST ports are tied off and no memory
 BIST is provided, and their contents are not tested. They are black boxes in LVS. The open items of Release 1.0 are
-given in the release notes, section 7.3.
+given in the release notes, section 8.3.
 
 10 Release 1.1
 ==============
@@ -220,7 +220,7 @@ Power, workload at typical                      45.1 mW             45.3 mW
 
 The new clock leaves stand beside their branch buffers, so the released registers keep their clock arrival, and
 the insertion delays above differ by 10 ps at most. The port budgets of section 5 hold unchanged, as the sign-off's
-port and slack checks of R11 show. The ECO's other figures are given in the release notes, section 6.1, and in its
+port and slack checks of R11 show. The ECO's other figures are given in the release notes, section 7.1, and in its
 run record.
 
 
@@ -469,3 +469,96 @@ The ``clk`` tree is deeper, since synthesis adds 230 clock gates and the tree is
 registers, as in every release, so a chip that balances its own flops to the views' insertion delay must read the
 new views. The views are built by ``make lowpower-views`` into ``build/rre12lp/views/`` under the names of section
 12.5, functional and test-mode Liberty at both corners among them, and checked as those are.
+
+15 Compact layout rre12c
+========================
+
+``rre12c`` is revision 3 of ``rre12`` (section 13) laid out afresh in a smaller outline, for a tape-out of the rig
+ASIC whose die is priced against a tight budget (the specification, 12.8). It is Release 5.0. Its top module, GDS
+cell, LEF macro, Liberty cell and netlist module keep the name ``rre12``, and only its sign-off is named ``rre12c``.
+It is not a drop-in for Release 3.0 or 4.0. A chip holds one ``rre12`` or the other, and with this one it takes the
+new abstract, pin positions and feed points given below. The function at every port, in every cycle and in every
+register read is revision 3's, and ``CONFIG`` reads 0x03030C03. The clocks, resets, port budgets, supplies, layers
+and scan ports are those of sections 4 to 6 and 12.3. The outline, pin, SRAM and strap figures of this section come
+from the finished layout of R27, built by ``make compact-views`` into ``build/rre12c/``, which the release run R28
+rebuilt byte for byte.
+
+The outline is given in the table below against Release 3.0's, which Release 4.0 shares. The die is 4.85% smaller,
+still 1.4:1, and is placed N for the reasons of section 3.
+
+==================  ======================================  ======================================
+Figure              rre12c                                  Release 3.0 and 4.0
+==================  ======================================  ======================================
+Die                 1,681.54 x 1,201.10 um, 2,019,698 um2   1,723.89 x 1,231.35 um, 2,122,712 um2
+Core                3,448 sites x 313 rows                  3,536 sites x 321 rows
+Core size           1,655.04 x 1,183.14 um                  1,697.28 x 1,213.38 um
+Core lower left     13.44, 7.56 um                          13.44, 7.56 um
+Core margins        east 13.06, north 10.40 um              east 13.17, north 10.41 um
+==================  ======================================  ======================================
+
+The pins keep Release 3.0's names, directions, layers and shapes (section 12.1), the same edges and the same order
+along each edge. They are spaced to the new edges as the table below gives, in pin centres along the edge from the
+die's lower left corner. The west and south pins stand where Release 3.0's do. The east pins follow the east edge
+at a pitch of 12.18 or 12.60 um, and the north pins after ``fb_valid`` stand closer together, so the chip routes to
+both edges afresh.
+
+=============================================  ======  ======  ===========================  ===========================
+Pins                                           Edge    Count   rre12c, um                   Release 3.0, um
+=============================================  ======  ======  ===========================  ===========================
+``smp_*``                                      west    22      y 155.82 to 259.98           y 155.82 to 259.98
+``out_*``                                      east    33      y 132.30 to 533.82           y 135.24 to 547.26
+``fb_*``                                       north   66      x 443.04 to 825.60           x 443.04 to 846.72
+``clk``, ``rst_n``                             north   2       x 837.60, 843.84             x 858.72, 864.96
+``axi_clk``, ``axi_rst_n``, ``s_axi_*``        north   108     x 856.32 to 1,654.56         x 877.92 to 1,696.80
+``scan_*``                                     south   24      x 898.56 to 1,128.48         x 898.56 to 1,128.48
+=============================================  ======  ======  ===========================  ===========================
+
+The four history banks keep Release 3.0's places in the south-west corner, and the parameter memory moves down by
+30.24 um with the core's north edge, so that it stays flush with it (upper right corner at 430.08, 1,190.70 um).
+Their lower left corners and orientations are given in the table below.
+
+==================================  ===========  =====================  =====================
+Instance                            Orientation  rre12c, um             Release 3.0, um
+==================================  ===========  =====================  =====================
+``g_bank[0].u_bank.u_sram``         MX           13.44, 7.56            13.44, 7.56
+``g_bank[1].u_bank.u_sram``         MX           453.60, 7.56           453.60, 7.56
+``g_bank[2].u_bank.u_sram``         R0           13.44, 269.60          13.44, 269.60
+``g_bank[3].u_bank.u_sram``         R0           453.60, 269.60         453.60, 269.60
+``u_memory.u_sram.u_macro``         R0           13.44, 1,071.92        13.44, 1,102.16
+==================================  ===========  =====================  =====================
+
+The TopMetal1 straps keep the width, pitch and offsets of section 12.2 under the chip's TopMetal2 grid of 100 um.
+There are 22 VDD straps up to x 1,652.44 um, as in Release 3.0, and 22 VSS straps up to x 1,614.64 um, one fewer,
+beside the two short VSS straps between the history bank columns. The feed points in ``signoff/rre12c_power.toml``
+are written from the finished layout for the grid of section 6 and number 264 VDD and 267 VSS, against 264 and 279
+in ``signoff/rre12_power.toml``. ``make compact-feed-points`` writes them again and stops on any difference. For
+another grid, the feed points are written again and the drop is checked by the sign-off:
+
+.. code-block:: text
+
+   python3 scripts/power_sources.py build/rre12c/final.def --block rre12c --pitch 50 --vdd-offset 10 \
+       --vss-offset 35 --output signoff/rre12c_power.toml
+   signoff run signoff/rre12c.toml --only ir --out build/ir_check_rre12c
+
+The views are the set of Release 3.0 under the name ``rre12`` (section 12.5), functional and test-mode Liberty at
+both corners among them, built into ``build/rre12c/views/`` and checked as those are. They carry the same file and
+cell names as Release 3.0's and 4.0's, so a chip flow must not mix the sets. The clock tree's leaves aim at a slew
+of 200 ps at the slow corner, in place of the builder's own aim of 92.5 ps from the library in Releases 3.0 and 4.0,
+so that smaller cells drive each cluster of eight registers. The insertion delays and clock edges therefore
+differ, as the table below gives from the view check and the sign-off, and a chip that balances its own flops to
+the views' insertion delay must read the new views. The port budgets of section 5 count from the mean clock arrival
+at the port registers, as in every release.
+
+==============================================  ==================  ==================  ==================
+Figure                                          Release 3.0 (R17)   Release 4.0 (R23)   rre12c (R28)
+==============================================  ==================  ==================  ==================
+``clk`` insertion, slow, min to max             1.07 to 1.39 ns     1.18 to 1.54 ns     1.41 to 1.86 ns
+``axi_clk`` insertion, slow, min to max         0.47 to 0.58 ns     0.57 to 0.67 ns     0.55 to 0.66 ns
+Clock skew, port register skew of ``clk``       0.124, 0.059 ns     0.149, 0.061 ns     0.234, 0.113 ns
+Clock slew, typical                             61 ps               71 ps               118 ps
+Static IR drop, worst rail                      0.083%              0.085%              0.070%
+Power, workload at typical                      52.0 mW             42.7 mW             47.1 mW
+==============================================  ==================  ==================  ==================
+
+The mean arrival of ``clk`` at the port registers is 1.820 ns at the slow corner, against which the port budgets
+count. The power stays under Release 3.1's 52.04 mW, which bounds it.

@@ -13,13 +13,14 @@ Sardonyx-RRE is a closed-loop GNSS re-rendering engine on IHP SG13G2. The block 
 with eight channels and then changed by a functional ECO on its routed database. Revision 2 of the block was laid
 out afresh at 150 MHz as ``rre150`` in the same die, and hardened at twelve channels as ``rre12`` in an outline of
 its own. Revision 3 of ``rre12`` was made as a metal-only ECO on the spare cells of that layout and then laid out
-afresh for lower power as ``rre12lp``. Every release is signed off, and ``make`` still builds each one to its
+afresh for lower power as ``rre12lp`` and in a smaller die as ``rre12c``. Every release is signed off, and ``make`` still builds each one to its
 released GDS bytes. The releases are given in the table below, newest first, with the setup slack at the slow
 corner and the power of the workload run at typical.
 
 =======  ==============  =======  =====================  =======  =========  =========  ============  ===
 Release  Layout          Commit   Outline, um            Clock    Setup, ns  Power, mW  Sign-off      Run
 =======  ==============  =======  =====================  =======  =========  =========  ============  ===
+5.0      ``rre12c``      298dde5  1,681.54 x 1,201.10    137 MHz  +0.180     47.07      SIGNOFF PASS  R28
 4.0      ``rre12lp``     6e3798d  1,723.89 x 1,231.35    137 MHz  +0.370     42.66      SIGNOFF PASS  R23
 3.1      ``rre12-eco1``  dab0f2b  1,723.89 x 1,231.35    137 MHz  +0.493     52.04      SIGNOFF PASS  R19
 3.0      ``rre12``       f2eacce  1,723.89 x 1,231.35    137 MHz  +0.493     52.0       SIGNOFF PASS  R17
@@ -28,12 +29,155 @@ Release  Layout          Commit   Outline, um            Clock    Setup, ns  Pow
 1.0      ``rre``         f13dc21  1,596.91 x 1,140.65    137 MHz  +0.477     45.1       SIGNOFF PASS  R09
 =======  ==============  =======  =====================  =======  =========  =========  ============  ===
 
-The layouts ``rre12-eco1`` and ``rre12lp`` carry the macro name ``rre12``, and ``rre-eco1`` and ``rre150`` the name
+The layouts ``rre12-eco1``, ``rre12lp`` and ``rre12c`` carry the macro name ``rre12``, and ``rre-eco1`` and ``rre150`` the name
 ``rre``, so that the chip can take any layout of one macro name in the same place. Each release's run is one ``make
 signoff`` on a clean checkout of its commit with an empty build folder, followed by the layout's release run on the
 same build.
 
-2 Release 4.0, the low-power layout rre12lp
+2 Release 5.0, the compact layout rre12c
+========================================
+
+Release 5.0 is ``rre12c``, revision 3 of ``rre12`` laid out afresh in a smaller outline for a tape-out of the rig
+ASIC whose die is priced against a tight budget. It keeps the macro name ``rre12`` and revision 3's function at every
+port, cycle and register read, so the revision 3 bench runs on it unchanged, and it is signed off as ``rre12c``. It
+is not a drop-in for ``rre12``: its die is 1,681.54 x 1,201.10 um (2,019,698 um2, 313 rows), 4.85% under Release
+3.0's 2,122,712 um2, with the pins on the same edges in the same order, spaced to the new edges, and new SRAM places,
+straps and feed points (integration notes, section 15). The saving comes from standard-cell area, 814,519 um2 against
+Release 3.0's 866,679 um2 (6.0% less): clock gates inferred by synthesis in place of hold logic, synthesis at its
+highest effort, a clock tree aiming at a slew of 200 ps at the slow corner, hold repair without a margin beyond the
+SDC's but at the SRAMs' inputs, delay cells at SRAM inputs that repair leaves, and recovery after the tree and again
+on the global routes. The outline was derived from the third of three finished layouts in Release 3.0's outline,
+after two derivations over the goal (315 and 314 rows), and frozen. It draws 47.07 mW of workload power at typical.
+
+Release 5.0 is commit 298dde5, and the commits after it change only the run records and documents. It is signed off.
+One ``make signoff`` on a clean checkout with an empty build folder rebuilt Releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0
+to their released GDS bytes and gave SIGNOFF PASS for all seven layouts. The layout's release run on the same build
+gave SIGNOFF PASS with the release bars, and every one of the project's own scripts passed on all seven layouts (run
+R28).
+
+.. figure:: images/rre12c_layout.png
+   :alt: Routed layout of rre12c
+
+   Routed layout of ``rre12c``, Release 5.0, with its spare clusters circled
+
+2.1 Targets and results
+-----------------------
+
+The table below gives each target of the compact layout (specification, section 12.8) against the figures of the
+release run R28. R28 is one ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout of commit 298dde5
+with an empty build folder, followed by ``signoff run signoff/rre12c.toml --release`` on the same build. The
+breakdown is R24, the attempts R25 and R26, and the first sign-off in the frozen outline R27.
+
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Target               | Limit                     | Measured                     | Source                           |
++======================+===========================+==============================+==================================+
+| Die                  | at most 2,020,000 um2,    | 2,019,698 um2, 313 rows,     | signoff size, goals;             |
+|                      | 313 rows or fewer         | 1,681.54 x 1,201.10 um       | ``scripts/area_breakdown.py``    |
+|                      | (Release 3.0: 2,122,712   |                              |                                  |
+|                      | um2)                      |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Area budget          | a finished layout of at   | 1,094,089 um2; 814,519 um2   | ``make compact-area`` (R24, R28) |
+|                      | most 1,096,560 um2 of     | of standard cells against    |                                  |
+|                      | cells and SRAMs (about    | 866,679 um2 (Release 3.0)    |                                  |
+|                      | 817,000 um2 of standard   | and 881,209 um2 (Release     |                                  |
+|                      | cells); area by stage,    | 4.0)                         |                                  |
+|                      | class and unit before and |                              |                                  |
+|                      | after                     |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Utilization          | until the freeze at most  | trials 53.2% to 53.7%        | ``scripts/check_floorplan.py``   |
+|                      | 58% with the derived die  | deriving 315, 314 and 313    |                                  |
+|                      | printed; from the freeze  | rows; 55.8% placed, 55.9%    |                                  |
+|                      | 54% to 58% placed and     | finished                     |                                  |
+|                      | finished                  |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Power, workload run  | at most 52.04 mW          | 47.07 mW                     | signoff power, goals             |
+| at typical, func     |                           |                              |                                  |
+| mode, no window      |                           |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Setup at slow with   | at least 0, recovery to   | +0.180 ns                    | signoff slack                    |
+| 5% OCV, 7.299 ns     | stop at +0.10 ns          |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Hold at fast and     | at least 0                | +0.067 ns fast, +0.262 ns    | signoff slack                    |
+| slow, both modes     |                           | slow                         |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Scan shift, gating   | met                       | setup +0.488 ns, hold +0.067 | signoff slack                    |
+| checks               |                           | ns; gating met               |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Clock                | skew, port register band  | 0.234 ns, 0.113 ns, 118 ps   | signoff clocks;                  |
+|                      | and slew within the       | at typical; tree 24,364 um2  | ``scripts/area_breakdown.py``    |
+|                      | ``clocks`` check; tree    | (Release 3.0) to 18,358 um2  |                                  |
+|                      | area before and after     |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Function and proof   | the locked bench          | 38 files equal to revision   | ``make compact-bench-copy``,     |
+|                      | unchanged; ``rtl`` and    | 3's; rtl 7 of 7, equiv 6 of  | ``compact-equivalence``,         |
+|                      | ``equiv``; own proof of   | 6; EQUIVALENT,               | ``compact-equivalence-case``,    |
+|                      | the netlist against its   | NOT-EQUIVALENT on an         | ``compact-rtl-proof``            |
+|                      | RTL and of any RTL patch, | inverted output; no RTL      |                                  |
+|                      | each failing once on a    | patch                        |                                  |
+|                      | broken case               |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Scan                 | every flop a scan flop,   | 10 on ``clk`` of 714 to 715  | ``scripts/scan_flush.py``,       |
+|                      | 11 chains within 10%,     | and 95 on ``axi_clk``,       | ``scripts/check_floorplan.py``   |
+|                      | flushed; every inferred   | flushed; 230 gates on        |                                  |
+|                      | gate's test enable on     | ``scan_en``                  |                                  |
+|                      | ``scan_en``               |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Spare cells          | the coverage rule placed, | 43 clusters, farthest        | ``scripts/spare_cells.py``       |
+|                      | after every sizing step   | register 139.5 um finished;  |                                  |
+|                      | and finished; dont-touch  | kept from repair once the    |                                  |
+|                      | before any sizing step    | tree stands                  |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Floorplan            | SRAMs placed afresh with  | floorplan check passes; 264  | ``scripts/check_floorplan.py``,  |
+|                      | keep-outs and             | VDD and 267 VSS feed points  | ``make compact-feed-points``     |
+|                      | orientations held; straps |                              |                                  |
+|                      | at the TopMetal1 pitch;   |                              |                                  |
+|                      | feed points from the      |                              |                                  |
+|                      | finished layout           |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| IR, DRC, LVS         | 2% a rail, clean, clean   | 0.070%, 0 markers, clean     | signoff ir, drc, lvs             |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Latency, loop,       | 8 stages, at most 512     | 8, 511, 1.0                  | ``scripts/pipeline_latency.py``, |
+| throughput           | cycles, 1.0               |                              | bench                            |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Stage balance, clone | at least 60%, at most 24  | met                          | ``scripts/stage_balance.py``,    |
+| groups               | pins                      |                              | ``scripts/clone_report.py``      |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Coverage, mutants    | the sign-off's bars       | lines 100% (1,182), branches | signoff coverage, mutants        |
+|                      |                           | 100% (694); mutants 30 of    |                                  |
+|                      |                           | 30, control 20 of 20         |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+
+2.2 Closed items
+----------------
+
+- The area breakdown of Releases 3.0, 3.1 and 4.0 by stage, class and unit, with each means costed (R24,
+  ``scripts/area_breakdown.py`` with its cases in CI).
+- Three attempts in Release 3.0's outline, the third deriving the 313-row die, and the outline frozen from it (R25,
+  R26, specification 12.8.4).
+- The cause of the CSR block's ungated flops: each write enable decodes registers of the AXI bridge that have no
+  reset, so it is unknown while the CSR registers' reset is asserted, and synthesis keeps their hold logic. The
+  reset structure is held, so they keep it (R25).
+- The read-address hold miss at the history banks at the slow corner, behind clone nets that repair may not touch,
+  mended by delay cells at the SRAM pin (R27, DR-C8).
+- The Makefile split by layout into ``make/``, with the dry runs of 101 targets equal before and after, and the
+  README cut to a short one with the history in these notes.
+
+2.3 Open items
+--------------
+
+- The layout proof's held-output case ends without an answer at its budget (INCONCLUSIVE), so a fault that keeps a
+  register from loading is not shown by a counterexample. A fault at an output port is (R27).
+- The recovery floor of +0.10 ns is kept on the flow's own estimate of the global routes. Sign-off read +0.091 ns on
+  the third attempt (R26) and +0.180 ns on the frozen layout (R27).
+- The first layout in the frozen outline held 8,332 um2 more than the attempt it was derived from (DR-C10), and the
+  layout closed within the budget only with the highest-effort synthesis, 2,471 um2 under it. A change that adds
+  cells has little room.
+- The SRAMs' tie cells (4,703 um2) stay one a pin, by the layout tool's rule (DR-C7).
+- The stepper isolation of Release 4.0 is not in this layout, so its power is Release 4.0's means without it
+  (47.07 mW against 42.66 mW).
+- The open items of Release 4.0 on revision 3's sources (section 3.3) stand for this layout too.
+
+3 Release 4.0, the low-power layout rre12lp
 ===========================================
 
 Release 4.0 is ``rre12lp``, revision 3 of ``rre12`` laid out afresh for lower power as a drop-in for it. It has the
@@ -56,7 +200,7 @@ the project's own scripts passed on all six layouts (run R23).
 
    Routed layout of ``rre12lp``, Release 4.0, with its spare clusters circled
 
-2.1 Targets and results
+3.1 Targets and results
 -----------------------
 
 The table below gives each target of the low-power layout (specification, section 12.7) against the figures of the
@@ -133,7 +277,7 @@ are R21 and R22, and the breakdown of Release 3.1 is R20.
 |                      | CI                        |                              |                                  |
 +----------------------+---------------------------+------------------------------+----------------------------------+
 
-2.2 Closed items
+3.2 Closed items
 ----------------
 
 Release 4.0 closed the items below.
@@ -157,7 +301,7 @@ Release 4.0 closed the items below.
   left to ``make signoff``, it took 22 minutes 55 seconds on 6e3798d.
 - The compiled Python file under ``flow/eco12/`` removed
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The items below are open in Release 4.0 and are listed as weaknesses.
@@ -187,7 +331,7 @@ The items below are open in Release 4.0 and are listed as weaknesses.
   which stands as a survivor. The rtl check rests 314 of 22,334 compare points on 20,000 random cycles, with the
   project's proofs standing in for a full proof.
 
-3 Release 3.1, revision 3 of rre12 as a metal-only ECO
+4 Release 3.1, revision 3 of rre12 as a metal-only ECO
 ======================================================
 
 Release 3.1 is revision 3 of ``rre12``, made as a metal-only ECO on the routed database of Release 3.0 with its spare
@@ -207,13 +351,13 @@ every one of the project's own scripts passed on all five layouts (run R19).
 
    Routed layout of ``rre12``, revision 3, with the three used spare clusters in yellow
 
-3.1 Targets and results
+4.1 Targets and results
 -----------------------
 
 The table below gives each target of the ECO against the figures of the release run R19. R19 is one ``make signoff
 THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout of commit dab0f2b with an empty build folder, followed by
 ``signoff run signoff/rre12_eco1.toml --release`` and ``make revision3-antenna`` on the same build. Every target of
-Release 3.0 (section 4.1) holds on it as well, and the rows are those that the ECO adds or that it could change.
+Release 3.0 (section 5.1) holds on it as well, and the rows are those that the ECO adds or that it could change.
 
 +----------------------+---------------------------+------------------------------+----------------------------------+
 | Target               | Limit                     | Measured                     | Source                           |
@@ -283,7 +427,7 @@ Release 3.0 (section 4.1) holds on it as well, and the rows are those that the E
 |                      | antenna figures           |                              | same-abstract``                  |
 +----------------------+---------------------------+------------------------------+----------------------------------+
 
-3.2 Closed items
+4.2 Closed items
 ----------------
 
 Release 3.1 closed the items below.
@@ -305,7 +449,7 @@ Release 3.1 closed the items below.
 - CI running revision 3's lock, design, bench, coverage and mutant checks (``.ci/run`` took 10 minutes 24 seconds on
   a clean checkout of commit 5448242, 15 steps passed)
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The items below are open in Release 3.1 and are listed as weaknesses.
@@ -324,7 +468,7 @@ The items below are open in Release 3.1 and are listed as weaknesses.
 - The rtl check of revision 3 rests 294 of 22,316 compare points on 20,000 random cycles (R18), with the project's
   proof standing in for a full proof.
 
-4 Release 3.0, the twelve-channel derivative rre12
+5 Release 3.0, the twelve-channel derivative rre12
 ==================================================
 
 Release 3.0 is the twelve-channel derivative ``rre12``. It is revision 2 of the block at twelve channels, the count
@@ -343,7 +487,7 @@ own scripts passed on all four layouts (run R17).
 
    Routed layout of ``rre12``, Release 3.0, with its 45 spare clusters circled
 
-4.1 Targets and results
+5.1 Targets and results
 -----------------------
 
 The table below gives each target of the derivative (specification, section 12.5) against the figure of the release
@@ -457,7 +601,7 @@ channel select of S1, which the plan expected to fail first, kept +0.313 ns at t
 fix and no RTL change was made, so the derivative is revision 2 with its top renamed and its defaults set to twelve
 channels and eleven chains (``derivative/rtl.patch``).
 
-4.2 Closed items
+5.2 Closed items
 ----------------
 
 Release 3.0 closed the items below.
@@ -477,7 +621,7 @@ Release 3.0 closed the items below.
   placement with the end checks, the proof, the early sign-off and the spare cell check (``.ci/run`` took 9 minutes
   47 seconds on a clean checkout of commit cdacb09, 12 steps passed)
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The items below are open in Release 3.0 and are listed as weaknesses.
@@ -494,7 +638,7 @@ The items below are open in Release 3.0 and are listed as weaknesses.
   adds). Two survivors are new at N = 12, each argued equivalent by reasoning, not proved: ``passed_mask[7]`` stuck
   at 1 in the history writer (the frame start uses it only at a frame boundary, where the channel is 11), and bank
   9's ``p0`` without reset in the stepper (its gain resets to 0 and loads together with ``p0``). The others are
-  those of revision 2 (section 6.3).
+  those of revision 2 (section 7.3).
 - The derivative's ``saturation_hold`` run needs about 787,000 cycles, 1.5 times revision 2's, since nothing can
   preload the count.
 - The test-mode views give ``scan_en`` no input budget, and the view check holds them to the presence of their
@@ -503,7 +647,7 @@ The items below are open in Release 3.0 and are listed as weaknesses.
 - The rtl check of the derivative rests 307 of about 22,350 compare points on 20,000 random cycles (R16), with the
   equivalence proof standing in for a full proof, as for the release.
 
-5 Release 2.0, the 150 MHz grade rre150
+6 Release 2.0, the 150 MHz grade rre150
 =======================================
 
 Release 2.0 is the 150 MHz speed grade ``rre150``. It is revision 2 of the block (the function of Release 1.1) laid
@@ -521,7 +665,7 @@ layouts (run R14).
 
    Routed layout of ``rre150``, Release 2.0
 
-5.1 Targets and results
+6.1 Targets and results
 -----------------------
 
 The table below gives each target of the grade (specification, section 12.4) against the figure of the release run
@@ -606,7 +750,7 @@ the grade's plan expected to fail first. Synthesis and repair at the grade's per
 of the plan in the trial (R12). No clock advance, floorplan change, clone rule or RTL change was made, so the grade
 is the release's flow at the new period (``flow/rre150.tcl``, ``constraints/rre150_*.sdc``).
 
-5.2 Closed items
+6.2 Closed items
 ----------------
 
 Release 2.0 closed the items below.
@@ -623,7 +767,7 @@ Release 2.0 closed the items below.
 - CI running the grade's lock, design and bench checks and its flow through detailed placement with the end checks,
   the proof and the early sign-off (``.ci/run`` took 5 minutes 33 seconds on a clean checkout of commit d46a9c6)
 
-5.3 Open items
+6.3 Open items
 --------------
 
 The items below are open in Release 2.0 and are listed as weaknesses.
@@ -633,10 +777,10 @@ The items below are open in Release 2.0 and are listed as weaknesses.
   DR-S2), which would add margin there, was not built, since no report asked for it and it moves hold at the SRAM's
   inputs. The grade's power (49.5 mW) rests on the workload's activity at typical, as the release's does.
 - The grade's coverage and mutant figures are those of revision 2's sources, which it shares, so the mutant
-  survivors of Release 1.1 (section 6.3) stand for it too. CI leaves the grade's coverage and mutants to the
+  survivors of Release 1.1 (section 7.3) stand for it too. CI leaves the grade's coverage and mutants to the
   revision 2 step for the same reason.
 
-6 Release 1.1, the ECO layout of revision 2
+7 Release 1.1, the ECO layout of revision 2
 ===========================================
 
 Release 1.1 is revision 2 of the block, which adds the output saturation status (``STATUS[12]`` and ``SAT_COUNT``)
@@ -653,12 +797,12 @@ build gave SIGNOFF PASS with the release bars, and every one of the project's ow
 
    Routed layout of ``rre``, Release 1.1, with the ECO's 194 added cells circled
 
-6.1 Targets and results
+7.1 Targets and results
 -----------------------
 
 The figures of the ECO layout come from run R11, which is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout
 of commit 757e008 with an empty build folder, then ``signoff run signoff/rre_eco1.toml --release`` on the same build.
-Every target of Release 1.0 (section 7.1) holds on it. The rows of the table below are those that changed or that
+Every target of Release 1.0 (section 8.1) holds on it. The rows of the table below are those that changed or that
 the ECO adds.
 
 +----------------------+---------------------------+------------------------------+----------------------------------+
@@ -720,7 +864,7 @@ The worst setup path runs from the parameter SRAM's read data into ``u_csr.read_
 one-gate merge of that bit (0.24 ns). Each new clock leaf stands beside its branch buffer, so the slow corner's
 ``clk`` insertion in the views moves by 10 ps at most.
 
-6.2 Closed items
+7.2 Closed items
 ----------------
 
 Release 1.1 closed the items below.
@@ -737,7 +881,7 @@ Release 1.1 closed the items below.
 - CI running the patched design's design, bench, coverage and mutant checks (``.ci/run`` took 4 minutes 50 seconds
   on a clean checkout of commit aa4b92e)
 
-6.3 Open items
+7.3 Open items
 --------------
 
 The items below are open in Release 1.1 and are listed as weaknesses.
@@ -776,7 +920,7 @@ The items below are open in Release 1.1 and are listed as weaknesses.
 - Specification section 5.4 does not name the core cycle whose value a read returns. The interface description's
   section 3 gives it for ``SAT_COUNT`` alone.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is the block ``rre`` at eight channels and 137 MHz, commit f13dc21. It is signed off. The whole
@@ -788,7 +932,7 @@ release bars, and every one of the project's own scripts passed (run R09). ``mak
 
    Routed layout of ``rre``, Release 1.0
 
-7.1 Targets and results
+8.1 Targets and results
 -----------------------
 
 The table below gives each target of the specification against the figure of the release run R09. R09 is one
@@ -871,7 +1015,7 @@ The worst setup path runs from the parameter SRAM's read data to the control reg
 parameter memory's strobe register to the SRAM's bit mask (``u_memory.sram_strobe[1]`` to
 ``u_memory.u_sram.u_macro/A_BM[14]``, +0.091 ns at the fast corner).
 
-7.2 Closed items
+8.2 Closed items
 ----------------
 
 Release 1.0 closed the items below.
@@ -889,7 +1033,7 @@ Release 1.0 closed the items below.
   check with traffic and pipeline latency
 - CI (``make ci``)
 
-7.3 Open items
+8.3 Open items
 --------------
 
 The items below are open in Release 1.0 and are listed as weaknesses.

@@ -42,6 +42,7 @@ R25    compact trial, first attempt       finish, power   +0.235    0      +0.08
 R26    compact trials, second attempt     finish, power   +0.273    0      +0.081                       1,103,169 (53.6%)
 R26    compact trials, third attempt      finish, power   +0.091    0      +0.052                       1,095,993 (53.2%)
 R27    compact, frozen outline            sign-off        +0.180    0      +0.067                0      1,094,089 (55.9%)
+R28    Release 5.0 compact, 298dde5       sign-off        +0.180    0      +0.067                0      1,094,089 (55.9%)
 =====  =================================  ==============  ========  =====  ========  ==========  =====  ====================
 
 Areas hold the standard cells and the five SRAMs, fill aside. The DRC column of R03 is the router's own count, and
@@ -64,7 +65,8 @@ R22's byte for byte.
 R24 to R28 are the compact layout ``rre12c`` of revision 3. R24 ran no layout and breaks down R17's and R23's
 finished layouts by area. R25 and R26's attempts stand in Release 3.0's core of 2,059,446 um2, so their
 utilization is that of the core they were derived from, and their figures are the sign-off's power, slack, clock and
-electrical checks alone. R27 is the whole sign-off of the frozen outline, whose core is 1,958,144 um2. The power of each is given in the table below, as the sign-off measures it on the bench's whole
+electrical checks alone. R27 is the whole sign-off of the frozen outline, whose core is 1,958,144 um2, and R28 the release run, whose layout
+equals R27's byte for byte. The power of each is given in the table below, as the sign-off measures it on the bench's whole
 workload run at the typical corner.
 
 =====  ===========  ===========  ===========  ===========  ===========
@@ -78,4 +80,5 @@ R25    48.722
 R26    47.468
 R26    47.250
 R27    47.066       23.618       5.825        11.987       5.637
+R28    47.066       23.618       5.825        11.987       5.637
 =====  ===========  ===========  ===========  ===========  ===========

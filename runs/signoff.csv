@@ -59,6 +59,21 @@ rre12-eco1,setup_slack_ns,0.493038
 rre12-eco1,synth_cells,39239
 rre12-eco1,timed_endpoints,42157
 rre12-eco1,wire_length_um,2.4551e+06
+rre12c,bench_channel_samples_per_cycle,1
+rre12c,bench_feedback_latency_cycles,511
+rre12c,cell_area_um2,814519
+rre12c,core_area_um2,1.95814e+06
+rre12c,die_area_um2,2.0197e+06
+rre12c,excepted_endpoints,14102
+rre12c,exceptions,10
+rre12c,hold_slack_ns,0.066575
+rre12c,max_delays_ns,7.299
+rre12c,period_ns,7.299
+rre12c,power_mw,47.0664
+rre12c,setup_slack_ns,0.179605
+rre12c,synth_cells,35259
+rre12c,timed_endpoints,42589
+rre12c,wire_length_um,2.44452e+06
 rre12lp,bench_channel_samples_per_cycle,1
 rre12lp,bench_feedback_latency_cycles,511
 rre12lp,cell_area_um2,881209
