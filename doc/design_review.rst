@@ -407,7 +407,7 @@ DR-C4   medium    A trial on track for the budget fills at most 53.2%  Until the
                                                                        the freeze it holds 54% to 58% on the
                                                                        placed and finished layouts.
 DR-C5   low       CI took 18 min 54 s on an idle machine (R23). A      While ``compact/`` is empty the job's   CI time of .ci/run in the
-                  seventh layout adds its synthesis, placement, proof  bench, coverage and mutants are         job's records (R25)
+                  seventh layout adds its synthesis, placement, proof  bench, coverage and mutants are         job's records (R28)
                   and early sign-off, and its bench, coverage and      revision 3's and are not run twice, a
                   mutants repeat revision 3's while ``compact/`` is    long proof keeps only its failing case
                   empty.                                               in CI, and the job's records give CI's

@@ -12,7 +12,8 @@ sources to GDS and views and judged each with ``signoff`` and the project's own 
 ``signoff run signoff/rre12c.toml --release`` then judged the compact layout on the same build in 8 minutes 5 seconds,
 with the release bars and the ``record`` check against the rows that the first run wrote into ``runs/signoff.csv``.
 CI (``.ci/run``) ran on a clean clone of commit 558d3ef, whose CI steps equal the release's, in 18 minutes 52
-seconds beside R27's sign-off run on 8 threads, and its 21 steps passed.
+seconds beside R27's sign-off run on 8 threads, and on a clean clone of cf1d593, which adds only the records, in 17
+minutes 50 seconds with the machine otherwise idle. Its 21 steps passed both times.
 
 Verdicts
 ========
@@ -107,8 +108,7 @@ Not run or checked
 ==================
 
 The held-output case of the layout proof ends without an answer, so a fault that keeps a register from loading is
-not shown by a counterexample. CI was not timed on an idle machine for this release; its 18 minutes 52 seconds were
-measured beside a sign-off run. The power figures leave out glitches, since the run has no cell delays, and the
+not shown by a counterexample. The power figures leave out glitches, since the run has no cell delays, and the
 SRAMs' share is an estimate on the kit's typical Liberty. No further mutant draws were made, since ``compact/`` holds
 no patch and the sources are revision 3's. Before the tree the spare flops are left free for the tree builder, so
 the detailed placement's design-rule repair could size them. The spare cell check after that step passed.
