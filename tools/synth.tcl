@@ -16,7 +16,7 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # The standard cells come first, since the first library sets the time unit.
 set kit_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set history_cell  RM_IHPSG13_2P_256x16_c2_bm_bist
+set history_cell  [expr {[info exists ::env(RRE_HISTORY_CELL)] ? $::env(RRE_HISTORY_CELL) : "RM_IHPSG13_2P_256x16_c2_bm_bist"}]
 set param_cell    RM_IHPSG13_1P_256x32_c2_bm_bist
 
 read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -4,6 +4,7 @@
 
 THREADS          ?= 8
 KIT_REF          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+HISTORY_CELL     ?= RM_IHPSG13_2P_256x16_c2_bm_bist
 
 # ============================================================================
 # Synthesis
@@ -13,7 +14,7 @@ SYNTHESIS        := gatesyn
 SYNTHESIS_SCRIPT := tools/synth.tcl
 SYNTHESIS_ID      = $(shell $(SYNTHESIS) --version 2>&1 | head -n 1)
 SYNTHESIS_LIBS   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                    $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
+                    $(KIT_REF)/sg13g2_sram/lib/$(HISTORY_CELL)_slow_1p08V_125C.lib \
                     $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # $(call synthesize,folder,top,channels,sdc,files)
@@ -44,7 +45,7 @@ SIMULATOR_ID      = $(shell $(SIMULATOR) --version 2>&1 | head -n 1)
 SIMULATION_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                     $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+                    $(KIT_REF)/sg13g2_sram/verilog/$(HISTORY_CELL).v \
                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
@@ -64,7 +65,7 @@ EQUIVALENCE_ID    = $(shell $(EQUIVALENCE) --version 2>&1 | head -n 1)
 EQUIVALENCE_JOBS := tools/equivalence_synthesis.yaml tools/equivalence_layout.yaml
 
 # $(call equivalence_job,template,file)
-equivalence_job = sed 's|@KIT_REF@|$(KIT_REF)|g; s|@TOP@|$(TOP)|g; s|@THREADS@|$(THREADS)|' \
+equivalence_job = sed 's|@KIT_REF@|$(KIT_REF)|g; s|RM_IHPSG13_2P_256x16_c2_bm_bist|$(HISTORY_CELL)|g; s|@TOP@|$(TOP)|g; s|@THREADS@|$(THREADS)|' \
                   $(1) > $(2)
 
 # $(call prove,job,log) from the job's own folder
