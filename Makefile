@@ -115,6 +115,7 @@ export RRE_SDC     = $(abspath $(FUNC_SDC))
 export RRE_THREADS = $(THREADS)
 export RRE_GRADE_SETTINGS = $(GRADE_SETTINGS)
 export RRE_POWER_VCD = $(if $(POWER_VCD),$(abspath $(POWER_VCD)))
+export RRE_HISTORY_CELL = $(HISTORY_CELL)
 
 define stage_rules
 $(STAMPS)/$(1).sum: $(call stage_database,$(call stage_input,$(1))) flow/$(1).tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
@@ -420,6 +421,7 @@ include make/rre12.mk
 include make/rre12_eco1.mk
 include make/rre12lp.mk
 include make/rre12c.mk
+include make/rre12w.mk
 
 # ============================================================================
 # Continuous integration

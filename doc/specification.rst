@@ -1254,3 +1254,72 @@ stage balance at 60%, clone groups at 24, static IR drop within 2%, the clock ch
 and clean DRC and LVS hold as in Release 3.0. No function is removed and no logic is added to reach a size. Power
 on the locked workload run (whole ``workload``, functional mode, typical corner) stays at most 52.04 mW, the figure
 that Release 3.1 measured without the stepper's isolation.
+
+12.9 Revision 4, long-window derivative rre12w
+----------------------------------------------
+
+``rre12w`` is revision 4 of the block at N = 12: revision 3 (12.6) with a history window of 128 samples a channel in
+place of 64, for a later rig ASIC whose unit under test may stray further from the nominal trajectory. The largest
+in-range delay grows from 59 to 123 samples, at N = 12 from about 5.2 us to 10.8 us. It is a macro of its own, not a
+drop-in for ``rre12``: its top module, GDS cell, LEF macro, Liberty cell and netlist module are named ``rre12w``, the
+instance paths inside stay those of ``rre``, and it is signed off as ``rre12w`` under ``signoff/rre12w.toml`` on the
+locked limits of the long-window block. The ports, pin edges and order, clocks, modes, port budgets, reset lengths,
+uncertainty, derates and corners are those of 12.5, with 11 scan chains, and the bounds are unchanged: 8 pipeline
+stages, L legal from 3 to 40 with 512 cycles at L = 40, one channel-sample per cycle, stage balance at 60% of the
+period, clone groups at 24, static IR drop within 2% a rail and Metal1 to TopMetal1. No register stage is added on the
+sample pipeline or the loop path. Releases 1.0 to 5.0 keep building to their released GDS bytes.
+
+12.9.1 Function
+~~~~~~~~~~~~~~~
+
+Revision 4 changes sections 6.3, 8.1, 8.2 and 8.3 and the ``CONFIG`` version as follows, and nothing else at any
+port, cycle or register read.
+
+- 8.1: four two-port 512 x 16 SRAMs (``RM_IHPSG13_2P_512x16_c2_bm_bist``) hold the history, 128 samples a channel.
+  Sample n of channel c lies in bank n mod 4 at address 32 c + ((n div 4) mod 32), a 9-bit address, so at N = 12
+  each bank uses 384 of its 512 words. Four consecutive taps still lie in four banks and are read in one cycle.
+- 6.3: the delay is in range when 0 <= DQ <= 123 x 4096 (503,808). A delay out of range contributes zero and sets
+  the channel's ``RANGE_FLAGS`` bit as before.
+- 8.3: a tap with n >= w_c or n < w_c - 128 reads as zero and sets the channel's ``UNDERRUN_FLAGS`` bit; a tap with
+  n < 0 reads as zero without a flag, as before.
+- 8.2 and 8.4 are unchanged: the writer writes channel c's next sample only while w_c < r_c + 4, and frame k starts
+  only when every enabled channel has w_c >= k + 3. At delay 123 the oldest tap that channel c reads in frame k is
+  k - 124, the word that sample k + 4 replaces, and that sample waits until channel c has been read in frame k, so a
+  write never meets a read of the same word. The oldest word that a write can replace in a slot is k - 125.
+- ``CONFIG`` [7:0] reads 4, so ``CONFIG`` reads 0x03030C04, and ``STATUS`` [13] and every other register are as in
+  revision 3.
+
+The lower window bound cannot be reached through the ports. In channel c's slot of frame k the writer's lead is at
+most 4 (w_c <= k + 4) and an in-range tap offset m = ceil(DQ / 4096) is at most 123, so the oldest tap,
+k - m - 1 >= k - 124 >= w_c - 128, never lies below w_c - 128. The bench holds this with an assertion on every slot,
+and its case at n = w_c - 128 reaches the bound with the writer at its full lead of 4, DQ in the top sample interval
+(122 x 4096 < DQ <= 123 x 4096) and tap 0. A mutant of the lower compare therefore cannot be killed through the ports,
+as the compare against w_c - 64 could not in revision 3.
+
+The figures that change are given in the table below.
+
+==============================================  ========================  ========================
+Figure                                          Revision 3                Revision 4
+==============================================  ========================  ========================
+History SRAMs                                   4 x 256 x 16              4 x 512 x 16
+Window, samples a channel                       64                        128
+Bank address                                    8 bits, 16 c + (n/4)      9 bits, 32 c + (n/4)
+                                                mod 16                    mod 32
+Words used a bank at N = 12                     192 of 256                384 of 512
+Largest in-range delay                          59 x 4096 (241,664)       123 x 4096 (503,808)
+Largest delay at N = 12 (87.6 ns frames)        5.17 us                   10.78 us
+Underrun when n <                               w_c - 64                  w_c - 128
+Oldest tap at the largest delay                 k - 60                    k - 124
+``CONFIG``                                      0x03030C03                0x03030C04
+History SRAM size                               419.95 x 136.97 um        402.61 x 219.77 um
+==============================================  ========================  ========================
+
+12.9.2 Sources
+~~~~~~~~~~~~~~
+
+Revision 4 is a set of patches in ``window/`` over revision 3's sources, applied by make to a further copy after the
+derivative's and revision 3's patches: the RTL, the reference model (a window argument, 64 by default, so that every
+earlier bench is unchanged), the vector generator and the testbench. The bench runs every run of revision 3 at the
+window of 128 and adds cases written from this section: delays across 0 to 123 samples with fractions, DQ at
+123 x 4096 and one LSB above, a tap at n = w_c - 128, the 32-word wrap of each channel's addresses in every bank,
+and a channel held at delay 123 while the writer waits on its lead.

@@ -30,7 +30,7 @@ set kit_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef      $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef      $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set history_cell  RM_IHPSG13_2P_256x16_c2_bm_bist
+set history_cell  [setting_from_env RRE_HISTORY_CELL RM_IHPSG13_2P_256x16_c2_bm_bist]
 set param_cell    RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_lefs    [list $kit_dir/sg13g2_sram/lef/$history_cell.lef $kit_dir/sg13g2_sram/lef/$param_cell.lef]
 set slow_libs     [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
