@@ -50,3 +50,90 @@ WINDOW_MAKE       = $(MAKE) --no-print-directory TOP=$(WINDOW_NAME) BUILD=$(WIND
 # Every bench run of revision 4 on its RTL, each to BENCH PASS.
 window-tests: $(WINDOW_SOURCES)
 	@$(WINDOW_MAKE) tests
+
+ifeq ($(FROZEN_LAYOUT)$(GRADE),)
+
+.PHONY: window-activity window-synth window-place window-layout window-views window-classes window-picture \
+        window-equivalence window-area window-feed-points window-power-sources window-ci-place window-signoff
+
+# The workload run of the bench on the layout's RTL, dumped for the layout's power pricing
+window-activity: $(WINDOW_VCD)
+
+$(WINDOW_VCD): $(WINDOW_SOURCES)
+	mkdir -p $(@D)
+	$(call simulate,rre_tb,1,+test=workload +period_ns=$(CLOCK_PERIOD) -vcd $@.new,$(subst $(HISTORY_CELL),RM_IHPSG13_2P_512x16_c2_bm_bist,$(SIMULATION_MODELS)) $(WINDOW_RTL) $(WINDOW_BENCH),$(@D)/workload.log)
+	tail -n 1 $(@D)/workload.log | grep -x "BENCH PASS"
+	mv $@.new $@
+
+window-synth: $(WINDOW_SOURCES)
+	@$(WINDOW_MAKE) synth
+
+window-place: window-synth $(WINDOW_VCD)
+	@$(WINDOW_MAKE) $(PLACED_STAGE)
+
+window-layout: window-synth $(WINDOW_VCD)
+	@$(WINDOW_MAKE) $(FINAL_STAGE)
+
+window-views: window-synth $(WINDOW_VCD)
+	@$(WINDOW_MAKE) gds views $(WINDOW_BUILD)/reports/stage_balance_routed.rpt
+
+window-classes: window-layout
+	@$(WINDOW_MAKE) classes
+
+# The picture covers exactly the die, and each spare cluster is circled on it.
+window-picture: window-views
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(WINDOW_BUILD)/final.def PICTURE_PNG=$(WINDOW_BUILD)/layout.png \
+	    openroad -exit -no_splash flow/eco1/picture.tcl > $(WINDOW_LOGS)/picture.log 2>&1 || \
+	    { tail -n 30 $(WINDOW_LOGS)/picture.log; exit 1; }
+	python3 flow/mark_spares.py $(WINDOW_BUILD)/final.def $(WINDOW_BUILD)/layout.png \
+	    doc/images/$(WINDOW_NAME)_layout.png
+
+window-equivalence: window-layout
+	@$(WINDOW_MAKE) PROVED_NETLIST=$(abspath $(WINDOW_BUILD)/final.v) equivalence
+
+# The finished layout's area by stage, class and unit against the compact layout's, and the die that it derives at
+# 56%.
+window-area: window-layout
+	python3 scripts/area_breakdown.py $(WINDOW_BUILD) --before $(COMPACT_BUILD) --die-goal 2362000 \
+	    > $(WINDOW_BUILD)/reports/area.rpt
+	sed -n '/^2.6 /,/^3.1 /p' $(WINDOW_BUILD)/reports/area.rpt | grep -E "die goal|standard cells at most"
+
+# The feed points follow the layout's own straps. The file is committed, since the sign-off configuration includes
+# it, and this target writes it again after a change of the floorplan or grid.
+window-power-sources: window-views
+	python3 scripts/power_sources.py $(WINDOW_BUILD)/final.def --block $(WINDOW_NAME) --output $(WINDOW_POWER)
+
+# The feed points follow the layout's own straps and must equal the committed file that sign-off reads.
+window-feed-points: window-views
+	python3 scripts/power_sources.py $(WINDOW_BUILD)/final.def --block $(WINDOW_NAME) \
+	    --output $(WINDOW_BUILD)/reports/power_sources.toml
+	diff $(WINDOW_POWER) $(WINDOW_BUILD)/reports/power_sources.toml
+	@echo "window-feed-points: the feed points equal $(WINDOW_POWER)"
+
+WINDOW_OWN_CHECKS   = "$(MAKE) --no-print-directory window-equivalence" \
+                      "$(MAKE) --no-print-directory window-feed-points" \
+                      "python3 scripts/spare_cells.py $(WINDOW_BUILD)/$(PLACED_STAGE).def" \
+                      "python3 scripts/spare_cells.py $(WINDOW_BUILD)/clock_tree.def" \
+                      "python3 scripts/spare_cells.py $(WINDOW_BUILD)/final.def"
+
+window-signoff: window-views
+	@failed=0; \
+	$(WINDOW_MAKE) release-signoff || failed=1; \
+	for check in $(WINDOW_OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    eval "$$check" || failed=1; \
+	done; \
+	exit $$failed
+
+# The placement meets the release's end checks, proof and early sign-off, and its spare cells the coverage rule.
+window-ci-place: window-synth $(WINDOW_VCD)
+	@failed=0; \
+	for step in ci-place check-floorplan equivalence early; do \
+	    echo "== $(WINDOW_NAME) $$step"; \
+	    $(WINDOW_MAKE) $$step || failed=1; \
+	done; \
+	echo "== $(WINDOW_NAME) spare cells"; \
+	python3 scripts/spare_cells.py $(WINDOW_BUILD)/$(PLACED_STAGE).def || failed=1; \
+	exit $$failed
+
+endif
