@@ -383,8 +383,9 @@ OWN_CHECKS        = "python3 scripts/stage_balance.py $(BUILD)/reports/stage_bal
                     "python3 scripts/pipeline_latency.py $(FINAL_NETLIST) $(CHECK_DIR)"
 
 # make signoff judges every layout: Release 1.0, the ECO of revision 2 on it, the 150 MHz grade, the
-# twelve-channel derivative, the metal-only ECO of revision 3 on it, and the low-power and compact layouts of
-# revision 3. Each part runs whole, so that a failure of one does not hide the state of the others.
+# twelve-channel derivative, the metal-only ECO of revision 3 on it, the low-power and compact layouts of revision 3
+# and the long-window derivative. Each part runs whole, so that a failure of one does not hide the state of the
+# others.
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory release-signoff || failed=1; \
@@ -394,6 +395,7 @@ signoff:
 	$(MAKE) --no-print-directory revision3-signoff || failed=1; \
 	$(MAKE) --no-print-directory lowpower-signoff || failed=1; \
 	$(MAKE) --no-print-directory compact-signoff || failed=1; \
+	$(MAKE) --no-print-directory window-signoff || failed=1; \
 	exit $$failed
 
 .PHONY: release-signoff

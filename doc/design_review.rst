@@ -439,3 +439,49 @@ DR-C10  medium    The smaller die was expected to shorten wires and    The outli
                   140 stepper ends failed setup after the tree and     synthesis, with DR-C8's mend, closed
                   repair sized cells up, leaving recovery less slack.  at 814,519 um2 (55.87%).
 ======  ========  ===================================================  ======================================  ==============================
+
+9 Findings on the long-window derivative
+========================================
+
+The long-window derivative ``rre12w`` is revision 4 at N = 12 in 512 x 16 history banks and an outline of its own
+(specification 12.9). Its plan was reviewed before the work by a reviewer who had no part in it, who read the
+requirements, the plan, the specification, the history RTL, the run records and the kit's 512 x 16 and 256 x 16
+SRAM views, and ran no flow. The three findings are given in the table below.
+
+======  ========  ===================================================  ======================================  ==============================
+ID      Severity  Failing case                                         Fix                                     Covered by
+======  ========  ===================================================  ======================================  ==============================
+DR-W1   medium    The history read S2 (SRAM to capture flop) at the    S2 is counted as a class of its own     The class count after the
+                  slow corner after the compact layout's tree. At a    after the first tree, not only at       first tree, and the release
+                  192 ps clock slew and a one-flop load the 512 x 16   placement. The SRAM clock pins and the  run's S2 slack at slow with
+                  macro reads in 6.42 ns, 6.74 ns with the 5% late     capture leaves stay out of the 200 ps   the skew that it uses
+                  derate. With 0.22 ns of uncertainty and the scan     slew aim, and S3 is held from
+                  flop's setup of about 0.30 ns, S2 has about          synthesis on by a clock latency on the
+                  +0.03 ns on ideal clocks and misses by about 0.05    capture flops where a later capture
+                  to 0.20 ns after the tree, where a gated register's  clock is needed.
+                  clock leads the SRAM's clock pin by 0.227 ns (R27).
+                  The placement trial passes it.
+DR-W2   low       The plan ruled out an earlier SRAM clock because     The history SRAMs' clock is made        The address-path slack and the
+                  the S1 address path was taken as the longest stage.  earlier first, as a branch of the tree  SRAM input hold at both
+                  S1's worst path ends in the stepper, the macro's     bounded by the measured slack of the    corners before and after the
+                  address setup is negative and R27 had 6.18 ns in     paths into the SRAM address and enable  advance, in the run records
+                  hand at ``B_ADDR[7]``. An advance of about 0.25 ns   pins. Later capture clocks take only a
+                  closes S2 and also adds margin to the SRAM input     remainder.
+                  hold that missed at slow in R26 and R27, where a
+                  later capture clock helps neither and spends S3.
+DR-W3   low       A bench case of a tap at n = w_c - 129. The          The case is dropped. The specification  The bench's assertion, its
+                  writer's lead in a slot is at most 4 and an          states the bound (12.9.1), an           case at n = w_c - 128, and
+                  in-range m at most 123, so the oldest tap is at      assertion in the bench holds it, and    the mutant list
+                  least w_c - 128 and the lower window compare can     the case at n = w_c - 128 is built
+                  never fire through the ports, as w_c - 64 cannot in  with the writer at its full lead, DQ
+                  revision 3. A mutant that removes it cannot be       in the top sample interval and tap 0.
+                  killed.                                              A surviving mutant of that compare is
+                                                                       listed with this reason.
+======  ========  ===================================================  ======================================  ==============================
+
+The same reading recomputed and found sound the 9-bit address map with 384 of 512 words used, the largest delay of
+503,808 within the 21-bit rounded delay, that no write meets a read of the same word in any state (the oldest word
+that a write can replace in a slot is k - 125, the oldest tap k - 124), the early-tap test and the lead clamp at the
+larger window, the macro's size, pins on one long edge and setup and hold tables equal to the 256 x 16's, the five
+SRAMs' 403,415 um2 and a derived die of about 331 rows and 2,255,000 um2 inside the 2,362,000 um2 budget, the
+512-cycle and 8-stage bounds with the 60% floor, and about 7,180 ``clk`` flops in ten chains of at most 800.

@@ -25,6 +25,12 @@ report_worst_slack -max -digits 3
 
 # Classes of the grade's plan first, then the pipeline stage in the endpoint register's name, then the unit.
 proc class_of {start end} {
+    if {[regexp {^g_bank\[[0-9]\]\.u_bank\.u_sram} $start]} {
+        return history_read
+    }
+    if {[regexp {^g_bank\[[0-9]\]\.u_bank\.u_sram} $end]} {
+        return history_address
+    }
     if {[regexp {^u_memory\.u_sram} $start]} {
         if {[regexp {^u_csr\.read_data} $end]} {
             return param_read_csr

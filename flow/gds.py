@@ -14,7 +14,7 @@ import klayout.db as kdb
 
 KIT_REF      = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 LAYER_MAP    = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "sg13g2.map")
-MACROS       = ["RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
+MACROS       = [os.environ.get("RRE_HISTORY_CELL", "RM_IHPSG13_2P_256x16_c2_bm_bist"), "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 LEF_FILES    = [os.path.join(KIT_REF, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
                 os.path.join(KIT_REF, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")] + \
                [os.path.join(KIT_REF, "sg13g2_sram", "lef", name + ".lef") for name in MACROS]

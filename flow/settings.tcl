@@ -170,6 +170,11 @@ set cts_max_skew       0.15
 # library (92.5 ps here).
 set cts_max_slew       ""
 
+# Levels by which the history SRAMs' clock pins are lifted up the tree from the builder's leaf, onto a buffer of
+# their own for each bank, so that the read starts earlier; 0 leaves them on the leaves.
+set macro_clock_lift   0
+set macro_clock_cell   sg13g2_buf_8
+
 # ============================================================================
 # Timing repair
 # ============================================================================
@@ -328,6 +333,85 @@ proc mend_macro_hold {estimate} {
     }
     puts "mend_macro_hold: $mended delay cells at SRAM inputs"
     return $mended
+}
+
+# The history banks' clock pins move from their leaves to a buffer placed among them and fed from the tree net the
+# given number of levels above the leaf. Banks whose nets meet there share the buffer, so that the net gains one load.
+# A leaf left without loads is removed.
+proc lift_macro_clocks {levels} {
+    if {$levels <= 0} {
+        return
+    }
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::macro_clock_cell]
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::history_cell} {
+            continue
+        }
+        set source [[$inst findITerm B_CLK] getNet]
+        for {set level 0} {$level < $levels} {incr level} {
+            set driver ""
+            foreach iterm [$source getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+                error "lift_macro_clocks: [$inst getName] is not $levels buffers below a clock root"
+            }
+            set source [[[$driver getInst] findITerm A] getNet]
+        }
+        dict lappend groups [$source getName] $inst
+    }
+    set index 0
+    dict for {source_name banks} $groups {
+        set source [$block findNet $source_name]
+        set name   "clock_lift_$index"
+        set buffer [odb::dbInst_create $block $master $name]
+        set net    [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $net
+        set x 0
+        set y 0
+        set leaf_nets {}
+        foreach inst $banks {
+            lappend leaf_nets [[$inst findITerm B_CLK] getNet]
+            foreach pin {A_CLK B_CLK} {
+                set iterm [$inst findITerm $pin]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            set box [[$inst findITerm B_CLK] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2 / [llength $banks]}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2 / [llength $banks]}]
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach leaf_net [lsort -unique $leaf_nets] {
+            set loads 0
+            set leaf  ""
+            foreach iterm [$leaf_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                } elseif {[$iterm isOutputSignal]} {
+                    set leaf [$iterm getInst]
+                }
+            }
+            if {$loads == 0 && $leaf ne ""} {
+                odb::dbInst_destroy $leaf
+                odb::dbNet_destroy $leaf_net
+            }
+        }
+        set names {}
+        foreach inst $banks {
+            lappend names [$inst getName]
+        }
+        puts "lift_macro_clocks: $name on $source_name, $levels levels above the leaves, clocks $names"
+        incr index
+    }
+    detailed_placement
 }
 
 proc save_stage {stage} {

@@ -82,7 +82,7 @@ window-classes: window-layout
 
 # The picture covers exactly the die, and each spare cluster is circled on it.
 window-picture: window-views
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(WINDOW_BUILD)/final.def PICTURE_PNG=$(WINDOW_BUILD)/layout.png \
+	QT_QPA_PLATFORM=offscreen RRE_HISTORY_CELL=RM_IHPSG13_2P_512x16_c2_bm_bist PICTURE_DEF=$(WINDOW_BUILD)/final.def PICTURE_PNG=$(WINDOW_BUILD)/layout.png \
 	    openroad -exit -no_splash flow/eco1/picture.tcl > $(WINDOW_LOGS)/picture.log 2>&1 || \
 	    { tail -n 30 $(WINDOW_LOGS)/picture.log; exit 1; }
 	python3 flow/mark_spares.py $(WINDOW_BUILD)/final.def $(WINDOW_BUILD)/layout.png \
@@ -135,5 +135,9 @@ window-ci-place: window-synth $(WINDOW_VCD)
 	echo "== $(WINDOW_NAME) spare cells"; \
 	python3 scripts/spare_cells.py $(WINDOW_BUILD)/$(PLACED_STAGE).def || failed=1; \
 	exit $$failed
+
+# One stage of the layout and those before it, for trials judged at a stage
+window-stage-%: window-synth $(WINDOW_VCD)
+	@$(WINDOW_MAKE) $*
 
 endif

@@ -23,11 +23,11 @@ gds   = "build/rre12w/final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/rre12_func.sdc"]
+sdc  = ["constraints/rre12w_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/rre12_shift.sdc"]
+sdc  = ["constraints/rre12w_shift.sdc"]
 
 # ============================================================================
 # Ports
