@@ -433,7 +433,7 @@ SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS          := ci-validate model ci-bench ci-place equivalence early check-floorplan ci-eco-bench \
                      ci-grade-bench ci-grade-place ci-derivative-bench ci-derivative-place ci-revision3-bench ci-spare-cases \
                      ci-antenna-case ci-power-cases ci-lowpower-bench ci-lowpower-place ci-area-cases \
-                     ci-compact-design ci-compact-place
+                     ci-compact-design ci-compact-place ci-window-design ci-window-place
 
 .PHONY: ci-validate ci-bench
 

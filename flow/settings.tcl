@@ -369,7 +369,7 @@ proc lift_macro_clocks {levels} {
         set source [$block findNet $source_name]
         set name   "clock_lift_$index"
         set buffer [odb::dbInst_create $block $master $name]
-        set net    [odb::dbNet_create $block $name]
+        set net    [odb::dbNet_create $block clknet_lift_$index]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $source
         [$buffer findITerm X] connect $net

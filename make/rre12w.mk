@@ -141,3 +141,18 @@ window-stage-%: window-synth $(WINDOW_VCD)
 	@$(WINDOW_MAKE) $*
 
 endif
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Revision 4: its model's own tests, then its lock, design, bench, coverage and mutants on its own sources. Its
+# placement then meets the release's end checks, proof and early sign-off, and its spare cells the coverage rule.
+.PHONY: ci-window-design ci-window-place
+
+ci-window-design: $(WINDOW_SOURCES)
+	signoff validate $(WINDOW_CONFIG)
+	python3 -m pytest -q -p no:cacheprovider $(WINDOW_SRC)/model
+	signoff run $(WINDOW_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(WINDOW_BUILD)/ci_signoff
+
+ci-window-place: window-ci-place

@@ -146,11 +146,15 @@ def flow_stages(flow_dir):
 # Kit views
 # ============================================================================
 
+# Both history SRAMs, so that a layout of either compares with one of the other.
+HISTORY_CELLS = ["RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist"]
+
+
 def kit_lefs():
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-    return [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-            os.path.join(kit, "sg13g2_sram", "lef", check_floorplan.HISTORY_CELL + ".lef"),
-            os.path.join(kit, "sg13g2_sram", "lef", check_floorplan.PARAM_CELL + ".lef")]
+    return ([os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")] +
+            [os.path.join(kit, "sg13g2_sram", "lef", cell + ".lef") for cell in HISTORY_CELLS] +
+            [os.path.join(kit, "sg13g2_sram", "lef", check_floorplan.PARAM_CELL + ".lef")])
 
 
 def read_lefs(paths):
