@@ -562,3 +562,66 @@ Power, workload at typical                      52.0 mW             42.7 mW     
 
 The mean arrival of ``clk`` at the port registers is 1.820 ns at the slow corner, against which the port budgets
 count. The power stays under Release 3.1's 52.04 mW, which bounds it.
+16 Long-window derivative rre12w
+================================
+
+``rre12w`` is revision 4 (the specification, 12.9), a third twelve-channel macro for a rig ASIC whose unit under
+test may stray further from the nominal trajectory. It is Release 6.0. Its top module, GDS cell, LEF macro, Liberty
+cell and netlist module are named ``rre12w``, so a chip may hold it beside an ``rre12`` without a clash of names, and
+the instance paths inside are those of ``rre12``. The function at every port, in every cycle and in every register
+read is revision 3's but for the window, the delay range and ``CONFIG`` (``doc/interface.rst``, section 6). The
+clocks, resets, port budgets, supplies, layers and scan ports are those of sections 4 to 7 and 12.3, with 11 chains.
+The figures of this section come from the finished layout built by ``make window-views`` into ``build/rre12w/``.
+
+The history is held in four two-port 512 x 16 SRAMs (``RM_IHPSG13_2P_512x16_c2_bm_bist``, 402.61 x 219.77 um) in
+place of the 256 x 16 banks, and the largest in-range delay is 123 samples, 10.78 us at N = 12, against 59 samples
+and 5.17 us. The five SRAMs take 403,415 um2 against 279,571 um2, and the outline grows with them, as the table below
+gives against the compact layout's and Release 3.0's.
+
+==================  ======================================  ======================================  ======================================
+Figure              rre12w                                  rre12c                                  Release 3.0 and 4.0
+==================  ======================================  ======================================  ======================================
+Die                 1,776.81 x 1,269.15 um, 2,255,038 um2   1,681.54 x 1,201.10 um, 2,019,698 um2   1,723.89 x 1,231.35 um, 2,122,712 um2
+Core                3,646 sites x 331 rows                  3,448 sites x 313 rows                  3,536 sites x 321 rows
+Core size           1,750.08 x 1,251.18 um                  1,655.04 x 1,183.14 um                  1,697.28 x 1,213.38 um
+Core lower left     13.44, 7.56 um                          13.44, 7.56 um                          13.44, 7.56 um
+==================  ======================================  ======================================  ======================================
+
+The pins keep ``rre12``'s names, directions, layers and shapes, the same edges and the same order along each edge,
+spaced to the new edges as the table below gives in pin centres from the die's lower left corner. The ``smp_*`` pins
+stand at the west mouth of the channel between the bank rows, which the taller banks move up by 83 um.
+
+=============================================  ======  ======  ===========================  ===========================
+Pins                                           Edge    Count   rre12w, um                   rre12c, um
+=============================================  ======  ======  ===========================  ===========================
+``smp_*``                                      west    22      y 238.98 to 343.14           y 155.82 to 259.98
+``out_*``                                      east    33      y 139.44 to 564.06           y 132.30 to 533.82
+``fb_*``                                       north   66      x 443.52 to 873.12           x 443.04 to 825.60
+``clk``, ``rst_n``                             north   2       x 885.60, 891.36             x 837.60, 843.84
+``axi_clk``, ``axi_rst_n``, ``s_axi_*``        north   108     x 904.32 to 1,749.60         x 856.32 to 1,654.56
+``scan_*``                                     south   24      x 864.00 to 1,093.92         x 898.56 to 1,128.48
+=============================================  ======  ======  ===========================  ===========================
+
+The four history banks form a 2 x 2 block in the south-west corner, the lower row mirrored so that both rows face the
+channel between them, and the parameter memory stays flush with the core's north edge. Their lower left corners
+and orientations are given in the table below.
+
+==================================  ===========  =====================
+Instance                            Orientation  rre12w, um
+==================================  ===========  =====================
+``g_bank[0].u_bank.u_sram``         MX           13.44, 7.56
+``g_bank[1].u_bank.u_sram``         MX           436.32, 7.56
+``g_bank[2].u_bank.u_sram``         R0           13.44, 352.76
+``g_bank[3].u_bank.u_sram``         R0           436.32, 352.76
+``u_memory.u_sram.u_macro``         R0           13.44, 1,139.96
+==================================  ===========  =====================
+
+The TopMetal1 straps keep the width, pitch and offsets of section 12.2, 25 of each net, under the chip's TopMetal2
+grid of 100 um. The feed points in ``signoff/rre12w_power.toml`` are written from the finished layout and number 304
+VDD and 281 VSS. ``make window-feed-points`` writes them again and stops on any difference, and the command of
+section 15 with ``rre12w`` in place of ``rre12c`` writes them for another grid.
+
+The history banks' clock pins do not hang on leaves of the tree. Each column's two banks take their clock from an 8x
+buffer placed between them and fed two levels above the leaves, so that the read starts about 0.24 ns earlier than
+on a leaf (the specification, 12.9). A chip sees this only in the views' insertion delays, which are given in the
+table below from the view check and the sign-off.

@@ -218,3 +218,25 @@ to bit 13 with byte 1 strobed clears it, and an event in the cycle of that write
 it and an AXI reset leaves it. Software that sees the bit knows that at least one feedback word may have reached the
 output after the 512-cycle bound.
 
+
+6 Revision 4, ``rre12w``
+========================
+
+Revision 4 (specification 12.9) is revision 3 with a history window of 128 samples a channel. It is the macro
+``rre12w``, whose ports, pins, clocks and port timing are those of ``rre12`` in section 4. What is seen at the ports
+and registers changes only as the table below gives.
+
+==============================  ==========================  =============================================
+Item                            ``rre12``, revision 3       ``rre12w``, revision 4
+==============================  ==========================  =============================================
+Largest in-range delay DQ       59 x 4096 (241,664)         123 x 4096 (503,808)
+Underrun of a tap n             n >= w_c or n < w_c - 64    n >= w_c or n < w_c - 128
+``CONFIG``                      0x03030C03                  0x03030C04
+==============================  ==========================  =============================================
+
+A channel whose rounded delay DQ lies in 0 to 503,808 contributes to the sum, and a channel whose DQ lies outside it
+contributes zero and sets its ``RANGE_FLAGS`` bit, as at the smaller range. At a delay of 123 samples the oldest tap
+of frame k is sample k - 124, which the writer replaces only with sample k + 4 after the channel's slot of frame k, so
+the lead rule of ``smp_ready`` is the same as in revision 3 and a stream that keeps revision 3's order keeps this one
+too. The lower window bound cannot be reached while samples arrive as section 4 requires, so ``UNDERRUN_FLAGS`` still
+shows only a channel that is not streamed or a stream that stopped.

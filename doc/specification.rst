@@ -1323,3 +1323,53 @@ earlier bench is unchanged), the vector generator and the testbench. The bench r
 window of 128 and adds cases written from this section: delays across 0 to 123 samples with fractions, DQ at
 123 x 4096 and one LSB above, a tap at n = w_c - 128, the 32-word wrap of each channel's addresses in every bank,
 and a channel held at delay 123 while the writer waits on its lead.
+
+12.9.3 Size and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512 x 16 macro is 402.61 x 219.77 um, so the five SRAMs take 403,415 um2 against 279,571 um2. The layout takes
+the compact layout's means (12.8.2) as its own settings, so that no earlier layout changes. The die budget is the
+estimate at 56% and 1.4:1 plus 5%, 2,362,000 um2, and the cell ceiling is 78,000. The outline was estimated at 331
+rows from about 820,000 um2 of standard cells and derived at RTL freeze by the rule of 12.5.1 from the first finished
+layout, which held 816,709 um2 of standard cells and 1,220,124 um2 with the SRAMs (R29). The derivation is given in
+the table below. It gave the estimated outline, so the trial's floorplan is the frozen one.
+
+=================================================================  ==================================
+Step                                                               Value
+=================================================================  ==================================
+Cells and SRAMs of the first finished layout, fill aside           1,220,124 um2
+Core at 56% utilization, 1,220,124 / 0.56                          2,178,792 um2
+Core height at 1.4:1, 1,247.5 um, in whole rows of 3.78 um         331 rows, 1,251.18 um
+Die height, the core with 7.56 um south and about 10.4 um north    1,269.15 um
+Die width, 1.4 x 1,269.15 um                                       1,776.81 um
+Core width, the die less 13.44 um west and about 13 um east        3,646 sites, 1,750.08 um
+Core                                                               2,189,665 um2 (1.399:1)
+Die                                                                2,255,038 um2, 4.53% under the budget
+=================================================================  ==================================
+
+The floorplan follows the data flow of 9.4. The four banks form a 2 x 2 block in the south-west corner, the lower row
+mirrored so that both rows face the write and tap channel of 30 rows between them, where the writer's registers and
+the read capture flops are placed. The ``smp_*`` pins stand at the channel's west mouth, the parameter memory in the
+north-west corner, and the interpolator, rotator and summation run east along the south half to ``out_*``.
+
+12.9.4 History read path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512 x 16 macro reads more slowly than the 256 x 16: its ``B_CLK`` to ``B_DOUT`` delay at the slow corner is
+6.25 to 6.67 ns across its table, against about 5.1 ns, with the same address and data setup and hold. With the 5%
+late derate, 0.22 ns of uncertainty and the scan flop's setup of about 0.31 ns, the read S2 (SRAM to capture flop)
+has a few tens of picoseconds on ideal clocks and misses once the tree clocks the banks later than the capture flops
+(R29: -0.146 ns, the banks' clock 0.247 ns after the capture flops'). It is closed at its cause, in this order:
+
+1. The banks' clock is made earlier as a branch of the tree. The clock pins of each column's two banks hang on an 8x
+   buffer placed between them and fed from the tree net two levels above the leaves (``macro_clock_lift``), which
+   advances them by about 0.24 ns and also sharpens their edge. The advance is bounded by the setup slack of the
+   paths into the banks' address and enable pins, whose row bits come from the slot's tap offset and had 0.375 ns
+   after the tree. An earlier bank clock also adds hold margin at the bank inputs.
+2. A remainder would be taken by a later clock on the capture flops, borrowed from S3, with S3 held from synthesis
+   on by a clock latency on the capture flops in the synthesis and placement constraints.
+
+The first step closed the read (R29: +0.113 ns after the tree, the address path +0.391 ns), so the second is not
+used, and S3 keeps its slack. No multicycle path, added stage or change of the SRAM's tied pins is used. Hold at the
+bank inputs and the capture flops is read at both corners after the tree and on the finished layout by
+``flow/history_report.tcl``.

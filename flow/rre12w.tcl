@@ -31,11 +31,11 @@ set spare_flops_kept  tree
 # Leaves aim at 200 ps of slew at the slow corner, as in the compact layout.
 set cts_max_slew      0.20
 
-# The history read (SRAM clock to capture flop) missed by 0.146 ns after the tree, where the SRAMs' leaves
-# arrived 0.247 ns after the capture flops' and drove both clock pins of a bank with a 1x buffer. Each bank's clock
-# pins hang instead on a buffer of their own fed two levels above the leaf, about 0.25 ns earlier. The read
-# address had 0.59 ns in hand at the tree (R29), which bounds the advance.
-set macro_clock_lift  2
+# The history read (SRAM clock to capture flop) missed by 0.146 ns after the tree, where the banks' leaves arrived
+# 0.247 ns after the capture flops' and drove both clock pins of a bank with a 1x buffer. The banks' clock pins hang
+# instead on a buffer of their own for each column, fed three levels above the leaves. Two levels left the read
+# +0.013 ns after the tree on the workload's own activity. The read address keeps over 0.3 ns (R29, R30).
+set macro_clock_lift  3
 
 # ============================================================================
 # Timing repair
