@@ -112,9 +112,9 @@ window-feed-points: window-views
 
 WINDOW_OWN_CHECKS   = "$(MAKE) --no-print-directory window-equivalence" \
                       "$(MAKE) --no-print-directory window-feed-points" \
-                      "python3 scripts/spare_cells.py $(WINDOW_BUILD)/$(PLACED_STAGE).def" \
-                      "python3 scripts/spare_cells.py $(WINDOW_BUILD)/clock_tree.def" \
-                      "python3 scripts/spare_cells.py $(WINDOW_BUILD)/final.def"
+                      "RRE_HISTORY_CELL=RM_IHPSG13_2P_512x16_c2_bm_bist python3 scripts/spare_cells.py $(WINDOW_BUILD)/$(PLACED_STAGE).def" \
+                      "RRE_HISTORY_CELL=RM_IHPSG13_2P_512x16_c2_bm_bist python3 scripts/spare_cells.py $(WINDOW_BUILD)/clock_tree.def" \
+                      "RRE_HISTORY_CELL=RM_IHPSG13_2P_512x16_c2_bm_bist python3 scripts/spare_cells.py $(WINDOW_BUILD)/final.def"
 
 window-signoff: window-views
 	@failed=0; \
@@ -133,7 +133,8 @@ window-ci-place: window-synth $(WINDOW_VCD)
 	    $(WINDOW_MAKE) $$step || failed=1; \
 	done; \
 	echo "== $(WINDOW_NAME) spare cells"; \
-	python3 scripts/spare_cells.py $(WINDOW_BUILD)/$(PLACED_STAGE).def || failed=1; \
+	RRE_HISTORY_CELL=RM_IHPSG13_2P_512x16_c2_bm_bist python3 scripts/spare_cells.py $(WINDOW_BUILD)/$(PLACED_STAGE).def || \
+	    failed=1; \
 	exit $$failed
 
 # One stage of the layout and those before it, for trials judged at a stage
