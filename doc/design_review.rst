@@ -479,6 +479,11 @@ DR-W3   low       A bench case of a tap at n = w_c - 129. The          The case 
                                                                        listed with this reason.
 ======  ========  ===================================================  ======================================  ==============================
 
+The runs confirmed DR-W1 and DR-W2 in part. The read missed by 0.095 to 0.146 ns after the tree (R29, R30), and an
+advance of 0.28 ns closed it with the read address still 0.34 ns in hand, but the hold at the bank inputs did not
+grow with the advance (R30). Its worst paths start at registers on other branches of the tree, and it stayed above
++0.16 ns at the fast corner in every setting.
+
 The same reading recomputed and found sound the 9-bit address map with 384 of 512 words used, the largest delay of
 503,808 within the 21-bit rounded delay, that no write meets a read of the same word in any state (the oldest word
 that a write can replace in a slot is k - 125, the oldest tap k - 124), the early-tap test and the lead clamp at the

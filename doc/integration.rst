@@ -622,6 +622,6 @@ VDD and 281 VSS. ``make window-feed-points`` writes them again and stops on any 
 section 15 with ``rre12w`` in place of ``rre12c`` writes them for another grid.
 
 The history banks' clock pins do not hang on leaves of the tree. Each column's two banks take their clock from an 8x
-buffer placed between them and fed two levels above the leaves, so that the read starts about 0.24 ns earlier than
-on a leaf (the specification, 12.9). A chip sees this only in the views' insertion delays, which are given in the
+buffer placed between them and fed three levels above the leaves, so that the read starts about 0.28 ns earlier than
+on a leaf (the specification, 12.9.4). A chip sees this only in the views' insertion delays, which are given in the
 table below from the view check and the sign-off.

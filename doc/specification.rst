@@ -1331,15 +1331,15 @@ The 512 x 16 macro is 402.61 x 219.77 um, so the five SRAMs take 403,415 um2 aga
 the compact layout's means (12.8.2) as its own settings, so that no earlier layout changes. The die budget is the
 estimate at 56% and 1.4:1 plus 5%, 2,362,000 um2, and the cell ceiling is 78,000. The outline was estimated at 331
 rows from about 820,000 um2 of standard cells and derived at RTL freeze by the rule of 12.5.1 from the first finished
-layout, which held 816,709 um2 of standard cells and 1,220,124 um2 with the SRAMs (R29). The derivation is given in
-the table below. It gave the estimated outline, so the trial's floorplan is the frozen one.
+layout that met every target, which held 817,852 um2 of standard cells and 1,221,267 um2 with the SRAMs (R30). The
+derivation is given in the table below. It gave the estimated outline, so the trial's floorplan is the frozen one.
 
 =================================================================  ==================================
 Step                                                               Value
 =================================================================  ==================================
-Cells and SRAMs of the first finished layout, fill aside           1,220,124 um2
-Core at 56% utilization, 1,220,124 / 0.56                          2,178,792 um2
-Core height at 1.4:1, 1,247.5 um, in whole rows of 3.78 um         331 rows, 1,251.18 um
+Cells and SRAMs of the finished layout at freeze, fill aside      1,221,267 um2
+Core at 56% utilization, 1,221,267 / 0.56                          2,180,834 um2
+Core height at 1.4:1, 1,248.1 um, in whole rows of 3.78 um         331 rows, 1,251.18 um
 Die height, the core with 7.56 um south and about 10.4 um north    1,269.15 um
 Die width, 1.4 x 1,269.15 um                                       1,776.81 um
 Core width, the die less 13.44 um west and about 13 um east        3,646 sites, 1,750.08 um
@@ -1359,17 +1359,17 @@ The 512 x 16 macro reads more slowly than the 256 x 16: its ``B_CLK`` to ``B_DOU
 6.25 to 6.67 ns across its table, against about 5.1 ns, with the same address and data setup and hold. With the 5%
 late derate, 0.22 ns of uncertainty and the scan flop's setup of about 0.31 ns, the read S2 (SRAM to capture flop)
 has a few tens of picoseconds on ideal clocks and misses once the tree clocks the banks later than the capture flops
-(R29: -0.146 ns, the banks' clock 0.247 ns after the capture flops'). It is closed at its cause, in this order:
+(R30: -0.095 ns, the banks' clock 0.215 ns after the capture flops'). It is closed at its cause, in this order:
 
 1. The banks' clock is made earlier as a branch of the tree. The clock pins of each column's two banks hang on an 8x
-   buffer placed between them and fed from the tree net two levels above the leaves (``macro_clock_lift``), which
-   advances them by about 0.24 ns and also sharpens their edge. The advance is bounded by the setup slack of the
-   paths into the banks' address and enable pins, whose row bits come from the slot's tap offset and had 0.375 ns
-   after the tree. An earlier bank clock also adds hold margin at the bank inputs.
+   buffer placed between them and fed from the tree net three levels above the leaves (``macro_clock_lift``),
+   which advances them by about 0.28 ns and also sharpens their edge. Two levels gained only 0.087 ns on the
+   workload's own tree. The advance is bounded by the setup slack of the paths into the banks' address and enable
+   pins, whose row bits come from the slot's tap offset and had 0.392 ns after the tree.
 2. A remainder would be taken by a later clock on the capture flops, borrowed from S3, with S3 held from synthesis
    on by a clock latency on the capture flops in the synthesis and placement constraints.
 
-The first step closed the read (R29: +0.113 ns after the tree, the address path +0.391 ns), so the second is not
-used, and S3 keeps its slack. No multicycle path, added stage or change of the SRAM's tied pins is used. Hold at the
+The first step closed the read (R30: +0.208 ns after the tree and +0.283 ns at sign-off, the address path +0.338
+and +0.524 ns), so the second is not used, and S3 keeps its slack. No multicycle path, added stage or change of the SRAM's tied pins is used. Hold at the
 bank inputs and the capture flops is read at both corners after the tree and on the finished layout by
 ``flow/history_report.tcl``.

@@ -55,8 +55,8 @@ foreach {label kind scene selection} [list \
     puts $report [format "%-20s %8.3f  %s -> %s" $label $slack $start $end]
 }
 
-# Clock arrival at the SRAM clock pins and at the capture flops, slow corner
-foreach pin [get_pins $clock_pins] {
-    puts $report [format "%-20s %8.3f  %s" clock_arrival [get_property $pin arrival_max] [get_full_name $pin]]
-}
 close $report
+
+# The worst read in full, with the clock latency of the bank and of the capture flop
+report_checks -path_delay max -scenes $setup_corner -through $read_pins -format full -digits 3 \
+    >> $report_dir/history_$history_stage.rpt
