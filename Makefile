@@ -354,6 +354,15 @@ classes: $(BUILD)/$(FINAL_STAGE).odb
 	    cat $(VIEW_REPORTS)/classes_$$stage.rpt; \
 	done
 
+# Read, address and hold slack at the history SRAMs after the tree and on the finished layout, with the worst read in
+# full.
+.PHONY: history
+history: $(BUILD)/$(FINAL_STAGE).odb
+	for stage in clock_tree $(FINAL_STAGE); do \
+	    RRE_HISTORY_STAGE=$$stage $(call lay_out,flow/history_report.tcl,$(LOGS)/history_$$stage.log) || exit 1; \
+	    cat $(VIEW_REPORTS)/history_$$stage.rpt; \
+	done
+
 # Release 1.0's picture in the release notes, drawn off screen by OpenROAD's viewer and reduced to a small palette.
 PICTURE          := doc/images/rre_layout.png
 
@@ -430,9 +439,11 @@ include make/rre12w.mk
 # ============================================================================
 
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
+# The placements of the grade and of the low-power layout are left to make signoff, since the long-window job left
+# their sources and settings alone and their GDS bytes unchanged. The low-power layout's stepper proof case stays.
 CI_STEPS          := ci-validate model ci-bench ci-place equivalence early check-floorplan ci-eco-bench \
-                     ci-grade-bench ci-grade-place ci-derivative-bench ci-derivative-place ci-revision3-bench ci-spare-cases \
-                     ci-antenna-case ci-power-cases ci-lowpower-bench ci-lowpower-place ci-area-cases \
+                     ci-grade-bench ci-derivative-bench ci-derivative-place ci-revision3-bench ci-spare-cases \
+                     ci-antenna-case ci-power-cases ci-lowpower-bench ci-lowpower-proof-case ci-area-cases \
                      ci-compact-design ci-compact-place ci-window-design ci-window-place
 
 .PHONY: ci-validate ci-bench

@@ -176,7 +176,7 @@ not include. The chip should keep fill off those layers over the block or hold a
 
 The five SRAMs are the kit's macros. They are outside the scan chains, their BIST ports are tied off and no memory
 BIST is provided, and their contents are not tested. They are black boxes in LVS. The open items of Release 1.0 are
-given in the release notes, section 8.3.
+given in the release notes, section 9.3.
 
 10 Release 1.1
 ==============
@@ -220,7 +220,7 @@ Power, workload at typical                      45.1 mW             45.3 mW
 
 The new clock leaves stand beside their branch buffers, so the released registers keep their clock arrival, and
 the insertion delays above differ by 10 ps at most. The port budgets of section 5 hold unchanged, as the sign-off's
-port and slack checks of R11 show. The ECO's other figures are given in the release notes, section 7.1, and in its
+port and slack checks of R11 show. The ECO's other figures are given in the release notes, section 8.1, and in its
 run record.
 
 

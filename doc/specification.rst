@@ -649,7 +649,7 @@ layout after that change.
 Release 1.0 is commit f13dc21, built by one ``make signoff`` on a clean checkout with an empty build folder (run R09).
 Its finished layout holds 42,073 cells of 701,766 um2, fill aside, at 55.7% utilization of the core, in the die given
 above. The whole sign-off and the release run on the same build both gave SIGNOFF PASS, and the project's own
-scripts passed. The open items of the release are listed in the release notes, section 8.3.
+scripts passed. The open items of the release are listed in the release notes, section 9.3.
 
 12.3 Release 1.1
 ----------------
@@ -1337,7 +1337,7 @@ derivation is given in the table below. It gave the estimated outline, so the tr
 =================================================================  ==================================
 Step                                                               Value
 =================================================================  ==================================
-Cells and SRAMs of the finished layout at freeze, fill aside      1,221,267 um2
+Cells and SRAMs of the layout at freeze, fill aside                1,221,267 um2
 Core at 56% utilization, 1,221,267 / 0.56                          2,180,834 um2
 Core height at 1.4:1, 1,248.1 um, in whole rows of 3.78 um         331 rows, 1,251.18 um
 Die height, the core with 7.56 um south and about 10.4 um north    1,269.15 um

@@ -235,3 +235,7 @@ ci-lowpower-bench: $(LOWPOWER_SOURCES)
 	signoff run $(LOWPOWER_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(LOWPOWER_BUILD)/ci_signoff
 
 ci-lowpower-place: lowpower-ci-place
+
+# The stepper proof's failing case alone, for a CI that leaves the layout's placement to make signoff
+.PHONY: ci-lowpower-proof-case
+ci-lowpower-proof-case: lowpower-rtl-proof-case

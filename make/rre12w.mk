@@ -53,7 +53,7 @@ window-tests: $(WINDOW_SOURCES)
 
 ifeq ($(FROZEN_LAYOUT)$(GRADE),)
 
-.PHONY: window-activity window-synth window-place window-layout window-views window-classes window-picture \
+.PHONY: window-activity window-synth window-place window-layout window-views window-classes window-history window-picture \
         window-equivalence window-area window-feed-points window-power-sources window-ci-place window-signoff
 
 # The workload run of the bench on the layout's RTL, dumped for the layout's power pricing
@@ -79,6 +79,9 @@ window-views: window-synth $(WINDOW_VCD)
 
 window-classes: window-layout
 	@$(WINDOW_MAKE) classes
+
+window-history: window-layout
+	@$(WINDOW_MAKE) history
 
 # The picture covers exactly the die, and each spare cluster is circled on it.
 window-picture: window-views

@@ -2,9 +2,9 @@
 .. r29_window_trial.rst : long-window trial, history read and first layout
 .. ----------------------------------------------------------------------------
 
-==========================================================
+============================================================
 R29 Long-window trial: cells, the history read, first layout
-==========================================================
+============================================================
 
 Revision 4 (``window/rtl.patch`` over revision 3) was synthesized with ``make window-synth THREADS=8`` and laid out
 with ``make window-layout THREADS=8`` in the estimated outline of 3,646 sites by 331 rows (die 1,776.81 x
