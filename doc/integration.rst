@@ -571,7 +571,8 @@ cell and netlist module are named ``rre12w``, so a chip may hold it beside an ``
 the instance paths inside are those of ``rre12``. The function at every port, in every cycle and in every register
 read is revision 3's but for the window, the delay range and ``CONFIG`` (``doc/interface.rst``, section 6). The
 clocks, resets, port budgets, supplies, layers and scan ports are those of sections 4 to 7 and 12.3, with 11 chains.
-The figures of this section come from the finished layout built by ``make window-views`` into ``build/rre12w/``.
+The figures of this section come from the finished layout built by ``make window-views`` into ``build/rre12w/``,
+which the release run R31 rebuilt byte for byte.
 
 The history is held in four two-port 512 x 16 SRAMs (``RM_IHPSG13_2P_512x16_c2_bm_bist``, 402.61 x 219.77 um) in
 place of the 256 x 16 banks, and the largest in-range delay is 123 samples, 10.78 us at N = 12, against 59 samples
@@ -625,3 +626,18 @@ The history banks' clock pins do not hang on leaves of the tree. Each column's t
 buffer placed between them and fed three levels above the leaves, so that the read starts about 0.28 ns earlier than
 on a leaf (the specification, 12.9.4). A chip sees this only in the views' insertion delays, which are given in the
 table below from the view check and the sign-off.
+
+==============================================  ==================  ==================
+Figure                                          rre12c (R28)        rre12w (R31)
+==============================================  ==================  ==================
+``clk`` insertion, slow, min to max             1.41 to 1.86 ns     1.08 to 1.68 ns
+``axi_clk`` insertion, slow, min to max         0.55 to 0.66 ns     0.39 to 0.50 ns
+Clock skew, port register skew of ``clk``       0.234, 0.113 ns     0.202, 0.104 ns
+Clock slew, typical                             118 ps              126 ps
+Static IR drop, worst rail                      0.070%              0.076%
+Power, workload at typical                      47.1 mW             49.9 mW
+==============================================  ==================  ==================
+
+The mean arrival of ``clk`` at the port registers is 1.659 ns at the slow corner, against which the port budgets
+count. The SRAMs' share of the power is 7.6 mW by the estimate on the kit's typical Liberty, against 5.6 mW with the
+256 x 16 banks.

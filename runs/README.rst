@@ -43,6 +43,9 @@ R26    compact trials, second attempt     finish, power   +0.273    0      +0.08
 R26    compact trials, third attempt      finish, power   +0.091    0      +0.052                       1,095,993 (53.2%)
 R27    compact, frozen outline            sign-off        +0.180    0      +0.067                0      1,094,089 (55.9%)
 R28    Release 5.0 compact, 298dde5       sign-off        +0.180    0      +0.067                0      1,094,089 (55.9%)
+R29    long-window trial, 331 rows        finish          +0.117    0      +0.038                0      1,220,124 (55.7%)
+R30    long-window freeze, 331 rows       sign-off        +0.180    0      +0.040                0      1,221,267 (55.8%)
+R31    Release 6.0 long window, a7ad80c   sign-off        +0.180    0      +0.040                0      1,221,267 (55.8%)
 =====  =================================  ==============  ========  =====  ========  ==========  =====  ====================
 
 Areas hold the standard cells and the five SRAMs, fill aside. The DRC column of R03 is the router's own count, and
@@ -66,8 +69,15 @@ R24 to R28 are the compact layout ``rre12c`` of revision 3. R24 ran no layout an
 finished layouts by area. R25 and R26's attempts stand in Release 3.0's core of 2,059,446 um2, so their
 utilization is that of the core they were derived from, and their figures are the sign-off's power, slack, clock and
 electrical checks alone. R27 is the whole sign-off of the frozen outline, whose core is 1,958,144 um2, and R28 the release run, whose layout
-equals R27's byte for byte. The power of each is given in the table below, as the sign-off measures it on the bench's whole
-workload run at the typical corner.
+equals R27's byte for byte.
+
+R29 to R31 are the long-window derivative ``rre12w`` (revision 4). R29's figures are the flow's own at the finish
+stage, on workload activity from revision 3's bench, and its DRC column the router's count. R30's and R31's are the
+sign-off's in the frozen outline, whose core is 2,189,665 um2, on revision 4's own workload run, and R31's layout
+equals R30's byte for byte.
+
+The power of each run is given in the table below, as the sign-off measures it on the bench's whole workload run at
+the typical corner.
 
 =====  ===========  ===========  ===========  ===========  ===========
 Run    Power, mW    Sequential   Clock        Logic        Macro
@@ -81,4 +91,6 @@ R26    47.468
 R26    47.250
 R27    47.066       23.618       5.825        11.987       5.637
 R28    47.066       23.618       5.825        11.987       5.637
+R30    49.879       23.949       6.081        12.223       7.625
+R31    49.879       23.949       6.081        12.223       7.625
 =====  ===========  ===========  ===========  ===========  ===========

@@ -89,6 +89,21 @@ rre12lp,setup_slack_ns,0.369908
 rre12lp,synth_cells,42177
 rre12lp,timed_endpoints,42589
 rre12lp,wire_length_um,2.71092e+06
+rre12w,bench_channel_samples_per_cycle,1
+rre12w,bench_feedback_latency_cycles,511
+rre12w,cell_area_um2,817852
+rre12w,core_area_um2,2.18967e+06
+rre12w,die_area_um2,2.25504e+06
+rre12w,excepted_endpoints,14140
+rre12w,exceptions,10
+rre12w,hold_slack_ns,0.039568
+rre12w,max_delays_ns,7.299
+rre12w,period_ns,7.299
+rre12w,power_mw,49.8786
+rre12w,setup_slack_ns,0.179763
+rre12w,synth_cells,35251
+rre12w,timed_endpoints,42699
+rre12w,wire_length_um,2.47508e+06
 rre150,bench_channel_samples_per_cycle,1
 rre150,bench_feedback_latency_cycles,511
 rre150,cell_area_um2,716176

@@ -1,49 +1,49 @@
 # Sardonyx-RRE
 
 Sardonyx-RRE is a closed-loop GNSS re-rendering engine, hardened as one flat block `rre` on IHP SG13G2 at 137 MHz,
-as a second macro of the same block and outline at 150 MHz, and as a twelve-channel macro `rre12` of its own
-outline at 137 MHz, whose revision 3 is a metal-only change and is also laid out afresh for lower power and in a
-smaller die.
+as a second macro of the same block and outline at 150 MHz, as a twelve-channel macro `rre12` of its own outline at
+137 MHz, whose revision 3 is a metal-only change and is also laid out afresh for lower power and in a smaller die,
+and as a twelve-channel macro `rre12w` with a history window twice as long.
 It delays, Doppler-shifts, scales and sums eight satellite channels of clean baseband to match where a unit under test
 reports it is, and corrects each channel's cubic delay polynomial once per feedback epoch. The block holds about
 35,000 synthesized cells, four two-port 256 x 16 history SRAMs and one 256 x 32 parameter SRAM, in a die of
 1,596.91 x 1,140.65 um (1.4:1).
 
-Release 5.0, the newest, is `rre12c`, revision 3 of `rre12` laid out afresh in a die of 1,681.54 x 1,201.10 um
-(2,019,698 um2, 313 rows), 4.85% under Release 3.0's, for a later tape-out of the rig ASIC. It keeps the macro
-name `rre12` and revision 3's function, with the pins on the same edges in the same order, and new SRAM places,
-straps and feed points, so it is not a drop-in. Its standard cells take 814,519 um2 against Release 3.0's 866,679
-um2, through clock gates inferred by synthesis, synthesis at its highest effort, a clock tree with slower edges,
-leaner hold repair and recovery on the global routes. It draws 47.07 mW of workload power at typical. It is commit
-298dde5, and the commits after it change only the run records and documents. It is signed off. One `make signoff`
-on a clean checkout with an empty build folder rebuilt Releases 1.0 to 4.0 to their released GDS bytes and gave
-SIGNOFF PASS for all seven layouts, the release run on the same build gave SIGNOFF PASS with the release bars, and
-every one of the project's own scripts passed (run R28).
+Release 6.0, the newest, is `rre12w`, revision 4 of the twelve-channel block: revision 3's function with a history
+window of 128 samples a channel in four 512 x 16 SRAMs, so that the largest in-range delay grows from 59 to 123
+samples (10.8 us at N = 12), and `CONFIG` reads 0x03030C04. It is a macro of its own name and outline, a die of
+1,776.81 x 1,269.15 um (2,255,038 um2, 331 rows) within the budget of 2,362,000 um2, with `rre12`'s pins on the same
+edges in the same order. The slower read of the larger SRAM is closed at its cause: each column of banks takes its
+clock from a buffer of its own three levels up the clock tree, so that the read starts about 0.28 ns earlier. It
+draws 49.88 mW of workload power at typical, against Release 3.0's 52.0 mW. It is commit a7ad80c, and the commits
+after it change only run records, documents, the CI steps and a report target, none of which a layout reads. It is
+signed off. One `make signoff` on a clean checkout with an empty build folder rebuilt Releases 1.0 to 5.0 to their released GDS
+bytes and gave SIGNOFF PASS for all eight layouts, the release run on the same build gave SIGNOFF PASS with the
+release bars, and every one of the project's own scripts passed (run R31).
 
-<img src="doc/images/rre12c_layout.png" alt="Routed layout of rre12c, Release 5.0, with its spare clusters circled" width="480">
+<img src="doc/images/rre12w_layout.png" alt="Routed layout of rre12w, Release 6.0, with its spare clusters circled" width="480">
 
 ## Targets and results
 
-The table gives each target of the compact layout (specification 12.8) against the figures of the release run
-R28: one `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit 298dde5 with an empty build
-folder, followed by `signoff run signoff/rre12c.toml --release` on the same build. The breakdown is R24, the three
-attempts in Release 3.0's outline R25 and R26, and the first sign-off in the frozen outline R27.
+The table gives each target of the long-window derivative (specification 12.9) against the figures of the release
+run R31: one `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit a7ad80c with an empty
+build folder, followed by `signoff run signoff/rre12w.toml --release` on the same build. The trial is R29 and the
+RTL freeze with the outline and the first whole sign-off R30.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Die | at most 2,020,000 um2, 313 rows or fewer (Release 3.0: 2,122,712 um2) | 2,019,698 um2, 313 rows | signoff goals; `scripts/area_breakdown.py` |
-| Area budget | finished layout at most 1,096,560 um2 of cells and SRAMs; area by stage, class and unit before and after | 1,094,089 um2; 814,519 um2 of standard cells against 866,679 (3.0) and 881,209 (4.0) | `make compact-area` (R24, R28) |
-| Utilization | at most 58% until the freeze, with the derived die; 54% to 58% from it | attempts 53.2% to 53.7% deriving 315, 314, 313 rows; 55.8% placed, 55.9% finished | `scripts/check_floorplan.py` |
-| Power, workload run at typical, func mode, no window | at most 52.04 mW | 47.07 mW | signoff power, goals |
-| Setup at slow with 5% OCV, 7.299 ns | >= 0, recovery to stop at +0.10 ns | +0.180 ns | signoff slack |
-| Hold at fast and slow, both modes; shift | >= 0; met | +0.067 ns fast, +0.262 ns slow; shift setup +0.488 ns | signoff slack |
-| Clock | the `clocks` check; tree area before and after | skew 0.234 ns, port register 0.113 ns, slew 118 ps; tree 24,364 to 18,358 um2 | signoff clocks; area breakdown |
-| Function and proof | locked bench unchanged; `rtl`, `equiv`; own proof with a failing case | 38 files equal; rtl 7 of 7, equiv 6 of 6; EQUIVALENT, and NOT-EQUIVALENT on a broken netlist | signoff; `make compact-bench-copy`, `compact-equivalence`, `compact-equivalence-case` |
-| Scan | every flop a scan flop, 11 chains within 10%, flushed; gates' test enable on `scan_en` | 10 of 714 to 715 and 95, flushed; 230 gates | `scripts/scan_flush.py`, `scripts/check_floorplan.py` |
-| Spare cells | coverage rule placed, after each sizing step and finished | 43 clusters, farthest register 139.5 um | `scripts/spare_cells.py` |
-| IR, DRC, LVS | 2% a rail, clean, clean | 0.070%, 0 markers, clean | signoff ir, drc, lvs |
+| Setup at slow with 5% OCV, 7.299 ns; hold at fast and slow; shift at 40 ns | met in both modes, recovery to stop at +0.10 ns | setup +0.180 ns; hold +0.040 ns fast, +0.174 ns slow; shift setup +1.334 ns | signoff slack |
+| History read (SRAM to capture flop) at slow | closed at its cause after the tree, S3 above 60% and met | +0.283 ns, the banks' clock 0.13 ns ahead of the capture flops' by the flow's report; read address +0.524 ns; S3 81.3% with +0.744 ns | signoff slack; `flow/history_report.tcl`; `scripts/stage_balance.py` |
+| Die | at most 2,362,000 um2, the outline derived at RTL freeze at 56% and 1.4:1 | 2,255,038 um2, 331 rows by 3,646 sites | signoff goals; `scripts/area_breakdown.py` |
+| Utilization | at most 58% before the freeze; 54% to 58% placed and finished from it | 55.0% placed, 55.8% finished | `scripts/check_floorplan.py` |
+| Cells | at most 78,000 | 44,274 placed (35,251 synthesized) | signoff placement, size |
+| Power, workload run at typical, func mode | measured beside Release 3.0's, SRAM share an estimate | 49.88 mW (Release 3.0: 52.0 mW), of which SRAMs 7.63 mW by estimate | signoff power |
+| Function | revision 4 bit-exact at window 128; bench on RTL and netlist | 12 runs pass on the RTL; gatesim 24 of 24; rtl 7 of 7, equiv 6 of 6; own proof EQUIVALENT | signoff; `make window-tests`, `window-equivalence` |
+| Coverage, mutants | the sign-off's bars on revision 4's sources | 100% lines and branches; 30 of 30 and 20 of 20 | signoff coverage, mutants |
+| Scan | every flop a scan flop, 11 chains within 10%, flushed | 10 of 716 to 717 and 95, flushed | `scripts/scan_flush.py`, `scripts/check_floorplan.py` |
+| Spare cells | coverage rule placed, after the tree and finished | 44 clusters | `scripts/spare_cells.py` |
+| IR, DRC, LVS, clock | 2% a rail, clean, clean, the `clocks` check | 0.076%, 0 markers, clean; skew 0.202 ns, port register 0.104 ns, slew 126 ps | signoff ir, drc, lvs, clocks |
 | Latency, loop, throughput, balance, clones | 8 stages, 512 cycles, 1.0, 60%, 24 pins | 8, 511, 1.0, met, met | own scripts, bench |
-| Coverage, mutants | the sign-off's bars | 100% lines and branches; 30 of 30 and 20 of 20 | signoff coverage, mutants |
 
 ## Releases
 
@@ -53,6 +53,7 @@ and open items.
 
 | Release | Layout | Commit | Outline, um | Clock | Power | Verdict | Run |
 |---|---|---|---|---|---|---|---|
+| 6.0, long-window derivative | `rre12w` | a7ad80c | 1,776.81 x 1,269.15 | 137 MHz | 49.88 mW | SIGNOFF PASS | R31 |
 | 5.0, compact layout | `rre12c` | 298dde5 | 1,681.54 x 1,201.10 | 137 MHz | 47.07 mW | SIGNOFF PASS | R28 |
 | 4.0, low-power layout | `rre12lp` | 6e3798d | 1,723.89 x 1,231.35 | 137 MHz | 42.66 mW | SIGNOFF PASS | R23 |
 | 3.1, revision 3 as a metal-only ECO | `rre12-eco1` | dab0f2b | 1,723.89 x 1,231.35 | 137 MHz | 52.04 mW | SIGNOFF PASS | R19 |
@@ -63,18 +64,21 @@ and open items.
 
 ## Open items
 
-The open items of Release 5.0 are given in short below. The release notes give them in full, with those of the
+The open items of Release 6.0 are given in short below. The release notes give them in full, with those of the
 earlier releases, which still stand.
 
-- The layout proof ends without an answer on a netlist whose output register never loads, so that kind of fault is
-  not shown by a counterexample (R27).
-- The layout closed within the area budget only with the highest-effort synthesis, 2,471 um2 under it, so a change
-  that adds cells has little room. The first layout in the frozen outline held 8,332 um2 more than the attempt it
-  was derived from (R27).
-- The recovery floor of +0.10 ns is kept on the flow's estimate of the global routes, and sign-off read +0.091 ns
-  on the third attempt (R26).
-- The CSR block's enabled flops keep their hold logic, since their write enables come from registers of the AXI
-  bridge without a reset, whose reset structure the layout holds (R25).
+- The bench's check that no tap lies below w_c - 128 sees only the ports: it bounds w_c by the samples taken before
+  the slot and the lead of 4, so a writer that ran past its lead would show only as output mismatches or underruns
+  in the delay-123 cases. The port stalls only while rendering is paused, since a stream of one sample a cycle never
+  fills the skid buffer.
+- The sign-off's own mutant draw left no survivor, but draws at three other seeds, run as a probe, left some: the
+  lower window compare, which no input can reach (DR-W3), and seven that earlier releases list with their
+  reasoning. None has a better test.
+- The hold at the banks' inputs did not grow with the earlier bank clock as the plan expected. It stayed above
+  +0.16 ns at the fast corner in every setting (R30).
+- The layout proof has no failing cases of its own. The compact layout's cases show that the same proof flow finds
+  an inverted output and gives no pass on a held output register (Release 5.0).
+- Power is measured without glitches, and the SRAMs' share is an estimate.
 
 ## Documents
 
@@ -82,8 +86,8 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the in
 (`doc/interface.rst`), the integration notes for the chip team (`doc/integration.rst`), the design review
 (`doc/design_review.rst`) and the release notes (`doc/release_notes.rst`). Run records are in `runs/`, the release
 runs in `runs/r09_release.rst`, `runs/r11_eco_release.rst`, `runs/r14_grade_release.rst`,
-`runs/r17_derivative_release.rst`, `runs/r19_eco12_release.rst`, `runs/r23_lowpower_release.rst` and
-`runs/r28_compact_release.rst`.
+`runs/r17_derivative_release.rst`, `runs/r19_eco12_release.rst`, `runs/r23_lowpower_release.rst`,
+`runs/r28_compact_release.rst` and `runs/r31_window_release.rst`.
 
 ## Building and testing
 
@@ -96,8 +100,8 @@ the hand-off views and draws the pictures. CI (`.ci/run`) runs `make check-tools
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, then the grade's lock, design and bench checks and its placement with the same end checks, proof and early sign-off, then the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, then revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases, the antenna report case and the power breakdown cases, then the low-power layout's lock, design, bench, coverage and mutant checks with its bench comparison, and its placement with the same end checks, proof, early sign-off and spare cell check, the stepper proof's failing case, then the area breakdown cases and the compact layout's lock and design checks with its bench comparison, and its placement with the same end checks, floorplan check, proof, early sign-off and spare cell check (17 minutes 50 seconds on a clean checkout of cf1d593 on an idle machine, R28) |
-| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml`, lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade, then lays out the derivative and does the same with `signoff/rre12.toml`, with its proof, feed point and spare cell checks, then makes revision 3 as the metal-only ECO on the derivative's routed database and does the same with `signoff/rre12_eco1.toml`, with its proof, abstract, read path, mask and spare cell checks, then lays out the low-power layout and does the same with `signoff/rre12lp.toml`, with its bench comparison, proofs, abstract, feed point and spare cell checks, then lays out the compact layout and does the same with `signoff/rre12c.toml`, with its bench comparison, proofs and their cases, feed point and spare cell checks (172 minutes on 8 threads in R28) |
+| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, then the grade's lock, design and bench checks, then the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, then revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases, the antenna report case and the power breakdown cases, then the low-power layout's lock, design, bench, coverage and mutant checks with its bench comparison and the stepper proof's failing case, then the area breakdown cases and the compact layout's lock and design checks with its bench comparison, and its placement with the same end checks, floorplan check, proof, early sign-off and spare cell check, then revision 4's model tests and its lock, design, bench, coverage and mutant checks, and the long-window layout's placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. The placements of the grade and of the low-power layout are left to `make signoff`, since the long-window work left their sources and settings alone and R31 rebuilt them to their released GDS bytes (21 minutes 9 seconds on a clean checkout of 078b15d on an idle machine, R31) |
+| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml`, lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade, then lays out the derivative and does the same with `signoff/rre12.toml`, with its proof, feed point and spare cell checks, then makes revision 3 as the metal-only ECO on the derivative's routed database and does the same with `signoff/rre12_eco1.toml`, with its proof, abstract, read path, mask and spare cell checks, then lays out the low-power layout and does the same with `signoff/rre12lp.toml`, with its bench comparison, proofs, abstract, feed point and spare cell checks, then lays out the compact layout and does the same with `signoff/rre12c.toml`, with its bench comparison, proofs and their cases, feed point and spare cell checks, then lays out the long-window derivative and does the same with `signoff/rre12w.toml`, with its proof, feed point and spare cell checks (186 minutes on 8 threads in R31) |
 | `make views` | the hand-off views in `build/rre/views/` with their check (`doc/integration.rst`) |
 | `make equivalence` | the proof chain RTL, synthesized netlist, cloned and stitched detailed placement |
 | `make eco-sources`, `eco-synth` | the revision 2 sources (the release's with `eco/*.patch` applied) in `build/rre_eco1/src/`, and their synthesis |
@@ -130,6 +134,11 @@ the hand-off views and draws the pictures. CI (`.ci/run`) runs `make check-tools
 | `make compact-sources`, `compact-bench-copy`, `compact-synth`, `compact-layout` | the compact layout's sources (revision 3's with `compact/*.patch`, RTL only, of which there is none) in `build/rre12c/src/`, the byte comparison of its bench with revision 3's, its synthesis at the highest effort with inferred gates, and its layout in the frozen outline |
 | `make compact-area`, `compact-views`, `compact-picture`, `compact-power-sources` | its area by stage, class and unit against Release 4.0's with the derived die; its hand-off views under `rre12`; its picture; its feed points into `signoff/rre12c_power.toml` |
 | `make compact-equivalence`, `compact-equivalence-case`, `compact-signoff` | the proof of its netlist against its RTL, the same proof on two broken netlists, and `signoff/rre12c.toml` with the project's own scripts and these checks |
+| `make window-sources`, `window-tests` | revision 4's sources (revision 3's with `window/*.patch`: RTL, model, vector generator and bench) in `build/rre12w/src/`, and its twelve bench runs |
+| `make window-synth`, `window-layout`, `window-stage-STAGE` | revision 4 synthesized at the highest effort with inferred gates, and laid out in its frozen outline in `build/rre12w/`, whole or up to one stage |
+| `make window-area`, `window-classes`, `window-history` | its area by stage, class and unit against the compact layout's with the derived die; setup endpoints by class; the history read, address and hold slack after the tree and finished |
+| `make window-views`, `window-picture`, `window-power-sources` | its hand-off views under `rre12w` with their check; its picture; its feed points into `signoff/rre12w_power.toml` |
+| `make window-equivalence`, `window-signoff` | the proof of its netlist against its RTL, and `signoff/rre12w.toml` with the project's own scripts, the feed point and spare cell checks |
 | `make ci-power-cases` | `scripts/power_breakdown.py` on its own cases; the breakdown of a layout is `python3 scripts/power_breakdown.py --signoff build/signoff/NAME --netlist FINAL.v`, with `--before` and `--before-netlist` for a comparison |
 
 `build/` is a work folder and is never committed.
