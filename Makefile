@@ -433,6 +433,7 @@ include make/rre12_eco1.mk
 include make/rre12lp.mk
 include make/rre12c.mk
 include make/rre12w.mk
+include make/rre16w.mk
 
 # ============================================================================
 # Continuous integration

@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# rre16w.tcl : layout settings of the sixteen-channel derivative
+# ----------------------------------------------------------------------------
+
+# The derivative's file comes first, so the spare clusters' reach is its own. The compact layout's means are this
+# layout's defaults, set here so that no earlier layout changes.
+
+# ============================================================================
+# Paths
+# ============================================================================
+
+set design_top    rre16w
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Twelve clk chains and the axi_clk chain last
+set scan_chains   13
+
+# Synthesis infers clock gates whose test enable it ties low
+set gate_test_enable 1
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+set spare_flops_kept  tree
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Leaves aim at 200 ps of slew at the slow corner, as in the compact layout.
+set cts_max_slew      0.20
+
+# The banks' clock pins stay on the tree's leaves until the read and the read address have been measured after
+# the first tree.
+set macro_clock_lift  0
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+set layout_prices      tools/prices_rre16w.tcl
+
+# No hold margin beyond the SDC's uncertainty but at the SRAMs' inputs, which keep 0.10 ns more.
+set tree_hold_margin   0.0
+set route_hold_margin  0.0
+set eco_hold_margin    0.0
+set macro_hold_uncertainty 0.15
+set macro_hold_mend    1
+set eco_setup_margin   0.10
+
+# ============================================================================
+# Power
+# ============================================================================
+
+set power_recovery    100
+set power_slack_floor 0.10
+set route_power_recovery 100
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Estimated outline until RTL freeze: the long-window layout's cells with the stepper, sequencer and engine grown
+# to sixteen channels, about 1,014,000 um2 of cells with 403,400 um2 of SRAMs over 0.56, gives about 2,531,000 um2,
+# whose height at 1.4:1 fills 351 rows. The die of 1,882.65 x 1,344.75 um keeps 1.4:1 on the 5 nm grid with the
+# release's margins, and the core is 3,866 sites wide.
+set core_sites    3866
+set core_rows     351
+set die_height    1344.75
+
+# The floorplan check prints the die that the layout's cells and SRAMs derive, against the die budget.
+set die_goal      2657000
