@@ -19,8 +19,10 @@ round-robin order. With ``CHANNELS`` = N the block sums all channels into one ou
 cycles are called a frame. A frame is also the sample period of both the input and the output streams. The frame
 count k numbers frames from 0 after a core reset and advances only when a frame is rendered (section 8.4).
 
-N is a parameter of the top, planned at 12 and fixed at 8 by the first synthesis (section 12). Unless stated
-otherwise, figures below are given for N = 8, where a frame lasts 58.4 ns and the sample rate is 17.125 MHz.
+N is a parameter of the top, planned at 12 and fixed at 8 by the first synthesis (section 12). The block is
+specified for N from 8 to 16, and the derivatives of section 12 build it at N = 12 (12.5 to 12.9) and at N = 16
+(12.10). Unless stated otherwise, figures below are given for N = 8, where a frame lasts 58.4 ns and the sample rate
+is 17.125 MHz.
 
 2 Interfaces
 ============
@@ -203,7 +205,7 @@ Offset   Name                Access  Fields
 0x028    ``RANGE_FLAGS``     W1C     [N-1:0] per channel, set when the delay left the range or the shift was clamped.
 0x02C    ``UNDERRUN_FLAGS``  W1C     [N-1:0] per channel, set when a tap fell outside the written window.
 0x030    ``LOADED``          RO      [N-1:0] per channel, set by the channel's first epoch load since reset.
-0x034    ``CONFIG``          RO      [7:0] version, 1 in revision 1, 2 in revision 2 and 3 in revision 3. [15:8] N.
+0x034    ``CONFIG``          RO      [7:0] version, the revision number (1 to 4). [15:8] N.
                                      [23:16] E. [31:24] R.
 0x038    ``SAT_COUNT``       RO/WC   Revision 2. [15:0] output samples clamped since the core reset or the last
                                      clearing write, holding at 65,535 (6.7). [31:16] read 0. A write that strobes
@@ -1373,3 +1375,106 @@ The first step closed the read (R30: +0.208 ns after the tree and +0.283 ns at s
 and +0.524 ns), so the second is not used, and S3 keeps its slack. No multicycle path, added stage or change of the SRAM's tied pins is used. Hold at the
 bank inputs and the capture flops is read at both corners after the tree and on the finished layout by
 ``flow/history_report.tcl``.
+
+12.10 Sixteen-channel derivative rre16w
+---------------------------------------
+
+``rre16w`` is revision 4 (12.9) at N = 16, the top of the range of 8 to 16 channels for which the block was
+specified, for a later rig ASIC that serves a band with more satellites in view than twelve channels can render. It
+is laid out afresh in an outline of its own and signed off at 137 MHz. It is a new macro, not a drop-in for
+``rre12w``: its top module, GDS cell, LEF macro, Liberty cell and netlist module are named ``rre16w``, the instance
+paths inside stay those of ``rre``, and it is signed off as ``rre16w`` under ``signoff/rre16w.toml`` on the locked
+limits of the sixteen-channel block. The ports, pin edges and order, clocks, modes, port budgets, reset lengths,
+uncertainty, derates and corners are those of ``rre12w``, except that the scan ports are 13 bits wide (12.10.4). The
+bounds are unchanged: 8 pipeline stages (at most 16), one channel-sample per cycle, feedback to the first affected
+output within 512 cycles, stage balance at 60% of 7.299 ns, clone groups at 24, static IR drop within 2% a rail,
+Metal1 to TopMetal1, full scan and clock gating, and spare clusters by the coverage rule of 12.5.4. No register stage
+is added on the sample pipeline or the loop path. Releases 1.0 to 6.0 keep building to their released GDS bytes.
+
+12.10.1 Function
+~~~~~~~~~~~~~~~~
+
+The function is revision 4's at sixteen channels, bit-exact against the reference model built for sixteen channels.
+The only RTL change is the top level's name and its parameters (``CHANNELS`` = 16, ``SCAN_CHAINS`` = 13). The figures
+that N sets are given in the table below, beside those of ``rre12w``.
+
+==============================================  ==========================  ==============================
+Figure                                          ``rre12w``, N = 12          ``rre16w``, N = 16
+==============================================  ==========================  ==============================
+One output sample every                         12 cycles (87.6 ns)         16 cycles (116.8 ns)
+R and E, frames                                 3 and 3                     2 and 2
+Legal L                                         3 to 40                     2 to 29
+Feedback to first output at the largest L       (40 + 2) 12 + 8 = 512       (29 + 2) 16 + 8 = 504
+``CONFIG``                                      0x03030C04                  0x02021004
+History words in use in each bank               384 of 512                  512 of 512
+Parameter words in use in each buffer           96 of 128                   128 of 128
+``smp_chan`` values dropped and flagged         12 to 15                    none
+Per-channel register fields                     [11:0]                      [15:0]
+Largest in-range delay, 123 samples             10.78 us                    14.36 us
+Scan chains                                     11 (10 ``clk``, 1           13 (12 ``clk``, 1
+                                                ``axi_clk``)                ``axi_clk``)
+==============================================  ==========================  ==============================
+
+At N = 16, R = E = ceil(32 / N) = 2, so the engine uses its budget of 32 cycles a channel exactly, as at N = 8. The
+RTL derives both from N (``ENGINE_LATENCY`` = (32 + 15) / 16 = 2) and clamps L to the range from E to
+``LATENCY_MAX`` = 504 / 16 - 2 = 29.
+Sample n of channel c lies at bank address 32 c + ((n div 4) mod 32), so channel 15 takes words 480 to 511 of every
+bank and the 9-bit address reaches 511. The parameter word index {buffer, channel, word} uses all 128 words of each
+buffer, so every word address from 0x400 to 0x7FC belongs to a live channel. Words 6 and 7 of each channel stay
+free, as in 5.3.
+
+A 4-bit ``smp_chan`` carries no value of N or above at N = 16. Every sample is therefore written, ``STATUS`` [11]
+``bad_channel`` is never set, and the drop path of bad channel codes is unreachable. The writer's test compares the
+channel index with N on five bits and is never true at N = 16. A mutant that removes the test or the drop is
+equivalent at N = 16 and cannot be killed through the ports.
+
+12.10.2 Sources
+~~~~~~~~~~~~~~~
+
+``rre16w`` is a set of patches in ``sixteen/`` over revision 4's sources, applied by make to a further copy after
+those of ``derivative/``, ``eco/rre12/`` and ``window/``. The RTL patch sets the top level's name and parameters. The
+reference model, the vector generator and the testbench have patches of their own. The bench runs every run of
+revision 4 at N = 16, and its assertion of the lower window bound (12.9.1) compares the channel index on a type wider
+than four bits, so that it is checked on every slot at N = 16. The bad-channel steps of the ``errors`` and ``axi_regs``
+runs are left out at N = 16, because no channel code is out of range, and the bench lists them as left out. New
+cases cover the following:
+
+- the feedback bound at L = 29 (504 cycles), with ``LOOP_LATENCY`` writes of 30 and 1 clamped to 29 and 2;
+- channel 15's words at the top of each bank (address 511) and their wrap;
+- every word of both parameter buffers written over AXI and read back, and AXI writes into live words during an
+  epoch with the engine at its full budget of 32 cycles a channel;
+- ``smp_chan`` = 15 accepted, with ``STATUS`` [11] never set;
+- all 16 channels at delay 123 through a rendering pause;
+- ``CONFIG``.
+
+12.10.3 Size and outline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five SRAMs take 403,415 um2, as in 12.9.3. The standard cells are estimated from ``rre12w``'s layout at its
+freeze (12.9.3), with the stepper's per-channel banks grown by a third and the sequencer and the engine grown to
+sixteen channels. The estimate is given in the table below.
+
+=================================================================  ==================================
+Item                                                               Estimate
+=================================================================  ==================================
+Standard cells                                                     about 1,014,000 um2
+SRAMs                                                              403,415 um2
+Cells and SRAMs                                                    about 1,417,400 um2
+At 56% utilization and 1.4:1                                       about 2,531,000 um2
+Die budget, the estimate plus 5%                                   2,657,000 um2
+Placed cells, and the ceiling at twice that count                  about 52,000, ceiling 104,000
+Trial outline, core                                                3,866 sites by 351 rows
+Trial outline, die                                                 1,882.65 x 1,344.75 um, 2,531,694 um2
+=================================================================  ==================================
+
+The trial outline takes the estimate of 2,531,000 um2 as its die, so its core of 1,855.68 x 1,326.78 um
+(2,462,079 um2) holds the estimated cells and SRAMs at 57.6%. The rule of 12.5.1 sets the core at 56% and would give
+356 rows and a die of about 2,603,000 um2 from the same estimate, within the budget. The outline is derived again at
+RTL freeze by the rule of 12.5.1 from the first finished layout that meets every target.
+
+12.10.4 Scan
+~~~~~~~~~~~~
+
+Scan follows section 10 in 13 chains (``SCAN_CHAINS`` = 13), so ``scan_in`` and ``scan_out`` are [12:0]. Chains 0 to
+11 are ``clk`` chains of about 727 flops each, and the ``axi_clk`` chain is last, with index 12. Eleven ``clk`` chains
+would hold about 793 flops each and leave no room under 800 for clones and later ECO flops.
