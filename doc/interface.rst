@@ -240,3 +240,50 @@ of frame k is sample k - 124, which the writer replaces only with sample k + 4 a
 the lead rule of ``smp_ready`` is the same as in revision 3 and a stream that keeps revision 3's order keeps this one
 too. The lower window bound cannot be reached while samples arrive as section 4 requires, so ``UNDERRUN_FLAGS`` still
 shows only a channel that is not streamed or a stream that stopped.
+
+
+7 Sixteen channels, ``rre16w``
+==============================
+
+``rre16w`` (specification 12.10) is revision 4 at N = 16. Its ports, pins, clocks, port timing and the rules of
+sections 1 to 3 are those of ``rre12w`` in section 6 with N = 16, except for the scan ports. What differs for a user of
+the ports and registers is given in the table below. The per-channel registers and w are those of section 4.
+
+==============================================  ==========================  ==========================
+Item                                            ``rre12w``, N = 12          ``rre16w``, N = 16
+==============================================  ==========================  ==========================
+Block name                                      ``rre12w``                  ``rre16w``
+``scan_in`` and ``scan_out`` width              11                          13
+``smp_chan`` values that are stored             0 to 11                     0 to 15
+``smp_chan`` values dropped and flagged         12 to 15                    none
+``STATUS`` [11] ``bad_channel``                 set by a dropped sample     never set, reads 0
+``out_valid`` in steady state, one every        12 cycles (87.6 ns)         16 cycles (116.8 ns)
+Per-channel register fields                     [11:0], [31:12] read 0      [15:0], [31:16] read 0
+``LOOP_LATENCY``, legal L and reset value       3 to 40, reset 3            2 to 29, reset 2
+Feedback to first output at the largest L       512 cycles                  504 cycles
+``CONFIG``                                      0x03030C04                  0x02021004
+Parameter words of channel c, buffer 0          0x400 + 0x20 c + 4 w,       0x400 + 0x20 c + 4 w,
+                                                c = 0 to 11                 c = 0 to 15
+Parameter words of channel c, buffer 1          0x600 + 0x20 c + 4 w,       0x600 + 0x20 c + 4 w,
+                                                c = 0 to 11                 c = 0 to 15
+Largest in-range delay, 123 samples             10.78 us                    14.36 us
+==============================================  ==========================  ==========================
+
+``out_valid`` rises once every 16 cycles in steady state, an output rate of 8.5625 MHz at 137 MHz. The largest
+in-range delay stays DQ = 503,808 (123 samples), which at N = 16 is 14.36 us.
+
+Every value of the 4-bit ``smp_chan`` is a channel, so every sample taken is stored and no sample is dropped for its
+channel. ``STATUS`` [11] ``bad_channel`` is never set and reads 0, and a write of 1 to it has no effect.
+
+A write of ``LOOP_LATENCY`` is clamped to 2 to 29, so a write of 0 or 1 reads back 2 and a write of 30 to 255 reads
+back 29. At L = 29 the first output sample that a feedback word affects leaves at most (29 + 2) 16 + 8 = 504 cycles
+after the word is taken. Writes to bits [31:16] of the per-channel registers are ignored.
+
+Channel 15's words lie at 0x5E0 to 0x5FC in buffer 0 and at 0x7E0 to 0x7FC in buffer 1, so every word from 0x400 to
+0x7FC belongs to a channel. Words 6 and 7 of each channel are stored and read back like any other word, and the
+engine never reads them (specification 5.3). An AXI write into a word that the engine reads, during an epoch, has
+the outcome given in section 3, and the access waits for the memory port at most 8 cycles, although the engine now
+uses its budget of 32 cycles a channel exactly.
+
+``scan_in`` [11:0] and ``scan_out`` [11:0] serve the twelve ``clk`` chains, and ``scan_in`` [12] and ``scan_out``
+[12] the ``axi_clk`` chain.
