@@ -490,3 +490,42 @@ that a write can replace in a slot is k - 125, the oldest tap k - 124), the earl
 larger window, the macro's size, pins on one long edge and setup and hold tables equal to the 256 x 16's, the five
 SRAMs' 403,415 um2 and a derived die of about 331 rows and 2,255,000 um2 inside the 2,362,000 um2 budget, the
 512-cycle and 8-stage bounds with the 60% floor, and about 7,180 ``clk`` flops in ten chains of at most 800.
+
+10 Findings on the sixteen-channel derivative
+=============================================
+
+The sixteen-channel derivative ``rre16w`` is revision 4 at N = 16 in an outline of its own (specification 12.10).
+Its plan was reviewed by one reader against the requirements, the specification, revision 4 as its patches build it,
+the model, generator and bench, and the run records, and no flow was run. The three findings are given in the table
+below.
+
+======  ========  ===================================================  ======================================  ==============================
+ID      Severity  Failing case                                         Fix                                     Covered by
+======  ========  ===================================================  ======================================  ==============================
+DR-N1   medium    The bench fails at N = 16 for reasons of its own,    The window check compares on a wider    The search of every RTL,
+                  which the lint does not see.                         type. The bad-channel steps are left    model, generator and bench
+                  ``smp_chan < 4'(CHANNELS)`` is 0 at N = 16, so the   out at N = 16 and listed. The           file, with its findings in the
+                  assertion of the bound w_c - 128 passes vacuously    generator's constants are the           trial's run record; the window
+                  and the ``window`` run fails with no slot at the     derivative's.                           check seen to count slots at
+                  bound. The ``errors`` and ``axi_regs`` runs send                                             N = 16 and seen to fail once
+                  bad channels 13 and 14 into live, enabled channels                                           with a bound of w_c - 127; the
+                  and 16 as channel 0, and the generator holds the                                             runs passing with the
+                  constants of N = 12.                                                                         left-out steps listed
+DR-N2   medium    A region for the stepper block was measured at       The stepper is placed freely, and the   Free placement; clone groups
+                  -0.717 ns against +0.247 ns placed freely (R15),     clone groups are formed from placed     from placed timing in the
+                  and the select is ``chan_s0`` itself, with no        timing.                                 clone check; any region tried
+                  bank-select register to clone by bank.                                                       recorded against free
+                                                                                                               placement
+DR-N3   low       The lift of the banks' clock is bounded by the       The read-address class is counted at    The read, read address and S3
+                  read-address path, which the 16-way select           placement and after the tree, and the   slack at sign-off in the
+                  lengthens, and the plan had ruled out borrowing      lift is derived from its slack. A       release record
+                  from S3.                                             remainder is taken by later clocks on
+                                                                       the capture flops, borrowed from S3,
+                                                                       with S3 held from synthesis on.
+======  ========  ===================================================  ======================================  ==============================
+
+The same reading found sound the RTL's constants at N = 16 (R = E = 2, L clamped to 2 to 29, ``CONFIG``
+0x02021004), the parameter and bank addresses at full use, the engine's schedule at exactly 32 cycles a channel with
+the memory port held 6 cycles in 32, the width of the 16-channel sum, the 504 cycles at L = 29, the die estimate of
+351 rows and 2,531,694 um2 inside the 2,657,000 um2 budget, the cell ceiling of 104,000, and twelve ``clk`` chains
+of about 727 flops.
