@@ -1476,5 +1476,5 @@ RTL freeze by the rule of 12.5.1 from the first finished layout that meets every
 ~~~~~~~~~~~~
 
 Scan follows section 10 in 13 chains (``SCAN_CHAINS`` = 13), so ``scan_in`` and ``scan_out`` are [12:0]. Chains 0 to
-11 are ``clk`` chains of about 727 flops each, and the ``axi_clk`` chain is last, with index 12. Eleven ``clk`` chains
-would hold about 793 flops each and leave no room under 800 for clones and later ECO flops.
+11 are ``clk`` chains of about 727 flops each, which keeps ``rre12w``'s chain length, and the ``axi_clk`` chain is
+last, with index 12.
