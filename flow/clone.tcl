@@ -18,6 +18,14 @@ proc centre_of {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc sink_location {sink} {
+    if {$::clone_macro_pins && [[[$sink getInst] getMaster] isBlock]} {
+        set box [$sink getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [centre_of [$sink getInst]]
+}
+
 proc sink_iterms {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -171,7 +179,7 @@ foreach register $candidates {
     foreach output [output_iterms $register] {
         set pin [[$output getMTerm] getName]
         foreach sink [load_iterms [$output getNet]] {
-            lassign [centre_of [$sink getInst]] x y
+            lassign [sink_location $sink] x y
             set slack [expr {[dict exists $slack_of [$sink getId]] ? [dict get $slack_of [$sink getId]] : 0.0}]
             lappend items [list $x $y [list $sink $pin $slack]]
         }

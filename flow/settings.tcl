@@ -145,6 +145,9 @@ set clone_reach    150.0
 # covers the buffer's own delay at the slow corner.
 set clone_buffer_slack 0.30
 
+# Whether a load on an SRAM counts at its pin rather than at the macro's centre, which lies inside the keep-out
+set clone_macro_pins 0
+
 # ============================================================================
 # Spare cells
 # ============================================================================
