@@ -28,15 +28,26 @@ set gate_test_enable 1
 set spare_flops_kept  tree
 
 # ============================================================================
+# Cloning
+# ============================================================================
+
+# At sixteen channels whole clone groups of u_sequencer.chan_s0 drive only a bank's read address. Counted at the
+# bank's centre, such a copy was placed inside the bank and its keep-out, out of every spare cluster's reach. The
+# loads on an SRAM count at their pins instead.
+set clone_macro_pins  1
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 
 # Leaves aim at 200 ps of slew at the slow corner, as in the compact layout.
 set cts_max_slew      0.20
 
-# The banks' clock pins stay on the tree's leaves until the read and the read address have been measured after
-# the first tree.
-set macro_clock_lift  0
+# On the tree's leaves the history read missed by 0.051 ns after the tree, the banks' clock arriving 0.135 ns after
+# the capture flops', with the read address 0.366 ns in hand. Each column's bank clock pins hang instead on a
+# buffer of their own fed three levels above the leaves, which left the read +0.344 ns and the address +0.336 ns
+# after the tree. Two levels left the read at -0.043 ns (R32).
+set macro_clock_lift  3
 
 # ============================================================================
 # Timing repair
