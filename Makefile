@@ -405,6 +405,7 @@ signoff:
 	$(MAKE) --no-print-directory lowpower-signoff || failed=1; \
 	$(MAKE) --no-print-directory compact-signoff || failed=1; \
 	$(MAKE) --no-print-directory window-signoff || failed=1; \
+	$(MAKE) --no-print-directory sixteen-signoff || failed=1; \
 	exit $$failed
 
 .PHONY: release-signoff
@@ -440,14 +441,20 @@ include make/rre16w.mk
 # ============================================================================
 
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
-# The placements of the grade and of the low-power layout are left to make signoff, since the long-window job left
-# their sources and settings alone and their GDS bytes unchanged. The low-power layout's stepper proof case stays.
-CI_STEPS          := ci-validate model ci-bench ci-place equivalence early check-floorplan ci-eco-bench \
+# The placements of the grade and of the low-power layout are left to make signoff, since the long-window and
+# sixteen-channel jobs left their sources and settings alone and their GDS bytes unchanged. The low-power layout's
+# stepper proof case stays. The steps run in two lanes side by side, each on half the threads, after every patched
+# source tree has been built once, so that no two steps build the same tree.
+CI_LANE_ONE       := ci-validate model ci-bench ci-place equivalence early check-floorplan ci-eco-bench \
                      ci-grade-bench ci-derivative-bench ci-derivative-place ci-revision3-bench ci-spare-cases \
                      ci-antenna-case ci-power-cases ci-lowpower-bench ci-lowpower-proof-case ci-area-cases \
-                     ci-compact-design ci-compact-place ci-window-design ci-window-place
+                     ci-compact-design ci-compact-place
+CI_LANE_TWO       := ci-window-design ci-window-place ci-sixteen-design ci-sixteen-place
+CI_STEPS          := $(CI_LANE_ONE) $(CI_LANE_TWO)
+CI_LANE_THREADS   := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+CI_LOGS           := $(BUILD)/ci
 
-.PHONY: ci-validate ci-bench
+.PHONY: ci-validate ci-bench ci-sources
 
 ci-validate:
 	signoff validate $(SIGNOFF_CONFIG)
@@ -455,15 +462,28 @@ ci-validate:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
 
-# Every step runs, so that one failure does not hide the state of the others.
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+ci-sources: $(ECO_SOURCES) $(DERIVATIVE_SOURCES) $(REVISION3_SOURCES) $(LOWPOWER_SOURCES) $(COMPACT_SOURCES) \
+            $(WINDOW_SOURCES) $(SIXTEEN_SOURCES)
+
+# Every step runs, so that one failure does not hide the state of the others. Each lane keeps a log of its own,
+# printed whole when both have ended.
+ci: ci-sources
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	for lane in one two; do \
+	    if [ $$lane = one ]; then steps="$(CI_LANE_ONE)"; else steps="$(CI_LANE_TWO)"; fi; \
+	    ( for step in $$steps; do \
+	          start=$$(date +%s); \
+	          echo "== $$step"; \
+	          if $(MAKE) --no-print-directory THREADS=$(CI_LANE_THREADS) $$step; then result=passed; else result=failed; fi; \
+	          echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	      done ) > $(CI_LOGS)/lane_$$lane.log 2>&1 & \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	wait; \
+	cat $(CI_LOGS)/lane_one.log $(CI_LOGS)/lane_two.log; \
+	passed=$$(cat $(CI_LOGS)/lane_one.log $(CI_LOGS)/lane_two.log | grep -cE '^== [^ ]+ passed in'); \
+	failed=$$(cat $(CI_LOGS)/lane_one.log $(CI_LOGS)/lane_two.log | grep -cE '^== [^ ]+ failed in'); \
+	echo "$$passed passed, $$failed failed of $(words $(CI_STEPS)) steps"; \
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
 
 clean:
 	rm -rf $(BUILD) $(BENCH_DIR)
