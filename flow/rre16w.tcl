@@ -75,13 +75,12 @@ set route_power_recovery 100
 # Floorplan
 # ============================================================================
 
-# Estimated outline until RTL freeze: the long-window layout's cells with the stepper, sequencer and engine grown
-# to sixteen channels, about 1,014,000 um2 of cells with 403,400 um2 of SRAMs over 0.56, gives about 2,531,000 um2,
-# whose height at 1.4:1 fills 351 rows. The die of 1,882.65 x 1,344.75 um keeps 1.4:1 on the 5 nm grid with the
-# release's margins, and the core is 3,866 sites wide.
-set core_sites    3866
-set core_rows     351
-set die_height    1344.75
+# Outline fixed at RTL freeze from the first finished layout on the bench's own workload activity (R33): 1,362,274
+# um2 of cells and SRAMs over 0.56 gives a core of 2,432,633 um2, whose height at 1.4:1 fills 349 rows. The die of
+# 1,872.08 x 1,337.20 um keeps 1.4:1 on the 5 nm grid with the release's margins, and the core is 3,845 sites wide.
+set core_sites    3845
+set core_rows     349
+set die_height    1337.20
 
 # The floorplan check prints the die that the layout's cells and SRAMs derive, against the die budget.
 set die_goal      2657000
