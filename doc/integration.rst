@@ -176,7 +176,7 @@ not include. The chip should keep fill off those layers over the block or hold a
 
 The five SRAMs are the kit's macros. They are outside the scan chains, their BIST ports are tied off and no memory
 BIST is provided, and their contents are not tested. They are black boxes in LVS. The open items of Release 1.0 are
-given in the release notes, section 9.3.
+given in the release notes, section 10.3.
 
 10 Release 1.1
 ==============
@@ -220,7 +220,7 @@ Power, workload at typical                      45.1 mW             45.3 mW
 
 The new clock leaves stand beside their branch buffers, so the released registers keep their clock arrival, and
 the insertion delays above differ by 10 ps at most. The port budgets of section 5 hold unchanged, as the sign-off's
-port and slack checks of R11 show. The ECO's other figures are given in the release notes, section 8.1, and in its
+port and slack checks of R11 show. The ECO's other figures are given in the release notes, section 9.1, and in its
 run record.
 
 
@@ -641,3 +641,71 @@ Power, workload at typical                      47.1 mW             49.9 mW
 The mean arrival of ``clk`` at the port registers is 1.659 ns at the slow corner, against which the port budgets
 count. The SRAMs' share of the power is 7.6 mW by the estimate on the kit's typical Liberty, against 5.6 mW with the
 256 x 16 banks.
+
+17 Sixteen-channel derivative rre16w
+====================================
+
+``rre16w`` is revision 4 at N = 16 (the specification, 12.10), for a rig ASIC that serves a band with more satellites
+in view than twelve channels can render. It is Release 7.0. Its top module, GDS cell, LEF macro, Liberty cell and
+netlist module are named ``rre16w``, so a chip may hold it beside an ``rre12w``, and the instance paths inside are
+those of ``rre12w``. The function at every port, in every cycle and in every register read is revision 4's at
+sixteen channels (``doc/interface.rst``, section 7). The clocks, resets, port budgets, supplies and layers are those
+of section 16. The figures of this section come from the finished layout built by ``make sixteen-views`` into
+``build/rre16w/``.
+
+What the chip team sees differently from ``rre12w`` is given in the table below.
+
+==============================================  ==========================  ==========================
+Figure                                          ``rre12w``                  ``rre16w``
+==============================================  ==========================  ==========================
+Output sample every                             12 cycles (87.6 ns)         16 cycles (116.8 ns)
+Legal ``LOOP_LATENCY``, L                       3 to 40                     2 to 29
+Feedback to first output at the largest L       512 cycles                  504 cycles
+``CONFIG``                                      0x03030C04                  0x02021004
+Per-channel register fields                     [11:0]                      [15:0]
+``smp_chan`` values dropped                     12 to 15                    none
+Scan ports ``scan_in``, ``scan_out``            [10:0]                      [12:0]
+Die                                             1,776.81 x 1,269.15 um      1,872.08 x 1,337.20 um
+Core                                            3,646 sites x 331 rows      3,845 sites x 349 rows
+==============================================  ==========================  ==========================
+
+The die is 2,503,345 um2 and the core 1,845.60 x 1,319.22 um, with its lower left corner at 13.44, 7.56 um as in
+every earlier outline. The pins keep ``rre12w``'s names, directions, layers and shapes, the same edges and the same
+order along each edge, spaced to the new edges as the table below gives in pin centres from the die's lower left
+corner. The scan row grows east by 39.84 um for the ports of the two added chains.
+
+=============================================  ======  ======  ===========================  ===========================
+Pins                                           Edge    Count   rre16w, um                   rre12w, um
+=============================================  ======  ======  ===========================  ===========================
+``smp_*``                                      west    22      y 238.98 to 343.14           y 238.98 to 343.14
+``out_*``                                      east    33      y 146.58 to 594.30           y 139.44 to 564.06
+``fb_*``                                       north   66      x 443.52 to 920.16           x 443.52 to 873.12
+``clk``, ``rst_n``                             north   2       x 933.12, 938.88             x 885.60, 891.36
+``axi_clk``, ``axi_rst_n``, ``s_axi_*``        north   108     x 952.32 to 1,844.64         x 904.32 to 1,749.60
+``scan_*``                                     south   28      x 864.00 to 1,133.76         x 864.00 to 1,093.92
+=============================================  ======  ======  ===========================  ===========================
+
+The SRAMs stand where they stand in ``rre12w``: the four history banks in a 2 x 2 block in the south-west corner,
+the lower row mirrored, at the same lower left corners, and the parameter memory flush with the core's north edge at
+13.44, 1,208.00 um. The TopMetal1 straps keep the width, pitch and offsets of section 12.2. The feed points in
+``signoff/rre16w_power.toml`` are written from the finished layout and number 341 VDD and 330 VSS, and ``make
+sixteen-feed-points`` writes them again and stops on any difference.
+
+Scan has 13 chains. Chains 0 to 11 are ``clk`` chains of 727 or 728 flops and chain 12 is the ``axi_clk`` chain of
+95 flops, with ``scan_in[n]`` and ``scan_out[n]`` at its ends. Each column of history banks takes its clock from an 8x
+buffer fed three levels above the tree's leaves, as in ``rre12w``. The clock and power figures are given in the
+table below from the view check and the first whole sign-off (R33).
+
+==============================================  ==================  ==================
+Figure                                          rre12w (R31)        rre16w (R33)
+==============================================  ==================  ==================
+``clk`` insertion, slow, min to max             1.08 to 1.68 ns     0.78 to 1.64 ns
+``axi_clk`` insertion, slow, min to max         0.39 to 0.50 ns     0.54 to 0.70 ns
+Clock skew, port register skew of ``clk``       0.202, 0.104 ns     0.364, 0.222 ns
+Clock slew, typical                             126 ps              119 ps
+Static IR drop, worst rail                      0.076%              0.067%
+Power, workload at typical                      49.9 mW             55.6 mW
+==============================================  ==================  ==================
+
+The mean arrival of ``clk`` at the port registers is 1.484 ns at the slow corner, against which the port budgets
+count. The SRAMs' share of the power is 7.7 mW by the estimate on the kit's typical Liberty.

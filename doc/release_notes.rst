@@ -14,13 +14,14 @@ with eight channels and then changed by a functional ECO on its routed database.
 out afresh at 150 MHz as ``rre150`` in the same die, and hardened at twelve channels as ``rre12`` in an outline of
 its own. Revision 3 of ``rre12`` was made as a metal-only ECO on the spare cells of that layout and then laid out
 afresh for lower power as ``rre12lp`` and in a smaller die as ``rre12c``. Revision 4, with a history window of 128
-samples, was hardened as ``rre12w`` in an outline of its own. Every release is signed off, and ``make`` still builds each one to its
-released GDS bytes. The releases are given in the table below, newest first, with the setup slack at the slow
+samples, was hardened as ``rre12w`` in an outline of its own, and at sixteen channels as ``rre16w`` in another.
+Every release is signed off, and ``make`` still builds each one to its released GDS bytes. The releases are given in the table below, newest first, with the setup slack at the slow
 corner and the power of the workload run at typical.
 
 =======  ==============  =======  =====================  =======  =========  =========  ============  ===
 Release  Layout          Commit   Outline, um            Clock    Setup, ns  Power, mW  Sign-off      Run
 =======  ==============  =======  =====================  =======  =========  =========  ============  ===
+7.0      ``rre16w``      366ae2d  1,872.08 x 1,337.20    137 MHz  +0.239     55.59      SIGNOFF PASS  R34
 6.0      ``rre12w``      a7ad80c  1,776.81 x 1,269.15    137 MHz  +0.180     49.88      SIGNOFF PASS  R31
 5.0      ``rre12c``      298dde5  1,681.54 x 1,201.10    137 MHz  +0.180     47.07      SIGNOFF PASS  R28
 4.0      ``rre12lp``     6e3798d  1,723.89 x 1,231.35    137 MHz  +0.370     42.66      SIGNOFF PASS  R23
@@ -36,7 +37,158 @@ The layouts ``rre12-eco1``, ``rre12lp`` and ``rre12c`` carry the macro name ``rr
 signoff`` on a clean checkout of its commit with an empty build folder, followed by the layout's release run on the
 same build.
 
-2 Release 6.0, the long-window derivative rre12w
+2 Release 7.0, the sixteen-channel derivative rre16w
+====================================================
+
+Release 7.0 is ``rre16w``, revision 4 at sixteen channels, the top of the range that the block was specified for,
+for a rig ASIC that serves a band with more satellites in view than twelve channels can render. It renders one
+output sample every 16 cycles (116.8 ns), L is legal from 2 to 29 with 504 cycles of feedback at L = 29, every word
+of the history banks and the parameter buffers is in use, no channel code is dropped, and ``CONFIG`` reads
+0x02021004 (specification 12.10, interface description section 7). It is a macro of its own name, ``rre16w``, in
+an outline of its own, a die of 1,872.08 x 1,337.20 um (2,503,345 um2, 349 rows) within the budget of 2,657,000 um2,
+with ``rre12w``'s pins on the same edges in the same order and 13 scan chains (integration notes, section 17). The
+layout takes the compact layout's means as its own settings. The history read misses after the tree with the banks'
+clock on the leaves, and is closed at its cause by the bank clock lift of Release 6.0, derived again from the read
+and address slack: three levels, where two gained nothing. It draws 55.59 mW of workload power at typical, against
+Release 6.0's 49.88 mW.
+
+Release 7.0 is commit 366ae2d, and the commits after it change only run records and documents, none of which a
+layout reads. It is signed off. One ``make signoff`` on a clean checkout with an empty build folder rebuilt Releases
+1.0 to 6.0 to their released GDS bytes and gave SIGNOFF PASS for all nine layouts. The layout's release run on the
+same build gave SIGNOFF PASS with the release bars, and every one of the project's own scripts passed on all nine
+layouts (run R34).
+
+.. figure:: images/rre16w_layout.png
+   :alt: Routed layout of rre16w
+
+   Routed layout of ``rre16w``, Release 7.0, with its spare clusters circled
+
+2.1 Targets and results
+-----------------------
+
+The table below gives each target of the sixteen-channel derivative (specification, section 12.10) against the
+figures of the release run R34. R34 is one ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout of
+commit 366ae2d with an empty build folder, followed by ``signoff run signoff/rre16w.toml --release`` on the same
+build. The trial is R32, and the RTL freeze with the outline and the first whole sign-off R33.
+
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Target               | Limit                     | Measured                     | Source                           |
++======================+===========================+==============================+==================================+
+| Setup at slow with   | at least 0 in both modes, | +0.239 ns, the history read  | signoff slack                    |
+| 5% OCV, 7.299 ns     | recovery to stop at +0.10 |                              |                                  |
+|                      | ns                        |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Hold at fast and     | at least 0                | +0.044 ns fast, +0.208 ns    | signoff slack                    |
+| slow, both modes     |                           | slow                         |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Scan shift, gating   | met                       | setup +1.407 ns, hold +0.044 | signoff slack                    |
+| checks               |                           | ns; gating met               |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| History read (SRAM   | lift derived from the     | lift of three levels; read   | signoff slack;                   |
+| to capture flop) and | read and the address      | +0.239 ns at slow (the worst | ``flow/history_report.tcl``;     |
+| read address         | slack after the tree; S3  | setup path); address +0.475  | ``scripts/stage_balance.py``     |
+|                      | above 60% and met         | ns by the flow's extraction; |                                  |
+|                      |                           | S3 88.4% of the period with  |                                  |
+|                      |                           | +0.176 ns                    |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Die                  | at most 2,657,000 um2,    | 2,503,345 um2, 349 rows by   | signoff goals;                   |
+|                      | outline derived at RTL    | 3,845 sites, 1,872.08 x      | ``scripts/area_breakdown.py``    |
+|                      | freeze at 56% and 1.4:1   | 1,337.20 um                  |                                  |
+|                      | in whole rows and sites   |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Utilization          | at most 58% before the    | 55.6% placed, 56.0% finished | ``scripts/check_floorplan.py``   |
+|                      | freeze; 54% to 58% placed |                              |                                  |
+|                      | and finished from it      |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Cells                | at most 104,000           | 49,850 placed, 39,069        | signoff placement, size          |
+|                      |                           | synthesized                  |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Feedback bound       | at most 512 cycles, 504   | 503 cycles at L = 29 (the    | bench, signoff goals             |
+|                      | at L = 29                 | word taken in slot 0)        |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Power, workload run  | measured, beside Release  | 55.59 mW against 49.88 mW;   | signoff power                    |
+| at typical, func     | 6.0's; no limit           | sequential 28.15, clock      |                                  |
+| mode                 |                           | 6.37, logic 13.36, SRAMs     |                                  |
+|                      |                           | 7.70 mW by estimate          |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Function and proof   | revision 4 bit-exact      | 12 runs pass on the RTL;     | signoff; ``make sixteen-tests``, |
+|                      | against the model at N =  | gatesim 24 of 24; rtl 7 of   | ``sixteen-equivalence``          |
+|                      | 16; bench on RTL and      | 7, equiv 6 of 6; EQUIVALENT  |                                  |
+|                      | netlist; ``rtl`` and      |                              |                                  |
+|                      | ``equiv``; own proof      |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Coverage, mutants    | the sign-off's bars on    | lines 100% (1,182), branches | signoff coverage, mutants        |
+|                      | the derivative's sources  | 100% (694); mutants 30 of    |                                  |
+|                      |                           | 30, control 20 of 20         |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Scan                 | every flop a scan flop,   | 12 on ``clk`` of 727 to 728  | ``scripts/scan_flush.py``,       |
+|                      | 13 chains within 10%,     | and 95 on ``axi_clk``,       | ``scripts/check_floorplan.py``   |
+|                      | flushed                   | flushed                      |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Spare cells          | the coverage rule placed, | 50 clusters                  | ``scripts/spare_cells.py``       |
+|                      | after the tree and        |                              |                                  |
+|                      | finished                  |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Floorplan            | banks in a 2 x 2 block in | floorplan check passes; 341  | ``scripts/check_floorplan.py``,  |
+|                      | the south-west facing the | VDD and 330 VSS feed points  | ``make sixteen-feed-points``     |
+|                      | channel; pins of          |                              |                                  |
+|                      | ``rre12w``'s edges and    |                              |                                  |
+|                      | order; feed points from   |                              |                                  |
+|                      | the finished layout       |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| IR, DRC, LVS         | 2% a rail, clean, clean   | 0.067%, 0 markers, clean     | signoff ir, drc, lvs             |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Clock                | skew, port register band  | 0.364 ns, 0.222 ns, 119 ps   | signoff clocks                   |
+|                      | and slew within the       | at typical                   |                                  |
+|                      | ``clocks`` check          |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Latency, throughput  | 8 stages, 1.0             | 8, 1.0                       | ``scripts/pipeline_latency.py``, |
+|                      |                           |                              | bench                            |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Stage balance, clone | at least 60%, at most 24  | met; routed S1 82.4%, S3     | ``scripts/stage_balance.py``,    |
+| groups               | pins                      | 88.4%                        | ``scripts/clone_report.py``      |
++----------------------+---------------------------+------------------------------+----------------------------------+
+| Views                | the set of Release 6.0    | built and checked, names     | ``make sixteen-views``           |
+|                      | under ``rre16w``, test-   | ``rre16w``                   |                                  |
+|                      | mode Liberty included     |                              |                                  |
++----------------------+---------------------------+------------------------------+----------------------------------+
+
+2.2 Closed items
+----------------
+
+- Revision 4 at N = 16 as patches in ``sixteen/`` over revision 4's sources: the top level's name and parameters,
+  the reference model, the vector generator and the bench. The read at N = 16 of every RTL, model, generator and
+  bench file (DR-N1) found no RTL defect, and thirteen bench and generator findings, among them the window check's
+  4-bit compare, which had left the w_c - 128 assertion vacuous, and a feedback latency that no run asserted. The
+  window check counts 18,668 slots at the bound at N = 16 and was seen to fail with a bound of w_c - 127 (R32).
+- The clone stage counts a load on an SRAM at its pin (``clone_macro_pins``, this layout only), since a copy of
+  ``u_sequencer.chan_s0`` whose whole load was one bank's address had been placed inside the bank (R32).
+- The stepper placed freely, with clone groups from placed timing within 24 pins (DR-N2). No region was tried.
+- The bank clock lift derived again after the first tree from the read (-0.051 ns on the leaves) and the address
+  (+0.366 ns): three levels, with both near +0.34 ns, where two gained 8 ps. No later clock on the capture flops was
+  needed, so S3 keeps its slack (DR-N3, R32).
+- The outline derived at RTL freeze from the first finished layout on the bench's own activity, two rows and 21
+  sites smaller than the estimate (R33, specification 12.10.3).
+- ``make signoff`` judges nine layouts, and CI runs its steps in two lanes after building every source tree once.
+
+2.3 Open items
+--------------
+
+- The drop path of bad channel codes cannot be reached at N = 16, so the bad-channel steps of ``errors`` and
+  ``axi_regs`` are left out and no test drives it. A mutant there would survive for that reason. None was drawn.
+- The read address was read at the flow's extraction (+0.475 ns), since the sign-off reports only its worst paths.
+- The clock skew is 0.364 ns against ``rre12w``'s 0.202 ns. The lifted bank branches are the early end of the tree,
+  and the ``clocks`` check passes.
+- The read address hold at the fast corner is +0.102 ns by the flow's report on the finished layout, against
+  +0.18 ns and more in ``rre12w``.
+- The bench's check that no tap lies below w_c - 128 sees only the ports, as in Release 6.0.
+- The RTL was searched for channel-width casts, 4-bit slices, channel literals and N = 12 constants and each hit read
+  at N = 16. The model's self-test file was searched, not read line by line.
+- The survivors that earlier releases list, ``passed_mask[7]`` stuck at 1 among them, were not drawn on these sources.
+- The layout proof has no failing cases of its own. The compact layout's cases stand for the same proof flow.
+- Power is measured without glitches, and the SRAMs' share is an estimate.
+
+3 Release 6.0, the long-window derivative rre12w
 ================================================
 
 Release 6.0 is ``rre12w``, revision 4 of the twelve-channel block for a rig ASIC whose unit under test may stray
@@ -62,7 +214,7 @@ all eight layouts (run R31).
 
    Routed layout of ``rre12w``, Release 6.0, with its spare clusters circled
 
-2.1 Targets and results
+3.1 Targets and results
 -----------------------
 
 The table below gives each target of the long-window derivative (specification, section 12.9) against the figures
@@ -149,7 +301,7 @@ trial is R29, and the RTL freeze with the outline and the first whole sign-off R
 |                      | mode Liberty included     |                              |                                  |
 +----------------------+---------------------------+------------------------------+----------------------------------+
 
-2.2 Closed items
+3.2 Closed items
 ----------------
 
 - Revision 4 as patches in ``window/`` over revision 3's sources: the RTL, the reference model with a window
@@ -163,7 +315,7 @@ trial is R29, and the RTL freeze with the outline and the first whole sign-off R
 - The history SRAM's cell as a build variable, so the synthesis libraries, models, proofs, GDS merge and checks of
   Releases 1.0 to 5.0 are unchanged, as their GDS bytes show (R31).
 
-2.3 Open items
+3.3 Open items
 --------------
 
 - The bench's check that no tap lies below w_c - 128 sees only the ports. It bounds w_c by the samples taken before
@@ -175,19 +327,19 @@ trial is R29, and the RTL freeze with the outline and the first whole sign-off R
   have no better test. The lower window compare stuck at 0 (``history_reader.sv`` line 204) cannot be reached by
   any input (DR-W3). The other seven are those of earlier releases, with their reasoning and not a proof:
   ``u_reader.stale[1]`` stuck at 0, ``u_interp.mu_s4[10]`` inverted, the epoch engine's LOS word match stuck at 1,
-  ``!write_ready`` stuck at 1 and ``u_memory.sram_write`` stuck at 1 (section 8.3), ``passed_mask[7]`` stuck at 1
-  and bank 9's ``p0`` without reset (section 6.3), and a term of ``back_busy`` inverted in the channel sum, which
-  only keeps the pipeline clock running (section 9.3).
+  ``!write_ready`` stuck at 1 and ``u_memory.sram_write`` stuck at 1 (section 9.3), ``passed_mask[7]`` stuck at 1
+  and bank 9's ``p0`` without reset (section 7.3), and a term of ``back_busy`` inverted in the channel sum, which
+  only keeps the pipeline clock running (section 10.3).
 - The hold at the banks' inputs did not grow with the earlier bank clock as the plan expected. It stayed above
   +0.16 ns at the fast corner in every setting (R30).
 - The layout proof has no failing cases of its own. The compact layout's cases show that the same proof flow finds
-  an inverted output and gives no pass on a held output register (section 3.3).
+  an inverted output and gives no pass on a held output register (section 4.3).
 - The ``saturation_hold`` run takes 15 of the bench's 25 seconds.
 - Power is measured without glitches, and the SRAMs' share is an estimate.
-- The open items of Release 5.0 on revision 3's sources (section 3.3) stand for this layout too, but for the area
+- The open items of Release 5.0 on revision 3's sources (section 4.3) stand for this layout too, but for the area
   budget, which this layout does not share.
 
-3 Release 5.0, the compact layout rre12c
+4 Release 5.0, the compact layout rre12c
 ========================================
 
 Release 5.0 is ``rre12c``, revision 3 of ``rre12`` laid out afresh in a smaller outline for a tape-out of the rig
@@ -213,7 +365,7 @@ R28).
 
    Routed layout of ``rre12c``, Release 5.0, with its spare clusters circled
 
-3.1 Targets and results
+4.1 Targets and results
 -----------------------
 
 The table below gives each target of the compact layout (specification, section 12.8) against the figures of the
@@ -300,7 +452,7 @@ breakdown is R24, the attempts R25 and R26, and the first sign-off in the frozen
 |                      |                           | 30, control 20 of 20         |                                  |
 +----------------------+---------------------------+------------------------------+----------------------------------+
 
-3.2 Closed items
+4.2 Closed items
 ----------------
 
 - The area breakdown of Releases 3.0, 3.1 and 4.0 by stage, class and unit, with each means costed (R24,
@@ -315,7 +467,7 @@ breakdown is R24, the attempts R25 and R26, and the first sign-off in the frozen
 - The Makefile split by layout into ``make/``, with the dry runs of 101 targets equal before and after, and the
   README cut to a short one with the history in these notes.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 - The layout proof's held-output case ends without an answer at its budget (INCONCLUSIVE), so a fault that keeps a
@@ -328,9 +480,9 @@ breakdown is R24, the attempts R25 and R26, and the first sign-off in the frozen
 - The SRAMs' tie cells (4,703 um2) stay one a pin, by the layout tool's rule (DR-C7).
 - The stepper isolation of Release 4.0 is not in this layout, so its power is Release 4.0's means without it
   (47.07 mW against 42.66 mW).
-- The open items of Release 4.0 on revision 3's sources (section 4.3) stand for this layout too.
+- The open items of Release 4.0 on revision 3's sources (section 5.3) stand for this layout too.
 
-4 Release 4.0, the low-power layout rre12lp
+5 Release 4.0, the low-power layout rre12lp
 ===========================================
 
 Release 4.0 is ``rre12lp``, revision 3 of ``rre12`` laid out afresh for lower power as a drop-in for it. It has the
@@ -353,7 +505,7 @@ the project's own scripts passed on all six layouts (run R23).
 
    Routed layout of ``rre12lp``, Release 4.0, with its spare clusters circled
 
-4.1 Targets and results
+5.1 Targets and results
 -----------------------
 
 The table below gives each target of the low-power layout (specification, section 12.7) against the figures of the
@@ -430,7 +582,7 @@ are R21 and R22, and the breakdown of Release 3.1 is R20.
 |                      | CI                        |                              |                                  |
 +----------------------+---------------------------+------------------------------+----------------------------------+
 
-4.2 Closed items
+5.2 Closed items
 ----------------
 
 Release 4.0 closed the items below.
@@ -454,7 +606,7 @@ Release 4.0 closed the items below.
   left to ``make signoff``, it took 22 minutes 55 seconds on 6e3798d.
 - The compiled Python file under ``flow/eco12/`` removed
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The items below are open in Release 4.0 and are listed as weaknesses.
@@ -484,7 +636,7 @@ The items below are open in Release 4.0 and are listed as weaknesses.
   which stands as a survivor. The rtl check rests 314 of 22,334 compare points on 20,000 random cycles, with the
   project's proofs standing in for a full proof.
 
-5 Release 3.1, revision 3 of rre12 as a metal-only ECO
+6 Release 3.1, revision 3 of rre12 as a metal-only ECO
 ======================================================
 
 Release 3.1 is revision 3 of ``rre12``, made as a metal-only ECO on the routed database of Release 3.0 with its spare
@@ -504,13 +656,13 @@ every one of the project's own scripts passed on all five layouts (run R19).
 
    Routed layout of ``rre12``, revision 3, with the three used spare clusters in yellow
 
-5.1 Targets and results
+6.1 Targets and results
 -----------------------
 
 The table below gives each target of the ECO against the figures of the release run R19. R19 is one ``make signoff
 THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout of commit dab0f2b with an empty build folder, followed by
 ``signoff run signoff/rre12_eco1.toml --release`` and ``make revision3-antenna`` on the same build. Every target of
-Release 3.0 (section 6.1) holds on it as well, and the rows are those that the ECO adds or that it could change.
+Release 3.0 (section 7.1) holds on it as well, and the rows are those that the ECO adds or that it could change.
 
 +----------------------+---------------------------+------------------------------+----------------------------------+
 | Target               | Limit                     | Measured                     | Source                           |
@@ -580,7 +732,7 @@ Release 3.0 (section 6.1) holds on it as well, and the rows are those that the E
 |                      | antenna figures           |                              | same-abstract``                  |
 +----------------------+---------------------------+------------------------------+----------------------------------+
 
-5.2 Closed items
+6.2 Closed items
 ----------------
 
 Release 3.1 closed the items below.
@@ -602,7 +754,7 @@ Release 3.1 closed the items below.
 - CI running revision 3's lock, design, bench, coverage and mutant checks (``.ci/run`` took 10 minutes 24 seconds on
   a clean checkout of commit 5448242, 15 steps passed)
 
-5.3 Open items
+6.3 Open items
 --------------
 
 The items below are open in Release 3.1 and are listed as weaknesses.
@@ -621,7 +773,7 @@ The items below are open in Release 3.1 and are listed as weaknesses.
 - The rtl check of revision 3 rests 294 of 22,316 compare points on 20,000 random cycles (R18), with the project's
   proof standing in for a full proof.
 
-6 Release 3.0, the twelve-channel derivative rre12
+7 Release 3.0, the twelve-channel derivative rre12
 ==================================================
 
 Release 3.0 is the twelve-channel derivative ``rre12``. It is revision 2 of the block at twelve channels, the count
@@ -640,7 +792,7 @@ own scripts passed on all four layouts (run R17).
 
    Routed layout of ``rre12``, Release 3.0, with its 45 spare clusters circled
 
-6.1 Targets and results
+7.1 Targets and results
 -----------------------
 
 The table below gives each target of the derivative (specification, section 12.5) against the figure of the release
@@ -754,7 +906,7 @@ channel select of S1, which the plan expected to fail first, kept +0.313 ns at t
 fix and no RTL change was made, so the derivative is revision 2 with its top renamed and its defaults set to twelve
 channels and eleven chains (``derivative/rtl.patch``).
 
-6.2 Closed items
+7.2 Closed items
 ----------------
 
 Release 3.0 closed the items below.
@@ -774,7 +926,7 @@ Release 3.0 closed the items below.
   placement with the end checks, the proof, the early sign-off and the spare cell check (``.ci/run`` took 9 minutes
   47 seconds on a clean checkout of commit cdacb09, 12 steps passed)
 
-6.3 Open items
+7.3 Open items
 --------------
 
 The items below are open in Release 3.0 and are listed as weaknesses.
@@ -791,7 +943,7 @@ The items below are open in Release 3.0 and are listed as weaknesses.
   adds). Two survivors are new at N = 12, each argued equivalent by reasoning, not proved: ``passed_mask[7]`` stuck
   at 1 in the history writer (the frame start uses it only at a frame boundary, where the channel is 11), and bank
   9's ``p0`` without reset in the stepper (its gain resets to 0 and loads together with ``p0``). The others are
-  those of revision 2 (section 8.3).
+  those of revision 2 (section 9.3).
 - The derivative's ``saturation_hold`` run needs about 787,000 cycles, 1.5 times revision 2's, since nothing can
   preload the count.
 - The test-mode views give ``scan_en`` no input budget, and the view check holds them to the presence of their
@@ -800,7 +952,7 @@ The items below are open in Release 3.0 and are listed as weaknesses.
 - The rtl check of the derivative rests 307 of about 22,350 compare points on 20,000 random cycles (R16), with the
   equivalence proof standing in for a full proof, as for the release.
 
-7 Release 2.0, the 150 MHz grade rre150
+8 Release 2.0, the 150 MHz grade rre150
 =======================================
 
 Release 2.0 is the 150 MHz speed grade ``rre150``. It is revision 2 of the block (the function of Release 1.1) laid
@@ -818,7 +970,7 @@ layouts (run R14).
 
    Routed layout of ``rre150``, Release 2.0
 
-7.1 Targets and results
+8.1 Targets and results
 -----------------------
 
 The table below gives each target of the grade (specification, section 12.4) against the figure of the release run
@@ -903,7 +1055,7 @@ the grade's plan expected to fail first. Synthesis and repair at the grade's per
 of the plan in the trial (R12). No clock advance, floorplan change, clone rule or RTL change was made, so the grade
 is the release's flow at the new period (``flow/rre150.tcl``, ``constraints/rre150_*.sdc``).
 
-7.2 Closed items
+8.2 Closed items
 ----------------
 
 Release 2.0 closed the items below.
@@ -920,7 +1072,7 @@ Release 2.0 closed the items below.
 - CI running the grade's lock, design and bench checks and its flow through detailed placement with the end checks,
   the proof and the early sign-off (``.ci/run`` took 5 minutes 33 seconds on a clean checkout of commit d46a9c6)
 
-7.3 Open items
+8.3 Open items
 --------------
 
 The items below are open in Release 2.0 and are listed as weaknesses.
@@ -930,10 +1082,10 @@ The items below are open in Release 2.0 and are listed as weaknesses.
   DR-S2), which would add margin there, was not built, since no report asked for it and it moves hold at the SRAM's
   inputs. The grade's power (49.5 mW) rests on the workload's activity at typical, as the release's does.
 - The grade's coverage and mutant figures are those of revision 2's sources, which it shares, so the mutant
-  survivors of Release 1.1 (section 8.3) stand for it too. CI leaves the grade's coverage and mutants to the
+  survivors of Release 1.1 (section 9.3) stand for it too. CI leaves the grade's coverage and mutants to the
   revision 2 step for the same reason.
 
-8 Release 1.1, the ECO layout of revision 2
+9 Release 1.1, the ECO layout of revision 2
 ===========================================
 
 Release 1.1 is revision 2 of the block, which adds the output saturation status (``STATUS[12]`` and ``SAT_COUNT``)
@@ -950,12 +1102,12 @@ build gave SIGNOFF PASS with the release bars, and every one of the project's ow
 
    Routed layout of ``rre``, Release 1.1, with the ECO's 194 added cells circled
 
-8.1 Targets and results
+9.1 Targets and results
 -----------------------
 
 The figures of the ECO layout come from run R11, which is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout
 of commit 757e008 with an empty build folder, then ``signoff run signoff/rre_eco1.toml --release`` on the same build.
-Every target of Release 1.0 (section 9.1) holds on it. The rows of the table below are those that changed or that
+Every target of Release 1.0 (section 10.1) holds on it. The rows of the table below are those that changed or that
 the ECO adds.
 
 +----------------------+---------------------------+------------------------------+----------------------------------+
@@ -1017,7 +1169,7 @@ The worst setup path runs from the parameter SRAM's read data into ``u_csr.read_
 one-gate merge of that bit (0.24 ns). Each new clock leaf stands beside its branch buffer, so the slow corner's
 ``clk`` insertion in the views moves by 10 ps at most.
 
-8.2 Closed items
+9.2 Closed items
 ----------------
 
 Release 1.1 closed the items below.
@@ -1034,7 +1186,7 @@ Release 1.1 closed the items below.
 - CI running the patched design's design, bench, coverage and mutant checks (``.ci/run`` took 4 minutes 50 seconds
   on a clean checkout of commit aa4b92e)
 
-8.3 Open items
+9.3 Open items
 --------------
 
 The items below are open in Release 1.1 and are listed as weaknesses.
@@ -1073,8 +1225,8 @@ The items below are open in Release 1.1 and are listed as weaknesses.
 - Specification section 5.4 does not name the core cycle whose value a read returns. The interface description's
   section 3 gives it for ``SAT_COUNT`` alone.
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
 Release 1.0 is the block ``rre`` at eight channels and 137 MHz, commit f13dc21. It is signed off. The whole
 ``signoff`` run of a clean checkout gave SIGNOFF PASS, the release run on the same build gave SIGNOFF PASS with the
@@ -1085,8 +1237,8 @@ release bars, and every one of the project's own scripts passed (run R09). ``mak
 
    Routed layout of ``rre``, Release 1.0
 
-9.1 Targets and results
------------------------
+10.1 Targets and results
+------------------------
 
 The table below gives each target of the specification against the figure of the release run R09. R09 is one
 ``make signoff`` on a clean checkout of commit f13dc21 with an empty build folder, followed by ``signoff run
@@ -1168,8 +1320,8 @@ The worst setup path runs from the parameter SRAM's read data to the control reg
 parameter memory's strobe register to the SRAM's bit mask (``u_memory.sram_strobe[1]`` to
 ``u_memory.u_sram.u_macro/A_BM[14]``, +0.091 ns at the fast corner).
 
-9.2 Closed items
-----------------
+10.2 Closed items
+-----------------
 
 Release 1.0 closed the items below.
 
@@ -1186,8 +1338,8 @@ Release 1.0 closed the items below.
   check with traffic and pipeline latency
 - CI (``make ci``)
 
-9.3 Open items
---------------
+10.3 Open items
+---------------
 
 The items below are open in Release 1.0 and are listed as weaknesses.
 

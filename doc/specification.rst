@@ -651,7 +651,7 @@ layout after that change.
 Release 1.0 is commit f13dc21, built by one ``make signoff`` on a clean checkout with an empty build folder (run R09).
 Its finished layout holds 42,073 cells of 701,766 um2, fill aside, at 55.7% utilization of the core, in the die given
 above. The whole sign-off and the release run on the same build both gave SIGNOFF PASS, and the project's own
-scripts passed. The open items of the release are listed in the release notes, section 9.3.
+scripts passed. The open items of the release are listed in the release notes, section 10.3.
 
 12.3 Release 1.1
 ----------------

@@ -3,47 +3,49 @@
 Sardonyx-RRE is a closed-loop GNSS re-rendering engine, hardened as one flat block `rre` on IHP SG13G2 at 137 MHz,
 as a second macro of the same block and outline at 150 MHz, as a twelve-channel macro `rre12` of its own outline at
 137 MHz, whose revision 3 is a metal-only change and is also laid out afresh for lower power and in a smaller die,
-and as a twelve-channel macro `rre12w` with a history window twice as long.
+as a twelve-channel macro `rre12w` with a history window twice as long, and as that window's sixteen-channel macro
+`rre16w`.
 It delays, Doppler-shifts, scales and sums eight satellite channels of clean baseband to match where a unit under test
 reports it is, and corrects each channel's cubic delay polynomial once per feedback epoch. The block holds about
 35,000 synthesized cells, four two-port 256 x 16 history SRAMs and one 256 x 32 parameter SRAM, in a die of
 1,596.91 x 1,140.65 um (1.4:1).
 
-Release 6.0, the newest, is `rre12w`, revision 4 of the twelve-channel block: revision 3's function with a history
-window of 128 samples a channel in four 512 x 16 SRAMs, so that the largest in-range delay grows from 59 to 123
-samples (10.8 us at N = 12), and `CONFIG` reads 0x03030C04. It is a macro of its own name and outline, a die of
-1,776.81 x 1,269.15 um (2,255,038 um2, 331 rows) within the budget of 2,362,000 um2, with `rre12`'s pins on the same
-edges in the same order. The slower read of the larger SRAM is closed at its cause: each column of banks takes its
-clock from a buffer of its own three levels up the clock tree, so that the read starts about 0.28 ns earlier. It
-draws 49.88 mW of workload power at typical, against Release 3.0's 52.0 mW. It is commit a7ad80c, and the commits
-after it change only run records, documents, the CI steps and a report target, none of which a layout reads. It is
-signed off. One `make signoff` on a clean checkout with an empty build folder rebuilt Releases 1.0 to 5.0 to their released GDS
-bytes and gave SIGNOFF PASS for all eight layouts, the release run on the same build gave SIGNOFF PASS with the
-release bars, and every one of the project's own scripts passed (run R31).
+Release 7.0, the newest, is `rre16w`, revision 4 at sixteen channels, the top of the range that the block was
+specified for: one output sample every 16 cycles, L legal from 2 to 29 with 504 cycles of feedback at L = 29, every
+history and parameter word in use, no channel code dropped, 13 scan chains, and `CONFIG` reading 0x02021004. It is a
+macro of its own name and outline, a die of 1,872.08 x 1,337.20 um (2,503,345 um2, 349 rows) within the budget of
+2,657,000 um2, with `rre12w`'s pins on the same edges in the same order. The history read is closed as in Release
+6.0, by the banks' clock taken from a buffer three levels up the clock tree, a lift derived again from the read and
+address slack after the first tree. It draws 55.59 mW of workload power at typical, against Release 6.0's 49.88 mW.
+It is commit 366ae2d, and the commits after it change only run records and documents, none of which a layout reads.
+It is signed off. One `make signoff` on a clean checkout with an empty build folder rebuilt Releases 1.0 to 6.0 to
+their released GDS bytes and gave SIGNOFF PASS for all nine layouts, the release run on the same build gave SIGNOFF
+PASS with the release bars, and every one of the project's own scripts passed (run R34).
 
-<img src="doc/images/rre12w_layout.png" alt="Routed layout of rre12w, Release 6.0, with its spare clusters circled" width="480">
+<img src="doc/images/rre16w_layout.png" alt="Routed layout of rre16w, Release 7.0, with its spare clusters circled" width="480">
 
 ## Targets and results
 
-The table gives each target of the long-window derivative (specification 12.9) against the figures of the release
-run R31: one `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit a7ad80c with an empty
-build folder, followed by `signoff run signoff/rre12w.toml --release` on the same build. The trial is R29 and the
-RTL freeze with the outline and the first whole sign-off R30.
+The table gives each target of the sixteen-channel derivative (specification 12.10) against the figures of the
+release run R34: one `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit 366ae2d with an
+empty build folder, followed by `signoff run signoff/rre16w.toml --release` on the same build. The trial is R32 and
+the RTL freeze with the outline and the first whole sign-off R33.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at slow with 5% OCV, 7.299 ns; hold at fast and slow; shift at 40 ns | met in both modes, recovery to stop at +0.10 ns | setup +0.180 ns; hold +0.040 ns fast, +0.174 ns slow; shift setup +1.334 ns | signoff slack |
-| History read (SRAM to capture flop) at slow | closed at its cause after the tree, S3 above 60% and met | +0.283 ns, the banks' clock 0.13 ns ahead of the capture flops' by the flow's report; read address +0.524 ns; S3 81.3% with +0.744 ns | signoff slack; `flow/history_report.tcl`; `scripts/stage_balance.py` |
-| Die | at most 2,362,000 um2, the outline derived at RTL freeze at 56% and 1.4:1 | 2,255,038 um2, 331 rows by 3,646 sites | signoff goals; `scripts/area_breakdown.py` |
-| Utilization | at most 58% before the freeze; 54% to 58% placed and finished from it | 55.0% placed, 55.8% finished | `scripts/check_floorplan.py` |
-| Cells | at most 78,000 | 44,274 placed (35,251 synthesized) | signoff placement, size |
-| Power, workload run at typical, func mode | measured beside Release 3.0's, SRAM share an estimate | 49.88 mW (Release 3.0: 52.0 mW), of which SRAMs 7.63 mW by estimate | signoff power |
-| Function | revision 4 bit-exact at window 128; bench on RTL and netlist | 12 runs pass on the RTL; gatesim 24 of 24; rtl 7 of 7, equiv 6 of 6; own proof EQUIVALENT | signoff; `make window-tests`, `window-equivalence` |
-| Coverage, mutants | the sign-off's bars on revision 4's sources | 100% lines and branches; 30 of 30 and 20 of 20 | signoff coverage, mutants |
-| Scan | every flop a scan flop, 11 chains within 10%, flushed | 10 of 716 to 717 and 95, flushed | `scripts/scan_flush.py`, `scripts/check_floorplan.py` |
-| Spare cells | coverage rule placed, after the tree and finished | 44 clusters | `scripts/spare_cells.py` |
-| IR, DRC, LVS, clock | 2% a rail, clean, clean, the `clocks` check | 0.076%, 0 markers, clean; skew 0.202 ns, port register 0.104 ns, slew 126 ps | signoff ir, drc, lvs, clocks |
-| Latency, loop, throughput, balance, clones | 8 stages, 512 cycles, 1.0, 60%, 24 pins | 8, 511, 1.0, met, met | own scripts, bench |
+| Setup at slow with 5% OCV, 7.299 ns; hold at fast and slow; shift at 40 ns | met in both modes, recovery to stop at +0.10 ns | setup +0.239 ns; hold +0.044 ns fast, +0.208 ns slow; shift setup +1.407 ns | signoff slack |
+| History read (SRAM to capture flop) and read address at slow | lift derived from the read and address slack after the tree; S3 above 60% and met | lift of three levels; read +0.239 ns (the worst setup path); address +0.475 ns by the flow's extraction; S3 88.4% with +0.176 ns | signoff slack; `flow/history_report.tcl`; `scripts/stage_balance.py` |
+| Die | at most 2,657,000 um2, the outline derived at RTL freeze at 56% and 1.4:1 | 2,503,345 um2, 349 rows by 3,845 sites | signoff goals; `scripts/area_breakdown.py` |
+| Utilization | at most 58% before the freeze; 54% to 58% placed and finished from it | 55.6% placed, 56.0% finished | `scripts/check_floorplan.py` |
+| Cells | at most 104,000 | 49,850 placed (39,069 synthesized) | signoff placement, size |
+| Feedback bound | at most 512 cycles, 504 at L = 29 | 503 cycles at L = 29 | bench, signoff goals |
+| Power, workload run at typical, func mode | measured beside Release 6.0's, SRAM share an estimate | 55.59 mW (Release 6.0: 49.88 mW), of which SRAMs 7.70 mW by estimate | signoff power |
+| Function | revision 4 bit-exact at N = 16; bench on RTL and netlist | 12 runs pass on the RTL; gatesim 24 of 24; rtl 7 of 7, equiv 6 of 6; own proof EQUIVALENT | signoff; `make sixteen-tests`, `sixteen-equivalence` |
+| Coverage, mutants | the sign-off's bars on the derivative's sources | 100% lines and branches; 30 of 30 and 20 of 20 | signoff coverage, mutants |
+| Scan | every flop a scan flop, 13 chains within 10%, flushed | 12 of 727 to 728 and 95, flushed | `scripts/scan_flush.py`, `scripts/check_floorplan.py` |
+| Spare cells | coverage rule placed, after the tree and finished | 50 clusters | `scripts/spare_cells.py` |
+| IR, DRC, LVS, clock | 2% a rail, clean, clean, the `clocks` check | 0.067%, 0 markers, clean; skew 0.364 ns, port register 0.222 ns, slew 119 ps | signoff ir, drc, lvs, clocks |
+| Latency, throughput, balance, clones | 8 stages, 1.0, 60%, 24 pins | 8, 1.0, met, met | own scripts, bench |
 
 ## Releases
 
@@ -53,6 +55,7 @@ and open items.
 
 | Release | Layout | Commit | Outline, um | Clock | Power | Verdict | Run |
 |---|---|---|---|---|---|---|---|
+| 7.0, sixteen-channel derivative | `rre16w` | 366ae2d | 1,872.08 x 1,337.20 | 137 MHz | 55.59 mW | SIGNOFF PASS | R34 |
 | 6.0, long-window derivative | `rre12w` | a7ad80c | 1,776.81 x 1,269.15 | 137 MHz | 49.88 mW | SIGNOFF PASS | R31 |
 | 5.0, compact layout | `rre12c` | 298dde5 | 1,681.54 x 1,201.10 | 137 MHz | 47.07 mW | SIGNOFF PASS | R28 |
 | 4.0, low-power layout | `rre12lp` | 6e3798d | 1,723.89 x 1,231.35 | 137 MHz | 42.66 mW | SIGNOFF PASS | R23 |
@@ -64,20 +67,16 @@ and open items.
 
 ## Open items
 
-The open items of Release 6.0 are given in short below. The release notes give them in full, with those of the
+The open items of Release 7.0 are given in short below. The release notes give them in full, with those of the
 earlier releases, which still stand.
 
-- The bench's check that no tap lies below w_c - 128 sees only the ports: it bounds w_c by the samples taken before
-  the slot and the lead of 4, so a writer that ran past its lead would show only as output mismatches or underruns
-  in the delay-123 cases. The port stalls only while rendering is paused, since a stream of one sample a cycle never
-  fills the skid buffer.
-- The sign-off's own mutant draw left no survivor, but draws at three other seeds, run as a probe, left some: the
-  lower window compare, which no input can reach (DR-W3), and seven that earlier releases list with their
-  reasoning. None has a better test.
-- The hold at the banks' inputs did not grow with the earlier bank clock as the plan expected. It stayed above
-  +0.16 ns at the fast corner in every setting (R30).
-- The layout proof has no failing cases of its own. The compact layout's cases show that the same proof flow finds
-  an inverted output and gives no pass on a held output register (Release 5.0).
+- The drop path of bad channel codes cannot be reached at N = 16, so the bad-channel steps of two bench runs are
+  left out and no test drives it.
+- The read address was read at the flow's extraction (+0.475 ns), since the sign-off reports only its worst paths.
+- The clock skew is 0.364 ns, against `rre12w`'s 0.202 ns, with the lifted bank branches at the early end; the
+  read address hold at the fast corner is +0.102 ns by the flow's report.
+- The bench's check that no tap lies below w_c - 128 sees only the ports, as in Release 6.0.
+- The layout proof has no failing cases of its own for this layout.
 - Power is measured without glitches, and the SRAMs' share is an estimate.
 
 ## Documents
@@ -87,7 +86,7 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the in
 (`doc/design_review.rst`) and the release notes (`doc/release_notes.rst`). Run records are in `runs/`, the release
 runs in `runs/r09_release.rst`, `runs/r11_eco_release.rst`, `runs/r14_grade_release.rst`,
 `runs/r17_derivative_release.rst`, `runs/r19_eco12_release.rst`, `runs/r23_lowpower_release.rst`,
-`runs/r28_compact_release.rst` and `runs/r31_window_release.rst`.
+`runs/r28_compact_release.rst`, `runs/r31_window_release.rst` and `runs/r34_sixteen_release.rst`.
 
 ## Building and testing
 
@@ -100,8 +99,8 @@ the hand-off views and draws the pictures. CI (`.ci/run`) runs `make check-tools
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, then the grade's lock, design and bench checks, then the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, then revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases, the antenna report case and the power breakdown cases, then the low-power layout's lock, design, bench, coverage and mutant checks with its bench comparison and the stepper proof's failing case, then the area breakdown cases and the compact layout's lock and design checks with its bench comparison, and its placement with the same end checks, floorplan check, proof, early sign-off and spare cell check, then revision 4's model tests and its lock, design, bench, coverage and mutant checks, and the long-window layout's placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. The placements of the grade and of the low-power layout are left to `make signoff`, since the long-window work left their sources and settings alone and R31 rebuilt them to their released GDS bytes (21 minutes 9 seconds on a clean checkout of 078b15d on an idle machine, R31) |
-| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml`, lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade, then lays out the derivative and does the same with `signoff/rre12.toml`, with its proof, feed point and spare cell checks, then makes revision 3 as the metal-only ECO on the derivative's routed database and does the same with `signoff/rre12_eco1.toml`, with its proof, abstract, read path, mask and spare cell checks, then lays out the low-power layout and does the same with `signoff/rre12lp.toml`, with its bench comparison, proofs, abstract, feed point and spare cell checks, then lays out the compact layout and does the same with `signoff/rre12c.toml`, with its bench comparison, proofs and their cases, feed point and spare cell checks, then lays out the long-window derivative and does the same with `signoff/rre12w.toml`, with its proof, feed point and spare cell checks (186 minutes on 8 threads in R31) |
+| `make ci` | the test command: every patched source tree built once, then two lanes side by side on half the threads each. The first lane runs the design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, the grade's lock, design and bench checks, the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases, the antenna report case and the power breakdown cases, the low-power layout's lock, design, bench, coverage and mutant checks with its bench comparison and the stepper proof's failing case, the area breakdown cases, and the compact layout's lock and design checks with its bench comparison and its placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. The second lane runs revision 4's and the sixteen-channel derivative's model tests and lock, design, bench, coverage and mutant checks, and each one's placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. Each step prints its time, and the lanes' logs are printed whole in `build/rre/ci/`. The placements of the grade and of the low-power layout are left to `make signoff`, since the later work left their sources and settings alone and R34 rebuilt them to their released GDS bytes (19 minutes 52 seconds on a clean checkout of 366ae2d, with the release run R34 on 8 threads beside it) |
+| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml`, lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade, then lays out the derivative and does the same with `signoff/rre12.toml`, with its proof, feed point and spare cell checks, then makes revision 3 as the metal-only ECO on the derivative's routed database and does the same with `signoff/rre12_eco1.toml`, with its proof, abstract, read path, mask and spare cell checks, then lays out the low-power layout and does the same with `signoff/rre12lp.toml`, with its bench comparison, proofs, abstract, feed point and spare cell checks, then lays out the compact layout and does the same with `signoff/rre12c.toml`, with its bench comparison, proofs and their cases, feed point and spare cell checks, then lays out the long-window derivative and does the same with `signoff/rre12w.toml`, with its proof, feed point and spare cell checks, then lays out the sixteen-channel derivative and does the same with `signoff/rre16w.toml`, with its proof, feed point and spare cell checks (MINUTES minutes on 8 threads in R34) |
 | `make views` | the hand-off views in `build/rre/views/` with their check (`doc/integration.rst`) |
 | `make equivalence` | the proof chain RTL, synthesized netlist, cloned and stitched detailed placement |
 | `make eco-sources`, `eco-synth` | the revision 2 sources (the release's with `eco/*.patch` applied) in `build/rre_eco1/src/`, and their synthesis |
@@ -139,6 +138,11 @@ the hand-off views and draws the pictures. CI (`.ci/run`) runs `make check-tools
 | `make window-area`, `window-classes`, `window-history` | its area by stage, class and unit against the compact layout's with the derived die; setup endpoints by class; the history read, address and hold slack after the tree and finished |
 | `make window-views`, `window-picture`, `window-power-sources` | its hand-off views under `rre12w` with their check; its picture; its feed points into `signoff/rre12w_power.toml` |
 | `make window-equivalence`, `window-signoff` | the proof of its netlist against its RTL, and `signoff/rre12w.toml` with the project's own scripts, the feed point and spare cell checks |
+| `make sixteen-sources`, `sixteen-tests` | the sixteen-channel derivative's sources (revision 4's with `sixteen/*.patch`: top level, model, vector generator and bench) in `build/rre16w/src/`, and its twelve bench runs |
+| `make sixteen-synth`, `sixteen-layout`, `sixteen-stage-STAGE` | its synthesis at the highest effort with inferred gates, and its layout in the frozen outline in `build/rre16w/`, whole or up to one stage |
+| `make sixteen-area`, `sixteen-classes`, `sixteen-history` | its area by stage, class and unit with the derived die; setup endpoints by class; the history read, address and hold slack after the tree and finished |
+| `make sixteen-views`, `sixteen-picture`, `sixteen-power-sources` | its hand-off views under `rre16w` with their check; its picture; its feed points into `signoff/rre16w_power.toml` |
+| `make sixteen-equivalence`, `sixteen-signoff` | the proof of its netlist against its RTL, and `signoff/rre16w.toml` with the project's own scripts, the feed point and spare cell checks |
 | `make ci-power-cases` | `scripts/power_breakdown.py` on its own cases; the breakdown of a layout is `python3 scripts/power_breakdown.py --signoff build/signoff/NAME --netlist FINAL.v`, with `--before` and `--before-netlist` for a comparison |
 
 `build/` is a work folder and is never committed.
