@@ -529,3 +529,12 @@ The same reading found sound the RTL's constants at N = 16 (R = E = 2, L clamped
 the memory port held 6 cycles in 32, the width of the 16-channel sum, the 504 cycles at L = 29, the die estimate of
 351 rows and 2,531,694 um2 inside the 2,657,000 um2 budget, the cell ceiling of 104,000, and twelve ``clk`` chains
 of about 727 flops.
+
+The runs showed the following. For DR-N1, the search found no RTL defect that only N = 16 reaches and thirteen
+findings in the bench and generator, the window check counts 18,668 slots at the bound at N = 16 and failed with
+18,668 errors at a bound of w_c - 127, and every run passes with the bad-channel steps of ``errors`` and
+``axi_regs`` listed as left out (R32). For DR-N2, the stepper was placed freely, no region was tried, and the clone
+check passed on every layout of the job (R33). For DR-N3, the read address kept +0.366 ns after the first tree with
+the banks on the leaves, a lift of three levels left the read +0.344 ns and the address +0.336 ns (R32), and no
+later capture clock was needed. On the frozen layout the read is the worst setup path at sign-off, +0.239 ns, the
+address keeps +0.475 ns by the flow's extraction, and S3 holds 88.4% of the period with +0.176 ns (R33).

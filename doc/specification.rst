@@ -1385,7 +1385,7 @@ is laid out afresh in an outline of its own and signed off at 137 MHz. It is a n
 ``rre12w``: its top module, GDS cell, LEF macro, Liberty cell and netlist module are named ``rre16w``, the instance
 paths inside stay those of ``rre``, and it is signed off as ``rre16w`` under ``signoff/rre16w.toml`` on the locked
 limits of the sixteen-channel block. The ports, pin edges and order, clocks, modes, port budgets, reset lengths,
-uncertainty, derates and corners are those of ``rre12w``, except that the scan ports are 13 bits wide (12.10.4). The
+uncertainty, derates and corners are those of ``rre12w``, except that the scan ports are 13 bits wide (12.10.5). The
 bounds are unchanged: 8 pipeline stages (at most 16), one channel-sample per cycle, feedback to the first affected
 output within 512 cycles, stage balance at 60% of 7.299 ns, clone groups at 24, static IR drop within 2% a rail,
 Metal1 to TopMetal1, full scan and clock gating, and spare clusters by the coverage rule of 12.5.4. No register stage
@@ -1468,11 +1468,43 @@ Trial outline, die                                                 1,882.65 x 1,
 =================================================================  ==================================
 
 The trial outline takes the estimate of 2,531,000 um2 as its die, so its core of 1,855.68 x 1,326.78 um
-(2,462,079 um2) holds the estimated cells and SRAMs at 57.6%. The rule of 12.5.1 sets the core at 56% and would give
-356 rows and a die of about 2,603,000 um2 from the same estimate, within the budget. The outline is derived again at
-RTL freeze by the rule of 12.5.1 from the first finished layout that meets every target.
+(2,462,079 um2) would hold the estimated cells and SRAMs at 57.6%. Trial synthesis gave 39,074 cells and 728,814 um2
+of standard cells, against ``rre12w``'s 35,256 and 629,290 um2 (R32), and the first finished layout on the bench's
+own activity held 958,860 um2 of standard cells, 55.3% of the trial core with the SRAMs. The outline was derived
+from that layout at RTL freeze by the rule of 12.5.1, as the table below gives (R33).
 
-12.10.4 Scan
+=================================================================  ==================================
+Step                                                               Value
+=================================================================  ==================================
+Cells and SRAMs of the layout at freeze, fill aside                1,362,274 um2
+Core at 56% utilization, 1,362,274 / 0.56                          2,432,633 um2
+Core height at 1.4:1, 1,318.2 um, in whole rows of 3.78 um         349 rows, 1,319.22 um
+Die height, the core with 7.56 um south and about 10.4 um north    1,337.20 um
+Die width, 1.4 x 1,337.20 um                                       1,872.08 um
+Core width, the die less 13.44 um west and about 13 um east        3,845 sites, 1,845.60 um
+Core                                                               2,434,752 um2 (1.399:1)
+Die                                                                2,503,345 um2, 5.78% under the budget
+=================================================================  ==================================
+
+Laid out again in the frozen outline, the layout holds 1,363,505 um2 of cells and SRAMs, 56.0% of the core, and
+derives the same outline. The floorplan is that of ``rre12w`` (12.9.3) in the larger outline. The stepper's sixteen
+banks are placed freely, as in every layout since the derivative's trial, where a region for them had cost 0.96 ns
+against free placement, and no region was tried.
+
+12.10.4 History read path
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read is closed as in 12.9.4, with the lift derived again for this layout. After the first tree, with the banks'
+clock pins on the tree's leaves, the read missed by 0.051 ns on 20 of its 64 ends, the banks' clock arriving 0.135 ns
+after the capture flops', and the read address kept +0.366 ns. The advance had to exceed 0.051 ns and stay well under
+0.366 ns. Two levels above the leaves moved the banks' clock by 19 ps on this tree and left the read at -0.043 ns.
+Three levels advanced it by 0.432 ns and left the read +0.344 ns and the address +0.336 ns, so the layout takes three
+levels (``macro_clock_lift`` 3). No later clock on the capture flops is needed, so S3 keeps its slack with no clock
+latency to hold it (88.4% of the period on the routed stage balance, R33). The clone stage counts a load on an SRAM
+at its pin in this layout, since a copy of ``u_sequencer.chan_s0`` whose whole load was one bank's address had been
+placed at the bank's centre, inside its keep-out (R32).
+
+12.10.5 Scan
 ~~~~~~~~~~~~
 
 Scan follows section 10 in 13 chains (``SCAN_CHAINS`` = 13), so ``scan_in`` and ``scan_out`` are [12:0]. Chains 0 to
