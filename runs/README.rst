@@ -49,6 +49,7 @@ R31    Release 6.0 long window, a7ad80c   sign-off        +0.180    0      +0.04
 R32    sixteen-channel trial, 351 rows    finish          +0.213    0      +0.068                       1,362,712 (55.3%)
 R33    sixteen, own activity, 351 rows    finish          +0.183    0      +0.065                       1,362,274 (55.3%)
 R33    sixteen freeze, 349 rows           sign-off        +0.239    0      +0.044                0      1,363,505 (56.0%)
+R34    Release 7.0 sixteen, 366ae2d       sign-off        +0.239    0      +0.044                0      1,363,505 (56.0%)
 =====  =================================  ==============  ========  =====  ========  ==========  =====  ====================
 
 Areas hold the standard cells and the five SRAMs, fill aside. The DRC column of R03 is the router's own count, and
@@ -79,10 +80,11 @@ stage, on workload activity from revision 3's bench, and its DRC column the rout
 sign-off's in the frozen outline, whose core is 2,189,665 um2, on revision 4's own workload run, and R31's layout
 equals R30's byte for byte.
 
-R32 and R33 are the sixteen-channel derivative ``rre16w`` (revision 4 at N = 16). R32's and R33's first figures are
+R32 to R34 are the sixteen-channel derivative ``rre16w`` (revision 4 at N = 16). R32's and R33's first figures are
 the flow's own at the finish stage in the estimated outline, whose core is 2,462,079 um2: R32's on workload activity
 from ``rre12w``'s bench with the bank clock three levels up, and its area that of the placement. R33's second row
-is the sign-off's in the frozen outline, whose core is 2,434,752 um2, on the derivative's own workload run.
+is the sign-off's in the frozen outline, whose core is 2,434,752 um2, on the derivative's own workload run, and R34's
+layout equals it byte for byte.
 
 The power of each run is given in the table below, as the sign-off measures it on the bench's whole workload run at
 the typical corner.
@@ -102,4 +104,5 @@ R28    47.066       23.618       5.825        11.987       5.637
 R30    49.879       23.949       6.081        12.223       7.625
 R31    49.879       23.949       6.081        12.223       7.625
 R33    55.587       28.154       6.373        13.361       7.699
+R34    55.587       28.154       6.373        13.361       7.699
 =====  ===========  ===========  ===========  ===========  ===========

@@ -119,3 +119,18 @@ rre150,setup_slack_ns,0.192665
 rre150,synth_cells,36389
 rre150,timed_endpoints,32585
 rre150,wire_length_um,2.02144e+06
+rre16w,bench_channel_samples_per_cycle,1
+rre16w,bench_feedback_latency_cycles,503
+rre16w,cell_area_um2,960090
+rre16w,core_area_um2,2.43475e+06
+rre16w,die_area_um2,2.50335e+06
+rre16w,excepted_endpoints,17320
+rre16w,exceptions,10
+rre16w,hold_slack_ns,0.043701
+rre16w,max_delays_ns,7.299
+rre16w,period_ns,7.299
+rre16w,power_mw,55.5868
+rre16w,setup_slack_ns,0.238638
+rre16w,synth_cells,39069
+rre16w,timed_endpoints,52083
+rre16w,wire_length_um,3.05263e+06
