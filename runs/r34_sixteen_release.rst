@@ -14,7 +14,9 @@ build in 10 minutes 25 seconds, with the release bars and the ``record`` check a
 wrote into ``runs/signoff.csv``. CI (``.ci/run``) ran on a second clean clone of the same commit while the first
 run was in its first layout, and its 24 steps passed in 19 minutes 52 seconds. Its two lanes took 1,108 and 992
 seconds, the longest steps being the placements of the long-window, sixteen-channel and compact layouts (322, 318
-and 285 seconds).
+and 285 seconds). Once the release run had ended, CI ran again on a clean clone of b757cf3, which adds only these
+records and documents, on the idle machine: its 24 steps passed in 17 minutes 18 seconds, the lanes taking 961 and
+862 seconds.
 
 Verdicts
 ========
@@ -102,5 +104,5 @@ Not run or checked
 
 The read address at the sign-off's extraction was not read, since the sign-off reports only its worst paths. The
 layout proof has no failing cases of its own for this layout, and the compact layout's cases stand for the same proof
-flow. CI ran beside the release run, not on an idle machine. The power figures leave out glitches, since the run has
+flow. The power figures leave out glitches, since the run has
 no cell delays, and the SRAMs' share rests on the kit's typical Liberty.

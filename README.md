@@ -99,7 +99,7 @@ the hand-off views and draws the pictures. CI (`.ci/run`) runs `make check-tools
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every patched source tree built once, then two lanes side by side on half the threads each. The first lane runs the design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, the grade's lock, design and bench checks, the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases, the antenna report case and the power breakdown cases, the low-power layout's lock, design, bench, coverage and mutant checks with its bench comparison and the stepper proof's failing case, the area breakdown cases, and the compact layout's lock and design checks with its bench comparison and its placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. The second lane runs revision 4's and the sixteen-channel derivative's model tests and lock, design, bench, coverage and mutant checks, and each one's placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. Each step prints its time, and the lanes' logs are kept in `build/rre/ci/` and printed whole. The placements of the grade and of the low-power layout are left to `make signoff`, since the later work left their sources and settings alone and R34 rebuilt them to their released GDS bytes (19 minutes 52 seconds on a clean checkout of 366ae2d, with the release run R34 on 8 threads beside it) |
+| `make ci` | the test command: every patched source tree built once, then two lanes side by side on half the threads each. The first lane runs the design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, the grade's lock, design and bench checks, the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases, the antenna report case and the power breakdown cases, the low-power layout's lock, design, bench, coverage and mutant checks with its bench comparison and the stepper proof's failing case, the area breakdown cases, and the compact layout's lock and design checks with its bench comparison and its placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. The second lane runs revision 4's and the sixteen-channel derivative's model tests and lock, design, bench, coverage and mutant checks, and each one's placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. Each step prints its time, and the lanes' logs are kept in `build/rre/ci/` and printed whole. The placements of the grade and of the low-power layout are left to `make signoff`, since the later work left their sources and settings alone and R34 rebuilt them to their released GDS bytes (17 minutes 18 seconds on a clean checkout of b757cf3 on an idle machine, and 19 minutes 52 seconds on one of 366ae2d with the release run R34 on 8 threads beside it) |
 | `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml`, lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade, then lays out the derivative and does the same with `signoff/rre12.toml`, with its proof, feed point and spare cell checks, then makes revision 3 as the metal-only ECO on the derivative's routed database and does the same with `signoff/rre12_eco1.toml`, with its proof, abstract, read path, mask and spare cell checks, then lays out the low-power layout and does the same with `signoff/rre12lp.toml`, with its bench comparison, proofs, abstract, feed point and spare cell checks, then lays out the compact layout and does the same with `signoff/rre12c.toml`, with its bench comparison, proofs and their cases, feed point and spare cell checks, then lays out the long-window derivative and does the same with `signoff/rre12w.toml`, with its proof, feed point and spare cell checks, then lays out the sixteen-channel derivative and does the same with `signoff/rre16w.toml`, with its proof, feed point and spare cell checks (230 minutes on 8 threads in R34) |
 | `make views` | the hand-off views in `build/rre/views/` with their check (`doc/integration.rst`) |
 | `make equivalence` | the proof chain RTL, synthesized netlist, cloned and stitched detailed placement |
