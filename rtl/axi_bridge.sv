@@ -33,12 +33,12 @@ module axi_bridge (
   typedef enum logic [1:0] {
     STATE_IDLE,
     STATE_WAIT,
-    STATE_REFUSE,
     STATE_RESPOND
   } state_t;
 
   state_t state;
   logic   acknowledge_sync;
+  logic   core_seen;
   logic   hold_clk;
 
   // Acknowledge synchronizer
@@ -68,10 +68,23 @@ module axi_bridge (
     hold_wstrb <= capture_wstrb;
   end
 
+  // Core reset state
+  // core_active falls at once when the core reset asserts, between axi_clk edges. The transaction state reads it
+  // through one more register, so that its flops all see the core reset at the same edge.
+  always_ff @(posedge axi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_seen <= 1'b0;
+    end else begin
+      core_seen <= core_active;
+    end
+  end
+
   // Transaction state
+  // The port captures only while the core is seen out of reset, so every capture becomes a request. A request
+  // that the core has not answered when its reset asserts is answered SLVERR.
   assign accept_allowed = (state == STATE_IDLE) && core_active && !acknowledge_sync;
-  assign respond        = ((state == STATE_WAIT) && (acknowledge_sync || !core_active)) || (state == STATE_REFUSE);
-  assign respond_error  = (state == STATE_REFUSE) || !core_active;
+  assign respond        = (state == STATE_WAIT) && (acknowledge_sync || !core_seen);
+  assign respond_error  = !core_seen;
   assign respond_data   = core_read_data;
 
   always_ff @(posedge axi_clk or negedge rst_n) begin
@@ -82,12 +95,8 @@ module axi_bridge (
       case (state)
         STATE_IDLE: begin
           if (capture) begin
-            if (core_active) begin
-              request <= 1'b1;
-              state   <= STATE_WAIT;
-            end else begin
-              state <= STATE_REFUSE;
-            end
+            request <= 1'b1;
+            state   <= STATE_WAIT;
           end
         end
 
@@ -95,18 +104,14 @@ module axi_bridge (
           if (respond) begin
             state <= STATE_RESPOND;
           end
-          if (!core_active) begin
+          if (!core_seen) begin
             request <= 1'b0;
           end
         end
 
-        STATE_REFUSE: begin
-          state <= STATE_RESPOND;
-        end
-
         // The request also falls when the core enters reset, so the core never repeats a completed access.
         STATE_RESPOND: begin
-          if (response_taken || !core_active) begin
+          if (response_taken || !core_seen) begin
             request <= 1'b0;
           end
           if (response_taken) begin

@@ -26,6 +26,7 @@ module axi_lite_port (
   input  logic        s_axi_rready,
 
   // Bridge
+  input  logic        core_active,
   input  logic        accept_allowed,
   output logic        capture,
   output logic        capture_write,
@@ -70,12 +71,15 @@ module axi_lite_port (
     end
   end
 
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready  = write_ready;
-  assign s_axi_arready = read_ready;
+  // The AXI side's view of the core reset falls with rst_n, so the ready flags and the capture fall at once when the
+  // core reset asserts, and no AW, W or AR is taken while it lasts. A ready flag that was high then clears at the
+  // next edge, and the request waiting behind it is accepted again once the core is seen out of reset.
+  assign s_axi_awready = write_ready && core_active;
+  assign s_axi_wready  = write_ready && core_active;
+  assign s_axi_arready = read_ready && core_active;
 
   // Capture into the bridge's holding registers
-  assign capture       = write_ready || read_ready;
+  assign capture       = (write_ready || read_ready) && core_active;
   assign capture_write = write_ready;
   assign capture_addr  = write_ready ? s_axi_awaddr[11:2] : s_axi_araddr[11:2];
   assign capture_wdata = s_axi_wdata;

@@ -79,11 +79,17 @@ module rre #(
   );
 
   // Reset state of each domain, seen from the other
+  // The core reset clears the AXI side's view of it at once, and the view rises two axi_clk edges after the core
+  // reset ends, so the AXI port takes nothing from the fall of rst_n until the core is out of reset.
+  logic core_state_rst_n;
+
+  assign core_state_rst_n = axi_reset_n && core_rst_n;
+
   synchronizer #(
     .RESET_VALUE (1'b0)
   ) u_core_state_sync (
     .clk      (axi_clk),
-    .rst_n    (axi_reset_n),
+    .rst_n    (core_state_rst_n),
     .data_in  (core_rst_n),
     .data_out (core_active)
   );
@@ -530,6 +536,7 @@ module rre #(
   axi_lite_port u_port (
     .axi_clk        (axi_clk),
     .rst_n          (axi_reset_n),
+    .core_active    (core_active),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),

@@ -84,6 +84,12 @@ from   = ["u_core_reset.second_stage", "u_axi_reset.second_stage"]
 reason = "the reset state of each domain, into a two-flop synchronizer of the other that resets to other side in reset"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.second_stage"]
+modes  = ["func"]
+reason = "the core reset also clears the AXI side's view of it at once, so that the AXI port takes nothing from the fall of rst_n, and the view's two axi_clk flops release it"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_bridge.hold_write", "u_bridge.hold_addr", "u_bridge.hold_wdata", "u_bridge.hold_wstrb", "u_csr.read_data"]
 reason = "held still for the whole handshake and read only behind the synchronized request or acknowledge"
