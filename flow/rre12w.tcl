@@ -19,6 +19,15 @@ set design_top    rre12w
 set gate_test_enable 1
 
 # ============================================================================
+# Cloning
+# ============================================================================
+
+# Whole clone groups of u_sequencer.chan_s0 can drive only a bank's read address. Counted at the bank's centre,
+# such a copy was placed inside the bank and its keep-out, out of every spare cluster's reach. The loads on an SRAM
+# count at their pins instead.
+set clone_macro_pins  1
+
+# ============================================================================
 # Spare cells
 # ============================================================================
 

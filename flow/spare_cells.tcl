@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set box    [$inst getBBox]
     if {[$master isBlock]} {
-        puts $file [format "blocked %.3f %.3f %.3f %.3f" [expr {[microns [$box xMin]] - $macro_halo}] \
+        puts $file [format "macro %.3f %.3f %.3f %.3f" [expr {[microns [$box xMin]] - $macro_halo}] \
             [expr {[microns [$box yMin]] - $macro_halo}] [expr {[microns [$box xMax]] + $macro_halo}] \
             [expr {[microns [$box yMax]] + $macro_halo}]]
         if {[$master getName] eq $history_cell} {

@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------------
 """Choose spare cluster centres so that every register lies within a reach of one.
 
-The input file holds one record a line: 'core X0 Y0 X1 Y1', 'blocked X0 Y0 X1 Y1', 'first X Y' (a centre that
-is taken before any other) and 'register X Y', in microns. The centres are written one 'X Y' a line."""
+The input file holds one record a line: 'core X0 Y0 X1 Y1', 'blocked X0 Y0 X1 Y1', 'macro X0 Y0 X1 Y1' (a
+blocked box that no cell may overlap), 'first X Y' (a centre that is taken before any other) and 'register X Y', in
+microns. The centres are written one 'X Y' a line."""
 
 import argparse
 import heapq
@@ -15,7 +16,7 @@ from collections import defaultdict
 
 
 def read_input(path):
-    core, blocked, first, registers = None, [], [], []
+    core, blocked, macros, first, registers = None, [], [], [], []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -29,6 +30,9 @@ def read_input(path):
                 core = values
             elif fields[0] == "blocked" and len(values) == 4:
                 blocked.append(values)
+            elif fields[0] == "macro" and len(values) == 4:
+                blocked.append(values)
+                macros.append(values)
             elif fields[0] == "first" and len(values) == 2:
                 first.append(values)
             elif fields[0] == "register" and len(values) == 2:
@@ -37,6 +41,14 @@ def read_input(path):
                 sys.exit(f"spare_sites: {path}:{number}: unknown record {line.strip()!r}")
     if core is None or not registers:
         sys.exit(f"spare_sites: {path} gives no core or no register")
+
+    # A register that global placement left over a macro is counted at the nearest point of the macro's edge, where
+    # legalization puts it.
+    for index, (x, y) in enumerate(registers):
+        for x0, y0, x1, y1 in macros:
+            if x0 < x < x1 and y0 < y < y1:
+                x, y = min(((x0, y), (x1, y), (x, y0), (x, y1)), key=lambda point: math.hypot(point[0] - x, point[1] - y))
+                registers[index] = [x, y]
     return core, blocked, first, registers
 
 

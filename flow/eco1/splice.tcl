@@ -538,9 +538,11 @@ stitch_group $csr_flops
 stitch_group $sum_flops
 
 # The chain report of the release, with each chain traced again in the spliced netlist
+# A link can reach its scan input through the fanout buffers of the register's own net, six deep in one layout,
+# so the trace follows up to twelve buffers.
 proc next_scan_load {net} {
     set frontier [list $net]
-    for {set depth 0} {$depth < 6 && [llength $frontier] > 0} {incr depth} {
+    for {set depth 0} {$depth < 12 && [llength $frontier] > 0} {incr depth} {
         set next {}
         foreach current $frontier {
             foreach bterm [$current getBTerms] {
