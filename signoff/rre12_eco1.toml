@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# rre12_eco1.toml : sign-off of revision 3 of rre12, a metal-only ECO
+# rre12_eco1.toml : sign-off of revision 3 of rre12
 # ----------------------------------------------------------------------------
 
 include = ["signoff/rre12.limits.toml", "signoff/rre12_power.toml"]
@@ -11,48 +11,11 @@ design  = "eco/rre12/rre12_eco1.json"
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
-# The synthesized netlist is that of the patched RTL, so that equiv compares the ECO with revision 3.
+# The synthesized netlist is that of revision 3, laid out afresh in Release 3.0's outline.
 [files]
 synth = "build/rre12_eco1/synth/rre12.v"
 def   = "build/rre12_eco1/final.def"
 gds   = "build/rre12_eco1/final.gds"
-
-# ============================================================================
-# Frozen release
-# ============================================================================
-
-# The ECO starts from the routed database of Release 3.0, written as its final DEF, and only reconnects spare cells
-# that the release placed as clock leaves and chain members. No cell is added, removed, moved or resized, so the
-# base layers, the placement and the clock tree stay as released, and Via3 and every layer above it keep their
-# released wires, vias and fill.
-[frozen]
-start  = "build/rre12/final.def"
-keep   = ["ports", "pin_order", "pins", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "revision 3 is a metal-only change on the Release 3.0 layout, which the chip holds frozen up from Via3"
-
-# The ECO's own targets on the frozen figures, from its plan: spare cells only, so nothing is added, removed, moved
-# or resized. Rerouted nets: at most 30 spare gate outputs and the flop's D, about ten tapped nets, and the tie nets
-# of at most five clusters (four each).
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 61
 
 # ============================================================================
 # Modes
@@ -119,6 +82,12 @@ reason = "the request and acknowledge levels of the four-phase handshake, each i
 scheme = "synchroniser"
 from   = ["u_core_reset.second_stage", "u_axi_reset.second_stage"]
 reason = "the reset state of each domain, into a two-flop synchronizer of the other that resets to other side in reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.second_stage"]
+modes  = ["func"]
+reason = "the core reset also clears the AXI side's view of it at once, so that the AXI port takes nothing from the fall of rst_n, and the view's two axi_clk flops release it"
 
 [[crossing]]
 scheme = "qualified"
