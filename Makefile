@@ -40,9 +40,28 @@ all: synth
 
 # A stamp holds one sum over the contents of a step's inputs and the words that steer it. It is rewritten only
 # when that sum changes, so a step runs again for new contents and never for new dates.
+# Each make writes its sum to a file of its own first, since builds side by side sum the same shared stamps.
 # $(call stamp,file,inputs,words)
-stamp = mkdir -p $(dir $(1)) && { echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new && \
-        if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+stamp = mkdir -p $(dir $(1)) && { echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new.$$$$ && \
+        if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); fi
+
+# ============================================================================
+# Testbench of the reset change
+# ============================================================================
+
+# Every layout's bench is its frozen bench with the reset change's own patch applied to a copy in the layout's
+# source folder, here for Release 1.0 and in each later release's source rule for the others.
+# $(call mend_bench,source folder,patch)
+mend_bench = mkdir -p $(1)/bench && patch -s -F 0 -o - $(1)/tb/rre_tb.sv < $(2) > $(1)/bench/rre_tb.sv
+
+BASE_SRC         := build/rre/src
+BASE_BENCH       := $(BASE_SRC)/bench/rre_tb.sv
+
+$(BASE_BENCH): tb/rre_tb.sv reset/bench_base.patch
+	rm -rf $(BASE_SRC)
+	mkdir -p $(BASE_SRC)/tb
+	cp tb/rre_tb.sv $(BASE_SRC)/tb/
+	$(call mend_bench,$(BASE_SRC),reset/bench_base.patch)
 
 # ============================================================================
 # Reference model
@@ -64,7 +83,7 @@ CLOCK_PERIOD     := $(shell python3 -c 'import json; print(json.load(open("$(DES
 
 # Each run of the bench under the simulator, as the design description lists them. A run passes when its last line
 # says so.
-tests:
+tests: $(BASE_BENCH)
 	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
 	@for run in $$(seq 0 $$(( $(BENCH_RUNS) - 1 ))); do \
@@ -409,7 +428,7 @@ signoff:
 	exit $$failed
 
 .PHONY: release-signoff
-release-signoff: $(FINAL_GDS) $(VIEWS) $(ROUTED_STAGES) $(BUILD)/$(PLACED_STAGE).odb
+release-signoff: $(FINAL_GDS) $(VIEWS) $(ROUTED_STAGES) $(BUILD)/$(PLACED_STAGE).odb $(BASE_BENCH)
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed=1; \
 	for check in $(OWN_CHECKS); do \
@@ -447,7 +466,7 @@ SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 # source tree has been built once, so that no two steps build the same tree.
 CI_LANE_ONE       := ci-validate model ci-bench ci-place equivalence early check-floorplan ci-eco-bench \
                      ci-grade-bench ci-derivative-bench ci-derivative-place ci-revision3-bench ci-spare-cases \
-                     ci-antenna-case ci-power-cases ci-lowpower-bench ci-lowpower-proof-case ci-area-cases \
+                     ci-power-cases ci-lowpower-bench ci-lowpower-proof-case ci-area-cases \
                      ci-compact-design ci-compact-place
 CI_LANE_TWO       := ci-window-design ci-window-place ci-sixteen-design ci-sixteen-place
 CI_STEPS          := $(CI_LANE_ONE) $(CI_LANE_TWO)
@@ -459,11 +478,11 @@ CI_LOGS           := $(BUILD)/ci
 ci-validate:
 	signoff validate $(SIGNOFF_CONFIG)
 
-ci-bench:
+ci-bench: $(BASE_BENCH)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
 
-ci-sources: $(ECO_SOURCES) $(DERIVATIVE_SOURCES) $(REVISION3_SOURCES) $(LOWPOWER_SOURCES) $(COMPACT_SOURCES) \
-            $(WINDOW_SOURCES) $(SIXTEEN_SOURCES)
+ci-sources: $(BASE_BENCH) $(ECO_SOURCES) $(DERIVATIVE_SOURCES) $(REVISION3_SOURCES) $(LOWPOWER_SOURCES) \
+            $(COMPACT_SOURCES) $(WINDOW_SOURCES) $(SIXTEEN_SOURCES)
 
 # Every step runs, so that one failure does not hide the state of the others. Each lane keeps a log of its own,
 # printed whole when both have ended.

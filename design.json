@@ -28,7 +28,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "rre_tb",
-            "files": ["tb/rre_tb.sv"],
+            "files": ["build/rre/src/bench/rre_tb.sv"],
             "inc": [],
             "data": ["tb/vectors"],
             "seconds": 4,

@@ -26,8 +26,8 @@ DERIVATIVE_MAKE   = $(MAKE) --no-print-directory TOP=$(DERIVATIVE_NAME) BUILD=$(
 
 derivative-sources: $(DERIVATIVE_SOURCES)
 
-$(DERIVATIVE_STAMPS)/sources.sum: $(ECO_SOURCES) $(DERIVATIVE_PATCHES) FORCE
-	@$(call stamp,$@,$(ECO_STAMPS)/sources.sum $(DERIVATIVE_PATCHES),sources)
+$(DERIVATIVE_STAMPS)/sources.sum: $(ECO_SOURCES) $(DERIVATIVE_PATCHES) reset/bench_rre_eco1.patch FORCE
+	@$(call stamp,$@,$(ECO_STAMPS)/sources.sum $(DERIVATIVE_PATCHES) reset/bench_rre_eco1.patch,sources)
 
 $(DERIVATIVE_SOURCES): $(DERIVATIVE_STAMPS)/sources.sum
 	rm -rf $(DERIVATIVE_SRC)
@@ -36,6 +36,7 @@ $(DERIVATIVE_SOURCES): $(DERIVATIVE_STAMPS)/sources.sum
 	rm -rf $(DERIVATIVE_SRC)/tb/vectors $(DERIVATIVE_SRC)/model/__pycache__
 	for patch in $(DERIVATIVE_PATCHES); do patch -p1 -s -d $(DERIVATIVE_SRC) < $$patch || exit 1; done
 	python3 $(DERIVATIVE_SRC)/tb/gen_vectors.py > /dev/null
+	$(call mend_bench,$(DERIVATIVE_SRC),reset/bench_rre_eco1.patch)
 	touch $@
 
 ifeq ($(FROZEN_LAYOUT)$(GRADE),)

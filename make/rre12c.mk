@@ -33,8 +33,8 @@ COMPACT_MAKE      = $(MAKE) --no-print-directory TOP=$(DERIVATIVE_NAME) BUILD=$(
 
 compact-sources: $(COMPACT_SOURCES)
 
-$(COMPACT_STAMPS)/sources.sum: $(REVISION3_SOURCES) $(COMPACT_PATCHES) FORCE
-	@$(call stamp,$@,$(REVISION3_STAMPS)/sources.sum $(COMPACT_PATCHES),sources)
+$(COMPACT_STAMPS)/sources.sum: $(REVISION3_SOURCES) $(COMPACT_PATCHES) reset/bench_rre_eco1.patch FORCE
+	@$(call stamp,$@,$(REVISION3_STAMPS)/sources.sum $(COMPACT_PATCHES) reset/bench_rre_eco1.patch,sources)
 
 # The folder holds RTL patches only: a patch that names any file outside rtl/ is refused, so that the bench, the
 # model and the vector generator stay those of revision 3.
@@ -49,12 +49,14 @@ $(COMPACT_SOURCES): $(COMPACT_STAMPS)/sources.sum
 	    patch -p1 -s -d $(COMPACT_SRC) < $$patch || exit 1; \
 	done
 	python3 $(COMPACT_SRC)/tb/gen_vectors.py > /dev/null
+	$(call mend_bench,$(COMPACT_SRC),reset/bench_rre_eco1.patch)
 	touch $@
 
 # The built bench, model and vectors must equal revision 3's byte for byte.
 compact-bench-copy: $(COMPACT_SOURCES) $(REVISION3_SOURCES)
 	@diff -r -x __pycache__ $(REVISION3_SRC)/tb $(COMPACT_SRC)/tb > $(COMPACT_BUILD)/bench_difference.txt && \
-	 diff -r -x __pycache__ $(REVISION3_SRC)/model $(COMPACT_SRC)/model >> $(COMPACT_BUILD)/bench_difference.txt || \
+	 diff -r -x __pycache__ $(REVISION3_SRC)/model $(COMPACT_SRC)/model >> $(COMPACT_BUILD)/bench_difference.txt && \
+	 diff -r $(REVISION3_SRC)/bench $(COMPACT_SRC)/bench >> $(COMPACT_BUILD)/bench_difference.txt || \
 	    { echo "compact-bench-copy: FAIL: the bench, model or vectors differ from revision 3's"; \
 	      head -n 20 $(COMPACT_BUILD)/bench_difference.txt; exit 1; }
 	@echo "compact-bench-copy: PASS ($$(find $(COMPACT_SRC)/tb $(COMPACT_SRC)/model -type f -not -path '*__pycache__*' | wc -l) files equal to revision 3's)"

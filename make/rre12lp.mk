@@ -34,8 +34,8 @@ LOWPOWER_MAKE     = $(MAKE) --no-print-directory TOP=$(DERIVATIVE_NAME) BUILD=$(
 
 lowpower-sources: $(LOWPOWER_SOURCES)
 
-$(LOWPOWER_STAMPS)/sources.sum: $(REVISION3_SOURCES) $(LOWPOWER_PATCHES) FORCE
-	@$(call stamp,$@,$(REVISION3_STAMPS)/sources.sum $(LOWPOWER_PATCHES),sources)
+$(LOWPOWER_STAMPS)/sources.sum: $(REVISION3_SOURCES) $(LOWPOWER_PATCHES) reset/bench_rre_eco1.patch FORCE
+	@$(call stamp,$@,$(REVISION3_STAMPS)/sources.sum $(LOWPOWER_PATCHES) reset/bench_rre_eco1.patch,sources)
 
 # The folder holds RTL patches only: a patch that names any file outside rtl/ is refused, so that the bench, the
 # model and the vector generator stay those of revision 3.
@@ -50,12 +50,14 @@ $(LOWPOWER_SOURCES): $(LOWPOWER_STAMPS)/sources.sum
 	    patch -p1 -s -d $(LOWPOWER_SRC) < $$patch || exit 1; \
 	done
 	python3 $(LOWPOWER_SRC)/tb/gen_vectors.py > /dev/null
+	$(call mend_bench,$(LOWPOWER_SRC),reset/bench_rre_eco1.patch)
 	touch $@
 
 # The built bench, model and vectors must equal revision 3's byte for byte.
 lowpower-bench-copy: $(LOWPOWER_SOURCES) $(REVISION3_SOURCES)
 	@diff -r -x __pycache__ $(REVISION3_SRC)/tb $(LOWPOWER_SRC)/tb > $(LOWPOWER_BUILD)/bench_difference.txt && \
-	 diff -r -x __pycache__ $(REVISION3_SRC)/model $(LOWPOWER_SRC)/model >> $(LOWPOWER_BUILD)/bench_difference.txt || \
+	 diff -r -x __pycache__ $(REVISION3_SRC)/model $(LOWPOWER_SRC)/model >> $(LOWPOWER_BUILD)/bench_difference.txt && \
+	 diff -r $(REVISION3_SRC)/bench $(LOWPOWER_SRC)/bench >> $(LOWPOWER_BUILD)/bench_difference.txt || \
 	    { echo "lowpower-bench-copy: FAIL: the bench, model or vectors differ from revision 3's"; \
 	      head -n 20 $(LOWPOWER_BUILD)/bench_difference.txt; exit 1; }
 	@echo "lowpower-bench-copy: PASS ($$(find $(LOWPOWER_SRC)/tb $(LOWPOWER_SRC)/model -type f -not -path '*__pycache__*' | wc -l) files equal to revision 3's)"

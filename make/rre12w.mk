@@ -24,8 +24,8 @@ WINDOW_BENCH     := $(shell python3 -c 'import json; print(" ".join(json.load(op
 
 window-sources: $(WINDOW_SOURCES)
 
-$(WINDOW_STAMPS)/sources.sum: $(REVISION3_SOURCES) $(WINDOW_PATCHES) FORCE
-	@$(call stamp,$@,$(REVISION3_STAMPS)/sources.sum $(WINDOW_PATCHES),sources)
+$(WINDOW_STAMPS)/sources.sum: $(REVISION3_SOURCES) $(WINDOW_PATCHES) reset/bench_rre_eco1.patch FORCE
+	@$(call stamp,$@,$(REVISION3_STAMPS)/sources.sum $(WINDOW_PATCHES) reset/bench_rre_eco1.patch,sources)
 
 $(WINDOW_SOURCES): $(WINDOW_STAMPS)/sources.sum
 	rm -rf $(WINDOW_SRC)
@@ -34,6 +34,7 @@ $(WINDOW_SOURCES): $(WINDOW_STAMPS)/sources.sum
 	rm -rf $(WINDOW_SRC)/tb/vectors $(WINDOW_SRC)/model/__pycache__
 	for patch in $(WINDOW_PATCHES); do patch -p1 -s -d $(WINDOW_SRC) < $$patch || exit 1; done
 	python3 $(WINDOW_SRC)/tb/gen_vectors.py > /dev/null
+	$(call mend_bench,$(WINDOW_SRC),reset/bench_rre_eco1.patch)
 	touch $@
 
 WINDOW_XCHECK    := --patch eco/rtl.patch --patch derivative/rtl.patch --patch eco/rre12/rtl.patch \

@@ -24,8 +24,8 @@ SIXTEEN_BENCH     := $(shell python3 -c 'import json; print(" ".join(json.load(o
 
 sixteen-sources: $(SIXTEEN_SOURCES)
 
-$(SIXTEEN_STAMPS)/sources.sum: $(WINDOW_SOURCES) $(SIXTEEN_PATCHES) FORCE
-	@$(call stamp,$@,$(WINDOW_STAMPS)/sources.sum $(SIXTEEN_PATCHES),sources)
+$(SIXTEEN_STAMPS)/sources.sum: $(WINDOW_SOURCES) $(SIXTEEN_PATCHES) reset/bench_rre16w.patch FORCE
+	@$(call stamp,$@,$(WINDOW_STAMPS)/sources.sum $(SIXTEEN_PATCHES) reset/bench_rre16w.patch,sources)
 
 $(SIXTEEN_SOURCES): $(SIXTEEN_STAMPS)/sources.sum
 	rm -rf $(SIXTEEN_SRC)
@@ -34,6 +34,7 @@ $(SIXTEEN_SOURCES): $(SIXTEEN_STAMPS)/sources.sum
 	rm -rf $(SIXTEEN_SRC)/tb/vectors $(SIXTEEN_SRC)/model/__pycache__
 	for patch in $(SIXTEEN_PATCHES); do patch -p1 -s -d $(SIXTEEN_SRC) < $$patch || exit 1; done
 	python3 $(SIXTEEN_SRC)/tb/gen_vectors.py > /dev/null
+	$(call mend_bench,$(SIXTEEN_SRC),reset/bench_rre16w.patch)
 	touch $@
 
 SIXTEEN_XCHECK    := --patch eco/rtl.patch --patch derivative/rtl.patch --patch eco/rre12/rtl.patch --patch window/rtl.patch \

@@ -24,8 +24,8 @@ SOURCE_TREES     := rtl tb model
 
 eco-sources: $(ECO_SOURCES)
 
-$(ECO_STAMPS)/sources.sum: $(shell find $(SOURCE_TREES) -type f -not -name '*.pyc') $(ECO_PATCHES) FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^),sources)
+$(ECO_STAMPS)/sources.sum: $(shell find $(SOURCE_TREES) -type f -not -name '*.pyc') $(ECO_PATCHES) reset/bench_rre_eco1.patch FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^) reset/bench_rre_eco1.patch,sources)
 
 $(ECO_SOURCES): $(ECO_STAMPS)/sources.sum
 	rm -rf $(ECO_SRC)
@@ -34,6 +34,7 @@ $(ECO_SOURCES): $(ECO_STAMPS)/sources.sum
 	rm -rf $(ECO_SRC)/tb/vectors $(ECO_SRC)/model/__pycache__
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 $(ECO_SRC)/tb/gen_vectors.py > /dev/null
+	$(call mend_bench,$(ECO_SRC),reset/bench_rre_eco1.patch)
 	touch $@
 
 # The ECO's own rules stand only in the top build, since the runs on the ECO's and the grade's folders reuse the

@@ -215,15 +215,13 @@ module xcheck_tb;
   // ==========================================================================
 
   // Handshakes are read at the rising edge, before the flops update. A sample or feedback word is refused while the
-  // core is in reset. The AXI side sees the core's reset through two flops and answers through its ready flop, so
-  // AW, W and AR are refused at an edge where the core was in reset three AXI edges earlier, as well as during the
-  // AXI side's own reset.
+  // core is in reset, and so are AW, W and AR, from the fall of the core reset pin until the core leaves reset, as
+  // well as during the AXI side's own reset.
   string    port_names [PORTS] = '{"smp", "fb", "aw", "w", "ar"};
   int       port_taken [PORTS];
   int       port_in_reset [PORTS];
   bit       smp_handshake;
   bit       fb_handshake;
-  bit [2:0] core_seen = 3'b111;
   bit       access_pending;
   int       access_wait;
   int       access_wait_max;
@@ -255,7 +253,7 @@ module xcheck_tb;
     bit refused;
     bit address_taken;
 
-    refused       = axi_in_reset() || core_seen[2];
+    refused       = axi_in_reset() || core_in_reset();
     address_taken = 1'b0;
     if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) begin
       transfer(2, refused);
@@ -266,7 +264,6 @@ module xcheck_tb;
       transfer(4, refused);
       address_taken = 1'b1;
     end
-    core_seen = {core_seen[1:0], core_in_reset()};
 
     // AXI edges from a reset's end to the next accepted access
     if (access_pending) begin

@@ -28,7 +28,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "rre_tb",
-            "files": ["build/rre12_eco1/src/tb/rre_tb.sv"],
+            "files": ["build/rre12_eco1/src/bench/rre_tb.sv"],
             "inc": [],
             "data": ["build/rre12_eco1/src/tb/vectors"],
             "seconds": 4,
