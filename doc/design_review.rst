@@ -538,3 +538,42 @@ check passed on every layout of the job (R33). For DR-N3, the read address kept 
 the banks on the leaves, a lift of three levels left the read +0.344 ns and the address +0.336 ns (R32), and no
 later capture clock was needed. On the frozen layout the read is the worst setup path at sign-off, +0.239 ns, the
 address keeps +0.475 ns by the flow's extraction, and S3 holds 88.4% of the period with +0.176 ns (R33).
+
+11 Findings on the AXI port's reset change
+==========================================
+
+The AXI port's ready outputs fall with ``rst_n`` and stay low until the AXI side sees the core out of reset, and
+the bridge no longer refuses an access (specification 4.1 and 4.2). The change touches every layout. It was read by
+one reader against the requirements, the specification and the RTL change while the first layouts ran, and the
+frozen bench was run on it. The findings are given in the table below.
+
+======  ========  ===================================================  ======================================  ==============================
+ID      Severity  Failing case                                         Fix                                     Covered by
+======  ========  ===================================================  ======================================  ==============================
+DR-R1   high      ``core_active`` now falls between ``axi_clk``        The transaction state reads             The reset acceptance sweep of
+                  edges, and it fed the bridge's ``respond``,          ``core_active`` through one more        the ``resets`` run (SLVERR by
+                  ``respond_error`` and the drop of its request        register, so that all its flops see     the third edge after the
+                  directly. A fall close to an edge while a            the core reset at the same edge. The    fall); the metastable case by
+                  transaction waits for the core can move some flops   SLVERR comes one edge later.            reasoning only, since
+                  of the transaction state to RESPOND and leave                                                simulation has no setup window
+                  ``s_axi_bvalid`` or ``s_axi_rvalid`` low, which
+                  holds the port until an AXI reset.
+DR-R2   medium    The ready outputs fall asynchronously, so a fall of  None in the design, since the           None: simulation has no setup
+                  ``rst_n`` within the setup time of the ``axi_clk``   requirement asks the readies to be low  window
+                  edge at which a ready is high leaves that one        from the fall of ``rst_n``. The
+                  handshake undefined: the manager and the port can    integration notes ask the chip to
+                  disagree on whether it was taken.                    assert ``rst_n`` only while the
+                                                                       manager holds no request, or together
+                                                                       with ``axi_rst_n``.
+DR-R3   medium    The frozen bench samples each AXI handshake at the   The change's own bench patch settles    The ``resets`` run failing on
+                  falling edge of ``axi_clk``, so it counts a          each handshake at the rising edge from  the RTL before the change in
+                  handshake whose ready falls before the rising edge,  the ready levels and any fall since,    every bench (328 errors at
+                  and its reset tasks allow an access to be taken up   checks the readies 1 ps after the fall  Release 1.0's) and passing
+                  to three AXI cycles into a core reset and answered   and at every edge of the reset, and     after it (R35)
+                  SLVERR.                                              adds a sweep of the fall across both
+                                                                       clocks' phases to the ``resets`` run.
+======  ========  ===================================================  ======================================  ==============================
+
+The same reading found sound the reset of the AXI side's view of the core by both resets, its release through its
+own two flops, the removal of the refusal state, which no capture can reach once the capture is gated, and the
+figures of the minimum reset lengths.

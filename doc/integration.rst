@@ -98,10 +98,17 @@ Clock           slow, min ns        slow, max ns        fast, min ns        fast
 
 In ``shift`` mode (``scan_mode`` = 1, ``scan_en`` = 1) both clocks run at 25 MHz from the chip's scan controller.
 
-Each reset pin (``rst_n``, ``axi_rst_n``, low active) may be asserted asynchronously and must stay low for at least
-8 cycles of ``axi_clk`` (116.8 ns) with both clocks running. The resets may be asserted and released in either order,
-alone or together. A core reset alone leaves the parameter memory's contents and the AXI side working, and an AXI
-reset alone leaves rendering running. While a domain is in reset, none of its ports accepts a transfer.
+Each reset pin (``rst_n``, ``axi_rst_n``, low active) may be asserted asynchronously and must stay low for at least 8
+cycles of ``axi_clk`` (116.8 ns) with both clocks running. The resets may be asserted and released in either order,
+alone or together. A core reset alone keeps the parameter memory's contents, and an AXI reset alone leaves rendering
+running. While a domain is in reset, none of its ports accepts a transfer. The AXI port also takes nothing while the
+core is in reset. Its ready outputs fall as soon as ``rst_n`` falls, asynchronously to ``axi_clk``, and stay low until
+two ``axi_clk`` edges after the core leaves reset, so a request that waits through the reset is taken after that and
+answered normally. An access that the port accepted before ``rst_n`` fell and has not yet answered is answered with
+SLVERR (read data 0). Because the ready outputs fall asynchronously, a fall of ``rst_n`` within the setup time of the
+``axi_clk`` edge at which a ready is high leaves that one handshake undefined: the manager and the port can disagree
+on whether it was taken. The chip's reset controller should therefore assert ``rst_n`` only while the AXI manager holds
+no request, or assert ``axi_rst_n`` with it.
 
 5 Ports
 =======

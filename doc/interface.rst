@@ -10,7 +10,9 @@ Sardonyx-RRE interface
 =======
 
 The block ``rre`` has the ports below. Every input is sampled by a flop at the rising edge of its clock, and every
-output is driven from a flop. The reset value is the value while the port's domain is in reset.
+output is driven from a flop, except that ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are also forced low
+while the AXI side sees the core in reset (section 3). The reset value is the value while the port's domain is in
+reset.
 
 ==================  =====  ======  ===========  ===========  =======================================================
 Port                Dir    Width   Clock        Reset value  Meaning
@@ -54,13 +56,14 @@ Port                Dir    Width   Clock        Reset value  Meaning
 1.1 Sample input
 ----------------
 
-A sample is taken in a cycle where ``smp_valid`` and ``smp_ready`` are both high. The upstream must hold
-``smp_data`` and ``smp_chan`` stable while ``smp_valid`` is high and ``smp_ready`` low. ``smp_ready`` can fall at any
-time, because the writer stalls the whole port while the next sample's channel is a full lead ahead (specification
-8.2). Samples of one channel are stored in the order taken. The samples of different channels may be interleaved, but
-sample n - 2 of every enabled channel must be offered before sample n (n >= 4) of any channel, or the port stalls
-until a core reset (specification 8.4). A round-robin upstream meets this. A sample with
-``smp_chan`` of N or above is taken, dropped and sets ``bad_channel``.
+A sample is taken in a cycle where ``smp_valid`` and ``smp_ready`` are both high. The upstream must hold ``smp_data``
+and ``smp_chan`` stable while ``smp_valid`` is high and ``smp_ready`` low. ``smp_ready`` can fall at any time, because
+the writer stalls the whole port while the next sample's channel is a full lead ahead (specification 8.2). Samples of
+one channel are stored in the order taken. The samples of different channels may be interleaved, but sample n - 2 of
+every channel that may be enabled must be offered before sample n (n >= 4) of any channel, from the core reset on,
+whether that channel is enabled at the time or not. Otherwise the port stalls until a core reset, or until the channels
+that lack their samples are disabled (specification 8.4). A round-robin upstream that streams every channel that may be
+enabled meets this. A sample with ``smp_chan`` of N or above is taken, dropped and sets ``bad_channel``.
 
 1.2 Feedback
 ------------
@@ -81,8 +84,9 @@ input keeping up, ``out_valid`` repeats every N cycles. The output has no back-p
 The port follows AXI4-Lite with one outstanding transaction. AW and W are taken together or in either order, and
 ``s_axi_awready`` and ``s_axi_wready`` stay low from the moment both are held until the B response has been taken.
 ``s_axi_arready`` is low from a read's acceptance until its R response has been taken, and while a write is in
-progress. The response of every access comes after the core has performed it, three to six core cycles and up to
-eight ``axi_clk`` cycles later, plus any wait for the memory port.
+progress. All three ready outputs are low during a core reset (section 3). The response of every access comes after the
+core has performed it. At the rated clocks the response comes at most 8 ``axi_clk`` cycles after the access is
+accepted, plus its wait for the memory port of at most 8 core cycles.
 
 2 Registers and memory
 ======================
@@ -149,18 +153,36 @@ Feedback word waiting and clearing write of   ``fb_waited`` stays set (revision 
 Read of ``STATUS`` in the cycle in which a    The read returns ``fb_waited`` of the core cycle that performs it,
 feedback word starts to wait                  before that cycle's event, so seen from the AXI side it returns 0
                                               or 1 (revision 3). A read from the next core cycle on returns 1.
-Write and read waiting in one ``axi_clk``     The write goes first.
-cycle
+Write and read waiting in one ``axi_clk``     The idle port chooses at an ``axi_clk`` edge among the requests
+cycle                                         valid there, a complete write before a read address, and takes the
+                                              chosen one at the next edge. A read address valid alone at one edge
+                                              is therefore taken at the next, even if AW and W both become valid
+                                              in between.
 ``enable`` cleared within a frame             The frame completes and leaves, ``out_valid`` pulses for it, and no
-                                              new frame starts.
-``CHAN_ENABLE`` written within a frame        The new mask applies from the next frame that starts.
+                                              new frame starts, unless the write is performed in the cycle before
+                                              a start (specification 8.4). That frame then starts and completes.
+``CHAN_ENABLE`` written within a frame        The new mask applies from the first frame whose start is decided
+                                              after the write, so a write performed in the cycle before a start
+                                              applies from the frame after it (specification 8.4).
 Core reset during a sample transfer           The skid buffer is cleared and a sample not yet written is lost.
                                               ``smp_ready`` is low until the reset ends.
 Core reset during a feedback epoch            The epoch is abandoned, the engine and stepper are cleared, and
                                               ``fb_ready`` is low until the reset ends.
-Core reset during an AXI transaction          An accepted transaction completes with SLVERR and read data 0. A
-                                              parameter memory write that the reset cut leaves that word with its
-                                              old or its new value, and every other word unchanged.
+Core reset during an AXI transaction          A transaction accepted and not yet answered when ``rst_n`` falls
+                                              completes with SLVERR and read data 0 at the second ``axi_clk`` edge
+                                              after the fall (the third when the fall is close to an edge), without
+                                              waiting for the core, or with OKAY at the first edge after the fall
+                                              where the core's acknowledge reaches the AXI side by then. A response
+                                              already presented stays until it is taken. A parameter memory write
+                                              that the reset cut leaves that word with its old or its new value,
+                                              and every other word unchanged.
+AXI request during a core reset               ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall as
+                                              soon as ``rst_n`` falls and stay low, so no AW, W or AR is taken,
+                                              until the AXI side sees the core out of reset, two ``axi_clk`` edges
+                                              after the core leaves reset at the second ``clk`` edge after
+                                              ``rst_n`` rises (specification 4.1). A write or read that waits
+                                              through the reset gets its ready flags at the next edge, is taken at
+                                              the edge after, and is answered normally.
 AXI reset during an AXI transaction           The transaction is lost without a response. If it had reached the
                                               core, the core completes it. The first access after the reset is
                                               answered by its own acknowledge.

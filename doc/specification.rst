@@ -27,8 +27,10 @@ is 17.125 MHz.
 2 Interfaces
 ============
 
-Every input is registered by the first flop behind its pin, and every output is driven straight from a flop. No
-combinational path runs from an input to an output. The ports are listed in the table below.
+Every input is registered by the first flop behind its pin, and every output is driven straight from a flop, except
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``. Each of these is its flop ANDed with the AXI side's view of
+the core reset, which ``rst_n`` clears asynchronously (4.1), so they fall as soon as ``rst_n`` falls. No other path
+runs from an input to an output. The ports are listed in the table below.
 
 =================  ======  =====================  ===========  =================================================
 Port               Dir     Width                  Clock        Function
@@ -81,9 +83,10 @@ met at slow_1p08V_125C, and hold at fast_1p32V_m40C and at slow. Two modes are t
 
 Exactly one AXI transaction at a time crosses between the domains, by a four-phase request and acknowledge handshake
 (section 5). Only the request and acknowledge levels and the two reset states pass through two-flop synchronizers, and
-nothing else crosses. The AXI side holds address, write data, strobes and direction in registers without reset for the
-whole handshake, and the core holds the read data and response until it sees the request fall. Each crossing path is
-bounded by ``set_max_delay`` of one core period with ``set_false_path -hold``.
+nothing else crosses, except that the core reset also clears the AXI side's synchronizer of the core's reset state
+(4.1). The AXI side holds address, write data, strobes and direction in registers without reset for the whole
+handshake, and the core holds the read data and response until it sees the request fall. Each crossing path is bounded
+by ``set_max_delay`` of one core period with ``set_false_path -hold``.
 
 4 Resets
 ========
@@ -93,7 +96,11 @@ bounded by ``set_max_delay`` of one core period with ``set_false_path -hold``.
 
 Each domain has its own reset pin, asserted asynchronously and released through a two-flop reset synchronizer of its
 own domain. In ``scan_mode`` the synchronizers are bypassed so that the pins control the resets directly. Each domain
-also receives the other domain's reset state through a two-flop synchronizer, which resets to "other side in reset".
+also receives the other domain's reset state through a two-flop synchronizer, which its own reset sets to "other side
+in reset". The AXI side's synchronizer is cleared by the core reset as well, asynchronously, so the AXI side sees the
+core in reset as soon as ``rst_n`` falls. It sees the core out of reset two ``axi_clk`` edges after the core leaves
+reset, which is at the second ``clk`` edge after ``rst_n`` rises. Each of these releases can take one edge more when
+the signal that it follows changes close to an edge.
 
 Every flop that drives a pin of the parameter memory (enable, write enable, address, data and mask registers and the
 arbiter state) takes the core reset synchronously, on assertion as well as on release. An asynchronous assertion
@@ -105,10 +112,18 @@ flops keep their values until the synchronized reset reaches them two cycles lat
 
 A core reset clears the history write counts, the frame sequencer and frame count, the stepper, the epoch engine, every
 control and status register and every flag. While it is asserted ``smp_ready``, ``fb_ready`` and ``out_valid`` are low,
-so no port accepts a transfer. The AXI side accepts no new AW or AR while it sees the core in reset, and completes a
-transaction that it has already accepted with SLVERR (read data 0) and drops its request at the same time. The
-parameter memory contents are kept, except a word whose write the reset cut, which holds either its old or its new
-value.
+and ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from the fall of ``rst_n`` until the AXI side
+sees the core out of reset (4.1), so no port accepts a transfer. A write or read that waits through the reset gets
+its ready flags at the next ``axi_clk`` edge after that, is taken at the edge after, and is answered normally.
+
+A transaction that the AXI side accepted before ``rst_n`` fell and has not yet answered is answered with SLVERR (read
+data 0) at the second ``axi_clk`` edge after the fall, or the third when the fall comes close to an edge, without
+waiting for the core. The transaction state reads the core's reset state through one more register, so that all its
+flops see the reset at the same edge. The AXI side drops its request at the same edge as it answers. Only where the
+core's acknowledge, given before the reset, reaches the AXI side by the first edge after the fall is the transaction
+answered there with OKAY and the core's read data. A response that is already presented stays
+unchanged until it is taken. The parameter memory contents are kept, except a word whose write the reset cut, which
+holds either its old or its new value.
 
 4.3 AXI reset alone
 -------------------
@@ -127,17 +142,18 @@ Both resets together clear both domains. The parameter memory keeps its contents
 4.5 Minimum reset lengths
 -------------------------
 
-Both clocks must run while a reset is asserted. A reset is removed only after it has been asserted for its minimum
-length, which is derived below for the worst phase of the other clock (Tc = 7.299 ns, Ta = 14.598 ns).
+Both clocks must run while a reset is asserted. ``axi_clk`` may stop while neither reset is asserted. Rendering goes
+on, and an access in progress completes when the clock runs again. A reset is removed only after it has been asserted
+for its minimum length, which is derived below for the worst phase of the other clock (Tc = 7.299 ns, Ta = 14.598 ns).
 
 ==============================================  ======================================  ==========
 Step the core reset must cover                  Worst time                              ns
 ==============================================  ======================================  ==========
 synchronous assertion at the memory pins        2 Tc                                    14.6
-AXI side sees the core in reset                 3 Ta (two stages and phase)             43.8
-AXI side drops its request                      1 Ta                                    14.6
+AXI side sees the core in reset                 none, cleared with ``rst_n`` (4.1)      0.0
+AXI side drops its request                      2 Ta (one register and phase)           29.2
 core sees the request low before release        3 Tc                                    21.9
-sum                                                                                     94.9
+sum                                                                                     65.7
 ==============================================  ======================================  ==========
 
 ==============================================  ======================================  ==========
@@ -149,8 +165,12 @@ core drops the acknowledge                      1 Tc                            
 sum                                                                                     87.6
 ==============================================  ======================================  ==========
 
-Each reset must therefore be held low for at least 8 cycles of ``axi_clk`` (116.8 ns) in ``func`` mode, which covers
-both sums with margin, and the same 8 cycles of the slower clock in any other clocking.
+Each reset must be held low for at least 8 cycles of ``axi_clk`` (116.8 ns) in ``func`` mode. The AXI reset sets this
+length. Its sum, 12 Tc (87.6 ns), is exactly 6 cycles of ``axi_clk``, and 8 cycles cover it with a margin of 2 cycles
+(29.2 ns). The core reset's sum, 5 Tc + 2 Ta (65.7 ns), would fit in 5 cycles of ``axi_clk``, and the core reset keeps
+the same 8 cycles so that both pins have one minimum. At other clocks the same 8 cycles of ``axi_clk`` serve while
+``axi_clk`` runs at no more than half the frequency of ``clk``, since the sums then come to at most 6 and 4.5 cycles of
+``axi_clk``.
 
 5 Control registers and parameter memory
 ========================================
@@ -169,7 +189,8 @@ Byte address       Contents
 0x800 to 0xFFC     unmapped: writes are ignored and reads return 0, response OKAY
 =================  ==================================================================
 
-Every access completes with OKAY, except one that the core reset cuts (section 4.2), which completes with SLVERR.
+Every access completes with OKAY, except one that a core reset cuts, that is, one that the AXI side has accepted
+and not yet answered when ``rst_n`` falls (section 4.2), which completes with SLVERR.
 Register writes honour the byte strobes. Parameter memory writes honour the byte strobes through the memory's bit mask.
 
 5.2 Registers
@@ -215,6 +236,10 @@ Offset   Name                Access  Fields
 Every register resets to 0 except ``LOOP_LATENCY``. In revision 1, offset 0x038 and ``STATUS`` [12] are reserved,
 and before revision 3 ``STATUS`` [13] is reserved.
 
+A read that the core performs in a frame's start cycle (8.4) counts the frame in ``FRAME_COUNT`` and ``running``, and
+shows the flags that the start sets from the next cycle. These are ``stale``, and ``active_buffer`` and
+``swap_pending`` when the epoch that starts with the frame takes a swap (9).
+
 5.3 Parameter memory
 --------------------
 
@@ -251,13 +276,13 @@ channel being read at that moment depends on the cycle. Software writes the inac
 5.4 Handshake between the domains
 ---------------------------------
 
-The AXI side accepts one write (AW and W, in either order or together) or one read (AR) at a time. When a complete
-write and a read address are waiting in the same cycle, the write goes first. The AXI side then holds the address,
-data, strobes and direction and raises the request. The core synchronizes the request, performs the access, holds the
-read data and raises the acknowledge. The AXI side synchronizes the acknowledge, drives B or R, and drops the request
-once the response has been taken. The core drops the acknowledge when it sees the request low, and the AXI side accepts
-the next AW or AR only when its synchronizer shows the acknowledge low. A write becomes visible in the core domain when
-the core performs it, before the B response.
+The AXI side accepts one write (AW and W, in either order or together) or one read (AR) at a time. The idle port
+chooses at an ``axi_clk`` edge among the requests valid there, a complete write before a read address, and takes the
+chosen one at the next edge. The AXI side then holds the address, data, strobes and direction and raises the request.
+The core synchronizes the request, performs the access, holds the read data and raises the acknowledge. The AXI side
+synchronizes the acknowledge, drives B or R, and drops the request once the response has been taken. The core drops the
+acknowledge when it sees the request low, and the AXI side accepts the next AW or AR only when its synchronizer shows
+the acknowledge low. A write becomes visible in the core domain when the core performs it, before the B response.
 
 6 Arithmetic
 ============
@@ -483,10 +508,11 @@ therefore always lie in four banks and are read in one cycle while port A writes
 8.2 Writer
 ----------
 
-The writer takes samples through a skid buffer, so that ``smp_ready`` is driven from a flop. A sample whose
-``smp_chan`` is N or above is accepted and dropped, and sets ``bad_channel``. Every other sample is written, for enabled
-and disabled channels alike, and counts in the channel's write count w_c, which is the number of samples of channel c
-written since the core reset. The sample written next has index n = w_c.
+The writer takes samples through a skid buffer, so that ``smp_ready`` is driven from a flop. The skid buffer holds two
+samples, the head and one behind it, so from a core reset with no frame rendered the port takes 4 N + 2 samples of a
+round-robin stream. A sample whose ``smp_chan`` is N or above is accepted and dropped, and sets ``bad_channel``. Every
+other sample is written, for enabled and disabled channels alike, and counts in the channel's write count w_c, which is
+the number of samples of channel c written since the core reset. The sample written next has index n = w_c.
 
 Let r_c be the frame in which channel c is read next: r_c = k while channel c's slot of frame k has not passed, and
 k + 1 after it. The writer writes channel c's next sample only while w_c < r_c + 4, and the head sample waits in the
@@ -508,18 +534,24 @@ stream that stopped.
 
 Frame k starts, that is, its channel 0 enters S1, only when rendering is enabled and every enabled channel holds the
 taps that frame k needs at delay 0, which is w_c >= k + 3. Frame 0 therefore starts once every enabled channel holds
-three samples. Before each later frame the same test is made, and while it fails the frame sequencer holds the frame
-count, issues no slot and emits no ``out_valid``. Rendering resumes, with no frame lost, once every enabled channel has
-its samples again. Samples of a disabled channel are still written and counted, so the enable mask can change while
-samples flow without shifting any channel. Because the head sample holds the whole port, the upstream must offer
-sample n - 2 of every enabled channel before sample n (n >= 4) of any channel. Otherwise the head sample waits for a
-frame that waits for a sample behind it, and the port stalls until a core reset. A round-robin upstream meets this. The
-upstream must stream every channel that may be enabled, from the start. The lead limit and window check are exact while
-a channel's stream lags the frame count by less than 2^31 frames (about 125 s at N = 8).
+three samples. The frame sequencer decides each start in the cycle before it, from ``enable`` and ``CHAN_ENABLE`` as
+they stand in that cycle. Before each later frame the same test is made, and while it fails the frame sequencer holds
+the frame count, issues no slot and emits no ``out_valid``. Rendering resumes, with no frame lost, once every enabled
+channel has its samples again. Samples of a disabled channel are still written and counted, so the enable mask can
+change while samples flow without shifting any channel. Because the head sample holds the whole port, the upstream must
+offer sample n - 2 of every channel that may be enabled before sample n (n >= 4) of any channel, from the core reset
+on, whether that channel is enabled at the time or not. Otherwise the head sample waits for a frame that waits for a
+sample behind it, and the port stalls until a core reset, or until the channels that lack their samples are disabled. A
+disabled channel that has fallen behind stalls the port in this way once it is enabled while the other channels hold
+the port at their lead limit. A round-robin upstream that streams every channel that may be enabled meets this. The
+lead limit and window check are exact while a channel's stream lags the frame count by less than 2^31 frames (about
+125 s at N = 8).
 
-A change of ``CHAN_ENABLE`` takes effect in the sum from the next frame that starts. Clearing ``enable`` takes effect at
-a frame boundary. The current frame is completed, and the pipeline clock keeps running until that frame has left S8
-and ``out_valid`` has returned low. Setting ``enable`` again continues from the next frame count.
+A change of ``CHAN_ENABLE`` takes effect, in the start test and the sum alike, from the first frame whose start is
+decided after the write, so a write performed in the cycle before a start acts from the frame after it. Clearing
+``enable`` takes effect at a frame boundary in the same way, so a write performed in the cycle before a start still
+lets that frame start. The current frame is completed, and the pipeline clock keeps running until that frame has left
+S8 and ``out_valid`` has returned low. Setting ``enable`` again continues from the next frame count.
 
 9 Epoch schedule
 ================
@@ -552,7 +584,8 @@ keeps it within 512 cycles. Frame holds (8.4) add their length to that figure.
 channel N - 1. It rises in the cycle after that load. It stays low during an epoch even while rendering is disabled. A word that arrives while rendering is disabled is accepted and dropped, and sets ``fb_dropped``. The
 engine compares each word's sequence number with the previous one plus 1 (modulo 16), sets ``seq_error`` on a
 mismatch, and uses the word in either case. The first word used after a reset is not compared. A dropped word is neither
-compared nor recorded in ``last_seq``.
+compared nor recorded in ``last_seq``. ``seq_error`` and ``fb_dropped`` are set, and ``last_seq`` is updated, in the
+cycle after the word is taken, and a read shows them from the next cycle.
 
 At the load, the stepper compares its own d0, as stepped to frame f_c, with the new d0, and sets the channel's
 ``MISS_FLAGS`` bit when \|old d0 - new d0| > ``MISS_THRESH`` x 2^24. The compare is made only for a channel whose
@@ -702,7 +735,7 @@ AXI input. Every crossing is bounded by one core period, 6.666 ns, in both modes
 
 A register-to-register path at 6.666 ns has about 5.96 ns from the launching clock edge to the D pin, once
 uncertainty, the scan flop's setup and the offset between launch and capture clocks are taken off. The stage-balance
-floor of 60% falls to 4.0 ns. The sums of section 4.5 come to 86.7 ns for the core reset and 80.0 ns for the AXI reset at the
+floor of 60% falls to 4.0 ns. The sums of section 4.5 come to 60.0 ns for the core reset and 80.0 ns for the AXI reset at the
 grade's clocks, so the minimum of 8 cycles of ``axi_clk`` (106.7 ns) still covers both.
 
 The grade keeps every fixed figure of the block. The outline is Release 1.0's die (1,596.91 x 1,140.65 um) with its
