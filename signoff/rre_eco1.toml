@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# rre_eco1.toml : sign-off of revision 2, the saturation status ECO
+# rre_eco1.toml : sign-off of revision 2, the saturation status
 # ----------------------------------------------------------------------------
 
 include = ["signoff/rre.limits.toml", "signoff/rre_power.toml"]
@@ -11,43 +11,11 @@ design  = "eco/rre_eco1.json"
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
-# The synthesized netlist is that of the patched RTL, so that equiv compares the ECO with revision 2.
+# The synthesized netlist is that of revision 2, laid out afresh in the release's outline.
 [files]
 synth = "build/rre_eco1/synth/rre.v"
 def   = "build/rre_eco1/final.def"
 gds   = "build/rre_eco1/final.gds"
-
-# ============================================================================
-# Frozen release
-# ============================================================================
-
-# The ECO starts from the routed database of Release 1.0, written as its final DEF. Only cells and connections are
-# added, so every released cell keeps its place. The new registers and their clock leaves join the clock tree, and
-# are excepted from it by name.
-[frozen]
-start  = "build/rre/final.def"
-keep   = ["ports", "pin_order", "pins", "outline", "placement", "clock_tree"]
-except = ["eco1_clkbuf_leaf_*", "u_csr.sat_count*", "u_csr.saturated_flag*", "u_sum.saturated_s8*"]
-reason = "revision 2 adds the saturation status to the Release 1.0 layout, which the chip holds frozen; the new registers and their new clock leaves are sinks and cells that the tree gains"
-
-# The ECO's own targets on the frozen figures, from its plan: the piece of about 130 cells, four clock leaves and
-# room for the repair's buffers; no released cell removed or moved; the rerouted nets of the taps, the read data,
-# the chains, the clock, reset and scan-enable nets that gain loads, and the repair.
-[[goal]]
-figure = "cells_added"
-max    = 250
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 450
 
 # ============================================================================
 # Modes
