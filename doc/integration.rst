@@ -22,7 +22,10 @@ ECO (section 10). The speed grade ``rre150`` is revision 2 laid out afresh at 15
 outline for the band that needs twelve channels, and can take the place of one of the two copies (section 12). The
 figures in this document come from the release run R09 of Release 1.0 (commit f13dc21) and from the views that it
 built, unless section 10 gives those of Release 1.1 (run R11), section 11 those of the grade or section 12 those of
-the derivative.
+the derivative. Release 8.0 lays out every layout again with the AXI port's reset change of section 4, and keeps
+each layout's name, macro name, outline, pins, scan chains and SRAM places. Figures that the layout sets, such as
+clock insertion, port arcs, slack and power, are those of the release runs named, and Release 8.0's are given in the
+release notes, section 2.
 
 2 Views
 =======
@@ -183,7 +186,7 @@ not include. The chip should keep fill off those layers over the block or hold a
 
 The five SRAMs are the kit's macros. They are outside the scan chains, their BIST ports are tied off and no memory
 BIST is provided, and their contents are not tested. They are black boxes in LVS. The open items of Release 1.0 are
-given in the release notes, section 10.3.
+given in the release notes, section 11.3.
 
 10 Release 1.1
 ==============
@@ -191,8 +194,11 @@ given in the release notes, section 10.3.
 Release 1.1 is revision 2 of the block: ``STATUS`` [12] ``out_saturated`` and ``SAT_COUNT`` at 0x038 report output
 samples that the summation clamps (specification 6.7), and ``CONFIG`` [7:0] reads 2. The change was made as a
 functional ECO on the routed database of Release 1.0, so the outline, ports, pins, pin order, the place of every
-released cell and the released clock tree are unchanged, as the sign-off's frozen check shows. The chip team takes
-over the views below, built by ``make eco-views`` into ``build/rre_eco1/views/``.
+released cell and the released clock tree are unchanged, as the sign-off's frozen check showed. The table below
+gives the views of Release 1.1. In Release 8.0, revision 2 is laid out afresh in Release 1.0's outline with its pins
+and grid, so its GDS, netlist, Liberty and SPEF are those of a whole layout, its LEF equals Release 8.0's ``rre.lef``
+but for the antenna figures (``make eco-abstract``), and its views are built by ``make eco-views`` into
+``build/rre_eco1/views/``.
 
 ==================  ======================================================================================
 View                Change against Release 1.0
@@ -227,7 +233,7 @@ Power, workload at typical                      45.1 mW             45.3 mW
 
 The new clock leaves stand beside their branch buffers, so the released registers keep their clock arrival, and
 the insertion delays above differ by 10 ps at most. The port budgets of section 5 hold unchanged, as the sign-off's
-port and slack checks of R11 show. The ECO's other figures are given in the release notes, section 9.1, and in its
+port and slack checks of R11 show. The ECO's other figures are given in the release notes, section 10.1, and in its
 run record.
 
 
@@ -286,8 +292,8 @@ cycles of ``axi_clk``, which is 106.7 ns at 75 MHz. A scan load of the ``clk`` c
 ``rre12`` is revision 2 of the block at twelve channels, a hard macro of its own name for the rig ASIC's other RF
 band (specification 12.5). Its clocks, resets, port budgets, supplies and layers are those of sections 4 to 6, and
 its function and registers are those of Release 1.1 at N = 12 (the interface description, section 4). ``CONFIG``
-reads 0x03030C02. The figures of this section come from the layout at the frozen outline of run R15, built by
-``make derivative-views`` into ``build/rre12/``.
+reads 0x03030C02. The figures of this section come from the layout at the frozen outline of run R15, which ``make
+derivative-views`` built into ``build/rre12/``.
 
 12.1 Outline and placement
 --------------------------
@@ -378,13 +384,13 @@ The ``clk`` chains include the 90 spare flops. The shift clock is 25 MHz, and a 
 12.4 Spare cells
 ----------------
 
-The layout holds 45 spare clusters for metal-only ECOs (specification 12.5.4), named ``spare_00`` to ``spare_44``.
-A cell's name joins its cluster's name and its role, such as ``spare_07_nand2_0``, ``spare_07_flop_1`` or
-``spare_07_tielo_0``. Each cluster is a fixed block of two rows, about 34 x 7.6 um, with two NAND2, two NOR2, two
-inverters, a MUX2, an A21O, a BUF4, two scan flops with reset (``sg13g2_sdfrbp_1``) and its ties. The centres of
-the clusters are listed in ``build/rre12/reports/spare_cells.rpt``. ``spare_00`` stands in the write and tap
-channel at about (451, 208) um, and ``spare_36`` and ``spare_38`` also lie in the channel. Every register lies
-within 150 um of a cluster centre (134.9 um at most in R17).
+Release 3.0's layout holds 45 spare clusters for metal-only ECOs (specification 12.5.4), named ``spare_00`` to
+``spare_44``. A cell's name joins its cluster's name and its role, such as ``spare_07_nand2_0``, ``spare_07_flop_1``
+or ``spare_07_tielo_0``. Each cluster is a fixed block of two rows, about 34 x 7.6 um, with two NAND2, two NOR2, two
+inverters, a MUX2, an A21O, a BUF4, two scan flops with reset (``sg13g2_sdfrbp_1``) and its ties. The centres of the
+clusters are listed in ``build/rre12/reports/spare_cells.rpt``. ``spare_00`` stands in the write and tap channel at
+about (451, 208) um, and ``spare_36`` and ``spare_38`` also lie in the channel. Every register lies within 150 um of
+a cluster centre (134.9 um at most in R17).
 
 An ECO takes a spare gate by moving its input pins from the cluster's tie net to the logic nets and connecting its
 output, and only the nets that it touches are routed again. A spare flop is taken at D, RESET_B and Q in the same
@@ -424,12 +430,20 @@ test view without setup and hold arcs of ``scan_en`` against both clocks.
 ======================
 
 Revision 3 of ``rre12`` adds ``STATUS`` [13] ``fb_waited`` and reads 0x03030C03 in ``CONFIG`` (the interface
-description, section 5, and the specification, 6.8 and 12.6). It is a metal-only change of Release 3.0. The macro's
-name, outline, pins, placement, supplies and clock tree are those of section 12, and a chip that holds Release 3.0
-takes revision 3 by exchanging the masks in the table below.
+description, section 5, and the specification, 6.8 and 12.6). In Release 8.0 it is laid out afresh in Release 3.0's
+outline by the derivative's stages and settings, as the low-power layout of section 14 is. Its macro name, outline,
+pins, pin order, layers, shapes, supplies and feed points are those of section 12, so a chip that holds ``rre12``
+takes it with no change to its floorplan, pin routing or grid. It comes as a whole layout with a placement and clock
+tree of its own, not as a change of masks, so a chip that balances its own flops to the views' insertion delay must
+read its views. Its abstract must equal the derivative's but for the antenna figures, which ``make
+revision3-abstract`` checks. The layout has spare clusters of its own, none of them used. The views are built by
+``make revision3-views`` into ``build/rre12_eco1/views/`` under the names of section 12.5 and checked as those are.
+
+Release 3.1 made revision 3 as a metal-only change of Release 3.0. Its placement, supplies and clock tree were those
+of Release 3.0, and a chip that held Release 3.0 took it by exchanging the masks in the table below.
 
 ===========  =====================================================================
-Masks        State in revision 3
+Masks        State in Release 3.1
 ===========  =====================================================================
 Via1         changed
 Metal2       changed
@@ -440,12 +454,11 @@ Via3 and up  as in Release 3.0 (Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1)
 Base layers  as in Release 3.0 (wells, diffusion, poly, contacts), fill included
 ===========  =====================================================================
 
-The views are built by ``make revision3-views`` into ``build/rre12_eco1/views/`` under the names of section 12.5 and
-checked as those are. The abstract equals Release 3.0's in size, pins, directions, layers and shapes, and only the
-antenna figures of the nets that changed may differ. The timing views follow the changed wiring, and the ports'
-arcs stay within the budgets of section 5. The test-mode views, the scan chains (count, lengths and order) and the
-feed points of the grid are those of Release 3.0. Eight of the 495 spare gates and flops are used, in clusters 16,
-23 and 30, so 487 stay free for later changes.
+The abstract of Release 3.1 equalled Release 3.0's in size, pins, directions, layers and shapes, and only the
+antenna figures of the nets that changed could differ. Its timing views followed the changed wiring, with the ports'
+arcs within the budgets of section 5, and its test-mode views, scan chains (count, lengths and order) and feed
+points were those of Release 3.0. Eight of Release 3.0's 495 spare gates and flops were used, in clusters 16, 23
+and 30, and 487 stayed free. A checkout of commit dab0f2b builds that layout.
 
 14 Low-power layout rre12lp
 ===========================
@@ -487,8 +500,8 @@ It is not a drop-in for Release 3.0 or 4.0. A chip holds one ``rre12`` or the ot
 new abstract, pin positions and feed points given below. The function at every port, in every cycle and in every
 register read is revision 3's, and ``CONFIG`` reads 0x03030C03. The clocks, resets, port budgets, supplies, layers
 and scan ports are those of sections 4 to 6 and 12.3. The outline, pin, SRAM and strap figures of this section come
-from the finished layout of R27, built by ``make compact-views`` into ``build/rre12c/``, which the release run R28
-rebuilt byte for byte.
+from the finished layout of R27, which ``make compact-views`` built into ``build/rre12c/`` and the release run R28
+rebuilt byte for byte from commit 298dde5.
 
 The outline is given in the table below against Release 3.0's, which Release 4.0 shares. The die is 4.85% smaller,
 still 1.4:1, and is placed N for the reasons of section 3.
@@ -578,8 +591,8 @@ cell and netlist module are named ``rre12w``, so a chip may hold it beside an ``
 the instance paths inside are those of ``rre12``. The function at every port, in every cycle and in every register
 read is revision 3's but for the window, the delay range and ``CONFIG`` (``doc/interface.rst``, section 6). The
 clocks, resets, port budgets, supplies, layers and scan ports are those of sections 4 to 7 and 12.3, with 11 chains.
-The figures of this section come from the finished layout built by ``make window-views`` into ``build/rre12w/``,
-which the release run R31 rebuilt byte for byte.
+The figures of this section come from the finished layout that ``make window-views`` built into ``build/rre12w/``
+and the release run R31 rebuilt byte for byte from commit a7ad80c.
 
 The history is held in four two-port 512 x 16 SRAMs (``RM_IHPSG13_2P_512x16_c2_bm_bist``, 402.61 x 219.77 um) in
 place of the 256 x 16 banks, and the largest in-range delay is 123 samples, 10.78 us at N = 12, against 59 samples
@@ -657,8 +670,8 @@ in view than twelve channels can render. It is Release 7.0. Its top module, GDS 
 netlist module are named ``rre16w``, so a chip may hold it beside an ``rre12w``, and the instance paths inside are
 those of ``rre12w``. The function at every port, in every cycle and in every register read is revision 4's at
 sixteen channels (``doc/interface.rst``, section 7). The clocks, resets, port budgets, supplies and layers are those
-of section 16. The figures of this section come from the finished layout built by ``make sixteen-views`` into
-``build/rre16w/``.
+of section 16. The figures of this section come from the finished layout of R33, which ``make sixteen-views`` built
+into ``build/rre16w/`` and the release run R34 rebuilt byte for byte from commit 366ae2d.
 
 What the chip team sees differently from ``rre12w`` is given in the table below.
 

@@ -9,18 +9,30 @@ Sardonyx-RRE release notes
 1 Releases
 ==========
 
-Sardonyx-RRE is a closed-loop GNSS re-rendering engine on IHP SG13G2. The block ``rre`` was released at 137 MHz
-with eight channels and then changed by a functional ECO on its routed database. Revision 2 of the block was laid
-out afresh at 150 MHz as ``rre150`` in the same die, and hardened at twelve channels as ``rre12`` in an outline of
-its own. Revision 3 of ``rre12`` was made as a metal-only ECO on the spare cells of that layout and then laid out
-afresh for lower power as ``rre12lp`` and in a smaller die as ``rre12c``. Revision 4, with a history window of 128
-samples, was hardened as ``rre12w`` in an outline of its own, and at sixteen channels as ``rre16w`` in another.
-Every release is signed off, and ``make`` still builds each one to its released GDS bytes. The releases are given in the table below, newest first, with the setup slack at the slow
-corner and the power of the workload run at typical.
+Sardonyx-RRE is a closed-loop GNSS re-rendering engine on IHP SG13G2. The block ``rre`` was released at 137 MHz with
+eight channels and then changed by a functional ECO on its routed database. Revision 2 of the block was laid out
+afresh at 150 MHz as ``rre150`` in the same die, and hardened at twelve channels as ``rre12`` in an outline of its
+own. Revision 3 of ``rre12`` was made as a metal-only ECO on the spare cells of that layout and then laid out afresh
+for lower power as ``rre12lp`` and in a smaller die as ``rre12c``. Revision 4, with a history window of 128 samples,
+was hardened as ``rre12w`` in an outline of its own, and at sixteen channels as ``rre16w`` in another. Release 8.0
+takes the AXI port's reset change into all nine layouts and lays each of them out again, with revision 3 of
+``rre12`` laid out afresh in Release 3.0's outline in place of the metal-only ECO. Releases 1.0 to 7.0 are signed
+off, and the sign-off of Release 8.0 is pending. ``make`` at the current commit builds Release 8.0's layouts, and a
+checkout of an earlier release's commit builds that release to its released GDS bytes. The releases are given in the
+table below, newest first, with the setup slack at the slow corner and the power of the workload run at typical.
 
 =======  ==============  =======  =====================  =======  =========  =========  ============  ===
 Release  Layout          Commit   Outline, um            Clock    Setup, ns  Power, mW  Sign-off      Run
 =======  ==============  =======  =====================  =======  =========  =========  ============  ===
+8.0      ``rre16w``      5274595  1,872.08 x 1,337.20    137 MHz  R36        R36        pending       R36
+8.0      ``rre12w``      5274595  1,776.81 x 1,269.15    137 MHz  R36        R36        pending       R36
+8.0      ``rre12c``      5274595  1,681.54 x 1,201.10    137 MHz  R36        R36        pending       R36
+8.0      ``rre12lp``     5274595  1,723.89 x 1,231.35    137 MHz  R36        R36        pending       R36
+8.0      ``rre12-eco1``  5274595  1,723.89 x 1,231.35    137 MHz  R36        R36        pending       R36
+8.0      ``rre12``       5274595  1,723.89 x 1,231.35    137 MHz  R36        R36        pending       R36
+8.0      ``rre150``      5274595  1,596.91 x 1,140.65    150 MHz  R36        R36        pending       R36
+8.0      ``rre-eco1``    5274595  1,596.91 x 1,140.65    137 MHz  R36        R36        pending       R36
+8.0      ``rre``         5274595  1,596.91 x 1,140.65    137 MHz  R36        R36        pending       R36
 7.0      ``rre16w``      366ae2d  1,872.08 x 1,337.20    137 MHz  +0.239     55.59      SIGNOFF PASS  R34
 6.0      ``rre12w``      a7ad80c  1,776.81 x 1,269.15    137 MHz  +0.180     49.88      SIGNOFF PASS  R31
 5.0      ``rre12c``      298dde5  1,681.54 x 1,201.10    137 MHz  +0.180     47.07      SIGNOFF PASS  R28
@@ -32,12 +44,42 @@ Release  Layout          Commit   Outline, um            Clock    Setup, ns  Pow
 1.0      ``rre``         f13dc21  1,596.91 x 1,140.65    137 MHz  +0.477     45.1       SIGNOFF PASS  R09
 =======  ==============  =======  =====================  =======  =========  =========  ============  ===
 
-The layouts ``rre12-eco1``, ``rre12lp`` and ``rre12c`` carry the macro name ``rre12``, and ``rre-eco1`` and ``rre150`` the name
-``rre``, so that the chip can take any layout of one macro name in the same place. Each release's run is one ``make
-signoff`` on a clean checkout of its commit with an empty build folder, followed by the layout's release run on the
-same build.
+The layouts ``rre12-eco1``, ``rre12lp`` and ``rre12c`` carry the macro name ``rre12``, and ``rre-eco1`` and
+``rre150`` the name ``rre``, so that the chip can take any layout of one macro name in the same place. The run of
+each of Releases 1.0 to 7.0 is one ``make signoff`` on a clean checkout of its commit with an empty build folder,
+followed by the layout's release run on the same build.
 
-2 Release 7.0, the sixteen-channel derivative rre16w
+2 Release 8.0, the AXI port's reset change
+==========================================
+
+Release 8.0 is all nine layouts laid out again with the AXI port's reset change, after which the port's ready
+outputs fall with ``rst_n`` and stay low until the AXI side sees the core out of reset (specification 4.1 and 4.2).
+The change is in the RTL, so it reaches every layout through the patches, and every layout keeps its name, macro
+name, outline, pins, scan chains and SRAM places. ``rre-eco1`` is no longer a functional ECO on the routed
+database of ``rre`` by the scripts of Release 1.1. Revision 3 of ``rre12`` is no longer a metal-only ECO, since the
+ECO's plan relied on the exact gates that synthesis gave Release 3.0's read data, and the relaid derivative's
+netlist has others. It is laid out afresh in Release 3.0's outline with its pins, as the low-power layout is, with
+spare clusters of its own, none used (specification 12.6.1). Every layout's bench is its frozen bench with the reset
+change's patch, and its resets run ends with a sweep of the core reset across both clocks' phases around AXI
+requests. Release 8.0 is commit 5274595, and the commits after it change only documents and records. The change's
+own record is R35. Its figures are given in R36.
+
+2.1 Targets and results
+-----------------------
+
+To be written from R36.
+
+2.2 Closed items
+----------------
+
+To be written from R36.
+
+2.3 Open items
+--------------
+
+To be written from R36.
+
+3 Release 7.0, the sixteen-channel derivative rre16w
 ====================================================
 
 Release 7.0 is ``rre16w``, revision 4 at sixteen channels, the top of the range that the block was specified for,
@@ -52,18 +94,18 @@ clock on the leaves, and is closed at its cause by the bank clock lift of Releas
 and address slack: three levels, where two gained nothing. It draws 55.59 mW of workload power at typical, against
 Release 6.0's 49.88 mW.
 
-Release 7.0 is commit 366ae2d, and the commits after it change only run records and documents, none of which a
-layout reads. It is signed off. One ``make signoff`` on a clean checkout with an empty build folder rebuilt Releases
-1.0 to 6.0 to their released GDS bytes and gave SIGNOFF PASS for all nine layouts. The layout's release run on the
-same build gave SIGNOFF PASS with the release bars, and every one of the project's own scripts passed on all nine
-layouts (run R34).
+Release 7.0 is commit 366ae2d, and a checkout of that commit builds it byte for byte. The commits that recorded the
+release changed only run records and documents, none of which a layout reads. It is signed off. One ``make signoff``
+on a clean checkout with an empty build folder rebuilt Releases 1.0 to 6.0 to their released GDS bytes and gave
+SIGNOFF PASS for all nine layouts. The layout's release run on the same build gave SIGNOFF PASS with the release
+bars, and every one of the project's own scripts passed on all nine layouts (run R34).
 
 .. figure:: images/rre16w_layout.png
    :alt: Routed layout of rre16w
 
    Routed layout of ``rre16w``, Release 7.0, with its spare clusters circled
 
-2.1 Targets and results
+3.1 Targets and results
 -----------------------
 
 The table below gives each target of the sixteen-channel derivative (specification, section 12.10) against the
@@ -153,7 +195,7 @@ build. The trial is R32, and the RTL freeze with the outline and the first whole
 |                      | mode Liberty included     |                              |                                  |
 +----------------------+---------------------------+------------------------------+----------------------------------+
 
-2.2 Closed items
+3.2 Closed items
 ----------------
 
 - Revision 4 at N = 16 as patches in ``sixteen/`` over revision 4's sources: the top level's name and parameters,
@@ -171,7 +213,7 @@ build. The trial is R32, and the RTL freeze with the outline and the first whole
   sites smaller than the estimate (R33, specification 12.10.3).
 - ``make signoff`` judges nine layouts, and CI runs its steps in two lanes after building every source tree once.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 - The drop path of bad channel codes cannot be reached at N = 16, so the bad-channel steps of ``errors`` and
@@ -188,7 +230,7 @@ build. The trial is R32, and the RTL freeze with the outline and the first whole
 - The layout proof has no failing cases of its own. The compact layout's cases stand for the same proof flow.
 - Power is measured without glitches, and the SRAMs' share is an estimate.
 
-3 Release 6.0, the long-window derivative rre12w
+4 Release 6.0, the long-window derivative rre12w
 ================================================
 
 Release 6.0 is ``rre12w``, revision 4 of the twelve-channel block for a rig ASIC whose unit under test may stray
@@ -203,18 +245,19 @@ from a buffer of its own fed three levels above the tree's leaves, so that the r
 with the read address still 0.52 ns in hand. It draws 49.88 mW of workload power at typical, against Release 3.0's
 52.0 mW.
 
-Release 6.0 is commit a7ad80c, and the commits after it change only run records, documents, the CI steps and a
-report target, none of which a layout reads. It is signed off. One ``make signoff`` on a clean checkout with an empty build folder rebuilt
-Releases 1.0 to 5.0 to their released GDS bytes and gave SIGNOFF PASS for all eight layouts. The layout's release
-run on the same build gave SIGNOFF PASS with the release bars, and every one of the project's own scripts passed on
-all eight layouts (run R31).
+Release 6.0 is commit a7ad80c, and a checkout of that commit builds it byte for byte. The commits that recorded the
+release changed only run records, documents, the CI steps and a report target, none of which a layout reads. It is
+signed off. One ``make signoff`` on a clean checkout with an empty build folder rebuilt Releases 1.0 to 5.0 to their
+released GDS bytes and gave SIGNOFF PASS for all eight layouts. The layout's release run on the same build gave
+SIGNOFF PASS with the release bars, and every one of the project's own scripts passed on all eight layouts (run
+R31).
 
 .. figure:: images/rre12w_layout.png
    :alt: Routed layout of rre12w
 
    Routed layout of ``rre12w``, Release 6.0, with its spare clusters circled
 
-3.1 Targets and results
+4.1 Targets and results
 -----------------------
 
 The table below gives each target of the long-window derivative (specification, section 12.9) against the figures
@@ -301,7 +344,7 @@ trial is R29, and the RTL freeze with the outline and the first whole sign-off R
 |                      | mode Liberty included     |                              |                                  |
 +----------------------+---------------------------+------------------------------+----------------------------------+
 
-3.2 Closed items
+4.2 Closed items
 ----------------
 
 - Revision 4 as patches in ``window/`` over revision 3's sources: the RTL, the reference model with a window
@@ -313,9 +356,9 @@ trial is R29, and the RTL freeze with the outline and the first whole sign-off R
 - The outline derived at RTL freeze from the first finished layout that met every target, equal to the estimated
   one (R30, specification 12.9.3).
 - The history SRAM's cell as a build variable, so the synthesis libraries, models, proofs, GDS merge and checks of
-  Releases 1.0 to 5.0 are unchanged, as their GDS bytes show (R31).
+  Releases 1.0 to 5.0 stayed unchanged, as their GDS bytes showed in R31.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 - The bench's check that no tap lies below w_c - 128 sees only the ports. It bounds w_c by the samples taken before
@@ -327,19 +370,19 @@ trial is R29, and the RTL freeze with the outline and the first whole sign-off R
   have no better test. The lower window compare stuck at 0 (``history_reader.sv`` line 204) cannot be reached by
   any input (DR-W3). The other seven are those of earlier releases, with their reasoning and not a proof:
   ``u_reader.stale[1]`` stuck at 0, ``u_interp.mu_s4[10]`` inverted, the epoch engine's LOS word match stuck at 1,
-  ``!write_ready`` stuck at 1 and ``u_memory.sram_write`` stuck at 1 (section 9.3), ``passed_mask[7]`` stuck at 1
-  and bank 9's ``p0`` without reset (section 7.3), and a term of ``back_busy`` inverted in the channel sum, which
-  only keeps the pipeline clock running (section 10.3).
+  ``!write_ready`` stuck at 1 and ``u_memory.sram_write`` stuck at 1 (section 10.3), ``passed_mask[7]`` stuck at 1
+  and bank 9's ``p0`` without reset (section 8.3), and a term of ``back_busy`` inverted in the channel sum, which
+  only keeps the pipeline clock running (section 11.3).
 - The hold at the banks' inputs did not grow with the earlier bank clock as the plan expected. It stayed above
   +0.16 ns at the fast corner in every setting (R30).
 - The layout proof has no failing cases of its own. The compact layout's cases show that the same proof flow finds
-  an inverted output and gives no pass on a held output register (section 4.3).
+  an inverted output and gives no pass on a held output register (section 5.3).
 - The ``saturation_hold`` run takes 15 of the bench's 25 seconds.
 - Power is measured without glitches, and the SRAMs' share is an estimate.
-- The open items of Release 5.0 on revision 3's sources (section 4.3) stand for this layout too, but for the area
+- The open items of Release 5.0 on revision 3's sources (section 5.3) stand for this layout too, but for the area
   budget, which this layout does not share.
 
-4 Release 5.0, the compact layout rre12c
+5 Release 5.0, the compact layout rre12c
 ========================================
 
 Release 5.0 is ``rre12c``, revision 3 of ``rre12`` laid out afresh in a smaller outline for a tape-out of the rig
@@ -354,18 +397,18 @@ SDC's but at the SRAMs' inputs, delay cells at SRAM inputs that repair leaves, a
 on the global routes. The outline was derived from the third of three finished layouts in Release 3.0's outline,
 after two derivations over the goal (315 and 314 rows), and frozen. It draws 47.07 mW of workload power at typical.
 
-Release 5.0 is commit 298dde5, and the commits after it change only the run records and documents. It is signed off.
-One ``make signoff`` on a clean checkout with an empty build folder rebuilt Releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0
-to their released GDS bytes and gave SIGNOFF PASS for all seven layouts. The layout's release run on the same build
-gave SIGNOFF PASS with the release bars, and every one of the project's own scripts passed on all seven layouts (run
-R28).
+Release 5.0 is commit 298dde5, and a checkout of that commit builds it byte for byte. The commits that recorded the
+release changed only run records and documents. It is signed off. One ``make signoff`` on a clean checkout with an
+empty build folder rebuilt Releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 to their released GDS bytes and gave SIGNOFF
+PASS for all seven layouts. The layout's release run on the same build gave SIGNOFF PASS with the release bars, and
+every one of the project's own scripts passed on all seven layouts (run R28).
 
 .. figure:: images/rre12c_layout.png
    :alt: Routed layout of rre12c
 
    Routed layout of ``rre12c``, Release 5.0, with its spare clusters circled
 
-4.1 Targets and results
+5.1 Targets and results
 -----------------------
 
 The table below gives each target of the compact layout (specification, section 12.8) against the figures of the
@@ -452,7 +495,7 @@ breakdown is R24, the attempts R25 and R26, and the first sign-off in the frozen
 |                      |                           | 30, control 20 of 20         |                                  |
 +----------------------+---------------------------+------------------------------+----------------------------------+
 
-4.2 Closed items
+5.2 Closed items
 ----------------
 
 - The area breakdown of Releases 3.0, 3.1 and 4.0 by stage, class and unit, with each means costed (R24,
@@ -467,7 +510,7 @@ breakdown is R24, the attempts R25 and R26, and the first sign-off in the frozen
 - The Makefile split by layout into ``make/``, with the dry runs of 101 targets equal before and after, and the
   README cut to a short one with the history in these notes.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 - The layout proof's held-output case ends without an answer at its budget (INCONCLUSIVE), so a fault that keeps a
@@ -480,9 +523,9 @@ breakdown is R24, the attempts R25 and R26, and the first sign-off in the frozen
 - The SRAMs' tie cells (4,703 um2) stay one a pin, by the layout tool's rule (DR-C7).
 - The stepper isolation of Release 4.0 is not in this layout, so its power is Release 4.0's means without it
   (47.07 mW against 42.66 mW).
-- The open items of Release 4.0 on revision 3's sources (section 5.3) stand for this layout too.
+- The open items of Release 4.0 on revision 3's sources (section 6.3) stand for this layout too.
 
-5 Release 4.0, the low-power layout rre12lp
+6 Release 4.0, the low-power layout rre12lp
 ===========================================
 
 Release 4.0 is ``rre12lp``, revision 3 of ``rre12`` laid out afresh for lower power as a drop-in for it. It has the
@@ -494,18 +537,19 @@ keeps the stepper banks' data pins still while their clocks are stopped. Of the 
 and the engine 2.10 mW (22.3%). The bench's workload keeps the engine busy far more than the rig's 1 ms epochs, so
 the engine's part of the saving in the rig is smaller.
 
-Release 4.0 is commit 6e3798d, and the commits after it change only the run records and documents. It is signed off.
-One ``make signoff`` on a clean checkout with an empty build folder rebuilt Releases 1.0, 1.1, 2.0, 3.0 and 3.1 to
-their released GDS bytes and gave SIGNOFF PASS for ``rre``, ``rre-eco1``, ``rre150``, ``rre12``, ``rre12-eco1`` and
-``rre12lp``. The layout's release run on the same build gave SIGNOFF PASS with the release bars, and every one of
-the project's own scripts passed on all six layouts (run R23).
+Release 4.0 is commit 6e3798d, and a checkout of that commit builds it byte for byte. The commits that recorded the
+release changed only run records and documents. It is signed off. One ``make signoff`` on a clean checkout with an
+empty build folder rebuilt Releases 1.0, 1.1, 2.0, 3.0 and 3.1 to their released GDS bytes and gave SIGNOFF PASS for
+``rre``, ``rre-eco1``, ``rre150``, ``rre12``, ``rre12-eco1`` and ``rre12lp``. The layout's release run on the same
+build gave SIGNOFF PASS with the release bars, and every one of the project's own scripts passed on all six layouts
+(run R23).
 
 .. figure:: images/rre12lp_layout.png
    :alt: Routed layout of rre12lp
 
    Routed layout of ``rre12lp``, Release 4.0, with its spare clusters circled
 
-5.1 Targets and results
+6.1 Targets and results
 -----------------------
 
 The table below gives each target of the low-power layout (specification, section 12.7) against the figures of the
@@ -582,7 +626,7 @@ are R21 and R22, and the breakdown of Release 3.1 is R20.
 |                      | CI                        |                              |                                  |
 +----------------------+---------------------------+------------------------------+----------------------------------+
 
-5.2 Closed items
+6.2 Closed items
 ----------------
 
 Release 4.0 closed the items below.
@@ -606,7 +650,7 @@ Release 4.0 closed the items below.
   left to ``make signoff``, it took 22 minutes 55 seconds on 6e3798d.
 - The compiled Python file under ``flow/eco12/`` removed
 
-5.3 Open items
+6.3 Open items
 --------------
 
 The items below are open in Release 4.0 and are listed as weaknesses.
@@ -636,7 +680,7 @@ The items below are open in Release 4.0 and are listed as weaknesses.
   which stands as a survivor. The rtl check rests 314 of 22,334 compare points on 20,000 random cycles, with the
   project's proofs standing in for a full proof.
 
-6 Release 3.1, revision 3 of rre12 as a metal-only ECO
+7 Release 3.1, revision 3 of rre12 as a metal-only ECO
 ======================================================
 
 Release 3.1 is revision 3 of ``rre12``, made as a metal-only ECO on the routed database of Release 3.0 with its spare
@@ -645,24 +689,29 @@ reads 0x03030C03. Eight spare cells of three clusters are reconnected and no cel
 resized, so Release 3.0's base layers, placement and clock tree stand. Four masks change (Via1, Metal2, Via2 and
 Metal3), and Metal1 and every layer from Via3 up are as released.
 
-Release 3.1 is commit dab0f2b, and ``make`` still builds it byte for byte. The later commits add the low-power layout
-beside it. It is signed off. One ``make signoff`` on a clean checkout with an empty build folder rebuilt Releases
-1.0, 1.1, 2.0 and 3.0 to their released GDS bytes and gave SIGNOFF PASS for ``rre``, ``rre-eco1``, ``rre150``,
-``rre12`` and ``rre12-eco1``. The ECO's release run on the same build gave SIGNOFF PASS with the release bars, and
-every one of the project's own scripts passed on all five layouts (run R19).
+Release 3.1 is commit dab0f2b, and a checkout of that commit builds it byte for byte. Release 4.0 added the
+low-power layout beside it. It is signed off. One ``make signoff`` on a clean checkout with an empty build folder
+rebuilt Releases 1.0, 1.1, 2.0 and 3.0 to their released GDS bytes and gave SIGNOFF PASS for ``rre``, ``rre-eco1``,
+``rre150``, ``rre12`` and ``rre12-eco1``. The ECO's release run on the same build gave SIGNOFF PASS with the release
+bars, and every one of the project's own scripts passed on all five layouts (run R19).
+
+In Release 8.0 revision 3 is laid out afresh in place of the ECO (section 2). The ECO's scripts in ``flow/eco12/``
+stay in the tree outside the build and CI, and last ran at commit 62b16a6. The make targets ``revision3-antenna``,
+``revision3-read-path`` and ``revision3-masks`` that this section names, and the CI step of the antenna report case,
+are those of the release's commit and are gone from the current one.
 
 .. figure:: images/rre12_eco1_layout.png
    :alt: Routed layout of rre12, revision 3
 
    Routed layout of ``rre12``, revision 3, with the three used spare clusters in yellow
 
-6.1 Targets and results
+7.1 Targets and results
 -----------------------
 
 The table below gives each target of the ECO against the figures of the release run R19. R19 is one ``make signoff
 THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout of commit dab0f2b with an empty build folder, followed by
 ``signoff run signoff/rre12_eco1.toml --release`` and ``make revision3-antenna`` on the same build. Every target of
-Release 3.0 (section 7.1) holds on it as well, and the rows are those that the ECO adds or that it could change.
+Release 3.0 (section 8.1) holds on it as well, and the rows are those that the ECO adds or that it could change.
 
 +----------------------+---------------------------+------------------------------+----------------------------------+
 | Target               | Limit                     | Measured                     | Source                           |
@@ -732,7 +781,7 @@ Release 3.0 (section 7.1) holds on it as well, and the rows are those that the E
 |                      | antenna figures           |                              | same-abstract``                  |
 +----------------------+---------------------------+------------------------------+----------------------------------+
 
-6.2 Closed items
+7.2 Closed items
 ----------------
 
 Release 3.1 closed the items below.
@@ -754,7 +803,7 @@ Release 3.1 closed the items below.
 - CI running revision 3's lock, design, bench, coverage and mutant checks (``.ci/run`` took 10 minutes 24 seconds on
   a clean checkout of commit 5448242, 15 steps passed)
 
-6.3 Open items
+7.3 Open items
 --------------
 
 The items below are open in Release 3.1 and are listed as weaknesses.
@@ -773,7 +822,7 @@ The items below are open in Release 3.1 and are listed as weaknesses.
 - The rtl check of revision 3 rests 294 of 22,316 compare points on 20,000 random cycles (R18), with the project's
   proof standing in for a full proof.
 
-7 Release 3.0, the twelve-channel derivative rre12
+8 Release 3.0, the twelve-channel derivative rre12
 ==================================================
 
 Release 3.0 is the twelve-channel derivative ``rre12``. It is revision 2 of the block at twelve channels, the count
@@ -781,18 +830,18 @@ that the specification planned, hardened as a second macro of its own name and o
 band, with spare cells for metal-only ECOs after its release. It keeps the ports, clocks, modes, budgets and SRAMs
 of Release 1.0 in a die of 1,723.89 x 1,231.35 um (1.4:1) and has eleven scan chains.
 
-Release 3.0 is commit f2eacce, and ``make`` still builds it byte for byte. The later commits add revision 3 beside
-it. It is signed off. One ``make signoff`` on a clean checkout with an empty build folder rebuilt Releases 1.0, 1.1
-and 2.0 to their released GDS bytes and gave SIGNOFF PASS for ``rre``, ``rre-eco1``, ``rre150`` and ``rre12``. The
-derivative's release run on the same build gave SIGNOFF PASS with the release bars, and every one of the project's
-own scripts passed on all four layouts (run R17).
+Release 3.0 is commit f2eacce, and a checkout of that commit builds it byte for byte. Release 3.1 added revision 3
+beside it. It is signed off. One ``make signoff`` on a clean checkout with an empty build folder rebuilt Releases
+1.0, 1.1 and 2.0 to their released GDS bytes and gave SIGNOFF PASS for ``rre``, ``rre-eco1``, ``rre150`` and
+``rre12``. The derivative's release run on the same build gave SIGNOFF PASS with the release bars, and every one of
+the project's own scripts passed on all four layouts (run R17).
 
 .. figure:: images/rre12_layout.png
    :alt: Routed layout of rre12, Release 3.0
 
    Routed layout of ``rre12``, Release 3.0, with its 45 spare clusters circled
 
-7.1 Targets and results
+8.1 Targets and results
 -----------------------
 
 The table below gives each target of the derivative (specification, section 12.5) against the figure of the release
@@ -906,7 +955,7 @@ channel select of S1, which the plan expected to fail first, kept +0.313 ns at t
 fix and no RTL change was made, so the derivative is revision 2 with its top renamed and its defaults set to twelve
 channels and eleven chains (``derivative/rtl.patch``).
 
-7.2 Closed items
+8.2 Closed items
 ----------------
 
 Release 3.0 closed the items below.
@@ -916,7 +965,7 @@ Release 3.0 closed the items below.
 - Its RTL and bench as patches over revision 2 that the build applies to a copy (``derivative/``), with all ten
   bench runs at N = 12
 - Its constraints with eleven chains, settings file, design description and sign-off configuration on the release's
-  flow, with Releases 1.0, 1.1 and 2.0 still rebuilding to their released GDS bytes
+  flow, with Releases 1.0, 1.1 and 2.0 rebuilding to their released GDS bytes at its commit
 - Spare clusters made in the stitch stage by a coverage rule and measured by ``scripts/spare_cells.py``
 - The hand-off views under the block's own name, with test-mode Liberty views and their check
 - The first synthesis and trial with its count of failing endpoints by class (R15), the first route and whole
@@ -926,7 +975,7 @@ Release 3.0 closed the items below.
   placement with the end checks, the proof, the early sign-off and the spare cell check (``.ci/run`` took 9 minutes
   47 seconds on a clean checkout of commit cdacb09, 12 steps passed)
 
-7.3 Open items
+8.3 Open items
 --------------
 
 The items below are open in Release 3.0 and are listed as weaknesses.
@@ -943,7 +992,7 @@ The items below are open in Release 3.0 and are listed as weaknesses.
   adds). Two survivors are new at N = 12, each argued equivalent by reasoning, not proved: ``passed_mask[7]`` stuck
   at 1 in the history writer (the frame start uses it only at a frame boundary, where the channel is 11), and bank
   9's ``p0`` without reset in the stepper (its gain resets to 0 and loads together with ``p0``). The others are
-  those of revision 2 (section 9.3).
+  those of revision 2 (section 10.3).
 - The derivative's ``saturation_hold`` run needs about 787,000 cycles, 1.5 times revision 2's, since nothing can
   preload the count.
 - The test-mode views give ``scan_en`` no input budget, and the view check holds them to the presence of their
@@ -952,25 +1001,25 @@ The items below are open in Release 3.0 and are listed as weaknesses.
 - The rtl check of the derivative rests 307 of about 22,350 compare points on 20,000 random cycles (R16), with the
   equivalence proof standing in for a full proof, as for the release.
 
-8 Release 2.0, the 150 MHz grade rre150
+9 Release 2.0, the 150 MHz grade rre150
 =======================================
 
 Release 2.0 is the 150 MHz speed grade ``rre150``. It is revision 2 of the block (the function of Release 1.1) laid
 out afresh at a core clock of 150 MHz and an AXI clock of 75 MHz, in Release 1.0's die with the same pins, supply
 straps and SRAMs, so that the chip can take either macro in the same place.
 
-Release 2.0 is commit 4f25d4c, and the commits after it change only the run records and documents. It is signed off.
-One ``make signoff`` on a clean checkout with an empty build folder rebuilt Release 1.0 and Release 1.1 to their
-released GDS bytes and gave SIGNOFF PASS for ``rre``, ``rre-eco1`` and ``rre150``. The grade's release run on the
-same build gave SIGNOFF PASS with the release bars, and every one of the project's own scripts passed on all three
-layouts (run R14).
+Release 2.0 is commit 4f25d4c, and a checkout of that commit builds it byte for byte. The commits that recorded the
+release changed only run records and documents. It is signed off. One ``make signoff`` on a clean checkout with an
+empty build folder rebuilt Release 1.0 and Release 1.1 to their released GDS bytes and gave SIGNOFF PASS for
+``rre``, ``rre-eco1`` and ``rre150``. The grade's release run on the same build gave SIGNOFF PASS with the release
+bars, and every one of the project's own scripts passed on all three layouts (run R14).
 
 .. figure:: images/rre150_layout.png
    :alt: Routed layout of rre150, Release 2.0
 
    Routed layout of ``rre150``, Release 2.0
 
-8.1 Targets and results
+9.1 Targets and results
 -----------------------
 
 The table below gives each target of the grade (specification, section 12.4) against the figure of the release run
@@ -1055,7 +1104,7 @@ the grade's plan expected to fail first. Synthesis and repair at the grade's per
 of the plan in the trial (R12). No clock advance, floorplan change, clone rule or RTL change was made, so the grade
 is the release's flow at the new period (``flow/rre150.tcl``, ``constraints/rre150_*.sdc``).
 
-8.2 Closed items
+9.2 Closed items
 ----------------
 
 Release 2.0 closed the items below.
@@ -1063,7 +1112,7 @@ Release 2.0 closed the items below.
 - The 150 MHz grade ``rre150`` in the specification (section 12.4), the integration notes (section 11) and the
   design review (section 4, DR-S1 to DR-S6)
 - The grade's own mode constraints, settings file, design description and sign-off configuration on the release's
-  flow, with Release 1.0 and Release 1.1 still rebuilding to their released GDS bytes
+  flow, with Release 1.0 and Release 1.1 rebuilding to their released GDS bytes at its commit
 - The trial with its count of failing endpoints by class (``flow/class_report.tcl``, R12), the first route and
   whole sign-off (R13) and the release run (R14)
 - The grade's hand-off views with their check, the comparison of its abstract and feed points with Release 1.0's,
@@ -1072,7 +1121,7 @@ Release 2.0 closed the items below.
 - CI running the grade's lock, design and bench checks and its flow through detailed placement with the end checks,
   the proof and the early sign-off (``.ci/run`` took 5 minutes 33 seconds on a clean checkout of commit d46a9c6)
 
-8.3 Open items
+9.3 Open items
 --------------
 
 The items below are open in Release 2.0 and are listed as weaknesses.
@@ -1082,32 +1131,32 @@ The items below are open in Release 2.0 and are listed as weaknesses.
   DR-S2), which would add margin there, was not built, since no report asked for it and it moves hold at the SRAM's
   inputs. The grade's power (49.5 mW) rests on the workload's activity at typical, as the release's does.
 - The grade's coverage and mutant figures are those of revision 2's sources, which it shares, so the mutant
-  survivors of Release 1.1 (section 9.3) stand for it too. CI leaves the grade's coverage and mutants to the
+  survivors of Release 1.1 (section 10.3) stand for it too. CI leaves the grade's coverage and mutants to the
   revision 2 step for the same reason.
 
-9 Release 1.1, the ECO layout of revision 2
-===========================================
+10 Release 1.1, the ECO layout of revision 2
+============================================
 
 Release 1.1 is revision 2 of the block, which adds the output saturation status (``STATUS[12]`` and ``SAT_COUNT``)
 as a functional ECO on the routed database of Release 1.0.
 
-Release 1.1 is commit 757e008, and ``make`` still builds it byte for byte. The later commits add the grade beside it.
-It is signed off. One ``make signoff`` on a clean checkout rebuilt Release 1.0 to the same GDS bytes and gave SIGNOFF
-PASS for both ``signoff/rre.toml`` and the ECO's ``signoff/rre_eco1.toml``. The release run of the ECO on the same
-build gave SIGNOFF PASS with the release bars, and every one of the project's own scripts passed on both layouts
-(run R11).
+Release 1.1 is commit 757e008, and a checkout of that commit builds it byte for byte. Release 2.0 added the grade
+beside it. It is signed off. One ``make signoff`` on a clean checkout rebuilt Release 1.0 to the same GDS bytes and
+gave SIGNOFF PASS for both ``signoff/rre.toml`` and the ECO's ``signoff/rre_eco1.toml``. The release run of the ECO
+on the same build gave SIGNOFF PASS with the release bars, and every one of the project's own scripts passed on both
+layouts (run R11).
 
 .. figure:: images/rre_eco1_layout.png
    :alt: Routed layout of rre, Release 1.1
 
    Routed layout of ``rre``, Release 1.1, with the ECO's 194 added cells circled
 
-9.1 Targets and results
------------------------
+10.1 Targets and results
+------------------------
 
 The figures of the ECO layout come from run R11, which is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout
 of commit 757e008 with an empty build folder, then ``signoff run signoff/rre_eco1.toml --release`` on the same build.
-Every target of Release 1.0 (section 10.1) holds on it. The rows of the table below are those that changed or that
+Every target of Release 1.0 (section 11.1) holds on it. The rows of the table below are those that changed or that
 the ECO adds.
 
 +----------------------+---------------------------+------------------------------+----------------------------------+
@@ -1169,8 +1218,8 @@ The worst setup path runs from the parameter SRAM's read data into ``u_csr.read_
 one-gate merge of that bit (0.24 ns). Each new clock leaf stands beside its branch buffer, so the slow corner's
 ``clk`` insertion in the views moves by 10 ps at most.
 
-9.2 Closed items
-----------------
+10.2 Closed items
+-----------------
 
 Release 1.1 closed the items below.
 
@@ -1186,8 +1235,8 @@ Release 1.1 closed the items below.
 - CI running the patched design's design, bench, coverage and mutant checks (``.ci/run`` took 4 minutes 50 seconds
   on a clean checkout of commit aa4b92e)
 
-9.3 Open items
---------------
+10.3 Open items
+---------------
 
 The items below are open in Release 1.1 and are listed as weaknesses.
 
@@ -1225,19 +1274,20 @@ The items below are open in Release 1.1 and are listed as weaknesses.
 - Specification section 5.4 does not name the core cycle whose value a read returns. The interface description's
   section 3 gives it for ``SAT_COUNT`` alone.
 
-10 Release 1.0
+11 Release 1.0
 ==============
 
 Release 1.0 is the block ``rre`` at eight channels and 137 MHz, commit f13dc21. It is signed off. The whole
 ``signoff`` run of a clean checkout gave SIGNOFF PASS, the release run on the same build gave SIGNOFF PASS with the
-release bars, and every one of the project's own scripts passed (run R09). ``make`` still builds it, byte for byte.
+release bars, and every one of the project's own scripts passed (run R09). A checkout of that commit builds it byte
+for byte.
 
 .. figure:: images/rre_layout.png
    :alt: Routed layout of rre, Release 1.0
 
    Routed layout of ``rre``, Release 1.0
 
-10.1 Targets and results
+11.1 Targets and results
 ------------------------
 
 The table below gives each target of the specification against the figure of the release run R09. R09 is one
@@ -1320,7 +1370,7 @@ The worst setup path runs from the parameter SRAM's read data to the control reg
 parameter memory's strobe register to the SRAM's bit mask (``u_memory.sram_strobe[1]`` to
 ``u_memory.u_sram.u_macro/A_BM[14]``, +0.091 ns at the fast corner).
 
-10.2 Closed items
+11.2 Closed items
 -----------------
 
 Release 1.0 closed the items below.
@@ -1338,7 +1388,7 @@ Release 1.0 closed the items below.
   check with traffic and pipeline latency
 - CI (``make ci``)
 
-10.3 Open items
+11.3 Open items
 ---------------
 
 The items below are open in Release 1.0 and are listed as weaknesses.

@@ -684,14 +684,20 @@ layout after that change.
 Release 1.0 is commit f13dc21, built by one ``make signoff`` on a clean checkout with an empty build folder (run R09).
 Its finished layout holds 42,073 cells of 701,766 um2, fill aside, at 55.7% utilization of the core, in the die given
 above. The whole sign-off and the release run on the same build both gave SIGNOFF PASS, and the project's own
-scripts passed. The open items of the release are listed in the release notes, section 10.3.
+scripts passed. The open items of the release are listed in the release notes, section 11.3.
 
 12.3 Release 1.1
 ----------------
 
 Release 1.1 is revision 2 (6.7), made as a functional ECO on the routed database of Release 1.0, which the chip holds
-frozen. The RTL, model and testbench of the release stay as they are, and ``make`` still builds Release 1.0 to the
-same GDS. Revision 2's RTL, model and testbench are patches that the build applies to a copy of the sources.
+frozen. Revision 2's RTL, model and testbench are patches that the build applies to a copy of the block's sources,
+which the ECO leaves as they are. The rest of this section describes the ECO as Release 1.1 made it, on Release
+1.0's layout at commit 757e008. From Release 8.0 on, revision 2 is laid out afresh in Release 1.0's outline by the
+release's stages and settings, with its pins and grid, as the grade is at 150 MHz (12.4). On the relaid Release 1.0
+the ECO rerouted 474 nets against the 450 of its plan, and since that layout changes anyway the ECO no longer keeps a
+frozen base. The fresh layout's own checks are the proof of its netlist, its abstract against the release's and its
+feed points against the committed ones. The ECO's splice, repair and piece scripts (``flow/eco1/``) stay in the tree
+outside the build, and last ran at commit 5274595.
 
 The change is spliced in as a small piece of logic, synthesized alone, that reads nets of the released netlist.
 These are register outputs, the D nets of ``read_data[15:0]`` and the sum's bits total[29:23] of both lanes, which
@@ -718,8 +724,8 @@ off under its own configuration with the Release 1.0 layout as its frozen start 
 The grade ``rre150`` is revision 2 (6.7) laid out afresh for a 150 MHz grade of the rig ASIC, as a second hard
 macro that drops into the place of Release 1.0. Its top module is ``rre``, and its function, ports, registers,
 memory map, pipeline and feedback latency are those of revision 2, so the revision 2 model and testbench serve it
-unchanged. Release 1.0 and Release 1.1 keep building to the same GDS from the same sources. The grade's clocks are
-given in the table below.
+unchanged. The grade's own files change neither Release 1.0 nor Release 1.1. The grade's clocks are given in the
+table below.
 
 =============  =====================  ===============  =====================
 Clock          ``func``               ``shift``        Relation
@@ -918,22 +924,23 @@ Cell                   Count  Connection
 ``sg13g2_tiehi``       1      2 loads
 =====================  =====  ==========================================================
 
-A cluster covers 252 um2, so the 45 clusters of the frozen layout add about 11,340 um2, 1.3% of its standard cell
+A cluster covers 252 um2, so the 45 clusters of Release 3.0's layout add about 11,340 um2, 1.3% of its standard cell
 area.
 
 Every register of the core must lie within 150 um of a cluster's centre, and at least one cluster must stand in the
 write and tap channel between the bank rows. The centres are chosen after global placement from the registers'
 places, aiming at a reach of 135 um, 15 um short of the rule because detailed placement and repair move registers
-afterwards. The first centre stands in the middle of the channel. The others are seeded on a hexagonal lattice
-whose cells just fit the reach, moved to the nearest point of a 10 um grid clear of the macros, and the registers
-that the seeds leave are covered greedily from that grid, each time by the point that reaches the most registers
-not yet reached. A centre whose registers all lie within reach of other centres is then dropped. The lattice is
-tried at 36 phases and the phase with the fewest centres is kept. A lattice of one fixed phase alone would leave
-registers uncovered near the macros and in the channel, and the greedy search alone gave 51 clusters, some in close
-pairs (R16). In the frozen layout three of the 45 cluster centres lie in the channel, and the farthest register
-lies 134.9 um from a cluster at the detailed placement and in the finished layout. ``scripts/spare_cells.py`` holds the placed and the
-finished layout to the mix, the count, the coverage rule, the channel, the ties, the fixed places and the flops'
-connections.
+afterwards. A register that global placement leaves over a macro counts at the nearest point of the macro's edge,
+where legalization puts it. The first centre stands in the middle of the channel. The others are seeded on a
+hexagonal lattice whose cells just fit the reach, moved to the nearest point of a 10 um grid clear of the macros,
+and the registers that the seeds leave are covered greedily from that grid, each time by the point that reaches the
+most registers not yet reached. A centre whose registers all lie within reach of other centres is then dropped. The
+lattice is tried at 36 phases and the phase with the fewest centres is kept. A lattice of one fixed phase alone
+would leave registers uncovered near the macros and in the channel, and the greedy search alone gave 51 clusters,
+some in close pairs (R16). In Release 3.0's layout (R17) three of the 45 cluster centres lie in the channel, and the
+farthest register lies 134.9 um from a cluster at the detailed placement and in the finished layout.
+``scripts/spare_cells.py`` holds the placed and the finished layout to the mix, the count, the coverage rule, the
+channel, the ties, the fixed places and the flops' connections.
 
 The spare flops are ordinary ungated leaves of the ``clk`` tree. A cluster's two flops take ``SCE`` from the nearest
 leaf of the ``scan_en`` buffer tree that still has room for two loads within the kit's fanout limit of 8. They are
@@ -974,14 +981,32 @@ Power, workload at typical                      52.0 mW
 ------------------------
 
 Revision 3 of ``rre12`` adds ``STATUS`` [13] ``fb_waited`` (6.8) and reads 3 in ``CONFIG`` [7:0], so ``CONFIG``
-reads 0x03030C03. Nothing on the sample pipeline or the loop path changes. It is made as a metal-only ECO on the
-routed database of Release 3.0 with that release's spare cells (12.5.4): no cell is added, removed, moved or resized,
-so the base layers, the placement and the clock tree are those of Release 3.0. The RTL, model and testbench of
-revision 3 are patches over the derivative's sources, applied by make to a further copy after the derivative's own
-patches. Release 3.0 and the earlier releases keep building from the same checkout.
+reads 0x03030C03. Nothing on the sample pipeline or the loop path changes. The RTL, model and testbench of revision 3
+are patches over the derivative's sources, applied by make to a further copy after the derivative's own patches.
+Revision 3 is laid out afresh in Release 3.0's outline (12.6.1). Release 3.1 made it as a metal-only ECO on the
+routed database of Release 3.0 with that release's spare cells (12.5.4), in which no cell was added, removed, moved
+or resized, and 12.6.2 to 12.6.4 keep that ECO as the history of Release 3.1.
 
-12.6.1 Logic
-~~~~~~~~~~~~
+12.6.1 Layout
+~~~~~~~~~~~~~
+
+Revision 3 is laid out by the derivative's stages and settings in Release 3.0's outline with its pins, as the
+low-power layout is (12.7.3), under the macro name ``rre12``. The ECO's plan relied on the exact gates that
+synthesis gave Release 3.0's read data, and the derivative as laid out again in Release 8.0 has other gates there.
+The derivative's base layers change anyway, so a metal-only change on them would no longer keep a frozen base. The
+layout's own settings file, read after the derivative's, gives the SRAMs' inputs a hold uncertainty of 0.15 ns and
+puts delay cells at the pin for a hold miss that repair leaves there, as the compact layout does (12.8.2), to hold
+the banks' read address at the fast corner. The layout has spare clusters of its own, placed by the rule of 12.5.4,
+and none of them is used.
+
+Revision 3 is signed off under ``signoff/rre12_eco1.toml`` on the derivative's limits, with no frozen table and no
+goals of an ECO. Its own checks are the proof of its final netlist against its RTL, its abstract against the
+derivative's, its feed points against the derivative's committed ones, and the spare cells on the placed and
+finished layouts. The ECO's scripts of Release 3.1 (``flow/eco12/``) stay in the tree outside the build and CI. They
+last ran at commit 62b16a6, and Release 3.1 itself is commit dab0f2b.
+
+12.6.2 Logic of the ECO in Release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flag is one spare flop with reset. Its Q stays in its scan chain, and its Q_N gives the inverted flag to the
 next-state logic and the read term. Its next state is built from spare gates as
@@ -1002,8 +1027,8 @@ state and request registers), or proved to be what the register loads on a regis
 ``read_data[13]`` and ``[0]``). Register outputs and the ``fb_valid`` port are taken through any of their buffered
 copies, and the reset leaf is proved equal to the flags' reset.
 
-12.6.2 Layout
-~~~~~~~~~~~~~
+12.6.3 Layout of the ECO in Release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Eight spare cells of clusters 16, 23 and 30 are used, as the table below gives them.
 
@@ -1023,8 +1048,8 @@ from Via3 up are those of Release 3.0. A comparison of every drawn layer of the 
 changed, Via1, Metal2, Via2 and Metal3, within the five that the plan allowed. Metal1 is unchanged, since each Via1
 enclosure lies within the cell pin that it lands on.
 
-12.6.3 Sign-off
-~~~~~~~~~~~~~~~
+12.6.4 Sign-off of Release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 3.1 is revision 3 of commit dab0f2b, built by one ``make signoff`` on a clean checkout with an empty build
 folder together with Releases 1.0, 1.1, 2.0 and 3.0, which came out at their released GDS bytes, and signed off under
@@ -1080,8 +1105,8 @@ Leakage, in the groups above    0.01       Carrier rotator, epoch engine   5.04,
 The means are taken in the order of the shares, layout and synthesis first. Each enters through the low-power
 layout's own files: a synthesis option file and a synthesis view of the constraints, a layout settings file read
 after the derivative's, and a VCD of the workload at the ports. The stages read these settings with the released
-values as defaults, so the other layouts' stages run as before and build their released bytes. The table below
-gives each means with the saving expected from the register and clock figures of R20 and the saving measured.
+values as defaults, so the low-power layout's files change no other layout. The table below gives each means with
+the saving expected from the register and clock figures of R20 and the saving measured.
 
 ==================================  ==========================================  =============  =============
 Share                               Means                                       Expected       Measured
@@ -1302,7 +1327,7 @@ locked limits of the long-window block. The ports, pin edges and order, clocks, 
 uncertainty, derates and corners are those of 12.5, with 11 scan chains, and the bounds are unchanged: 8 pipeline
 stages, L legal from 3 to 40 with 512 cycles at L = 40, one channel-sample per cycle, stage balance at 60% of the
 period, clone groups at 24, static IR drop within 2% a rail and Metal1 to TopMetal1. No register stage is added on the
-sample pipeline or the loop path. Releases 1.0 to 5.0 keep building to their released GDS bytes.
+sample pipeline or the loop path. The long-window layout's own files change no earlier layout.
 
 12.9.1 Function
 ~~~~~~~~~~~~~~~
@@ -1387,6 +1412,9 @@ mirrored so that both rows face the write and tap channel of 30 rows between the
 the read capture flops are placed. The ``smp_*`` pins stand at the channel's west mouth, the parameter memory in the
 north-west corner, and the interpolator, rotator and summation run east along the south half to ``out_*``.
 
+In Release 8.0 the clone stage counts a load on an SRAM at its pin, as in 12.10.4, since a copy of
+``u_sequencer.chan_s0`` that drove only a bank's read address had been placed inside the bank.
+
 12.9.4 History read path
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1422,7 +1450,7 @@ uncertainty, derates and corners are those of ``rre12w``, except that the scan p
 bounds are unchanged: 8 pipeline stages (at most 16), one channel-sample per cycle, feedback to the first affected
 output within 512 cycles, stage balance at 60% of 7.299 ns, clone groups at 24, static IR drop within 2% a rail,
 Metal1 to TopMetal1, full scan and clock gating, and spare clusters by the coverage rule of 12.5.4. No register stage
-is added on the sample pipeline or the loop path. Releases 1.0 to 6.0 keep building to their released GDS bytes.
+is added on the sample pipeline or the loop path. The sixteen-channel layout's own files change no earlier layout.
 
 12.10.1 Function
 ~~~~~~~~~~~~~~~~
