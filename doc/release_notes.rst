@@ -15,24 +15,26 @@ afresh at 150 MHz as ``rre150`` in the same die, and hardened at twelve channels
 own. Revision 3 of ``rre12`` was made as a metal-only ECO on the spare cells of that layout and then laid out afresh
 for lower power as ``rre12lp`` and in a smaller die as ``rre12c``. Revision 4, with a history window of 128 samples,
 was hardened as ``rre12w`` in an outline of its own, and at sixteen channels as ``rre16w`` in another. Release 8.0
-takes the AXI port's reset change into all nine layouts and lays each of them out again, with revision 3 of
-``rre12`` laid out afresh in Release 3.0's outline in place of the metal-only ECO. Releases 1.0 to 7.0 are signed
-off, and the sign-off of Release 8.0 is pending. ``make`` at the current commit builds Release 8.0's layouts, and a
-checkout of an earlier release's commit builds that release to its released GDS bytes. The releases are given in the
-table below, newest first, with the setup slack at the slow corner and the power of the workload run at typical.
+takes the AXI port's reset change into all nine layouts and lays each of them out again, with revision 3 of ``rre12``
+laid out afresh in Release 3.0's outline in place of the metal-only ECO, and revision 2 laid out afresh in Release
+1.0's outline in place of the functional ECO. Releases 1.0 to 7.0 are signed off. Release 8.0 gave SIGNOFF PASS on
+all nine layouts, and is signed off on every layout but ``rre12c``, whose clone check is open (section 2.3). ``make``
+at the current commit builds Release 8.0's layouts, and a checkout of an earlier release's commit builds that release
+to its released GDS bytes. The releases are given in the table below, newest first, with the setup slack at the slow
+corner and the power of the workload run at typical.
 
 =======  ==============  =======  =====================  =======  =========  =========  ============  ===
 Release  Layout          Commit   Outline, um            Clock    Setup, ns  Power, mW  Sign-off      Run
 =======  ==============  =======  =====================  =======  =========  =========  ============  ===
-8.0      ``rre16w``      5274595  1,872.08 x 1,337.20    137 MHz  R36        R36        pending       R36
-8.0      ``rre12w``      5274595  1,776.81 x 1,269.15    137 MHz  R36        R36        pending       R36
-8.0      ``rre12c``      5274595  1,681.54 x 1,201.10    137 MHz  R36        R36        pending       R36
-8.0      ``rre12lp``     5274595  1,723.89 x 1,231.35    137 MHz  R36        R36        pending       R36
-8.0      ``rre12-eco1``  5274595  1,723.89 x 1,231.35    137 MHz  R36        R36        pending       R36
-8.0      ``rre12``       5274595  1,723.89 x 1,231.35    137 MHz  R36        R36        pending       R36
-8.0      ``rre150``      5274595  1,596.91 x 1,140.65    150 MHz  R36        R36        pending       R36
-8.0      ``rre-eco1``    5274595  1,596.91 x 1,140.65    137 MHz  R36        R36        pending       R36
-8.0      ``rre``         5274595  1,596.91 x 1,140.65    137 MHz  R36        R36        pending       R36
+8.0      ``rre16w``      4de38bf  1,872.08 x 1,337.20    137 MHz  +0.236     55.79      SIGNOFF PASS  R36
+8.0      ``rre12w``      4de38bf  1,776.81 x 1,269.15    137 MHz  +0.163     50.93      SIGNOFF PASS  R36
+8.0      ``rre12c``      4de38bf  1,681.54 x 1,201.10    137 MHz  +0.001     47.33      SIGNOFF PASS  R36
+8.0      ``rre12lp``     4de38bf  1,723.89 x 1,231.35    137 MHz  +0.393     43.02      SIGNOFF PASS  R36
+8.0      ``rre12-eco1``  4de38bf  1,723.89 x 1,231.35    137 MHz  +0.552     52.37      SIGNOFF PASS  R36
+8.0      ``rre12``       4de38bf  1,723.89 x 1,231.35    137 MHz  +0.324     52.31      SIGNOFF PASS  R36
+8.0      ``rre150``      4de38bf  1,596.91 x 1,140.65    150 MHz  +0.182     50.33      SIGNOFF PASS  R36
+8.0      ``rre-eco1``    4de38bf  1,596.91 x 1,140.65    137 MHz  +0.637     45.48      SIGNOFF PASS  R36
+8.0      ``rre``         4de38bf  1,596.91 x 1,140.65    137 MHz  +0.406     45.25      SIGNOFF PASS  R36
 7.0      ``rre16w``      366ae2d  1,872.08 x 1,337.20    137 MHz  +0.239     55.59      SIGNOFF PASS  R34
 6.0      ``rre12w``      a7ad80c  1,776.81 x 1,269.15    137 MHz  +0.180     49.88      SIGNOFF PASS  R31
 5.0      ``rre12c``      298dde5  1,681.54 x 1,201.10    137 MHz  +0.180     47.07      SIGNOFF PASS  R28
@@ -47,37 +49,124 @@ Release  Layout          Commit   Outline, um            Clock    Setup, ns  Pow
 The layouts ``rre12-eco1``, ``rre12lp`` and ``rre12c`` carry the macro name ``rre12``, and ``rre-eco1`` and
 ``rre150`` the name ``rre``, so that the chip can take any layout of one macro name in the same place. The run of
 each of Releases 1.0 to 7.0 is one ``make signoff`` on a clean checkout of its commit with an empty build folder,
-followed by the layout's release run on the same build.
+followed by the layout's release run on the same build. Release 8.0's run R36 is one ``make signoff`` on a clean
+checkout of 5274595, then ``make eco-signoff`` on the same build at 4de38bf, with no release run (section 2). In
+Release 8.0 ``rre12c`` gave SIGNOFF PASS, but its clone check is open, so it is not signed off.
 
 2 Release 8.0, the AXI port's reset change
 ==========================================
 
-Release 8.0 is all nine layouts laid out again with the AXI port's reset change, after which the port's ready
-outputs fall with ``rst_n`` and stay low until the AXI side sees the core out of reset (specification 4.1 and 4.2).
-The change is in the RTL, so it reaches every layout through the patches, and every layout keeps its name, macro
-name, outline, pins, scan chains and SRAM places. ``rre-eco1`` is no longer a functional ECO on the routed
-database of ``rre`` by the scripts of Release 1.1. Revision 3 of ``rre12`` is no longer a metal-only ECO, since the
-ECO's plan relied on the exact gates that synthesis gave Release 3.0's read data, and the relaid derivative's
-netlist has others. It is laid out afresh in Release 3.0's outline with its pins, as the low-power layout is, with
-spare clusters of its own, none used (specification 12.6.1). Every layout's bench is its frozen bench with the reset
-change's patch, and its resets run ends with a sweep of the core reset across both clocks' phases around AXI
-requests. Release 8.0 is commit 5274595, and the commits after it change only documents and records. The change's
-own record is R35. Its figures are given in R36.
+Release 8.0 takes the AXI port's reset change into all nine layouts. The requirements ask that no port accept a
+transfer while the logic behind it is in reset, and the AXI port took an AW, W or AR for up to two ``axi_clk``
+edges after ``rst_n`` fell, since its side saw the core reset only through two flops that the AXI reset alone
+cleared, and answered it SLVERR. The core reset now also clears the AXI side's view of it at once, the three ready
+outputs and the port's capture are gated by that view, and the bridge reads it through one more register. So
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall with ``rst_n`` and stay low until the AXI side sees the
+core out of reset, and a request that waits through the reset is taken afterwards and answered OKAY (specification
+4.1 and 4.2, interface description section 3, integration notes section 4). The change is in the RTL, so it
+reaches every layout through the patches, and every layout is laid out again under its name and macro name, in its
+outline, with its pins, scan chains and SRAM places.
+
+Revision 2 (``rre-eco1``) and revision 3 of ``rre12`` (``rre12-eco1``) are laid out afresh in Release 1.0's and
+Release 3.0's outlines, as the grade and the low-power layout are, in place of the functional and metal-only ECOs of
+Releases 1.1 and 3.1. The ECOs' bases change with the reset change anyway. On the relaid bases the functional ECO
+rerouted 474 nets against the 450 of its plan, and the metal-only ECO's plan found other gates at the read data
+than the ones it was made for (R35, R36). Their scripts stay in the tree outside the build and CI. Every layout's
+bench is its frozen bench with the change's own patch (``reset/``), and its ``resets`` run ends with a sweep of the
+core reset across both clocks' phases around AXI requests.
+
+Release 8.0 is commit 4de38bf, and the commits after it change only documents and records. R36 is one ``make signoff THREADS=4 SIGNOFF_ARGS="--record -j 10"`` on a clean checkout of commit 5274595 with an empty build folder (240 minutes 25 seconds), which judged every layout, and then ``make eco-signoff`` with the same arguments on the same build after checking out 4de38bf (19 minutes 20 seconds), which lays revision 2 out afresh and differs from 5274595 only in that layout's make rules and sign-off configuration.
+
+.. figure:: images/rre16w_reset_layout.png
+   :alt: Routed layout of rre16w in Release 8.0
+
+   Routed layout of ``rre16w`` in Release 8.0, with its spare clusters circled
 
 2.1 Targets and results
 -----------------------
 
-To be written from R36.
+The change's target is the AXI port's behaviour in a core reset. Every bench's ``resets`` run now ends with a sweep of
+126 reads and 126 writes around core resets of the minimum length, the fall of ``rst_n`` swept from 1.5 AXI periods
+before a request to 9 after in steps of 0.0837 periods. A kind, 89 requests are taken before the fall (48 of them
+answered SLVERR), 19 wait through the reset and 18 are presented during it, each then answered OKAY, 282 edges are
+refused, and both clocks' phases are each hit at least 24 times. The run passes on every layout's RTL and, in the
+sign-off's gate-level runs, on every netlist, and fails on the RTL before the change, with 328 errors at ``rre`` and
+339 at ``rre16w`` (R35). Each layout keeps its limits, and the table below gives its figures of R36, with the power
+of its previous release in parentheses. Setup is at the slow corner with 5% OCV, hold the worst of the fast and slow
+corners, and power that of the workload run at typical.
+
++---------------+------------------------------+-------------+-------------+------------------+----------------+
+| Layout        | Build                        | Setup, ns   | Hold, ns    | Power, mW        | Sign-off       |
+|               |                              |             |             | (before)         |                |
++===============+==============================+=============+=============+==================+================+
+| ``rre``       | revision 1, eight channels   | +0.406      | +0.094      | 45.25 (45.1)     | SIGNOFF PASS   |
++---------------+------------------------------+-------------+-------------+------------------+----------------+
+| ``rre-eco1``  | revision 2, eight channels   | +0.637      | +0.086      | 45.48 (45.3)     | SIGNOFF PASS   |
++---------------+------------------------------+-------------+-------------+------------------+----------------+
+| ``rre150``    | revision 2 at 150 MHz        | +0.182      | +0.092      | 50.33 (49.5)     | SIGNOFF PASS   |
++---------------+------------------------------+-------------+-------------+------------------+----------------+
+| ``rre12``     | revision 2, twelve channels  | +0.324      | +0.086      | 52.31 (52.0)     | SIGNOFF PASS   |
++---------------+------------------------------+-------------+-------------+------------------+----------------+
+| ``rre12-eco1``| revision 3 in Release 3.0's  | +0.552      | +0.104      | 52.37 (52.04)    | SIGNOFF PASS   |
+|               | outline                      |             |             |                  |                |
++---------------+------------------------------+-------------+-------------+------------------+----------------+
+| ``rre12lp``   | revision 3, low power        | +0.393      | +0.093      | 43.02 (42.66)    | SIGNOFF PASS   |
++---------------+------------------------------+-------------+-------------+------------------+----------------+
+| ``rre12c``    | revision 3, compact die      | +0.001      | +0.063      | 47.33 (47.07)    | SIGNOFF PASS,  |
+|               |                              |             |             |                  | clone check    |
+|               |                              |             |             |                  | open           |
++---------------+------------------------------+-------------+-------------+------------------+----------------+
+| ``rre12w``    | revision 4, twelve channels  | +0.163      | +0.073      | 50.93 (49.88)    | SIGNOFF PASS   |
++---------------+------------------------------+-------------+-------------+------------------+----------------+
+| ``rre16w``    | revision 4, sixteen channels | +0.236      | +0.074      | 55.79 (55.59)    | SIGNOFF PASS   |
++---------------+------------------------------+-------------+-------------+------------------+----------------+
+
+Every layout passed every check of the sign-off, and every one of the project's own scripts passed on every
+layout but one: on ``rre12c`` the clone check found ``u_interp.mu_s3[3]`` reaching its 8 pins through two buffer
+levels, against the rule of one, so that layout is not signed off and stands in ``signoff/pending`` (R36). The
+outlines, pins and scan chains are those of the earlier releases.
 
 2.2 Closed items
 ----------------
 
-To be written from R36.
+- The AXI port takes no AW, W or AR from the fall of ``rst_n`` until the AXI side sees the core out of reset, and a
+  request that waits through the reset is answered OKAY. The bridge's refusal state is gone, and its transaction
+  state reads the core's reset state through one more register, so that a fall between edges cannot leave it in
+  RESPOND with no response raised (DR-R1).
+- The frozen bench's AXI monitor judged handshakes from a sample at the falling edge, and allowed an access up to
+  three AXI cycles into a core reset. The change's bench patch settles each handshake at the rising edge and holds
+  every response to one rule (DR-R3). The four-state check refuses AW, W and AR whenever the core is in reset.
+- The sign-off configurations list the core reset's new crossing into the AXI side with its reason.
+- Revision 2 and revision 3 in their releases' outlines are whole layouts with the release's or the derivative's
+  stages, and revision 3's layout gives the SRAMs' inputs the compact layout's hold margin.
+- The flow's fixes that the relaid layouts needed: the spare cluster search counts a register that global placement
+  left over a macro at the macro's edge, the long-window layout counts clone loads on an SRAM at their pins, and
+  builds side by side no longer race on shared stamps (R35).
 
 2.3 Open items
 --------------
 
-To be written from R36.
+- ``rre12c`` is not signed off. The sign-off passed, but the project's clone check fails: ``u_interp.mu_s3[3]``
+  reaches its 8 pins through two buffer levels, against the rule of one, while every other group holds. It stands in
+  ``signoff/pending``.
+- A fall of ``rst_n`` within the setup time of the ``axi_clk`` edge at which a ready is high leaves that one
+  handshake undefined, since the ready falls asynchronously: the manager and the port can disagree on whether it was
+  taken. The integration notes ask the chip to assert ``rst_n`` while the AXI manager holds no request, or with
+  ``axi_rst_n`` (DR-R2). No simulation can show it.
+- ``rre12c`` meets setup by +0.001 ns at sign-off, on the parameter memory's read into ``u_csr.read_data[12]``,
+  where the flow's own report at the finish had +0.131 ns. Release 5.0 had +0.180 ns. The difference between the
+  flow's and the sign-off's figure on that path was not read further.
+- The release bars (``signoff run --release``) were not run on Release 8.0's layouts. ``make signoff`` recorded their
+  figures in ``runs/signoff.csv``.
+- Events in the same time step as an AXI edge are ordered by the simulator, and the sweep keeps clear of them. The
+  other reset tasks place falls at random phases, where such a tie can happen. The first core sample after a fall is
+  left to the check 1 ps after it, so a core output that rose and fell between the two is not seen. A request whose
+  valid rises between the AXI sample and the edge gets the owed, release-time and response-gap checks, but not the
+  revision 2 bench's check on accepts too soon after an AXI reset.
+- The workload run's dump holds every module-level variable of the bench, so the monitor's new variables are in it.
+  The design's activity in it is unchanged, and the layouts priced on it came out at the same bytes.
+- The power breakdown by class was not run on Release 8.0's layouts.
+- The open items of Releases 1.0 to 7.0 stand, except where they name a figure of a layout, which R36 gives anew.
 
 3 Release 7.0, the sixteen-channel derivative rre16w
 ====================================================

@@ -50,6 +50,16 @@ R32    sixteen-channel trial, 351 rows    finish          +0.213    0      +0.06
 R33    sixteen, own activity, 351 rows    finish          +0.183    0      +0.065                       1,362,274 (55.3%)
 R33    sixteen freeze, 349 rows           sign-off        +0.239    0      +0.044                0      1,363,505 (56.0%)
 R34    Release 7.0 sixteen, 366ae2d       sign-off        +0.239    0      +0.044                0      1,363,505 (56.0%)
+R35    reset change, nine layouts         finish          +0.111    0      +0.054  
+R36    Release 8.0 rre, 4de38bf           sign-off        +0.406    0      +0.094                0      982,771 (55.7%)
+R36    Release 8.0 rre-eco1, 4de38bf      sign-off        +0.637    0      +0.086                0      986,028 (55.9%)
+R36    Release 8.0 rre150, 4de38bf        sign-off        +0.182    0      +0.092                0      998,961 (56.7%)
+R36    Release 8.0 rre12, 4de38bf         sign-off        +0.324    0      +0.086                0      1,148,311 (55.8%)
+R36    Release 8.0 rre12-eco1, 4de38bf    sign-off        +0.552    0      +0.104                0      1,145,089 (55.6%)
+R36    Release 8.0 rre12lp, 4de38bf       sign-off        +0.393    0      +0.093                0      1,159,785 (56.3%)
+R36    Release 8.0 rre12c, 4de38bf        sign-off        +0.001    0      +0.063                0      1,105,085 (56.4%)
+R36    Release 8.0 rre12w, 4de38bf        sign-off        +0.163    0      +0.073                0      1,230,262 (56.2%)
+R36    Release 8.0 rre16w, 4de38bf        sign-off        +0.236    0      +0.074                0      1,361,193 (55.9%)
 =====  =================================  ==============  ========  =====  ========  ==========  =====  ====================
 
 Areas hold the standard cells and the five SRAMs, fill aside. The DRC column of R03 is the router's own count, and
@@ -85,6 +95,12 @@ the flow's own at the finish stage in the estimated outline, whose core is 2,462
 from ``rre12w``'s bench with the bank clock three levels up, and its area that of the placement. R33's second row
 is the sign-off's in the frozen outline, whose core is 2,434,752 um2, on the derivative's own workload run, and R34's
 layout equals it byte for byte.
+
+R35 and R36 are the AXI port's reset change, which every layout takes. R35's row gives the worst of the flow's own
+figures at the finish stage of the nine relaid layouts at 4 threads, among them Release 1.1's ECO on the relaid
+``rre`` (setup +0.111 ns) and ``rre12c`` (hold +0.054 ns); its record gives each. R36's rows are the sign-off's
+figures of Release 8.0, one a layout, with ``rre-eco1`` laid out afresh; areas hold the standard cells and the five
+SRAMs, and the utilization is that of each layout's own core.
 
 The power of each run is given in the table below, as the sign-off measures it on the bench's whole workload run at
 the typical corner.

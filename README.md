@@ -2,59 +2,75 @@
 
 Sardonyx-RRE is a closed-loop GNSS re-rendering engine, hardened as one flat block `rre` on IHP SG13G2 at 137 MHz,
 as a second macro of the same block and outline at 150 MHz, as a twelve-channel macro `rre12` of its own outline at
-137 MHz, whose revision 3 is a metal-only change and is also laid out afresh for lower power and in a smaller die,
-as a twelve-channel macro `rre12w` with a history window twice as long, and as that window's sixteen-channel macro
-`rre16w`.
+137 MHz, whose revision 3 is also laid out for lower power and in a smaller die, as a twelve-channel macro `rre12w`
+with a history window twice as long, and as that window's sixteen-channel macro `rre16w`.
 It delays, Doppler-shifts, scales and sums eight satellite channels of clean baseband to match where a unit under test
 reports it is, and corrects each channel's cubic delay polynomial once per feedback epoch. The block holds about
 35,000 synthesized cells, four two-port 256 x 16 history SRAMs and one 256 x 32 parameter SRAM, in a die of
 1,596.91 x 1,140.65 um (1.4:1).
 
-Release 7.0, the newest, is `rre16w`, revision 4 at sixteen channels, the top of the range that the block was
-specified for: one output sample every 16 cycles, L legal from 2 to 29 with 504 cycles of feedback at L = 29, every
-history and parameter word in use, no channel code dropped, 13 scan chains, and `CONFIG` reading 0x02021004. It is a
-macro of its own name and outline, a die of 1,872.08 x 1,337.20 um (2,503,345 um2, 349 rows) within the budget of
-2,657,000 um2, with `rre12w`'s pins on the same edges in the same order. The history read is closed as in Release
-6.0, by the banks' clock taken from a buffer three levels up the clock tree, a lift derived again from the read and
-address slack after the first tree. It draws 55.59 mW of workload power at typical, against Release 6.0's 49.88 mW.
-It is commit 366ae2d, and the commits after it change only run records and documents, none of which a layout reads.
-It is signed off. One `make signoff` on a clean checkout with an empty build folder rebuilt Releases 1.0 to 6.0 to
-their released GDS bytes and gave SIGNOFF PASS for all nine layouts, the release run on the same build gave SIGNOFF
-PASS with the release bars, and every one of the project's own scripts passed (run R34).
+Release 8.0, the newest, takes the AXI port's reset change into every layout. The requirements ask that no port
+accept a transfer while the logic behind it is in reset, and the AXI port took an AW, W or AR for up to two `axi_clk`
+edges after `rst_n` fell, answered SLVERR. Now the core reset also clears the AXI side's view of it at once, so
+`s_axi_awready`, `s_axi_wready` and `s_axi_arready` fall with `rst_n` and stay low until the AXI side sees the core
+out of reset, and a request that waits through the reset is taken afterwards and answered OKAY (specification 4.2).
+All nine layouts are laid out again under their names, outlines and pins. Revision 2 (`rre-eco1`) and revision 3 of
+`rre12` (`rre12-eco1`) are laid out afresh in Release 1.0's and Release 3.0's outlines, in place of the functional
+and metal-only ECOs of Releases 1.1 and 3.1, whose bases change with the reset change anyway. It is commit 4de38bf,
+and the commits after it change only records and documents. The sign-off gave SIGNOFF PASS for all nine layouts, and
+the project's own scripts passed on eight. On `rre12c` the clone check fails, so that layout is not signed off and
+stands in `signoff/pending` (run R36).
 
-<img src="doc/images/rre16w_layout.png" alt="Routed layout of rre16w, Release 7.0, with its spare clusters circled" width="480">
+<img src="doc/images/rre16w_reset_layout.png" alt="Routed layout of rre16w in Release 8.0, with its spare clusters circled" width="480">
 
 ## Targets and results
 
-The table gives each target of the sixteen-channel derivative (specification 12.10) against the figures of the
-release run R34: one `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit 366ae2d with an
-empty build folder, followed by `signoff run signoff/rre16w.toml --release` on the same build. The trial is R32 and
-the RTL freeze with the outline and the first whole sign-off R33.
+The table gives the change's target and the sign-off of every layout against the figures of the release run R36. R36
+is one `make signoff THREADS=4 SIGNOFF_ARGS="--record -j 10"` on a clean checkout of commit 5274595 with an empty
+build folder (240 minutes 25 seconds), which judged every layout, and then `make eco-signoff` with the same arguments
+on the same build after checking out 4de38bf (19 minutes 20 seconds), which lays revision 2 out afresh and differs
+from 5274595 only in that layout's make rules and sign-off configuration. The change itself, its bench and the layout
+fixes that it needed are R35.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at slow with 5% OCV, 7.299 ns; hold at fast and slow; shift at 40 ns | met in both modes, recovery to stop at +0.10 ns | setup +0.239 ns; hold +0.044 ns fast, +0.208 ns slow; shift setup +1.407 ns | signoff slack |
-| History read (SRAM to capture flop) and read address at slow | lift derived from the read and address slack after the tree; S3 above 60% and met | lift of three levels; read +0.239 ns (the worst setup path); address +0.475 ns by the flow's extraction; S3 88.4% with +0.176 ns | signoff slack; `flow/history_report.tcl`; `scripts/stage_balance.py` |
-| Die | at most 2,657,000 um2, the outline derived at RTL freeze at 56% and 1.4:1 | 2,503,345 um2, 349 rows by 3,845 sites | signoff goals; `scripts/area_breakdown.py` |
-| Utilization | at most 58% before the freeze; 54% to 58% placed and finished from it | 55.6% placed, 56.0% finished | `scripts/check_floorplan.py` |
-| Cells | at most 104,000 | 49,850 placed (39,069 synthesized) | signoff placement, size |
-| Feedback bound | at most 512 cycles, 504 at L = 29 | 503 cycles at L = 29 | bench, signoff goals |
-| Power, workload run at typical, func mode | measured beside Release 6.0's, SRAM share an estimate | 55.59 mW (Release 6.0: 49.88 mW), of which SRAMs 7.70 mW by estimate | signoff power |
-| Function | revision 4 bit-exact at N = 16; bench on RTL and netlist | 12 runs pass on the RTL; gatesim 24 of 24; rtl 7 of 7, equiv 6 of 6; own proof EQUIVALENT | signoff; `make sixteen-tests`, `sixteen-equivalence` |
-| Coverage, mutants | the sign-off's bars on the derivative's sources | 100% lines and branches; 30 of 30 and 20 of 20 | signoff coverage, mutants |
-| Scan | every flop a scan flop, 13 chains within 10%, flushed | 12 of 727 to 728 and 95, flushed | `scripts/scan_flush.py`, `scripts/check_floorplan.py` |
-| Spare cells | coverage rule placed, after the tree and finished | 50 clusters | `scripts/spare_cells.py` |
-| IR, DRC, LVS, clock | 2% a rail, clean, clean, the `clocks` check | 0.067%, 0 markers, clean; skew 0.364 ns, port register 0.222 ns, slew 119 ps | signoff ir, drc, lvs, clocks |
-| Latency, throughput, balance, clones | 8 stages, 1.0, 60%, 24 pins | 8, 1.0, met, met | own scripts, bench |
+| AXI port in a core reset | no AW, W or AR taken at any `axi_clk` edge from the fall of `rst_n` until the core is out of reset; a request that waits is then taken and answered OKAY; an access cut by the reset answered SLVERR | the `resets` run's sweep on every bench: 126 reads and 126 writes around core resets of minimum length, the fall swept over both clocks' phases, 282 refused edges and 19 requests waiting through the reset a kind, no error; the same run fails on the RTL before the change (328 errors at `rre`, 339 at `rre16w`) | bench on RTL and netlist (signoff bench, gatesim) |
+| Every layout signed off | SIGNOFF PASS, the project's own scripts passing | SIGNOFF PASS for 9 of 9 layouts; own scripts pass on 8, and `rre12c`'s clone check fails (`signoff/pending`) | signoff, own scripts |
+
+The table below gives each layout's figures of R36, with the power of its previous release in parentheses. Setup is
+at the slow corner with 5% OCV, hold the worst of the fast and slow corners, power the workload run at typical in
+mW, and cell area the standard cells in um2.
+
+| Layout | Build | Setup, ns | Hold, ns | Power, mW | Cells, um2 | Die, um2 | Verdict |
+|---|---|---|---|---|---|---|---|
+| `rre16w` | revision 4, sixteen channels | +0.236 | +0.074 | 55.79 (55.59) | 957,778 | 2,503,350 | SIGNOFF PASS |
+| `rre12w` | revision 4, twelve channels | +0.163 | +0.073 | 50.93 (49.88) | 826,847 | 2,255,040 | SIGNOFF PASS |
+| `rre12c` | revision 3, compact die | +0.001 | +0.063 | 47.33 (47.07) | 825,514 | 2,019,700 | SIGNOFF PASS (clone check open) |
+| `rre12lp` | revision 3, low power | +0.393 | +0.093 | 43.02 (42.66) | 880,214 | 2,122,710 | SIGNOFF PASS |
+| `rre12-eco1` | revision 3, Release 3.0's outline | +0.552 | +0.104 | 52.37 (52.04) | 865,518 | 2,122,710 | SIGNOFF PASS |
+| `rre12` | revision 2, twelve channels | +0.324 | +0.086 | 52.31 (52.0) | 868,740 | 2,122,710 | SIGNOFF PASS |
+| `rre150` | revision 2, 150 MHz | +0.182 | +0.092 | 50.33 (49.5) | 719,390 | 1,821,520 | SIGNOFF PASS |
+| `rre-eco1` | revision 2 | +0.637 | +0.086 | 45.48 (45.3) | 706,457 | 1,821,520 | SIGNOFF PASS |
+| `rre` | revision 1 | +0.406 | +0.094 | 45.25 (45.1) | 703,200 | 1,821,520 | SIGNOFF PASS |
 
 ## Releases
 
-Every release is signed off, and `make` still builds each one to its released GDS bytes. The release notes
-(`doc/release_notes.rst`) give each release's description, picture, targets against its release run, and closed
-and open items.
+Releases 1.0 to 7.0 are signed off, and Release 8.0 on every layout but `rre12c`, whose clone check is open.
+`make` at the current commit builds Release 8.0's layouts, and a checkout of an earlier
+release's commit builds that release to its released GDS bytes. The release notes (`doc/release_notes.rst`) give
+each release's description, picture, targets against its release run, and closed and open items.
 
 | Release | Layout | Commit | Outline, um | Clock | Power | Verdict | Run |
 |---|---|---|---|---|---|---|---|
+| 8.0, the reset change | `rre16w` | 4de38bf | 1,872.08 x 1,337.20 | 137 MHz | 55.79 mW | SIGNOFF PASS | R36 |
+| 8.0, the reset change | `rre12w` | 4de38bf | 1,776.81 x 1,269.15 | 137 MHz | 50.93 mW | SIGNOFF PASS | R36 |
+| 8.0, the reset change | `rre12c` | 4de38bf | 1,681.54 x 1,201.10 | 137 MHz | 47.33 mW | SIGNOFF PASS (clone check open) | R36 |
+| 8.0, the reset change | `rre12lp` | 4de38bf | 1,723.89 x 1,231.35 | 137 MHz | 43.02 mW | SIGNOFF PASS | R36 |
+| 8.0, the reset change | `rre12-eco1` | 4de38bf | 1,723.89 x 1,231.35 | 137 MHz | 52.37 mW | SIGNOFF PASS | R36 |
+| 8.0, the reset change | `rre12` | 4de38bf | 1,723.89 x 1,231.35 | 137 MHz | 52.31 mW | SIGNOFF PASS | R36 |
+| 8.0, the reset change | `rre150` | 4de38bf | 1,596.91 x 1,140.65 | 150 MHz | 50.33 mW | SIGNOFF PASS | R36 |
+| 8.0, the reset change | `rre-eco1` | 4de38bf | 1,596.91 x 1,140.65 | 137 MHz | 45.48 mW | SIGNOFF PASS | R36 |
+| 8.0, the reset change | `rre` | 4de38bf | 1,596.91 x 1,140.65 | 137 MHz | 45.25 mW | SIGNOFF PASS | R36 |
 | 7.0, sixteen-channel derivative | `rre16w` | 366ae2d | 1,872.08 x 1,337.20 | 137 MHz | 55.59 mW | SIGNOFF PASS | R34 |
 | 6.0, long-window derivative | `rre12w` | a7ad80c | 1,776.81 x 1,269.15 | 137 MHz | 49.88 mW | SIGNOFF PASS | R31 |
 | 5.0, compact layout | `rre12c` | 298dde5 | 1,681.54 x 1,201.10 | 137 MHz | 47.07 mW | SIGNOFF PASS | R28 |
@@ -67,17 +83,21 @@ and open items.
 
 ## Open items
 
-The open items of Release 7.0 are given in short below. The release notes give them in full, with those of the
-earlier releases, which still stand.
+The open items of Release 8.0 are given in short below. The release notes give them in full, with those of the
+earlier releases, which still stand where their layouts' figures do.
 
-- The drop path of bad channel codes cannot be reached at N = 16, so the bad-channel steps of two bench runs are
-  left out and no test drives it.
-- The read address was read at the flow's extraction (+0.475 ns), since the sign-off reports only its worst paths.
-- The clock skew is 0.364 ns, against `rre12w`'s 0.202 ns, with the lifted bank branches at the early end; the
-  read address hold at the fast corner is +0.102 ns by the flow's report.
-- The bench's check that no tap lies below w_c - 128 sees only the ports, as in Release 6.0.
-- The layout proof has no failing cases of its own for this layout.
-- Power is measured without glitches, and the SRAMs' share is an estimate.
+- `rre12c` is not signed off: its sign-off passed, but the project's clone check fails on `u_interp.mu_s3[3]`,
+  which reaches its 8 pins through two buffer levels against the rule of one. It stands in `signoff/pending`.
+- A fall of `rst_n` within the setup time of the `axi_clk` edge at which a ready is high leaves that one handshake
+  undefined, since the ready falls asynchronously. The integration notes ask the chip to assert `rst_n` while the AXI
+  manager holds no request, or with `axi_rst_n`. No simulation can show it (design review, DR-R2).
+- The compact layout `rre12c` meets setup by +0.001 ns at sign-off, on the parameter memory's read into
+  `u_csr.read_data[12]`, where the flow's own report had +0.131 ns. Release 5.0 had +0.180 ns.
+- The release bars (`signoff run --release`) were not run on Release 8.0's layouts. `make signoff` recorded their
+  figures in `runs/signoff.csv`, against which such a run would hold them.
+- The bench's new checks are ordered by the simulator for events in the same time step as an AXI edge, which the
+  sweep keeps clear of. A core output that rose and fell between the fall of `rst_n` and the next sample is not seen.
+- The power breakdown by class was not run on Release 8.0's layouts.
 
 ## Documents
 
@@ -86,7 +106,8 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the in
 (`doc/design_review.rst`) and the release notes (`doc/release_notes.rst`). Run records are in `runs/`, the release
 runs in `runs/r09_release.rst`, `runs/r11_eco_release.rst`, `runs/r14_grade_release.rst`,
 `runs/r17_derivative_release.rst`, `runs/r19_eco12_release.rst`, `runs/r23_lowpower_release.rst`,
-`runs/r28_compact_release.rst`, `runs/r31_window_release.rst` and `runs/r34_sixteen_release.rst`.
+`runs/r28_compact_release.rst`, `runs/r31_window_release.rst`, `runs/r34_sixteen_release.rst` and
+`runs/r36_reset_release.rst`. The record of the reset change itself is `runs/r35_axi_reset.rst`.
 
 ## Building and testing
 
@@ -95,19 +116,21 @@ project's sign-off and which nothing here copies or wraps, and the synthesis, la
 tools that `tools/README.rst` names with their versions. `make check-tools` lists the commands that the build needs
 and fails on the first one missing. Python 3.11 with pytest runs the reference model's tests, and OpenROAD extracts
 the hand-off views and draws the pictures. CI (`.ci/run`) runs `make check-tools` and then the test command,
-`make ci THREADS=8`. Every layout is signed off, so no miss is pending and the checkout has no `signoff/pending`.
+`make ci THREADS=8`. One miss is pending: `signoff/pending` lists the clone check of `rre12c` (R36). Every
+layout's bench is its frozen bench with the reset change's own patch from `reset/`, which make applies to a copy in
+the layout's source folder (`build/NAME/src/bench/rre_tb.sv`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every patched source tree built once, then two lanes side by side on half the threads each. The first lane runs the design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, the grade's lock, design and bench checks, the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases, the antenna report case and the power breakdown cases, the low-power layout's lock, design, bench, coverage and mutant checks with its bench comparison and the stepper proof's failing case, the area breakdown cases, and the compact layout's lock and design checks with its bench comparison and its placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. The second lane runs revision 4's and the sixteen-channel derivative's model tests and lock, design, bench, coverage and mutant checks, and each one's placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. Each step prints its time, and the lanes' logs are kept in `build/rre/ci/` and printed whole. The placements of the grade and of the low-power layout are left to `make signoff`, since the later work left their sources and settings alone and R34 rebuilt them to their released GDS bytes (17 minutes 18 seconds on a clean checkout of b757cf3 on an idle machine, and 19 minutes 52 seconds on one of 366ae2d with the release run R34 on 8 threads beside it) |
-| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, builds the ECO of Release 1.1 on its routed database and does the same with `signoff/rre_eco1.toml`, lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade, then lays out the derivative and does the same with `signoff/rre12.toml`, with its proof, feed point and spare cell checks, then makes revision 3 as the metal-only ECO on the derivative's routed database and does the same with `signoff/rre12_eco1.toml`, with its proof, abstract, read path, mask and spare cell checks, then lays out the low-power layout and does the same with `signoff/rre12lp.toml`, with its bench comparison, proofs, abstract, feed point and spare cell checks, then lays out the compact layout and does the same with `signoff/rre12c.toml`, with its bench comparison, proofs and their cases, feed point and spare cell checks, then lays out the long-window derivative and does the same with `signoff/rre12w.toml`, with its proof, feed point and spare cell checks, then lays out the sixteen-channel derivative and does the same with `signoff/rre16w.toml`, with its proof, feed point and spare cell checks (230 minutes on 8 threads in R34) |
+| `make ci` | the test command: every patched source tree built once, then two lanes side by side on half the threads each. The first lane runs the design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, the grade's lock, design and bench checks, the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases and the power breakdown cases, the low-power layout's lock, design, bench, coverage and mutant checks with its bench comparison and the stepper proof's failing case, the area breakdown cases, and the compact layout's lock and design checks with its bench comparison and its placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. The second lane runs revision 4's and the sixteen-channel derivative's model tests and lock, design, bench, coverage and mutant checks, and each one's placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. Each step prints its time, and the lanes' logs are kept in `build/rre/ci/` and printed whole. The placements of the grade, of revision 2 and revision 3 in their releases' outlines and of the low-power layout are left to `make signoff`, since they run the release's or the derivative's stages, which CI places in their own steps (23 steps passed in 20 minutes 15 seconds on a clean checkout of adfff5b and in 20 minutes 7 seconds on one of 4de38bf, each beside the release run R36) |
+| `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, lays out revision 2 in the same outline and does the same with `signoff/rre_eco1.toml`, with its proof, abstract and feed point checks, lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade, then lays out the derivative and does the same with `signoff/rre12.toml`, with its proof, feed point and spare cell checks, then lays out revision 3 in the derivative's outline and does the same with `signoff/rre12_eco1.toml`, with its proof, abstract, feed point and spare cell checks, then lays out the low-power layout and does the same with `signoff/rre12lp.toml`, with its bench comparison, proofs, abstract, feed point and spare cell checks, then lays out the compact layout and does the same with `signoff/rre12c.toml`, with its bench comparison, proofs and their cases, feed point and spare cell checks, then lays out the long-window derivative and does the same with `signoff/rre12w.toml`, with its proof, feed point and spare cell checks, then lays out the sixteen-channel derivative and does the same with `signoff/rre16w.toml`, with its proof, feed point and spare cell checks (240 minutes on 4 threads in R36, with 10 cores for each sign-off) |
 | `make views` | the hand-off views in `build/rre/views/` with their check (`doc/integration.rst`) |
 | `make equivalence` | the proof chain RTL, synthesized netlist, cloned and stitched detailed placement |
 | `make eco-sources`, `eco-synth` | the revision 2 sources (the release's with `eco/*.patch` applied) in `build/rre_eco1/src/`, and their synthesis |
-| `make eco-layout` | the ECO stages of `flow/eco1/` on the release's routed database, to `build/rre_eco1/final.*` |
-| `make eco-views`, `eco-picture` | the ECO's hand-off views with their check and the LEF comparison; the layout picture with the added cells circled |
-| `make eco-equivalence` | the proof chain patched RTL, its synthesis, the ECO's final netlist |
-| `make eco-signoff` | `signoff/rre_eco1.toml` and the project's own scripts on the ECO layout |
+| `make eco-place`, `eco-layout` | revision 2 laid out afresh by the release's stages and settings in the release's outline, in `build/rre_eco1/` |
+| `make eco-views`, `eco-picture` | revision 2's hand-off views with their check; its layout picture |
+| `make eco-equivalence`, `eco-abstract`, `eco-feed-points` | the proof of its final netlist against revision 2's RTL; its abstract against the release's; its feed points against the committed ones |
+| `make eco-signoff` | `signoff/rre_eco1.toml`, the project's own scripts and the checks above on revision 2 |
 | `make grade-synth`, `grade-layout` | revision 2 synthesized at 6.666 ns and laid out by the release's stages in `build/rre150/` |
 | `make grade-views`, `grade-picture` | the grade's hand-off views with their check; its layout picture |
 | `make grade-classes` | setup endpoints by class on the grade's placement, clock tree and finished layout |
@@ -119,11 +142,10 @@ the hand-off views and draws the pictures. CI (`.ci/run`) runs `make check-tools
 | `make derivative-classes`, `derivative-equivalence`, `derivative-feed-points` | setup endpoints by class; the proof of its final netlist against its RTL; its feed points against the committed ones |
 | `make derivative-signoff` | `signoff/rre12.toml`, the project's own scripts, the spare cell check and the checks above on the derivative |
 | `make revision3-sources`, `revision3-tests`, `revision3-synth` | revision 3's sources (the derivative's with `eco/rre12/*.patch` applied) in `build/rre12_eco1/src/`, its eleven bench runs, and its synthesis |
-| `make revision3-layout` | the plan, route, splice and finish stages of `flow/eco12/` on the derivative's routed database, to `build/rre12_eco1/final.*` |
-| `make revision3-views`, `revision3-picture` | revision 3's hand-off views under `rre12` with their check; its picture with the used clusters in yellow |
-| `make revision3-equivalence`, `revision3-abstract`, `revision3-read-path`, `revision3-masks` | the proof of the ECO's netlist against revision 3 with the spare-flop hint; its abstract against Release 3.0's; the memory read path before and after; the drawn layers that changed |
-| `make revision3-antenna` | the strict copy of the kit's antenna deck on the ECO's GDS (about 10 minutes, outside `make signoff`) |
-| `make revision3-signoff` | `signoff/rre12_eco1.toml`, the project's own scripts and the checks above on revision 3 |
+| `make revision3-place`, `revision3-layout` | revision 3 laid out afresh by the derivative's stages and settings with `flow/rre12_eco1.tcl`, in Release 3.0's outline, in `build/rre12_eco1/` |
+| `make revision3-views`, `revision3-picture` | revision 3's hand-off views under `rre12` with their check; its picture with the spare clusters circled |
+| `make revision3-equivalence`, `revision3-abstract`, `revision3-feed-points` | the proof of its netlist against revision 3; its abstract against the derivative's; its feed points against the derivative's committed ones |
+| `make revision3-signoff` | `signoff/rre12_eco1.toml`, the project's own scripts, the spare cell checks and the checks above on revision 3 |
 | `make lowpower-sources`, `lowpower-tests`, `lowpower-bench-copy` | the low-power sources (revision 3's with `lowpower/*.patch` applied, RTL only) in `build/rre12lp/src/`, its eleven bench runs, and the byte comparison of its bench, model and vectors with revision 3's |
 | `make lowpower-activity`, `lowpower-synth`, `lowpower-layout` | the workload's VCD from the patched RTL; synthesis with inferred clock gates; the layout priced on the workload, in `build/rre12lp/` |
 | `make lowpower-views`, `lowpower-picture` | its hand-off views under `rre12` with their check; its picture with the spare clusters circled |
