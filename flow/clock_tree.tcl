@@ -157,6 +157,7 @@ unset_case_analysis [get_ports scan_mode]
 pad_macro_hold 1
 repair_timing -hold -hold_margin $tree_hold_margin
 mend_macro_hold -placement
+mend_scan_hold -placement
 pad_macro_hold 0
 read_sdc $sdc_file
 

@@ -163,7 +163,7 @@ foreach register $candidates {
         }
         set frontier $next
     }
-    if {[llength $leaves] <= $direct_loads && [llength $tree_buffers] == 0} {
+    if {!$clone_every_register && [llength $leaves] <= $direct_loads && [llength $tree_buffers] == 0} {
         continue
     }
     set slack_of [dict create]

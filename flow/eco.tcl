@@ -34,12 +34,25 @@ proc layout_state {} {
 # ============================================================================
 
 # The extracted wires time the repair. Sign-off reads the slow corner with
-# more resistance and capacitance than the rules' nominal values, so setup
-# keeps a margin for that.
+# more capacitance than the rules' nominal values, and the fast with less, so
+# setup keeps a margin for that, or each corner reads its own scaled copy.
+proc read_routed_parasitics {name} {
+    global build_dir platform_dir project_dir setup_corner hold_corner
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/$name.spef
+    if {!$::eco_rc_corners} {
+        read_spef $build_dir/$name.spef
+        return
+    }
+    foreach corner [list $setup_corner $hold_corner] scale [list $::slow_rc_scale $::fast_rc_scale] {
+        exec python3 $project_dir/flow/spef_corner.py $build_dir/$name.spef $build_dir/${name}_$corner.spef \
+            --capacitance $scale
+        read_spef -corner $corner $build_dir/${name}_$corner.spef
+    }
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_routed.spef
-read_spef  $build_dir/eco_routed.spef
+read_routed_parasitics eco_routed
 set report_file $report_dir/eco.rpt
 set report [open $report_file w]
 puts $report "before repair"
@@ -62,6 +75,7 @@ unset_case_analysis [get_ports scan_mode]
 pad_macro_hold 1
 repair_timing -hold -hold_margin $eco_hold_margin
 mend_macro_hold ""
+mend_scan_hold ""
 pad_macro_hold 0
 read_sdc $sdc_file
 detailed_placement
@@ -116,9 +130,7 @@ save_stage eco
 # Reports
 # ============================================================================
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-read_spef  $build_dir/eco.spef
+read_routed_parasitics eco
 set report [open $report_file a]
 puts $report "after repair: [dict size $moved] cells moved or added, $rerouted more nets stripped of their wires"
 close $report

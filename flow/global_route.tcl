@@ -48,6 +48,7 @@ unset_case_analysis [get_ports scan_mode]
 pad_macro_hold 1
 repair_timing -hold -hold_margin $route_hold_margin
 mend_macro_hold -global_routing
+mend_scan_hold -global_routing
 pad_macro_hold 0
 read_sdc $sdc_file
 

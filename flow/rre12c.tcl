@@ -12,6 +12,15 @@
 set gate_test_enable 1
 
 # ============================================================================
+# Cloning
+# ============================================================================
+
+# Every register of the clone patterns is judged by the reach and kept from repair once judged. Passed over, the
+# third stage's fractional-delay bit 3, with seven loads that include three copies of the fourth stage's, took two
+# buffer levels from placement's repair in Release 8.0, against the rule of one.
+set clone_every_register 1
+
+# ============================================================================
 # Spare cells
 # ============================================================================
 
@@ -49,8 +58,16 @@ set macro_hold_uncertainty 0.15
 # loads need the setup slack, and takes the padding back, so each miss left gets delay cells at the SRAM's pin.
 set macro_hold_mend    1
 
-# The repair on the routed design aims at the recovery floor rather than above it.
+# Every register of the clone patterns holds its net, and a chain's scan input on such a net can't be padded by
+# repair: where the flow reads its hold under 0.10 ns, it gets a delay cell at the pin.
+set scan_hold_mend     1
+
+# The repair on the routed design aims at the recovery floor rather than above it, and times each corner on the
+# wires as sign-off scales them: on the nominal copy, the parameter memory's read into the register file's read
+# data met setup by 0.13 ns in the flow and by 0.001 ns at sign-off (Release 8.0), since recovery leaves that long
+# wire on a small NAND.
 set eco_setup_margin   0.10
+set eco_rc_corners     1
 
 # ============================================================================
 # Power

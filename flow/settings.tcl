@@ -148,6 +148,11 @@ set clone_buffer_slack 0.30
 # Whether a load on an SRAM counts at its pin rather than at the macro's centre, which lies inside the keep-out
 set clone_macro_pins 0
 
+# Whether a register with no more loads than one driver takes, and no buffer under it, is judged like the others:
+# kept from repair where its loads lie within the reach, cloned where they don't. Passed over, its net is left to
+# placement's repair, whose buffers can stack two levels on a spread net.
+set clone_every_register 0
+
 # ============================================================================
 # Spare cells
 # ============================================================================
@@ -190,6 +195,13 @@ set route_hold_margin  0.10
 set eco_setup_margin   0.15
 set eco_hold_margin    0.05
 
+# Whether the repair on the routed design times each corner on its own copy of the extracted wires, with the
+# capacitance scaled as sign-off scales the rules' nominal values (the views' scales), in place of the nominal
+# copy at both corners
+set eco_rc_corners     0
+set slow_rc_scale      1.12
+set fast_rc_scale      0.88
+
 # A file of the layout tool's own prices that steer sizing and buffering in placement and repair, read with every
 # stage's design; none in the releases
 set layout_prices      ""
@@ -201,6 +213,12 @@ set macro_hold_uncertainty 0
 # Whether hold misses left at the SRAMs' inputs get delay cells at the pin, and the cell
 set macro_hold_mend    0
 set macro_hold_cell    sg13g2_dlygate4sd3_1
+
+# Whether scan inputs on a clone group's held net get delay cells at the pin where their hold slack is under the
+# floor (ns). Repair can't pad such a net, and its reading of a chain link between a gated and a free clock branch
+# ran 0.05 ns above sign-off's.
+set scan_hold_mend     0
+set scan_hold_floor    0.10
 
 # ============================================================================
 # Power
@@ -335,6 +353,45 @@ proc mend_macro_hold {estimate} {
         }
     }
     puts "mend_macro_hold: $mended delay cells at SRAM inputs"
+    return $mended
+}
+
+# A chain's scan input hangs on its predecessor's data net, which is held where that register heads a clone group,
+# so repair can neither pad the net nor the pin. Each such input under the floor gets a delay cell of its own at the
+# pin, whose new net is held like the group's.
+proc mend_scan_hold {estimate} {
+    if {!$::scan_hold_mend} {
+        return 0
+    }
+    set mended 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set iterm [$inst findITerm SCD]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![[$iterm getNet] isDoNotTouch]} {
+            continue
+        }
+        set name "[$inst getName]/SCD"
+        for {set round 0} {$round < 4} {incr round} {
+            set slack [get_property [get_pins $name] slack_min]
+            if {$slack eq "" || $slack eq "INF" || $slack >= $::scan_hold_floor} {
+                break
+            }
+            # A spare flop is kept too, and stays as it stands.
+            set net       [$iterm getNet]
+            set inst_kept [$inst isDoNotTouch]
+            $net setDoNotTouch 0
+            $inst setDoNotTouch 0
+            insert_buffer -buffer_cell $::macro_hold_cell -load_pins [get_pins $name] \
+                -buffer_name hold_scan -net_name hold_scan
+            $inst setDoNotTouch $inst_kept
+            $net setDoNotTouch 1
+            [$iterm getNet] setDoNotTouch 1
+            if {$estimate ne ""} {
+                estimate_parasitics $estimate
+            }
+            incr mended
+        }
+    }
+    puts "mend_scan_hold: $mended delay cells at scan inputs on held nets"
     return $mended
 }
 
