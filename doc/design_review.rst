@@ -374,7 +374,8 @@ typical, and that the pins, abstract and feed points are compared by script.
 The compact layout ``rre12c`` lays revision 3 out afresh in a smaller outline (specification 12.8). Its plan was
 reviewed before the work by a reviewer who had no part in it, who read the requirements, the plan, the landed
 project and the kit's cell and SRAM LEFs, and ran no flow (DR-C1 to DR-C5). DR-C6 and DR-C7 were found by the area
-breakdown, and DR-C8 to DR-C10 while the layout was built. Runs are named in the layout's run records (R24 to R28).
+breakdown, DR-C8 to DR-C10 while the layout was built, and DR-C11 to DR-C13 when it was laid out again in Release
+8.1. Runs are named in the layout's run records (R24 to R28, R37).
 
 ======  ========  ===================================================  ======================================  ==============================
 ID      Severity  Failing case                                         Fix                                     Covered by
@@ -438,6 +439,26 @@ DR-C10  medium    The smaller die was expected to shorten wires and    The outli
                   held 8,332 um2 more than the third attempt, since    the plan requires. The highest-effort
                   140 stepper ends failed setup after the tree and     synthesis, with DR-C8's mend, closed
                   repair sized cells up, leaving recovery less slack.  at 814,519 um2 (55.87%).
+DR-C11  medium    A register with no more loads than one driver takes  Every register of the clone patterns    scripts/clone_report.py on the
+                  and no buffer under it was passed over by the        is judged by the reach: kept from       placed layout of R37
+                  cloning, so its net was left to placement's repair.  repair where its loads lie within it,
+                  In Release 8.0 ``u_interp.mu_s3[3]``, with seven     cloned where they don't
+                  loads that include three copies of the fourth        (``clone_every_register``, 44 clones
+                  stage's, reached its 8 pins through two buffer       in place of 27).
+                  levels, and the clone check failed.
+DR-C12  medium    With every such net held, a chain's scan input on    A scan input on a held net whose hold   Sign-off slack of R37
+                  it can't be padded by repair.                        the flow reads under 0.10 ns gets a
+                  ``u_reader.p0_s2[24]`` to ``spare_13_flop_0/SCD``    delay cell at the pin, a spare flop
+                  missed hold by 0.4 ps at sign-off, where the flow    included (``scan_hold_mend``).
+                  read +0.050 ns: the launch is behind the pipeline's
+                  clock gate and the capture on the free tree.
+DR-C13  medium    The repair on the routed design timed both corners   Each corner of the routed repair reads  Sign-off slack of R37 beside
+                  on the nominal extraction, while sign-off scales     its own scaled copy of the extraction   the flow's
+                  capacitance by 1.12 at slow and 0.88 at fast. The    (``eco_rc_corners``).
+                  parameter memory's read into ``u_csr.read_data``
+                  met setup by 0.13 ns in the flow and by 0.001 ns at
+                  sign-off in Release 8.0, since recovery leaves that
+                  long wire on a small NAND.
 ======  ========  ===================================================  ======================================  ==============================
 
 9 Findings on the long-window derivative

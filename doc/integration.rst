@@ -25,7 +25,8 @@ built, unless section 10 gives those of Release 1.1 (run R11), section 11 those 
 the derivative. Release 8.0 lays out every layout again with the AXI port's reset change of section 4, and keeps
 each layout's name, macro name, outline, pins, scan chains and SRAM places. Figures that the layout sets, such as
 clock insertion, port arcs, slack and power, are those of the release runs named, and Release 8.0's are given in the
-release notes, section 2.
+release notes, section 3. Release 8.1 lays the compact layout of section 15 out again under the same name, outline,
+pins and feed points, and its clock insertion, skew, slew, power and slack are given in the release notes, section 2.
 
 2 Views
 =======
@@ -186,7 +187,7 @@ not include. The chip should keep fill off those layers over the block or hold a
 
 The five SRAMs are the kit's macros. They are outside the scan chains, their BIST ports are tied off and no memory
 BIST is provided, and their contents are not tested. They are black boxes in LVS. The open items of Release 1.0 are
-given in the release notes, section 11.3.
+given in the release notes, section 12.3.
 
 10 Release 1.1
 ==============
@@ -233,7 +234,7 @@ Power, workload at typical                      45.1 mW             45.3 mW
 
 The new clock leaves stand beside their branch buffers, so the released registers keep their clock arrival, and
 the insertion delays above differ by 10 ps at most. The port budgets of section 5 hold unchanged, as the sign-off's
-port and slack checks of R11 show. The ECO's other figures are given in the release notes, section 10.1, and in its
+port and slack checks of R11 show. The ECO's other figures are given in the release notes, section 11.1, and in its
 run record.
 
 
@@ -580,8 +581,10 @@ Static IR drop, worst rail                      0.083%              0.085%      
 Power, workload at typical                      52.0 mW             42.7 mW             47.1 mW
 ==============================================  ==================  ==================  ==================
 
-The mean arrival of ``clk`` at the port registers is 1.820 ns at the slow corner, against which the port budgets
-count. The power stays under Release 3.1's 52.04 mW, which bounds it.
+The mean arrival of ``clk`` at the port registers is 1.820 ns at the slow corner in Release 5.0, against which the
+port budgets count. The power stays under Release 3.1's 52.04 mW, which bounds it. Release 8.1's layout, the current
+one, has ``clk`` insertion of 1.37 to 1.83 ns at the slow corner, a mean arrival at the port registers of 1.829 ns,
+clock skew 0.249 ns, port register skew 0.154 ns, clock slew 127 ps and 47.83 mW (release notes, section 2.1).
 16 Long-window derivative rre12w
 ================================
 

@@ -17,43 +17,140 @@ for lower power as ``rre12lp`` and in a smaller die as ``rre12c``. Revision 4, w
 was hardened as ``rre12w`` in an outline of its own, and at sixteen channels as ``rre16w`` in another. Release 8.0
 takes the AXI port's reset change into all nine layouts and lays each of them out again, with revision 3 of ``rre12``
 laid out afresh in Release 3.0's outline in place of the metal-only ECO, and revision 2 laid out afresh in Release
-1.0's outline in place of the functional ECO. Releases 1.0 to 7.0 are signed off. Release 8.0 gave SIGNOFF PASS on
-all nine layouts, and is signed off on every layout but ``rre12c``, whose clone check is open (section 2.3). ``make``
-at the current commit builds Release 8.0's layouts, and a checkout of an earlier release's commit builds that release
-to its released GDS bytes. The releases are given in the table below, newest first, with the setup slack at the slow
-corner and the power of the workload run at typical.
+1.0's outline in place of the functional ECO. Release 8.0 gave SIGNOFF PASS on all nine layouts, and was signed off
+on every layout but ``rre12c``, whose clone check failed. Release 8.1 lays ``rre12c`` out again, and the other eight
+layouts of Release 8.0 build to the same bytes at its commit. Releases 1.0 to 8.1 are signed off, Release 8.0 but for
+``rre12c``. ``make`` at the current commit builds Release 8.1's layouts, and a checkout of an earlier release's commit
+builds that release to its released GDS bytes. The releases are given in the table below, newest first, with the
+setup slack at the slow corner and the power of the workload run at typical.
 
-=======  ==============  =======  =====================  =======  =========  =========  ============  ===
-Release  Layout          Commit   Outline, um            Clock    Setup, ns  Power, mW  Sign-off      Run
-=======  ==============  =======  =====================  =======  =========  =========  ============  ===
-8.0      ``rre16w``      4de38bf  1,872.08 x 1,337.20    137 MHz  +0.236     55.79      SIGNOFF PASS  R36
-8.0      ``rre12w``      4de38bf  1,776.81 x 1,269.15    137 MHz  +0.163     50.93      SIGNOFF PASS  R36
-8.0      ``rre12c``      4de38bf  1,681.54 x 1,201.10    137 MHz  +0.001     47.33      SIGNOFF PASS  R36
-8.0      ``rre12lp``     4de38bf  1,723.89 x 1,231.35    137 MHz  +0.393     43.02      SIGNOFF PASS  R36
-8.0      ``rre12-eco1``  4de38bf  1,723.89 x 1,231.35    137 MHz  +0.552     52.37      SIGNOFF PASS  R36
-8.0      ``rre12``       4de38bf  1,723.89 x 1,231.35    137 MHz  +0.324     52.31      SIGNOFF PASS  R36
-8.0      ``rre150``      4de38bf  1,596.91 x 1,140.65    150 MHz  +0.182     50.33      SIGNOFF PASS  R36
-8.0      ``rre-eco1``    4de38bf  1,596.91 x 1,140.65    137 MHz  +0.637     45.48      SIGNOFF PASS  R36
-8.0      ``rre``         4de38bf  1,596.91 x 1,140.65    137 MHz  +0.406     45.25      SIGNOFF PASS  R36
-7.0      ``rre16w``      366ae2d  1,872.08 x 1,337.20    137 MHz  +0.239     55.59      SIGNOFF PASS  R34
-6.0      ``rre12w``      a7ad80c  1,776.81 x 1,269.15    137 MHz  +0.180     49.88      SIGNOFF PASS  R31
-5.0      ``rre12c``      298dde5  1,681.54 x 1,201.10    137 MHz  +0.180     47.07      SIGNOFF PASS  R28
-4.0      ``rre12lp``     6e3798d  1,723.89 x 1,231.35    137 MHz  +0.370     42.66      SIGNOFF PASS  R23
-3.1      ``rre12-eco1``  dab0f2b  1,723.89 x 1,231.35    137 MHz  +0.493     52.04      SIGNOFF PASS  R19
-3.0      ``rre12``       f2eacce  1,723.89 x 1,231.35    137 MHz  +0.493     52.0       SIGNOFF PASS  R17
-2.0      ``rre150``      4f25d4c  1,596.91 x 1,140.65    150 MHz  +0.193     49.5       SIGNOFF PASS  R14
-1.1      ``rre-eco1``    757e008  1,596.91 x 1,140.65    137 MHz  +0.214     45.3       SIGNOFF PASS  R11
-1.0      ``rre``         f13dc21  1,596.91 x 1,140.65    137 MHz  +0.477     45.1       SIGNOFF PASS  R09
-=======  ==============  =======  =====================  =======  =========  =========  ============  ===
+=======  ==============  =======  =====================  =======  =========  =========  ==============  ===
+Release  Layout          Commit   Outline, um            Clock    Setup, ns  Power, mW  Sign-off        Run
+=======  ==============  =======  =====================  =======  =========  =========  ==============  ===
+8.1      ``rre12c``      136790c  1,681.54 x 1,201.10    137 MHz  +0.138     47.83      SIGNOFF PASS    R37
+8.0      ``rre16w``      4de38bf  1,872.08 x 1,337.20    137 MHz  +0.236     55.79      SIGNOFF PASS    R36
+8.0      ``rre12w``      4de38bf  1,776.81 x 1,269.15    137 MHz  +0.163     50.93      SIGNOFF PASS    R36
+8.0      ``rre12c``      4de38bf  1,681.54 x 1,201.10    137 MHz  +0.001     47.33      not signed off  R36
+8.0      ``rre12lp``     4de38bf  1,723.89 x 1,231.35    137 MHz  +0.393     43.02      SIGNOFF PASS    R36
+8.0      ``rre12-eco1``  4de38bf  1,723.89 x 1,231.35    137 MHz  +0.552     52.37      SIGNOFF PASS    R36
+8.0      ``rre12``       4de38bf  1,723.89 x 1,231.35    137 MHz  +0.324     52.31      SIGNOFF PASS    R36
+8.0      ``rre150``      4de38bf  1,596.91 x 1,140.65    150 MHz  +0.182     50.33      SIGNOFF PASS    R36
+8.0      ``rre-eco1``    4de38bf  1,596.91 x 1,140.65    137 MHz  +0.637     45.48      SIGNOFF PASS    R36
+8.0      ``rre``         4de38bf  1,596.91 x 1,140.65    137 MHz  +0.406     45.25      SIGNOFF PASS    R36
+7.0      ``rre16w``      366ae2d  1,872.08 x 1,337.20    137 MHz  +0.239     55.59      SIGNOFF PASS    R34
+6.0      ``rre12w``      a7ad80c  1,776.81 x 1,269.15    137 MHz  +0.180     49.88      SIGNOFF PASS    R31
+5.0      ``rre12c``      298dde5  1,681.54 x 1,201.10    137 MHz  +0.180     47.07      SIGNOFF PASS    R28
+4.0      ``rre12lp``     6e3798d  1,723.89 x 1,231.35    137 MHz  +0.370     42.66      SIGNOFF PASS    R23
+3.1      ``rre12-eco1``  dab0f2b  1,723.89 x 1,231.35    137 MHz  +0.493     52.04      SIGNOFF PASS    R19
+3.0      ``rre12``       f2eacce  1,723.89 x 1,231.35    137 MHz  +0.493     52.0       SIGNOFF PASS    R17
+2.0      ``rre150``      4f25d4c  1,596.91 x 1,140.65    150 MHz  +0.193     49.5       SIGNOFF PASS    R14
+1.1      ``rre-eco1``    757e008  1,596.91 x 1,140.65    137 MHz  +0.214     45.3       SIGNOFF PASS    R11
+1.0      ``rre``         f13dc21  1,596.91 x 1,140.65    137 MHz  +0.477     45.1       SIGNOFF PASS    R09
+=======  ==============  =======  =====================  =======  =========  =========  ==============  ===
 
 The layouts ``rre12-eco1``, ``rre12lp`` and ``rre12c`` carry the macro name ``rre12``, and ``rre-eco1`` and
 ``rre150`` the name ``rre``, so that the chip can take any layout of one macro name in the same place. The run of
 each of Releases 1.0 to 7.0 is one ``make signoff`` on a clean checkout of its commit with an empty build folder,
 followed by the layout's release run on the same build. Release 8.0's run R36 is one ``make signoff`` on a clean
-checkout of 5274595, then ``make eco-signoff`` on the same build at 4de38bf, with no release run (section 2). In
-Release 8.0 ``rre12c`` gave SIGNOFF PASS, but its clone check is open, so it is not signed off.
+checkout of 5274595, then ``make eco-signoff`` on the same build at 4de38bf, with no release run (section 3). In
+Release 8.0 ``rre12c`` gave SIGNOFF PASS, but its clone check failed, so that layout was not signed off. Release
+8.1's run R37 is the compact layout's sign-off and release run on a clean checkout of 136790c, on whose build the
+other eight layouts came out at Release 8.0's bytes (section 2).
 
-2 Release 8.0, the AXI port's reset change
+2 Release 8.1, the compact layout signed off
+============================================
+
+Release 8.1 lays ``rre12c``, the compact layout of revision 3 with the AXI port's reset change, out again, so that it
+meets the project's clone check, which Release 8.0's layout failed. It keeps Release 8.0's function, sources, bench,
+outline, pins, SRAM places, straps, feed points and scan chains, and changes only the layout's settings. The other
+eight layouts are Release 8.0's: on the release run's build, at 8.1's commit, each one's finished DEF and GDS equal
+Release 8.0's byte for byte, so their sign-off of R36 stands (R37).
+
+The cause of the failed check was a register that the clone stage passed over: ``u_interp.mu_s3[3]`` has seven loads
+and no buffer, the case that the stage left at once to placement's repair, without the reach test and without
+holding its net, and that repair hung two buffer levels under it. The layout now takes three means of its own,
+through the compact layout's settings file, with the released values as defaults in the shared settings, so that no
+other layout changes (specification 12.8.2, design review DR-C11 to DR-C13):
+
+- Every register of the clone patterns is judged by the reach, kept from repair where its loads lie within it and
+  cloned where they don't: 44 clones of 13 registers, in place of 27.
+- A scan input on a held net whose hold the flow reads under 0.10 ns gets a delay cell at the pin, since repair can
+  pad neither the net nor the pin: 41 cells. Without it, a chain link from a register behind the pipeline's clock
+  gate to a spare flop on the free tree missed hold by 0.4 ps at sign-off, where the flow read +0.050 ns.
+- The repair on the routed design times each corner on its own copy of the extraction, with the capacitance scaled
+  by 1.12 at the slow corner and 0.88 at the fast one, as the sign-off scales it. On the nominal copy at both
+  corners, Release 8.0's layout met setup by 0.13 ns in the flow and by 0.001 ns at sign-off, on the parameter
+  memory's read into ``u_csr.read_data``.
+
+Release 8.1 is commit 136790c. R37 is ``make compact-signoff THREADS=4 SIGNOFF_ARGS="--record -j 6"`` on a clean
+checkout of it with an empty build folder (31 minutes 18 seconds), then ``signoff run signoff/rre12c.toml --release``
+on the same build (11 minutes 41 seconds), and the other eight layouts laid out on the same build at 4 threads.
+
+.. figure:: images/rre12c_clone_layout.png
+   :alt: Routed layout of rre12c in Release 8.1
+
+   Routed layout of ``rre12c`` in Release 8.1, with its spare clusters circled (``make compact-picture
+   COMPACT_PICTURE=doc/images/rre12c_clone_layout.png``)
+
+2.1 Targets and results
+-----------------------
+
+The compact layout keeps its limits and goals, and the table below gives its figures of R37 against Release 8.0's
+(R36). Setup is at the slow corner with 5% OCV, hold the worst of the fast and slow corners, power that of the
+workload run at typical, and the clock figures those of the sign-off's clock check and of the view check at the slow
+corner.
+
+=============================================  ==================  ==================  ====================
+Figure                                         Release 8.0 (R36)   Release 8.1 (R37)   Limit or goal
+=============================================  ==================  ==================  ====================
+Verdict                                        SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
+Clone check, deepest buffer level              2                   1                   at most 1
+Clone check, largest group and net             16, 8 pins          16, 8 pins          at most 24, 8
+Setup, ns                                      +0.001              +0.138              at least 0
+Hold, ns                                       +0.063              +0.063              at least 0
+Power, workload at typical, mW                 47.33               47.83               at most 52.04
+Clock power, mW                                5.70                6.15
+Standard cells, um2                            825,514             817,453
+Cells and SRAMs, um2 (of the core)             1,105,085 (56.4%)   1,097,024 (56.0%)   54% to 58%
+Die, um2                                       2,019,698           2,019,698           at most 2,020,000
+``clk`` insertion, slow, min to max            1.16 to 1.60 ns     1.37 to 1.83 ns
+``axi_clk`` insertion, slow, min to max        0.49 to 0.63 ns     0.50 to 0.61 ns
+Mean ``clk`` arrival at port registers, slow   1.594 ns            1.829 ns
+Clock skew, port register skew of ``clk``      0.251, 0.146 ns     0.249, 0.154 ns     port: at most 0.5 ns
+Clock slew, typical                            119 ps              127 ps              at most 150 ps
+Static IR drop, worst rail                     0.075%              0.075%              at most 2%
+=============================================  ==================  ==================  ====================
+
+Every one of the project's own scripts passed on the layout: the stage balance placed and routed, the clone groups,
+the floorplan and chain check on the placed and finished layouts, the scan flush through every chain, the four-state
+check, the pipeline latency, the bench copy, the RTL proof, the layout proof with its two cases, the feed points and
+the spare cell checks. The clock tree's insertion rose by about 0.2 ns with the 17 further clone flops, so a chip
+that balances its own flops to the views' insertion delay reads the new views; the port budgets count from the mean
+arrival at the port registers, as in every release.
+
+2.2 Closed items
+----------------
+
+- ``rre12c``'s clone check: every group at most one buffer level deep, and the layout signed off.
+- ``rre12c``'s setup margin at sign-off, +0.138 ns in place of +0.001 ns, with the cause of the difference between
+  the flow's figure and the sign-off's read and mended in the routed repair.
+- ``signoff/pending`` is empty and removed.
+
+2.3 Open items
+--------------
+
+- The three means are the compact layout's alone. The other eight layouts keep the clone stage's pass-over and the
+  routed repair on nominal wires, which their clone checks and sign-off passed in R36; a later layout of one of them
+  can meet the same failures.
+- The flow reads hold on a chain link between a gated and a free clock branch about 0.05 ns above the sign-off. The
+  scan-input floor of 0.10 ns covers that on held nets, where repair can't pad; elsewhere the compact layout's hold
+  repair keeps no margin beyond the SDC's, and the sign-off's hold is +0.063 ns.
+- Power rose by 0.51 mW, most of it in the clock tree of the further clones, and stays under the goal.
+- The release bars ran on ``rre12c`` alone, not on the other eight layouts of Release 8.0.
+- The power breakdown by class was not run.
+- The open items of Release 8.0 (section 3.3) stand, but for the two of ``rre12c`` that this release closes.
+
+3 Release 8.0, the AXI port's reset change
 ==========================================
 
 Release 8.0 takes the AXI port's reset change into all nine layouts. The requirements ask that no port accept a
@@ -82,7 +179,7 @@ Release 8.0 is commit 4de38bf, and the commits after it change only documents an
 
    Routed layout of ``rre16w`` in Release 8.0, with its spare clusters circled
 
-2.1 Targets and results
+3.1 Targets and results
 -----------------------
 
 The change's target is the AXI port's behaviour in a core reset. Every bench's ``resets`` run now ends with a sweep of
@@ -123,10 +220,10 @@ corners, and power that of the workload run at typical.
 
 Every layout passed every check of the sign-off, and every one of the project's own scripts passed on every
 layout but one: on ``rre12c`` the clone check found ``u_interp.mu_s3[3]`` reaching its 8 pins through two buffer
-levels, against the rule of one, so that layout is not signed off and stands in ``signoff/pending`` (R36). The
-outlines, pins and scan chains are those of the earlier releases.
+levels, against the rule of one, so that layout was not signed off and stood in ``signoff/pending`` (R36) until
+Release 8.1 laid it out again (section 2). The outlines, pins and scan chains are those of the earlier releases.
 
-2.2 Closed items
+3.2 Closed items
 ----------------
 
 - The AXI port takes no AW, W or AR from the fall of ``rst_n`` until the AXI side sees the core out of reset, and a
@@ -143,19 +240,19 @@ outlines, pins and scan chains are those of the earlier releases.
   left over a macro at the macro's edge, the long-window layout counts clone loads on an SRAM at their pins, and
   builds side by side no longer race on shared stamps (R35).
 
-2.3 Open items
+3.3 Open items
 --------------
 
-- ``rre12c`` is not signed off. The sign-off passed, but the project's clone check fails: ``u_interp.mu_s3[3]``
-  reaches its 8 pins through two buffer levels, against the rule of one, while every other group holds. It stands in
-  ``signoff/pending``.
+- ``rre12c`` was not signed off in Release 8.0. The sign-off passed, but the project's clone check failed:
+  ``u_interp.mu_s3[3]`` reached its 8 pins through two buffer levels, against the rule of one, while every other
+  group held. Release 8.1 closes it (section 2).
 - A fall of ``rst_n`` within the setup time of the ``axi_clk`` edge at which a ready is high leaves that one
   handshake undefined, since the ready falls asynchronously: the manager and the port can disagree on whether it was
   taken. The integration notes ask the chip to assert ``rst_n`` while the AXI manager holds no request, or with
   ``axi_rst_n`` (DR-R2). No simulation can show it.
-- ``rre12c`` meets setup by +0.001 ns at sign-off, on the parameter memory's read into ``u_csr.read_data[12]``,
-  where the flow's own report at the finish had +0.131 ns. Release 5.0 had +0.180 ns. The difference between the
-  flow's and the sign-off's figure on that path was not read further.
+- ``rre12c`` met setup by +0.001 ns at sign-off, on the parameter memory's read into ``u_csr.read_data[12]``,
+  where the flow's own report at the finish had +0.131 ns. Release 5.0 had +0.180 ns. Release 8.1 reads the
+  difference as the routed repair's nominal wires and closes it (section 2).
 - The release bars (``signoff run --release``) were not run on Release 8.0's layouts. ``make signoff`` recorded their
   figures in ``runs/signoff.csv``.
 - Events in the same time step as an AXI edge are ordered by the simulator, and the sweep keeps clear of them. The
@@ -168,7 +265,7 @@ outlines, pins and scan chains are those of the earlier releases.
 - The power breakdown by class was not run on Release 8.0's layouts.
 - The open items of Releases 1.0 to 7.0 stand, except where they name a figure of a layout, which R36 gives anew.
 
-3 Release 7.0, the sixteen-channel derivative rre16w
+4 Release 7.0, the sixteen-channel derivative rre16w
 ====================================================
 
 Release 7.0 is ``rre16w``, revision 4 at sixteen channels, the top of the range that the block was specified for,
@@ -194,7 +291,7 @@ bars, and every one of the project's own scripts passed on all nine layouts (run
 
    Routed layout of ``rre16w``, Release 7.0, with its spare clusters circled
 
-3.1 Targets and results
+4.1 Targets and results
 -----------------------
 
 The table below gives each target of the sixteen-channel derivative (specification, section 12.10) against the
@@ -284,7 +381,7 @@ build. The trial is R32, and the RTL freeze with the outline and the first whole
 |                      | mode Liberty included     |                              |                                  |
 +----------------------+---------------------------+------------------------------+----------------------------------+
 
-3.2 Closed items
+4.2 Closed items
 ----------------
 
 - Revision 4 at N = 16 as patches in ``sixteen/`` over revision 4's sources: the top level's name and parameters,
@@ -302,7 +399,7 @@ build. The trial is R32, and the RTL freeze with the outline and the first whole
   sites smaller than the estimate (R33, specification 12.10.3).
 - ``make signoff`` judges nine layouts, and CI runs its steps in two lanes after building every source tree once.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 - The drop path of bad channel codes cannot be reached at N = 16, so the bad-channel steps of ``errors`` and
@@ -319,7 +416,7 @@ build. The trial is R32, and the RTL freeze with the outline and the first whole
 - The layout proof has no failing cases of its own. The compact layout's cases stand for the same proof flow.
 - Power is measured without glitches, and the SRAMs' share is an estimate.
 
-4 Release 6.0, the long-window derivative rre12w
+5 Release 6.0, the long-window derivative rre12w
 ================================================
 
 Release 6.0 is ``rre12w``, revision 4 of the twelve-channel block for a rig ASIC whose unit under test may stray
@@ -346,7 +443,7 @@ R31).
 
    Routed layout of ``rre12w``, Release 6.0, with its spare clusters circled
 
-4.1 Targets and results
+5.1 Targets and results
 -----------------------
 
 The table below gives each target of the long-window derivative (specification, section 12.9) against the figures
@@ -433,7 +530,7 @@ trial is R29, and the RTL freeze with the outline and the first whole sign-off R
 |                      | mode Liberty included     |                              |                                  |
 +----------------------+---------------------------+------------------------------+----------------------------------+
 
-4.2 Closed items
+5.2 Closed items
 ----------------
 
 - Revision 4 as patches in ``window/`` over revision 3's sources: the RTL, the reference model with a window
@@ -447,7 +544,7 @@ trial is R29, and the RTL freeze with the outline and the first whole sign-off R
 - The history SRAM's cell as a build variable, so the synthesis libraries, models, proofs, GDS merge and checks of
   Releases 1.0 to 5.0 stayed unchanged, as their GDS bytes showed in R31.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 - The bench's check that no tap lies below w_c - 128 sees only the ports. It bounds w_c by the samples taken before
@@ -459,19 +556,19 @@ trial is R29, and the RTL freeze with the outline and the first whole sign-off R
   have no better test. The lower window compare stuck at 0 (``history_reader.sv`` line 204) cannot be reached by
   any input (DR-W3). The other seven are those of earlier releases, with their reasoning and not a proof:
   ``u_reader.stale[1]`` stuck at 0, ``u_interp.mu_s4[10]`` inverted, the epoch engine's LOS word match stuck at 1,
-  ``!write_ready`` stuck at 1 and ``u_memory.sram_write`` stuck at 1 (section 10.3), ``passed_mask[7]`` stuck at 1
-  and bank 9's ``p0`` without reset (section 8.3), and a term of ``back_busy`` inverted in the channel sum, which
-  only keeps the pipeline clock running (section 11.3).
+  ``!write_ready`` stuck at 1 and ``u_memory.sram_write`` stuck at 1 (section 11.3), ``passed_mask[7]`` stuck at 1
+  and bank 9's ``p0`` without reset (section 9.3), and a term of ``back_busy`` inverted in the channel sum, which
+  only keeps the pipeline clock running (section 12.3).
 - The hold at the banks' inputs did not grow with the earlier bank clock as the plan expected. It stayed above
   +0.16 ns at the fast corner in every setting (R30).
 - The layout proof has no failing cases of its own. The compact layout's cases show that the same proof flow finds
-  an inverted output and gives no pass on a held output register (section 5.3).
+  an inverted output and gives no pass on a held output register (section 6.3).
 - The ``saturation_hold`` run takes 15 of the bench's 25 seconds.
 - Power is measured without glitches, and the SRAMs' share is an estimate.
-- The open items of Release 5.0 on revision 3's sources (section 5.3) stand for this layout too, but for the area
+- The open items of Release 5.0 on revision 3's sources (section 6.3) stand for this layout too, but for the area
   budget, which this layout does not share.
 
-5 Release 5.0, the compact layout rre12c
+6 Release 5.0, the compact layout rre12c
 ========================================
 
 Release 5.0 is ``rre12c``, revision 3 of ``rre12`` laid out afresh in a smaller outline for a tape-out of the rig
@@ -497,7 +594,7 @@ every one of the project's own scripts passed on all seven layouts (run R28).
 
    Routed layout of ``rre12c``, Release 5.0, with its spare clusters circled
 
-5.1 Targets and results
+6.1 Targets and results
 -----------------------
 
 The table below gives each target of the compact layout (specification, section 12.8) against the figures of the
@@ -584,7 +681,7 @@ breakdown is R24, the attempts R25 and R26, and the first sign-off in the frozen
 |                      |                           | 30, control 20 of 20         |                                  |
 +----------------------+---------------------------+------------------------------+----------------------------------+
 
-5.2 Closed items
+6.2 Closed items
 ----------------
 
 - The area breakdown of Releases 3.0, 3.1 and 4.0 by stage, class and unit, with each means costed (R24,
@@ -599,7 +696,7 @@ breakdown is R24, the attempts R25 and R26, and the first sign-off in the frozen
 - The Makefile split by layout into ``make/``, with the dry runs of 101 targets equal before and after, and the
   README cut to a short one with the history in these notes.
 
-5.3 Open items
+6.3 Open items
 --------------
 
 - The layout proof's held-output case ends without an answer at its budget (INCONCLUSIVE), so a fault that keeps a
@@ -612,9 +709,9 @@ breakdown is R24, the attempts R25 and R26, and the first sign-off in the frozen
 - The SRAMs' tie cells (4,703 um2) stay one a pin, by the layout tool's rule (DR-C7).
 - The stepper isolation of Release 4.0 is not in this layout, so its power is Release 4.0's means without it
   (47.07 mW against 42.66 mW).
-- The open items of Release 4.0 on revision 3's sources (section 6.3) stand for this layout too.
+- The open items of Release 4.0 on revision 3's sources (section 7.3) stand for this layout too.
 
-6 Release 4.0, the low-power layout rre12lp
+7 Release 4.0, the low-power layout rre12lp
 ===========================================
 
 Release 4.0 is ``rre12lp``, revision 3 of ``rre12`` laid out afresh for lower power as a drop-in for it. It has the
@@ -638,7 +735,7 @@ build gave SIGNOFF PASS with the release bars, and every one of the project's ow
 
    Routed layout of ``rre12lp``, Release 4.0, with its spare clusters circled
 
-6.1 Targets and results
+7.1 Targets and results
 -----------------------
 
 The table below gives each target of the low-power layout (specification, section 12.7) against the figures of the
@@ -715,7 +812,7 @@ are R21 and R22, and the breakdown of Release 3.1 is R20.
 |                      | CI                        |                              |                                  |
 +----------------------+---------------------------+------------------------------+----------------------------------+
 
-6.2 Closed items
+7.2 Closed items
 ----------------
 
 Release 4.0 closed the items below.
@@ -739,7 +836,7 @@ Release 4.0 closed the items below.
   left to ``make signoff``, it took 22 minutes 55 seconds on 6e3798d.
 - The compiled Python file under ``flow/eco12/`` removed
 
-6.3 Open items
+7.3 Open items
 --------------
 
 The items below are open in Release 4.0 and are listed as weaknesses.
@@ -769,7 +866,7 @@ The items below are open in Release 4.0 and are listed as weaknesses.
   which stands as a survivor. The rtl check rests 314 of 22,334 compare points on 20,000 random cycles, with the
   project's proofs standing in for a full proof.
 
-7 Release 3.1, revision 3 of rre12 as a metal-only ECO
+8 Release 3.1, revision 3 of rre12 as a metal-only ECO
 ======================================================
 
 Release 3.1 is revision 3 of ``rre12``, made as a metal-only ECO on the routed database of Release 3.0 with its spare
@@ -784,7 +881,7 @@ rebuilt Releases 1.0, 1.1, 2.0 and 3.0 to their released GDS bytes and gave SIGN
 ``rre150``, ``rre12`` and ``rre12-eco1``. The ECO's release run on the same build gave SIGNOFF PASS with the release
 bars, and every one of the project's own scripts passed on all five layouts (run R19).
 
-In Release 8.0 revision 3 is laid out afresh in place of the ECO (section 2). The ECO's scripts in ``flow/eco12/``
+In Release 8.0 revision 3 is laid out afresh in place of the ECO (section 3). The ECO's scripts in ``flow/eco12/``
 stay in the tree outside the build and CI, and last ran at commit 62b16a6. The make targets ``revision3-antenna``,
 ``revision3-read-path`` and ``revision3-masks`` that this section names, and the CI step of the antenna report case,
 are those of the release's commit and are gone from the current one.
@@ -794,7 +891,7 @@ are those of the release's commit and are gone from the current one.
 
    Routed layout of ``rre12``, revision 3, with the three used spare clusters in yellow
 
-7.1 Targets and results
+8.1 Targets and results
 -----------------------
 
 The table below gives each target of the ECO against the figures of the release run R19. R19 is one ``make signoff
@@ -870,7 +967,7 @@ Release 3.0 (section 8.1) holds on it as well, and the rows are those that the E
 |                      | antenna figures           |                              | same-abstract``                  |
 +----------------------+---------------------------+------------------------------+----------------------------------+
 
-7.2 Closed items
+8.2 Closed items
 ----------------
 
 Release 3.1 closed the items below.
@@ -892,7 +989,7 @@ Release 3.1 closed the items below.
 - CI running revision 3's lock, design, bench, coverage and mutant checks (``.ci/run`` took 10 minutes 24 seconds on
   a clean checkout of commit 5448242, 15 steps passed)
 
-7.3 Open items
+8.3 Open items
 --------------
 
 The items below are open in Release 3.1 and are listed as weaknesses.
@@ -911,7 +1008,7 @@ The items below are open in Release 3.1 and are listed as weaknesses.
 - The rtl check of revision 3 rests 294 of 22,316 compare points on 20,000 random cycles (R18), with the project's
   proof standing in for a full proof.
 
-8 Release 3.0, the twelve-channel derivative rre12
+9 Release 3.0, the twelve-channel derivative rre12
 ==================================================
 
 Release 3.0 is the twelve-channel derivative ``rre12``. It is revision 2 of the block at twelve channels, the count
@@ -930,7 +1027,7 @@ the project's own scripts passed on all four layouts (run R17).
 
    Routed layout of ``rre12``, Release 3.0, with its 45 spare clusters circled
 
-8.1 Targets and results
+9.1 Targets and results
 -----------------------
 
 The table below gives each target of the derivative (specification, section 12.5) against the figure of the release
@@ -1044,7 +1141,7 @@ channel select of S1, which the plan expected to fail first, kept +0.313 ns at t
 fix and no RTL change was made, so the derivative is revision 2 with its top renamed and its defaults set to twelve
 channels and eleven chains (``derivative/rtl.patch``).
 
-8.2 Closed items
+9.2 Closed items
 ----------------
 
 Release 3.0 closed the items below.
@@ -1064,7 +1161,7 @@ Release 3.0 closed the items below.
   placement with the end checks, the proof, the early sign-off and the spare cell check (``.ci/run`` took 9 minutes
   47 seconds on a clean checkout of commit cdacb09, 12 steps passed)
 
-8.3 Open items
+9.3 Open items
 --------------
 
 The items below are open in Release 3.0 and are listed as weaknesses.
@@ -1090,8 +1187,8 @@ The items below are open in Release 3.0 and are listed as weaknesses.
 - The rtl check of the derivative rests 307 of about 22,350 compare points on 20,000 random cycles (R16), with the
   equivalence proof standing in for a full proof, as for the release.
 
-9 Release 2.0, the 150 MHz grade rre150
-=======================================
+10 Release 2.0, the 150 MHz grade rre150
+========================================
 
 Release 2.0 is the 150 MHz speed grade ``rre150``. It is revision 2 of the block (the function of Release 1.1) laid
 out afresh at a core clock of 150 MHz and an AXI clock of 75 MHz, in Release 1.0's die with the same pins, supply
@@ -1108,8 +1205,8 @@ bars, and every one of the project's own scripts passed on all three layouts (ru
 
    Routed layout of ``rre150``, Release 2.0
 
-9.1 Targets and results
------------------------
+10.1 Targets and results
+------------------------
 
 The table below gives each target of the grade (specification, section 12.4) against the figure of the release run
 R14. R14 is one ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 4f25d4c with an empty build
@@ -1193,8 +1290,8 @@ the grade's plan expected to fail first. Synthesis and repair at the grade's per
 of the plan in the trial (R12). No clock advance, floorplan change, clone rule or RTL change was made, so the grade
 is the release's flow at the new period (``flow/rre150.tcl``, ``constraints/rre150_*.sdc``).
 
-9.2 Closed items
-----------------
+10.2 Closed items
+-----------------
 
 Release 2.0 closed the items below.
 
@@ -1210,8 +1307,8 @@ Release 2.0 closed the items below.
 - CI running the grade's lock, design and bench checks and its flow through detailed placement with the end checks,
   the proof and the early sign-off (``.ci/run`` took 5 minutes 33 seconds on a clean checkout of commit d46a9c6)
 
-9.3 Open items
---------------
+10.3 Open items
+---------------
 
 The items below are open in Release 2.0 and are listed as weaknesses.
 
@@ -1223,7 +1320,7 @@ The items below are open in Release 2.0 and are listed as weaknesses.
   survivors of Release 1.1 (section 10.3) stand for it too. CI leaves the grade's coverage and mutants to the
   revision 2 step for the same reason.
 
-10 Release 1.1, the ECO layout of revision 2
+11 Release 1.1, the ECO layout of revision 2
 ============================================
 
 Release 1.1 is revision 2 of the block, which adds the output saturation status (``STATUS[12]`` and ``SAT_COUNT``)
@@ -1240,7 +1337,7 @@ layouts (run R11).
 
    Routed layout of ``rre``, Release 1.1, with the ECO's 194 added cells circled
 
-10.1 Targets and results
+11.1 Targets and results
 ------------------------
 
 The figures of the ECO layout come from run R11, which is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout
@@ -1307,7 +1404,7 @@ The worst setup path runs from the parameter SRAM's read data into ``u_csr.read_
 one-gate merge of that bit (0.24 ns). Each new clock leaf stands beside its branch buffer, so the slow corner's
 ``clk`` insertion in the views moves by 10 ps at most.
 
-10.2 Closed items
+11.2 Closed items
 -----------------
 
 Release 1.1 closed the items below.
@@ -1324,7 +1421,7 @@ Release 1.1 closed the items below.
 - CI running the patched design's design, bench, coverage and mutant checks (``.ci/run`` took 4 minutes 50 seconds
   on a clean checkout of commit aa4b92e)
 
-10.3 Open items
+11.3 Open items
 ---------------
 
 The items below are open in Release 1.1 and are listed as weaknesses.
@@ -1363,7 +1460,7 @@ The items below are open in Release 1.1 and are listed as weaknesses.
 - Specification section 5.4 does not name the core cycle whose value a read returns. The interface description's
   section 3 gives it for ``SAT_COUNT`` alone.
 
-11 Release 1.0
+12 Release 1.0
 ==============
 
 Release 1.0 is the block ``rre`` at eight channels and 137 MHz, commit f13dc21. It is signed off. The whole
@@ -1376,7 +1473,7 @@ for byte.
 
    Routed layout of ``rre``, Release 1.0
 
-11.1 Targets and results
+12.1 Targets and results
 ------------------------
 
 The table below gives each target of the specification against the figure of the release run R09. R09 is one
@@ -1459,7 +1556,7 @@ The worst setup path runs from the parameter SRAM's read data to the control reg
 parameter memory's strobe register to the SRAM's bit mask (``u_memory.sram_strobe[1]`` to
 ``u_memory.u_sram.u_macro/A_BM[14]``, +0.091 ns at the fast corner).
 
-11.2 Closed items
+12.2 Closed items
 -----------------
 
 Release 1.0 closed the items below.
@@ -1477,7 +1574,7 @@ Release 1.0 closed the items below.
   check with traffic and pipeline latency
 - CI (``make ci``)
 
-11.3 Open items
+12.3 Open items
 ---------------
 
 The items below are open in Release 1.0 and are listed as weaknesses.

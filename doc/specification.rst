@@ -684,7 +684,7 @@ layout after that change.
 Release 1.0 is commit f13dc21, built by one ``make signoff`` on a clean checkout with an empty build folder (run R09).
 Its finished layout holds 42,073 cells of 701,766 um2, fill aside, at 55.7% utilization of the core, in the die given
 above. The whole sign-off and the release run on the same build both gave SIGNOFF PASS, and the project's own
-scripts passed. The open items of the release are listed in the release notes, section 11.3.
+scripts passed. The open items of the release are listed in the release notes, section 12.3.
 
 12.3 Release 1.1
 ----------------
@@ -1260,6 +1260,15 @@ placement and a placement that barred the smallest buffers were tried and not ta
 since the power goal does not need it. An RTL change that keeps revision 3's function with less logic is a patch in
 ``compact/``, which holds RTL patches only, and the built bench, model and vectors must equal revision 3's byte for
 byte.
+
+Release 8.1 adds three means in the layout's settings file, with the released values as defaults in the shared
+settings (design review DR-C11 to DR-C13, R37). Every register of the clone patterns is judged by the reach, kept
+from repair where its loads lie within it and cloned where they don't (``clone_every_register``), so that no
+register with up to seven loads is left to placement's repair, which hung two buffer levels under one in Release
+8.0. A scan input on such a held net whose hold the flow reads under 0.10 ns gets a delay cell at the pin
+(``scan_hold_mend``). The repair on the routed design times each corner on its own copy of the extraction, the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one as the sign-off scales it
+(``eco_rc_corners``).
 
 12.8.3 Order of work
 ~~~~~~~~~~~~~~~~~~~~

@@ -94,13 +94,15 @@ compact-views: compact-synth $(COMPACT_VCD)
 compact-classes: compact-layout
 	@$(COMPACT_MAKE) classes
 
-# The picture covers exactly the die, and each spare cluster is circled on it.
+# The picture covers exactly the die, and each spare cluster is circled on it. A release after the first names a
+# picture of its own.
+COMPACT_PICTURE  ?= doc/images/$(COMPACT_NAME)_layout.png
+
 compact-picture: compact-views
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(COMPACT_BUILD)/final.def PICTURE_PNG=$(COMPACT_BUILD)/layout.png \
 	    openroad -exit -no_splash flow/eco1/picture.tcl > $(COMPACT_LOGS)/picture.log 2>&1 || \
 	    { tail -n 30 $(COMPACT_LOGS)/picture.log; exit 1; }
-	python3 flow/mark_spares.py $(COMPACT_BUILD)/final.def $(COMPACT_BUILD)/layout.png \
-	    doc/images/$(COMPACT_NAME)_layout.png
+	python3 flow/mark_spares.py $(COMPACT_BUILD)/final.def $(COMPACT_BUILD)/layout.png $(COMPACT_PICTURE)
 
 compact-equivalence: compact-layout
 	@$(COMPACT_MAKE) PROVED_NETLIST=$(abspath $(COMPACT_BUILD)/final.v) equivalence

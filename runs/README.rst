@@ -60,6 +60,9 @@ R36    Release 8.0 rre12lp, 4de38bf       sign-off        +0.393    0      +0.09
 R36    Release 8.0 rre12c, 4de38bf        sign-off        +0.001    0      +0.063                0      1,105,085 (56.4%)
 R36    Release 8.0 rre12w, 4de38bf        sign-off        +0.163    0      +0.073                0      1,230,262 (56.2%)
 R36    Release 8.0 rre16w, 4de38bf        sign-off        +0.236    0      +0.074                0      1,361,193 (55.9%)
+R37    rre12c trial 1, clone rule         timing          +0.043    0      -0.0004
+R37    rre12c trial 2, scan-input mend    timing          +0.015    0      +0.063
+R37    Release 8.1 rre12c, 136790c        sign-off        +0.138    0      +0.063                0      1,097,024 (56.0%)
 =====  =================================  ==============  ========  =====  ========  ==========  =====  ====================
 
 Areas hold the standard cells and the five SRAMs, fill aside. The DRC column of R03 is the router's own count, and
@@ -102,6 +105,10 @@ figures at the finish stage of the nine relaid layouts at 4 threads, among them 
 figures of Release 8.0, one a layout, with ``rre-eco1`` laid out afresh; areas hold the standard cells and the five
 SRAMs, and the utilization is that of each layout's own core.
 
+R37 lays the compact layout ``rre12c`` out again on its own: the first two rows are trials on the working build,
+judged by the sign-off's timing checks alone, and the third is the sign-off of Release 8.1, whose layout equals the
+third trial's byte for byte. Its area holds the standard cells and the five SRAMs in the layout's own core.
+
 The power of each run is given in the table below, as the sign-off measures it on the bench's whole workload run at
 the typical corner.
 
@@ -121,4 +128,5 @@ R30    49.879       23.949       6.081        12.223       7.625
 R31    49.879       23.949       6.081        12.223       7.625
 R33    55.587       28.154       6.373        13.361       7.699
 R34    55.587       28.154       6.373        13.361       7.699
+R37    47.834       23.841       6.153        12.204       5.637
 =====  ===========  ===========  ===========  ===========  ===========

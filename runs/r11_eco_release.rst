@@ -135,7 +135,7 @@ four of R10's survivors: a core reset synchronizer that releases one cycle early
 the same, a bridge request that ignores the core's reset state, all three through the reset and handshake latencies
 that the two-flop synchronizers fix, and a history window test that misses the newest tap at the window's edge,
 through an underrun of a disabled channel. Each new check was seen to fail on its mutant. The survivors left are
-listed in the release notes, section 10.3, with the reasoning, not a proof, why no port shows them: a stale tap's value
+listed in the release notes, section 11.3, with the reasoning, not a proof, why no port shows them: a stale tap's value
 that never reaches the sum, a tie-search bit that only pairs with an odd H3 that cannot occur, an AXI state
 synchronizer whose output the request synchronizer already implies, an SRAM address change in cycles without a
 request, a term that the AXI protocol makes redundant, and a write enable that only turns reads into writes with a

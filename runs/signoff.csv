@@ -61,19 +61,19 @@ rre12-eco1,timed_endpoints,42197
 rre12-eco1,wire_length_um,2.46235e+06
 rre12c,bench_channel_samples_per_cycle,1
 rre12c,bench_feedback_latency_cycles,511
-rre12c,cell_area_um2,825514
+rre12c,cell_area_um2,817453
 rre12c,core_area_um2,1.95814e+06
 rre12c,die_area_um2,2.0197e+06
-rre12c,excepted_endpoints,14144
+rre12c,excepted_endpoints,14178
 rre12c,exceptions,10
-rre12c,hold_slack_ns,0.062591
+rre12c,hold_slack_ns,0.063433
 rre12c,max_delays_ns,7.299
 rre12c,period_ns,7.299
-rre12c,power_mw,47.3255
-rre12c,setup_slack_ns,0.001224
+rre12c,power_mw,47.8342
+rre12c,setup_slack_ns,0.137963
 rre12c,synth_cells,35237
-rre12c,timed_endpoints,42707
-rre12c,wire_length_um,2.50292e+06
+rre12c,timed_endpoints,42809
+rre12c,wire_length_um,2.4719e+06
 rre12lp,bench_channel_samples_per_cycle,1
 rre12lp,bench_feedback_latency_cycles,511
 rre12lp,cell_area_um2,880214

@@ -9,35 +9,43 @@ reports it is, and corrects each channel's cubic delay polynomial once per feedb
 35,000 synthesized cells, four two-port 256 x 16 history SRAMs and one 256 x 32 parameter SRAM, in a die of
 1,596.91 x 1,140.65 um (1.4:1).
 
-Release 8.0, the newest, takes the AXI port's reset change into every layout. The requirements ask that no port
-accept a transfer while the logic behind it is in reset, and the AXI port took an AW, W or AR for up to two `axi_clk`
-edges after `rst_n` fell, answered SLVERR. Now the core reset also clears the AXI side's view of it at once, so
-`s_axi_awready`, `s_axi_wready` and `s_axi_arready` fall with `rst_n` and stay low until the AXI side sees the core
-out of reset, and a request that waits through the reset is taken afterwards and answered OKAY (specification 4.2).
-All nine layouts are laid out again under their names, outlines and pins. Revision 2 (`rre-eco1`) and revision 3 of
-`rre12` (`rre12-eco1`) are laid out afresh in Release 1.0's and Release 3.0's outlines, in place of the functional
-and metal-only ECOs of Releases 1.1 and 3.1, whose bases change with the reset change anyway. It is commit 4de38bf,
-and the commits after it change only records and documents. The sign-off gave SIGNOFF PASS for all nine layouts, and
-the project's own scripts passed on eight. On `rre12c` the clone check fails, so that layout is not signed off and
-stands in `signoff/pending` (run R36).
+Release 8.1, the newest, lays the compact layout `rre12c` out again, so that it passes the project's clone check,
+which Release 8.0's layout failed, and signs it off; its setup margin at sign-off is +0.138 ns in place of +0.001 ns.
+It is commit 136790c, and the commits after it change only records, documents and the picture's make rule. At that
+commit the other eight layouts build to Release 8.0's DEF and GDS bytes, so all nine layouts are now signed off (run
+R37).
 
-<img src="doc/images/rre16w_reset_layout.png" alt="Routed layout of rre16w in Release 8.0, with its spare clusters circled" width="480">
+Release 8.0 took the AXI port's reset change into every layout. The requirements ask that no port accept a transfer
+while the logic behind it is in reset, and the AXI port took an AW, W or AR for up to two `axi_clk` edges after
+`rst_n` fell, answered SLVERR. Now the core reset also clears the AXI side's view of it at once, so `s_axi_awready`,
+`s_axi_wready` and `s_axi_arready` fall with `rst_n` and stay low until the AXI side sees the core out of reset, and
+a request that waits through the reset is taken afterwards and answered OKAY (specification 4.2). All nine layouts
+were laid out again under their names, outlines and pins. Revision 2 (`rre-eco1`) and revision 3 of `rre12`
+(`rre12-eco1`) are laid out afresh in Release 1.0's and Release 3.0's outlines, in place of the functional and
+metal-only ECOs of Releases 1.1 and 3.1, whose bases change with the reset change anyway (commit 4de38bf, run R36).
+
+<img src="doc/images/rre12c_clone_layout.png" alt="Routed layout of rre12c in Release 8.1, with its spare clusters circled" width="480">
 
 ## Targets and results
 
-The table gives the change's target and the sign-off of every layout against the figures of the release run R36. R36
+The table gives Release 8.1's and Release 8.0's targets and the sign-off of every layout. R37 is `make
+compact-signoff THREADS=4 SIGNOFF_ARGS="--record -j 6"` on a clean checkout of commit 136790c with an empty build
+folder (31 minutes 18 seconds), then `signoff run signoff/rre12c.toml --release` on the same build (11 minutes 41 seconds),
+and the other eight layouts laid out on that build at 4 threads, each equal to R36's DEF and GDS byte for byte. R36
 is one `make signoff THREADS=4 SIGNOFF_ARGS="--record -j 10"` on a clean checkout of commit 5274595 with an empty
 build folder (240 minutes 25 seconds), which judged every layout, and then `make eco-signoff` with the same arguments
 on the same build after checking out 4de38bf (19 minutes 20 seconds), which lays revision 2 out afresh and differs
-from 5274595 only in that layout's make rules and sign-off configuration. The change itself, its bench and the layout
-fixes that it needed are R35.
+from 5274595 only in that layout's make rules and sign-off configuration. The reset change itself, its bench and the
+layout fixes that it needed are R35.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | AXI port in a core reset | no AW, W or AR taken at any `axi_clk` edge from the fall of `rst_n` until the core is out of reset; a request that waits is then taken and answered OKAY; an access cut by the reset answered SLVERR | the `resets` run's sweep on every bench: 126 reads and 126 writes around core resets of minimum length, the fall swept over both clocks' phases, 282 refused edges and 19 requests waiting through the reset a kind, no error; the same run fails on the RTL before the change (328 errors at `rre`, 339 at `rre16w`) | bench on RTL and netlist (signoff bench, gatesim) |
-| Every layout signed off | SIGNOFF PASS, the project's own scripts passing | SIGNOFF PASS for 9 of 9 layouts; own scripts pass on 8, and `rre12c`'s clone check fails (`signoff/pending`) | signoff, own scripts |
+| Compact layout's clone groups | at most one buffer level, 24 pins a group, 8 a net | 1 level, 16 pins, 8 a net; 44 clones of 13 registers (R37) | `scripts/clone_report.py` |
+| Every layout signed off | SIGNOFF PASS, the project's own scripts passing | SIGNOFF PASS for 9 of 9 layouts and all own scripts passing: `rre12c` in R37 (SIGNOFF PASS with the release bars), the other eight in R36 at the same bytes | signoff, own scripts |
 
-The table below gives each layout's figures of R36, with the power of its previous release in parentheses. Setup is
+The table below gives each layout's figures of R37 for `rre12c` and of R36 for the others, with the power of its
+previous release in parentheses. Setup is
 at the slow corner with 5% OCV, hold the worst of the fast and slow corners, power the workload run at typical in
 mW, and cell area the standard cells in um2.
 
@@ -45,7 +53,7 @@ mW, and cell area the standard cells in um2.
 |---|---|---|---|---|---|---|---|
 | `rre16w` | revision 4, sixteen channels | +0.236 | +0.074 | 55.79 (55.59) | 957,778 | 2,503,350 | SIGNOFF PASS |
 | `rre12w` | revision 4, twelve channels | +0.163 | +0.073 | 50.93 (49.88) | 826,847 | 2,255,040 | SIGNOFF PASS |
-| `rre12c` | revision 3, compact die | +0.001 | +0.063 | 47.33 (47.07) | 825,514 | 2,019,700 | SIGNOFF PASS (clone check open) |
+| `rre12c` | revision 3, compact die | +0.138 | +0.063 | 47.83 (47.33) | 817,453 | 2,019,700 | SIGNOFF PASS |
 | `rre12lp` | revision 3, low power | +0.393 | +0.093 | 43.02 (42.66) | 880,214 | 2,122,710 | SIGNOFF PASS |
 | `rre12-eco1` | revision 3, Release 3.0's outline | +0.552 | +0.104 | 52.37 (52.04) | 865,518 | 2,122,710 | SIGNOFF PASS |
 | `rre12` | revision 2, twelve channels | +0.324 | +0.086 | 52.31 (52.0) | 868,740 | 2,122,710 | SIGNOFF PASS |
@@ -55,16 +63,18 @@ mW, and cell area the standard cells in um2.
 
 ## Releases
 
-Releases 1.0 to 7.0 are signed off, and Release 8.0 on every layout but `rre12c`, whose clone check is open.
-`make` at the current commit builds Release 8.0's layouts, and a checkout of an earlier
+Releases 1.0 to 8.1 are signed off, Release 8.0 on every layout but `rre12c`, whose clone check failed and which
+Release 8.1 lays out again. `make` at the current commit builds Release 8.1's `rre12c` and Release 8.0's other eight
+layouts, and a checkout of an earlier
 release's commit builds that release to its released GDS bytes. The release notes (`doc/release_notes.rst`) give
 each release's description, picture, targets against its release run, and closed and open items.
 
 | Release | Layout | Commit | Outline, um | Clock | Power | Verdict | Run |
 |---|---|---|---|---|---|---|---|
+| 8.1, the compact layout signed off | `rre12c` | 136790c | 1,681.54 x 1,201.10 | 137 MHz | 47.83 mW | SIGNOFF PASS | R37 |
 | 8.0, the reset change | `rre16w` | 4de38bf | 1,872.08 x 1,337.20 | 137 MHz | 55.79 mW | SIGNOFF PASS | R36 |
 | 8.0, the reset change | `rre12w` | 4de38bf | 1,776.81 x 1,269.15 | 137 MHz | 50.93 mW | SIGNOFF PASS | R36 |
-| 8.0, the reset change | `rre12c` | 4de38bf | 1,681.54 x 1,201.10 | 137 MHz | 47.33 mW | SIGNOFF PASS (clone check open) | R36 |
+| 8.0, the reset change | `rre12c` | 4de38bf | 1,681.54 x 1,201.10 | 137 MHz | 47.33 mW | not signed off (clone check failed) | R36 |
 | 8.0, the reset change | `rre12lp` | 4de38bf | 1,723.89 x 1,231.35 | 137 MHz | 43.02 mW | SIGNOFF PASS | R36 |
 | 8.0, the reset change | `rre12-eco1` | 4de38bf | 1,723.89 x 1,231.35 | 137 MHz | 52.37 mW | SIGNOFF PASS | R36 |
 | 8.0, the reset change | `rre12` | 4de38bf | 1,723.89 x 1,231.35 | 137 MHz | 52.31 mW | SIGNOFF PASS | R36 |
@@ -83,21 +93,23 @@ each release's description, picture, targets against its release run, and closed
 
 ## Open items
 
-The open items of Release 8.0 are given in short below. The release notes give them in full, with those of the
-earlier releases, which still stand where their layouts' figures do.
+The open items of Releases 8.1 and 8.0 are given in short below. The release notes give them in full, with those of
+the earlier releases, which still stand where their layouts' figures do.
 
-- `rre12c` is not signed off: its sign-off passed, but the project's clone check fails on `u_interp.mu_s3[3]`,
-  which reaches its 8 pins through two buffer levels against the rule of one. It stands in `signoff/pending`.
+- The compact layout's three new means (every clone-pattern register judged by the reach, delay cells at scan inputs
+  on held nets, the routed repair on the sign-off's scaled wires) are in its settings alone. The other eight layouts
+  keep the clone stage's pass-over of registers with up to seven loads and the routed repair on nominal wires, which
+  passed their checks in R36; a later layout of one of them can meet the same failures.
+- The flow reads hold on a chain link between a gated and a free clock branch about 0.05 ns above the sign-off; the
+  compact layout covers it only on held nets, by a floor of 0.10 ns.
 - A fall of `rst_n` within the setup time of the `axi_clk` edge at which a ready is high leaves that one handshake
   undefined, since the ready falls asynchronously. The integration notes ask the chip to assert `rst_n` while the AXI
   manager holds no request, or with `axi_rst_n`. No simulation can show it (design review, DR-R2).
-- The compact layout `rre12c` meets setup by +0.001 ns at sign-off, on the parameter memory's read into
-  `u_csr.read_data[12]`, where the flow's own report had +0.131 ns. Release 5.0 had +0.180 ns.
-- The release bars (`signoff run --release`) were not run on Release 8.0's layouts. `make signoff` recorded their
-  figures in `runs/signoff.csv`, against which such a run would hold them.
+- The release bars (`signoff run --release`) ran on `rre12c` in R37, but not on Release 8.0's other eight layouts.
+  `make signoff` recorded their figures in `runs/signoff.csv`, against which such a run would hold them.
 - The bench's new checks are ordered by the simulator for events in the same time step as an AXI edge, which the
   sweep keeps clear of. A core output that rose and fell between the fall of `rst_n` and the next sample is not seen.
-- The power breakdown by class was not run on Release 8.0's layouts.
+- The power breakdown by class was not run on Release 8.0's or 8.1's layouts.
 
 ## Documents
 
@@ -107,7 +119,8 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the in
 runs in `runs/r09_release.rst`, `runs/r11_eco_release.rst`, `runs/r14_grade_release.rst`,
 `runs/r17_derivative_release.rst`, `runs/r19_eco12_release.rst`, `runs/r23_lowpower_release.rst`,
 `runs/r28_compact_release.rst`, `runs/r31_window_release.rst`, `runs/r34_sixteen_release.rst` and
-`runs/r36_reset_release.rst`. The record of the reset change itself is `runs/r35_axi_reset.rst`.
+`runs/r36_reset_release.rst`. The record of the reset change itself is `runs/r35_axi_reset.rst`, and that of the
+compact layout laid out again with its release run is `runs/r37_compact_clone.rst`.
 
 ## Building and testing
 
@@ -116,13 +129,13 @@ project's sign-off and which nothing here copies or wraps, and the synthesis, la
 tools that `tools/README.rst` names with their versions. `make check-tools` lists the commands that the build needs
 and fails on the first one missing. Python 3.11 with pytest runs the reference model's tests, and OpenROAD extracts
 the hand-off views and draws the pictures. CI (`.ci/run`) runs `make check-tools` and then the test command,
-`make ci THREADS=8`. One miss is pending: `signoff/pending` lists the clone check of `rre12c` (R36). Every
+`make ci THREADS=8`. Nothing is pending, so there is no `signoff/pending`. Every
 layout's bench is its frozen bench with the reset change's own patch from `reset/`, which make applies to a copy in
 the layout's source folder (`build/NAME/src/bench/rre_tb.sv`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every patched source tree built once, then two lanes side by side on half the threads each. The first lane runs the design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, the grade's lock, design and bench checks, the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases and the power breakdown cases, the low-power layout's lock, design, bench, coverage and mutant checks with its bench comparison and the stepper proof's failing case, the area breakdown cases, and the compact layout's lock and design checks with its bench comparison and its placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. The second lane runs revision 4's and the sixteen-channel derivative's model tests and lock, design, bench, coverage and mutant checks, and each one's placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. Each step prints its time, and the lanes' logs are kept in `build/rre/ci/` and printed whole. The placements of the grade, of revision 2 and revision 3 in their releases' outlines and of the low-power layout are left to `make signoff`, since they run the release's or the derivative's stages, which CI places in their own steps (23 steps passed in 20 minutes 15 seconds on a clean checkout of adfff5b and in 20 minutes 7 seconds on one of 4de38bf, each beside the release run R36) |
+| `make ci` | the test command: every patched source tree built once, then two lanes side by side on half the threads each. The first lane runs the design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, the grade's lock, design and bench checks, the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases and the power breakdown cases, the low-power layout's lock, design, bench, coverage and mutant checks with its bench comparison and the stepper proof's failing case, the area breakdown cases, and the compact layout's lock and design checks with its bench comparison and its placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. The second lane runs revision 4's and the sixteen-channel derivative's model tests and lock, design, bench, coverage and mutant checks, and each one's placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. Each step prints its time, and the lanes' logs are kept in `build/rre/ci/` and printed whole. The placements of the grade, of revision 2 and revision 3 in their releases' outlines and of the low-power layout are left to `make signoff`, since they run the release's or the derivative's stages, which CI places in their own steps (23 steps passed in 16 minutes 44 seconds on a clean checkout of 136790c beside the release run R37, and in 20 minutes 7 seconds on one of 4de38bf beside R36) |
 | `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, lays out revision 2 in the same outline and does the same with `signoff/rre_eco1.toml`, with its proof, abstract and feed point checks, lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade, then lays out the derivative and does the same with `signoff/rre12.toml`, with its proof, feed point and spare cell checks, then lays out revision 3 in the derivative's outline and does the same with `signoff/rre12_eco1.toml`, with its proof, abstract, feed point and spare cell checks, then lays out the low-power layout and does the same with `signoff/rre12lp.toml`, with its bench comparison, proofs, abstract, feed point and spare cell checks, then lays out the compact layout and does the same with `signoff/rre12c.toml`, with its bench comparison, proofs and their cases, feed point and spare cell checks, then lays out the long-window derivative and does the same with `signoff/rre12w.toml`, with its proof, feed point and spare cell checks, then lays out the sixteen-channel derivative and does the same with `signoff/rre16w.toml`, with its proof, feed point and spare cell checks (240 minutes on 4 threads in R36, with 10 cores for each sign-off) |
 | `make views` | the hand-off views in `build/rre/views/` with their check (`doc/integration.rst`) |
 | `make equivalence` | the proof chain RTL, synthesized netlist, cloned and stitched detailed placement |
@@ -153,7 +166,7 @@ the layout's source folder (`build/NAME/src/bench/rre_tb.sv`).
 | `make lowpower-abstract`, `lowpower-feed-points` | its abstract against Release 3.0's and its feed points against the committed ones |
 | `make lowpower-signoff` | `signoff/rre12lp.toml`, the project's own scripts, the spare cell checks and the checks above on the low-power layout |
 | `make compact-sources`, `compact-bench-copy`, `compact-synth`, `compact-layout` | the compact layout's sources (revision 3's with `compact/*.patch`, RTL only, of which there is none) in `build/rre12c/src/`, the byte comparison of its bench with revision 3's, its synthesis at the highest effort with inferred gates, and its layout in the frozen outline |
-| `make compact-area`, `compact-views`, `compact-picture`, `compact-power-sources` | its area by stage, class and unit against Release 4.0's with the derived die; its hand-off views under `rre12`; its picture; its feed points into `signoff/rre12c_power.toml` |
+| `make compact-area`, `compact-views`, `compact-picture`, `compact-power-sources` | its area by stage, class and unit against Release 4.0's with the derived die; its hand-off views under `rre12`; its picture, into `doc/images/rre12c_layout.png` or the file that `COMPACT_PICTURE` names (Release 8.1: `rre12c_clone_layout.png`); its feed points into `signoff/rre12c_power.toml` |
 | `make compact-equivalence`, `compact-equivalence-case`, `compact-signoff` | the proof of its netlist against its RTL, the same proof on two broken netlists, and `signoff/rre12c.toml` with the project's own scripts and these checks |
 | `make window-sources`, `window-tests` | revision 4's sources (revision 3's with `window/*.patch`: RTL, model, vector generator and bench) in `build/rre12w/src/`, and its twelve bench runs |
 | `make window-synth`, `window-layout`, `window-stage-STAGE` | revision 4 synthesized at the highest effort with inferred gates, and laid out in its frozen outline in `build/rre12w/`, whole or up to one stage |
