@@ -84,7 +84,8 @@ other layout changes (specification 12.8.2, design review DR-C11 to DR-C13):
 
 Release 8.1 is commit 136790c. R37 is ``make compact-signoff THREADS=4 SIGNOFF_ARGS="--record -j 6"`` on a clean
 checkout of it with an empty build folder (31 minutes 18 seconds), then ``signoff run signoff/rre12c.toml --release``
-on the same build (11 minutes 41 seconds), and the other eight layouts laid out on the same build at 4 threads.
+on the same build (11 minutes 41 seconds), and the other eight layouts laid out on the same build at 4 threads. R38
+then applied the release bars to those eight on that build, one at a time.
 
 .. figure:: images/rre12c_clone_layout.png
    :alt: Routed layout of rre12c in Release 8.1
@@ -135,6 +136,8 @@ arrival at the port registers, as in every release.
 - ``rre12c``'s setup margin at sign-off, +0.138 ns in place of +0.001 ns, with the cause of the difference between
   the flow's figure and the sign-off's read and mended in the routed repair.
 - ``signoff/pending`` is empty and removed.
+- The release bars on all nine layouts: ``rre12c`` in R37, and Release 8.0's other eight on R37's build in R38, each
+  SIGNOFF PASS with 30 passed and its record check equal to R36's figures.
 
 2.3 Open items
 --------------
@@ -146,9 +149,9 @@ arrival at the port registers, as in every release.
   scan-input floor of 0.10 ns covers that on held nets, where repair can't pad; elsewhere the compact layout's hold
   repair keeps no margin beyond the SDC's, and the sign-off's hold is +0.063 ns.
 - Power rose by 0.51 mW, most of it in the clock tree of the further clones, and stays under the goal.
-- The release bars ran on ``rre12c`` alone, not on the other eight layouts of Release 8.0.
 - The power breakdown by class was not run.
-- The open items of Release 8.0 (section 3.3) stand, but for the two of ``rre12c`` that this release closes.
+- The open items of Release 8.0 (section 3.3) stand, but for the two of ``rre12c`` and the release bars that this
+  release closes.
 
 3 Release 8.0, the AXI port's reset change
 ==========================================
@@ -253,8 +256,8 @@ Release 8.1 laid it out again (section 2). The outlines, pins and scan chains ar
 - ``rre12c`` met setup by +0.001 ns at sign-off, on the parameter memory's read into ``u_csr.read_data[12]``,
   where the flow's own report at the finish had +0.131 ns. Release 5.0 had +0.180 ns. Release 8.1 reads the
   difference as the routed repair's nominal wires and closes it (section 2).
-- The release bars (``signoff run --release``) were not run on Release 8.0's layouts. ``make signoff`` recorded their
-  figures in ``runs/signoff.csv``.
+- The release bars (``signoff run --release``) were not run on Release 8.0's layouts in R36. ``make signoff``
+  recorded their figures in ``runs/signoff.csv``, and R38 applied the bars to the eight that Release 8.1 keeps.
 - Events in the same time step as an AXI edge are ordered by the simulator, and the sweep keeps clear of them. The
   other reset tasks place falls at random phases, where such a tie can happen. The first core sample after a fall is
   left to the check 1 ps after it, so a core output that rose and fell between the two is not seen. A request whose

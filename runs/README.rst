@@ -63,6 +63,7 @@ R36    Release 8.0 rre16w, 4de38bf        sign-off        +0.236    0      +0.07
 R37    rre12c trial 1, clone rule         timing          +0.043    0      -0.0004
 R37    rre12c trial 2, scan-input mend    timing          +0.015    0      +0.063
 R37    Release 8.1 rre12c, 136790c        sign-off        +0.138    0      +0.063                0      1,097,024 (56.0%)
+R38    release bars, eight layouts        sign-off                                               0
 =====  =================================  ==============  ========  =====  ========  ==========  =====  ====================
 
 Areas hold the standard cells and the five SRAMs, fill aside. The DRC column of R03 is the router's own count, and
@@ -107,7 +108,8 @@ SRAMs, and the utilization is that of each layout's own core.
 
 R37 lays the compact layout ``rre12c`` out again on its own: the first two rows are trials on the working build,
 judged by the sign-off's timing checks alone, and the third is the sign-off of Release 8.1, whose layout equals the
-third trial's byte for byte. Its area holds the standard cells and the five SRAMs in the layout's own core.
+third trial's byte for byte. Its area holds the standard cells and the five SRAMs in the layout's own core. R38 applies
+the release bars to Release 8.0's other eight layouts on R37's build, whose figures equal R36's rows.
 
 The power of each run is given in the table below, as the sign-off measures it on the bench's whole workload run at
 the typical corner.

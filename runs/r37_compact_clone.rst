@@ -130,4 +130,4 @@ Power goal, mW                   at most 52.04   at most 52.04
 Power rose by 0.51 mW, most of it in the clock (0.46 mW), which now reaches 17 more clone flops. The standard cells
 fell by 8,061 um2 and 1,772 cells, since placement's repair no longer buffers the held nets.
 
-Not run: the power breakdown by class, and the release bars on the other eight layouts.
+Not run: the power breakdown by class, and the release bars on the other eight layouts, which R38 then applied.

@@ -42,7 +42,8 @@ layout fixes that it needed are R35.
 |---|---|---|---|
 | AXI port in a core reset | no AW, W or AR taken at any `axi_clk` edge from the fall of `rst_n` until the core is out of reset; a request that waits is then taken and answered OKAY; an access cut by the reset answered SLVERR | the `resets` run's sweep on every bench: 126 reads and 126 writes around core resets of minimum length, the fall swept over both clocks' phases, 282 refused edges and 19 requests waiting through the reset a kind, no error; the same run fails on the RTL before the change (328 errors at `rre`, 339 at `rre16w`) | bench on RTL and netlist (signoff bench, gatesim) |
 | Compact layout's clone groups | at most one buffer level, 24 pins a group, 8 a net | 1 level, 16 pins, 8 a net; 44 clones of 13 registers (R37) | `scripts/clone_report.py` |
-| Every layout signed off | SIGNOFF PASS, the project's own scripts passing | SIGNOFF PASS for 9 of 9 layouts and all own scripts passing: `rre12c` in R37 (SIGNOFF PASS with the release bars), the other eight in R36 at the same bytes | signoff, own scripts |
+| Every layout signed off | SIGNOFF PASS, the project's own scripts passing | SIGNOFF PASS for 9 of 9 layouts and all own scripts passing: `rre12c` in R37, the other eight in R36 at the same bytes | signoff, own scripts |
+| Release bars | `signoff run --release` passing, figures equal to the record | SIGNOFF PASS, 30 passed, on all nine: `rre12c` in R37, the other eight in R38 on R37's build | signoff |
 
 The table below gives each layout's figures of R37 for `rre12c` and of R36 for the others, with the power of its
 previous release in parentheses. Setup is
@@ -105,8 +106,6 @@ the earlier releases, which still stand where their layouts' figures do.
 - A fall of `rst_n` within the setup time of the `axi_clk` edge at which a ready is high leaves that one handshake
   undefined, since the ready falls asynchronously. The integration notes ask the chip to assert `rst_n` while the AXI
   manager holds no request, or with `axi_rst_n`. No simulation can show it (design review, DR-R2).
-- The release bars (`signoff run --release`) ran on `rre12c` in R37, but not on Release 8.0's other eight layouts.
-  `make signoff` recorded their figures in `runs/signoff.csv`, against which such a run would hold them.
 - The bench's new checks are ordered by the simulator for events in the same time step as an AXI edge, which the
   sweep keeps clear of. A core output that rose and fell between the fall of `rst_n` and the next sample is not seen.
 - The power breakdown by class was not run on Release 8.0's or 8.1's layouts.
@@ -120,7 +119,8 @@ runs in `runs/r09_release.rst`, `runs/r11_eco_release.rst`, `runs/r14_grade_rele
 `runs/r17_derivative_release.rst`, `runs/r19_eco12_release.rst`, `runs/r23_lowpower_release.rst`,
 `runs/r28_compact_release.rst`, `runs/r31_window_release.rst`, `runs/r34_sixteen_release.rst` and
 `runs/r36_reset_release.rst`. The record of the reset change itself is `runs/r35_axi_reset.rst`, and that of the
-compact layout laid out again with its release run is `runs/r37_compact_clone.rst`.
+compact layout laid out again with its release run is `runs/r37_compact_clone.rst`; the release bars on the other
+eight layouts are `runs/r38_release_bars.rst`.
 
 ## Building and testing
 
@@ -135,7 +135,7 @@ the layout's source folder (`build/NAME/src/bench/rre_tb.sv`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every patched source tree built once, then two lanes side by side on half the threads each. The first lane runs the design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, the grade's lock, design and bench checks, the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases and the power breakdown cases, the low-power layout's lock, design, bench, coverage and mutant checks with its bench comparison and the stepper proof's failing case, the area breakdown cases, and the compact layout's lock and design checks with its bench comparison and its placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. The second lane runs revision 4's and the sixteen-channel derivative's model tests and lock, design, bench, coverage and mutant checks, and each one's placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. Each step prints its time, and the lanes' logs are kept in `build/rre/ci/` and printed whole. The placements of the grade, of revision 2 and revision 3 in their releases' outlines and of the low-power layout are left to `make signoff`, since they run the release's or the derivative's stages, which CI places in their own steps (23 steps passed in 16 minutes 44 seconds on a clean checkout of 136790c beside the release run R37, and in 20 minutes 7 seconds on one of 4de38bf beside R36) |
+| `make ci` | the test command: every patched source tree built once, then two lanes side by side on half the threads each. The first lane runs the design, bench, coverage and mutant checks by `signoff`, the model's tests, the flow through detailed placement with its end checks, the equivalence proof of that netlist against the RTL, the early sign-off and the floorplan and scan check, then the patched design's design, bench, coverage and mutant checks, the grade's lock, design and bench checks, the derivative's lock, design, bench, coverage and mutant checks and its placement with the same end checks, proof, early sign-off and spare cell check, revision 3's lock, design, bench, coverage and mutant checks, the spare cell cases and the power breakdown cases, the low-power layout's lock, design, bench, coverage and mutant checks with its bench comparison and the stepper proof's failing case, the area breakdown cases, and the compact layout's lock and design checks with its bench comparison and its placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. The second lane runs revision 4's and the sixteen-channel derivative's model tests and lock, design, bench, coverage and mutant checks, and each one's placement with the same end checks, floorplan check, proof, early sign-off and spare cell check. Each step prints its time, and the lanes' logs are kept in `build/rre/ci/` and printed whole. The placements of the grade, of revision 2 and revision 3 in their releases' outlines and of the low-power layout are left to `make signoff`, since they run the release's or the derivative's stages, which CI places in their own steps (23 steps passed in 16 minutes 44 seconds on a clean checkout of 136790c beside the release run R37, and in 20 minutes 2 seconds on one of 4988327 beside R38) |
 | `make signoff` | rebuilds Release 1.0 from the RTL to GDS and the hand-off views, runs the whole `signoff` and the project's own scripts on it, lays out revision 2 in the same outline and does the same with `signoff/rre_eco1.toml`, with its proof, abstract and feed point checks, lays out the grade and does the same with `signoff/rre150.toml`, with the abstract, feed point and proof checks of the grade, then lays out the derivative and does the same with `signoff/rre12.toml`, with its proof, feed point and spare cell checks, then lays out revision 3 in the derivative's outline and does the same with `signoff/rre12_eco1.toml`, with its proof, abstract, feed point and spare cell checks, then lays out the low-power layout and does the same with `signoff/rre12lp.toml`, with its bench comparison, proofs, abstract, feed point and spare cell checks, then lays out the compact layout and does the same with `signoff/rre12c.toml`, with its bench comparison, proofs and their cases, feed point and spare cell checks, then lays out the long-window derivative and does the same with `signoff/rre12w.toml`, with its proof, feed point and spare cell checks, then lays out the sixteen-channel derivative and does the same with `signoff/rre16w.toml`, with its proof, feed point and spare cell checks (240 minutes on 4 threads in R36, with 10 cores for each sign-off) |
 | `make views` | the hand-off views in `build/rre/views/` with their check (`doc/integration.rst`) |
 | `make equivalence` | the proof chain RTL, synthesized netlist, cloned and stitched detailed placement |
